@@ -1,0 +1,110 @@
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "prc_valid"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "prc_data*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "prc_ready"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "gw_ready"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "gw_valid"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "gw_data*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[limits]
+ir_drop_pct = 1.8
+
+[power.macro_mw]
+fakeram_256x64 = 2.0
+fakeregfile_128x64 = 2.0
+fakeram7_64x256 = 2.0
+fakeram7_64x28 = 2.0
+
+[[goal]]
+figure = "requote_cycles_at_8_lanes"
+value = "bench_requote_cycles * bench_lanes / 8.0"
+max = 32
+
+[[goal]]
+figure = "bench_fill_to_quote_cycles"
+max = 28
