@@ -1,0 +1,191 @@
+===========================
+BENUE-QSE Integration Notes
+===========================
+
+BENUE-QSE is delivered as one hard block, ``qse_top``, which contains eight ``qse_lane`` partitions and 40 SRAM
+macros. It uses the ASAP7 metals M1 to M7 and the supply nets ``VDD`` and ``VSS``. Two revisions ship. Revision A is
+about 513 x 237 um, and revision B is the same block with 10 um ceded along the north edge, about 513 x 227 um. Both outlines are estimates until RTL freeze (BENUE-QSE Specification, section Sizes and margins).
+Both revisions have the same RTL, netlist function and lane database.
+
+
+Hand-off views
+==============
+
+Each revision is handed off with the views below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - View
+     - One per
+     - Notes
+   * - GDS
+     - revision
+     - Full layout of ``qse_top`` with its lanes. The kit has no layout for its ``fakeram`` and ``fakeregfile``
+       macros, so they appear as empty cells of their LEF size.
+   * - LEF
+     - revision
+     - Outline, pins and obstructions on M1 to M7.
+   * - Liberty
+     - corner
+     - Timing model of ``qse_top`` at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C).
+       Paths through the macros rest on their typical-only Liberty and are estimates.
+   * - netlist
+     - revision
+     - Verilog of ``qse_top`` and ``qse_lane``, with the scan chains stitched.
+   * - SPEF
+     - corner
+     - Parasitics of the routed top and of the lane.
+   * - SDC
+     - mode
+     - Constraints for ``func`` and ``shift``.
+   * - pin and timing summary
+     - revision
+     - Pin coordinates and layers, and the slack of every port path at each corner and mode.
+
+
+Pins and keep-out
+=================
+
+The pins of each interface lie on one edge, as listed in BENUE-QSE Specification, section Floorplan and clocking.
+The south edge has no signal pins. The block was timed in the environment below, with every input driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay (``func``)
+   * - ``prc_valid``, ``prc_data``, ``prc_ready``
+     - west
+     - ``clk``
+     - 650 ps
+   * - ``gw_valid``, ``gw_data``, ``gw_ready``
+     - east
+     - ``clk``
+     - 450 ps
+   * - ``ring_in``, ``ring_out``
+     - north
+     - ``ring_clk``
+     - 2.0 ns
+   * - all other ports
+     - west, east or north
+     -
+     - 40% of the clock period, in ``func`` and ``shift``
+
+Pricing drives ``prc_data`` and ``prc_valid`` without a register and takes ``prc_ready`` without one, so the block
+has them straight into and out of flops. The neighbours must not add logic on these paths beyond their budgets.
+
+In revision A no west, east or clock pin lies within 12 um of the north edge, which keeps them at least 2 um clear
+of the strip that revision B cedes. In revision B the north 10 um belong to the risk gate, and the block has no
+cell, wire or pin there.
+
+
+Clocks and resets
+=================
+
+``clk`` (1.0 GHz) enters at the west edge and ``ring_clk`` (250 MHz) at the north edge. They are asynchronous to
+each other, and the block synchronizes everything that crosses between them. The ring needs ``clk`` at no less than
+the ratio to ``ring_clk`` that BENUE-QSE Specification derives in section Sizes and margins. The clock sources are
+assumed to add 30 ps setup and 8 ps hold uncertainty.
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously. Each must be held for
+its minimum length and ``ring_in`` must stay idle around a reset, as BENUE-QSE Interface specifies in section
+Resets. After ``rst_n`` the block clears its memories for 256 cycles and keeps ``prc_ready`` low until done, and the
+risk gate must write the class ranges again before any strike is requoted.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - 1 to shift, 0 in mission mode
+   * - ``test_mode``
+     - 1 in test, 0 in mission mode. With ``scan_en`` it holds every clock gate open.
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - chains 0 to 2, ``clk`` domain, each passing through the two chains of several lanes and through the top's
+       own ``clk`` flops
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - chain 3, ``ring_clk`` domain, the ``ring_clk`` flops of the ring head
+
+In shift mode both ``scan_en`` and ``test_mode`` are 1, and both clocks run at 100 MHz from their pins. Every flop
+of the block is a scan flop on a chain of its own clock domain. The chains are stitched by location after
+placement. In mission mode ``scan_en`` and ``test_mode`` must be
+tied to 0.
+
+
+Power
+=====
+
+The block's supply pins are its ``VDD`` and ``VSS`` stripes on M7. The top grid on M6 and M7 reaches the lanes on
+their M5 supply pins. The static IR drop inside the block is at most 3% of the supply, 1.2% in the lanes and 1.8% in
+the top, measured from the M7 stripes, so the drop of the chip grid to those stripes adds to it. Each SRAM is
+assumed to draw 2 mW (80 mW for all 40). The power of the logic comes from the workload activity at sign-off.
+
+
+Reading the ring
+================
+
+The risk gate sends frames on ``ring_in`` and receives every frame back on ``ring_out`` in the same order. A frame
+is a header, an address and its data bytes, most significant first, followed by at least one idle byte (0x00).
+A write comes back unchanged as its acknowledgement, and a read comes back with the data filled in. Formats and
+registers are given in BENUE-QSE Interface, section Ring.
+
+.. list-table:: Example frames (``x`` is any byte)
+   :header-rows: 1
+   :widths: 34 32 34
+
+   * - Access
+     - Sent
+     - Returned data
+   * - engine ready (top register 2)
+     - B8 02 x x x x
+     - 00 00 00 01 once every lane is ready
+   * - refused count (top register 1)
+     - B8 01 x x x x
+     - 00 00, then the count
+   * - clear the refused count
+     - 78 01 00 00 00 00
+     - unchanged
+   * - exposure of class 5, first part
+     - B8 94 x x x x
+     - D[5][47:16], and a snapshot is taken
+   * - exposure of class 5, second and third parts
+     - B8 95 x x x x, then B8 96 x x x x
+     - {D[15:0], V[47:32]}, then V[31:0]
+   * - curve row of class 3, expiry 1, to every lane
+     - 4F 07 and 32 data bytes
+     - unchanged
+   * - class range of class 7 in lane 2
+     - 62 07 01 first split last
+     - unchanged
+   * - lane number of lane 5
+     - B5 00 x x x x
+     - 00 00 00 05
+
+A full 96-bit exposure of a class is read with its three registers in the order shown, with no other exposure read
+between them. D is then the first word followed by the upper half of the second, and V the lower half of the second
+followed by the third. The echo of a frame starts about 20 ``ring_clk`` cycles after its last byte (estimate). A
+frame whose echo does not come back was cut by a reset and is sent again.
+
+A table write starts no requote. The curve, fee and class range rows of a class are written before traffic for that
+class, or followed by an update of the class, so that its quotes use them.
+
+
+Revision B
+==========
+
+Revision B changes only the top's layout. The north row of lanes moves 10 um south, and the die loses the north
+10 um. The pins ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]`` and ``ring_out[7:0]`` move 10 um south at unchanged
+x positions. Every west, east and south pin keeps its coordinates, and a script compares them with revision A. The
+views, port budgets and timing environment are the same as in revision A.

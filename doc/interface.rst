@@ -1,0 +1,734 @@
+===================
+BENUE-QSE Interface
+===================
+
+This document specifies what is seen at the ports of ``qse_top`` and ``qse_lane`` and at the registers that the
+ring reaches. The design and its cycle budget are described in BENUE-QSE Specification.
+
+
+Top ports
+=========
+
+``LANES`` is 8 unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 7 12 61
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``prc_valid``
+     - in
+     - 1
+     - ``clk``
+     - west transaction valid, straight into a flop
+   * - ``prc_data``
+     - in
+     - 128
+     - ``clk``
+     - west transaction, straight into flops
+   * - ``prc_ready``
+     - out
+     - 1
+     - ``clk``
+     - west ready, straight from a flop
+   * - ``gw_valid``
+     - out
+     - 1
+     - ``clk``
+     - quote valid, straight from a flop
+   * - ``gw_data``
+     - out
+     - 112
+     - ``clk``
+     - quote, straight from flops
+   * - ``gw_ready``
+     - in
+     - 1
+     - ``clk``
+     - gateway ready, straight into flops
+   * - ``ring_in``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring bytes in
+   * - ``ring_out``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring bytes out, straight from flops
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, which holds every clock gate open while ``scan_en`` is high
+   * - ``scan_in``
+     - in
+     - 4
+     -
+     - scan chains 0 to 2 in the ``clk`` domain (through the lanes), chain 3 in the ``ring_clk`` domain
+   * - ``scan_out``
+     - out
+     - 4
+     -
+     - scan chain outputs, tied to 0 in the RTL and connected when the flow stitches the chains
+
+
+West transactions
+=================
+
+A transaction is transferred in a cycle in which ``prc_valid`` and ``prc_ready`` are both high. That cycle is
+cycle 0 for every latency. The engine places no rule on ``prc_valid`` or ``prc_data`` in other cycles.
+
+.. list-table:: ``prc_data[127:0]``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 127:126
+     - op: 0 theo update, 1 fill, 2 and 3 reserved (refused)
+   * - 125:114
+     - strike, unsigned, global strike number
+   * - 113:109
+     - class (theo update only)
+   * - 108:80
+     - reserved, ignored
+   * - 79:64
+     - theo, unsigned 16, price units (theo update only)
+   * - 63:48
+     - delta, signed 16 (theo update only)
+   * - 47:32
+     - vega, signed 16 (theo update only)
+   * - 31:16
+     - reserved, ignored
+   * - 15:0
+     - quantity, signed 16, positive when bought (fill only)
+
+A transaction with op 2 or 3, or with a strike at or above 256 x ``LANES``, is refused. It completes its handshake,
+is dropped, and increments the refused counter (top register 1), which saturates at 16'hFFFF. It changes nothing
+else. Any other transaction goes to lane strike mod ``LANES`` at local index strike div ``LANES``.
+
+``prc_ready`` can fall in any cycle. It is low during ``rst_n`` and until every lane's walker has finished, and it
+is also lowered so that an accepted transaction reaches the spine register by cycle 9 (BENUE-QSE Specification,
+section Latency budget).
+
+
+East quotes
+===========
+
+A quote is transferred in a cycle in which ``gw_valid`` and ``gw_ready`` are both high. While ``gw_valid`` is high
+and ``gw_ready`` low, ``gw_valid`` and ``gw_data`` hold. ``rst_n`` is the one exception, and clears ``gw_valid``.
+``gw_data`` is defined only while ``gw_valid`` is high.
+
+.. list-table:: ``gw_data[111:0]``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 111:100
+     - strike, global number (local index x ``LANES`` + lane)
+   * - 99:95
+     - class
+   * - 94
+     - first: 1 for the priority quote of a class broadcast, else 0
+   * - 93:78
+     - bid, unsigned 16
+   * - 77:62
+     - ask, unsigned 16
+   * - 61:46
+     - sequence number, the count of quotes transferred since ``rst_n``, wrapping at 16 bits (the first quote
+       after reset carries 0)
+   * - 45:0
+     - reserved, driven 0
+
+
+Exposure and quote arithmetic
+=============================
+
+The model must match this arithmetic bit for bit.
+
+Stored state
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Memory
+     - Layout
+   * - ``u_theo_ram``
+     - one 64-bit row per local index: [63:48] theo (unsigned 16), [47:32] delta (signed 16), [31:16] vega
+       (signed 16), [15:11] class, [10:0] 0
+   * - ``u_pos_rf``
+     - signed 32-bit position, two strikes per word: word index[7:1], even index in [31:0], odd index in [63:32]
+   * - ``u_quote_rf``
+     - last quote {bid[31:16], ask[15:0]}, packed like the positions. The invalid quote {16'hFFFF, 16'h0000} is
+       never computed.
+
+Exposure change
+---------------
+
+R is the strike's theo row and P its position, both as they stand before the transaction.
+
+::
+
+   fill, quantity q
+     dD    = q * R.delta                    exact, sign-extended to 48 bits
+     dV    = q * R.vega
+     class = R.class
+     P'    = sat32(P + q)                   clamped to [-2^31, 2^31 - 1]
+     the theo row is unchanged
+
+   theo update, class c, theo t, delta d, vega v
+     dD    = P * (d - R.delta)              17-bit signed difference, product exact in 48 bits
+     dV    = P * (v - R.vega)
+     class = c
+     R'    = {t, d, v, c, 11'b0}
+     the position is unchanged
+
+Every transaction that is not refused produces exactly one exposure change (class, dD, dV), also when it is zero,
+and therefore one broadcast of its class. A strike's class is configuration. If a theo update moves a strike that
+holds a position to another class, the exposure already counted stays in the old class. This is documented
+behaviour and is not checked.
+
+Class exposure
+--------------
+
+::
+
+   D[c] = sat48(D[c] + dD)                  clamped to [-2^47, 2^47 - 1], 0 after rst_n
+   V[c] = sat48(V[c] + dV)
+   Ds   = sat16(D[c] >>> 16)                arithmetic shift first, then clamp to [-32768, 32767]
+   Vs   = sat16(V[c] >>> 16)
+
+The broadcast carries (c, Ds, Vs). Every lane writes it into entry c of its class exposure table (32 entries of
+Ds and Vs, 0 after ``rst_n``), whether or not the class has a range in that lane.
+
+Requote
+-------
+
+Local strike i is requoted for the scheduler's class c, not for the class in its theo row.
+
+::
+
+   e       = (i >= split[c]) ? 1 : 0        from the class range table
+   T       = theo RAM[i].theo
+   K       = curve RAM[2c + e]              256 bits, segment j (0..7) in K[32j+31:32j]
+   b_j     = segment[31:20]                 breakpoint, signed 12
+   base_j  = segment[19:10]                 signed 10
+   slope_j = segment[9:0]                   signed 10
+   F       = fee RAM[2c + e]                fee [27:22], w0 [21:16], w1 [15:10], band [9:4],
+                                            tick_lo [3:2], tick_hi [1:0], all unsigned (ticks as log2)
+   X       = Ds >>> 4                       signed 12, Ds from the lane's class exposure table
+   k       = highest j in 1..7 with X >= b_j (signed), else 0
+   offset  = X - b_k                        signed 13
+   prod    = slope_k * offset               signed 23
+   skew    = sat16((base_k <<< 4) + (prod >>> 6))
+   A       = min(|Vs|, 32767)
+   hw      = w0 + ((w1 * A) >> 10)          unsigned, at most 12 bits
+   center  = T - skew                       signed 18
+   bid_raw = center - hw - fee              signed 20
+   ask_raw = center + hw + fee              signed 20
+   tb      = (bid_raw >= band * 1024) ? tick_hi : tick_lo
+   ta      = (ask_raw >= band * 1024) ? tick_hi : tick_lo
+   bid_r   = bid_raw with its low tb bits cleared              rounds toward minus infinity
+   ask_r   = (ask_raw + 2^ta - 1) with its low ta bits cleared  rounds toward plus infinity
+   bid     = clamp(bid_r, 0, 65535)
+   ask     = clamp(ask_r, 0, 65535)
+
+The quote is moved if (bid, ask) differs from the newest last quote of the strike, which is the register file
+entry or a newer quote of the strike still in the pipe. Only a moved quote is written to ``u_quote_rf`` and sent.
+
+The exposure that a strike uses is read at one fixed stage of the requote pipe, which the ports do not show. A
+quote is therefore correct if it equals the model's result for any exposure value that its class held from 128
+cycles before the quote left the east port up to that cycle. In addition:
+
+* Once traffic stops and the engine is idle, the last quote sent for every strike of every configured class equals
+  the model's result with the final exposure.
+* No quote repeats the previous quote sent for its strike since the last ``rst_n``.
+
+
+Ring
+====
+
+Frames
+------
+
+``ring_in`` and ``ring_out`` carry one byte per ``ring_clk`` cycle. The byte 0x00 is the idle byte between frames.
+A frame is a header byte, an address byte and N data bytes in consecutive cycles, followed by at least one idle
+byte. Data bytes are sent most significant first.
+
+.. list-table:: Header byte
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 7:6
+     - op: 1 write, 2 read, 0 idle byte. Op 3 is reserved, and a header with op 3 is treated as an idle byte, so
+       the frame is not accepted.
+   * - 5:4
+     - target
+   * - 3:0
+     - node: 0 to ``LANES`` - 1 a lane, 8 the top, 15 every lane (writes only)
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 10 16 8 28 38
+
+   * - Target
+     - Name
+     - N
+     - Address
+     - Data
+   * - 0
+     - curve row
+     - 32
+     - row 0 to 63 (class x 2 + expiry)
+     - the 256-bit row, segment 7 first
+   * - 1
+     - fee row
+     - 4
+     - row 0 to 63 (class x 2 + expiry)
+     - {4'b0, fee row[27:0]}
+   * - 2
+     - class range
+     - 4
+     - class 0 to 31
+     - {7'b0, valid, first, split, last}
+   * - 3
+     - status register
+     - 4
+     - register number
+     - 32-bit register
+
+Every frame comes back on ``ring_out`` in order, after passing every lane. A write returns unchanged as its
+acknowledgement. A read returns with its data bytes replaced by the data of the addressed node. A frame addressed to
+no node, to a target or register number that the node does not have, or to a row or class beyond the table, returns
+unchanged and changes nothing. A read with node 15 returns unchanged. A write to a read-only register changes nothing.
+A write with node 15 is done by every lane and returns once.
+
+The risk gate must keep first <= split <= last + 1 in every class range it writes, because the engine does not check
+it. The class range of a lane and the class field that theo updates write into the strikes of that lane must agree,
+since the range decides which strikes are requoted and the row decides where exposure is booked.
+
+Registers
+---------
+
+The top registers are node 8, target 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Register
+     - Access
+     - Content
+   * - 0x00
+     - read
+     - {8'd0, ``LANES``\ [7:0], 16'h0001 (version)}
+   * - 0x01
+     - read, write clears
+     - {16'd0, refused count}
+   * - 0x02
+     - read
+     - {31'd0, ready}, where ready is 1 once the walker has finished in every lane
+   * - 0x80 + 4c
+     - read
+     - D[c][47:16], and a snapshot of D[c] and V[c] taken in the same cycle
+   * - 0x81 + 4c
+     - read
+     - {D_snap[15:0], V_snap[47:32]}
+   * - 0x82 + 4c
+     - read
+     - V_snap[31:0]
+   * - 0x83 + 4c
+     - read
+     - {27'd0, c}
+
+The snapshot is one pair of registers shared by all classes. Registers 0x81 + 4c and 0x82 + 4c return the snapshot
+of the most recent 0x80 + 4c read of any class, so a full 96-bit reading of class c reads 0x80 + 4c first. The
+snapshot is 0 after ``rst_n``.
+
+Each lane has targets 0, 1 and 2 for read and write, and one status register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Register
+     - Access
+     - Content
+   * - 0x00
+     - read
+     - {29'd0, ``lane_id``}
+
+Inside the block
+----------------
+
+Inside the block the ring runs on ``clk`` from the ring master in the ring head through lane 0 to lane
+``LANES`` - 1 and back to the master. Each node registers the ring, so every node adds one cycle.
+
+.. list-table:: Lane ring symbol ``{ctl[1:0], byte[7:0]}``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - ctl
+     - Meaning
+   * - 0
+     - idle
+   * - 1
+     - header byte, start of a frame
+   * - 2
+     - body byte (address or data)
+   * - 3
+     - abort
+
+On the ``ring_clk`` side the ring head frames ``ring_in`` and writes each frame byte with a start flag into an
+asynchronous FIFO of depth 8 toward ``clk``. The master injects the bytes into the lane ring, at most one every four
+``clk`` cycles, so that a node has at least four cycles between bytes for a memory read. It injects a byte only
+while the return FIFO has room for every byte in flight. Returning bytes go into a second asynchronous FIFO of depth
+8 toward ``ring_clk``, and the master replaces the data of top register reads on the way. The ``ring_clk`` side
+starts a frame on ``ring_out`` only when four of its bytes, or its last byte, are buffered, and then sends it in
+consecutive cycles.
+
+After ``ring_rst_n`` ends, alone or with ``rst_n``, the master sends one abort symbol around the lane ring before
+any frame. Each node drops a partial frame on the abort and passes the abort on. The master drops every returning
+byte until its abort has come back.
+
+
+Lane ports
+==========
+
+All signal pins of ``qse_lane`` lie on its spine-facing edge. Every output comes from a flop. The cycle of each
+event at these pins is given in BENUE-QSE Specification, section Latency budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 71
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous active-low reset from a spine flop, in the same cycle in every lane
+   * - ``lane_id``
+     - in
+     - 3
+     - lane number, tied at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_in``
+     - in
+     - 2
+     - two scan chains
+   * - ``scan_out``
+     - out
+     - 2
+     - two scan chains, tied to 0 in the RTL
+   * - ``upd_valid``
+     - in
+     - 1
+     - transaction for this lane, with no ready (the steering spaces transactions)
+   * - ``upd_theo``
+     - in
+     - 1
+     - 1 for a theo update, 0 for a fill
+   * - ``upd_index``
+     - in
+     - 8
+     - local index
+   * - ``upd_data``
+     - in
+     - 53
+     - theo update {class[52:48], theo[47:32], delta[31:16], vega[15:0]}, or fill quantity in [15:0] with the
+       rest 0
+   * - ``exp_valid``
+     - out
+     - 1
+     - exposure change, exactly ``LAT_EXP`` = 6 cycles after ``upd_valid`` for every transaction
+   * - ``exp_class``
+     - out
+     - 5
+     - class of the change
+   * - ``exp_delta``
+     - out
+     - 48
+     - dD
+   * - ``exp_vega``
+     - out
+     - 48
+     - dV
+   * - ``cls_valid``
+     - in
+     - 1
+     - class broadcast
+   * - ``cls_class``
+     - in
+     - 5
+     - class
+   * - ``cls_delta``
+     - in
+     - 16
+     - Ds
+   * - ``cls_vega``
+     - in
+     - 16
+     - Vs
+   * - ``qt_valid``
+     - out
+     - 1
+     - quote offered
+   * - ``qt_first``
+     - out
+     - 1
+     - the offered quote is the priority entry
+   * - ``qt_index``
+     - out
+     - 8
+     - local index
+   * - ``qt_class``
+     - out
+     - 5
+     - class
+   * - ``qt_bid``
+     - out
+     - 16
+     - bid
+   * - ``qt_ask``
+     - out
+     - 16
+     - ask
+   * - ``qt_ready``
+     - in
+     - 1
+     - the quote leaves the lane in a cycle with ``qt_valid`` and ``qt_ready`` high
+   * - ``rn_in``
+     - in
+     - 10
+     - lane ring symbol in
+   * - ``rn_out``
+     - out
+     - 10
+     - lane ring symbol out
+   * - ``lane_rdy``
+     - out
+     - 1
+     - 1 once the walker has finished after reset
+
+The preempting strike of a broadcast issues one cycle after ``cls_valid`` at the lane pins and reads the memories
+one cycle later, in every lane.
+
+
+Concurrent requests
+===================
+
+The table gives the outcome wherever two requests can meet on one strike, class, memory port or FIFO. The
+scheduling rules that it refers to are those of BENUE-QSE Specification, section Requote scheduling and quote order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - two transactions on one strike in consecutive cycles
+     - Each sees the full effect of the one before it. A second fill reads the position that the first wrote
+       (forwarded), and a theo update after a fill multiplies the position after the fill. The two exposure changes
+       reach the accumulator in the same order, one cycle apart.
+   * - theo update, then a transaction for the same lane
+     - The steering holds the second transaction for one cycle. On the same strike it reads the new row, so a fill
+       uses the new delta and vega and is booked to the new class.
+   * - a transaction whose theo RAM access would meet a reserved preempting read
+     - The steering holds it, and every later transaction with it, until its access falls in a free cycle.
+       ``prc_ready`` may fall. No transaction is lost.
+   * - preempting read against an update access in one lane
+     - Cannot happen, because the steering reserves the slot of every preempting read.
+   * - two exposure changes of one class in consecutive cycles
+     - The accumulator adds both in order, and two broadcasts follow one cycle apart, each with the running total.
+   * - broadcast for a class whose pass is in progress
+     - The first strike issues at once. The pass keeps its end, and the class becomes pending again. Strikes of the
+       pass that read the exposure after the table entry is written use the new value.
+   * - broadcast for a class that is pending but has no pass in progress
+     - The first strike issues at once, and the class stays pending for one pass.
+   * - broadcast with no pass in progress and no class pending
+     - The pass of the class starts at once, and the first strike is its first issue.
+   * - broadcast for a class with no valid range in the lane
+     - The lane writes its class exposure table and issues nothing.
+   * - moved first quote while the priority entry is occupied
+     - The quote is discarded and writes nothing. The pending pass of the class sends it.
+   * - kept priority quote while the FIFO holds older quotes of the same strike
+     - The older FIFO entries are removed, and the priority quote leaves first.
+   * - pass strike and preempting strike of one strike in the pipe together
+     - Each compares with the newest quote ahead of it. No quote of the strike leaves after a newer one.
+   * - two or more lanes offering a priority quote in one cycle
+     - The merge sends one of them, chosen round-robin among those lanes. The others keep their entries.
+   * - priority quote in one lane, FIFO quotes in others
+     - The priority quote is sent first.
+   * - ring node access against a pass strike
+     - The ring node takes the memory cycle, and the pass strike issues in a later free cycle.
+   * - ring node access against an update access or a preempting read
+     - The ring node waits for a free cycle.
+   * - ring write to a curve, fee or class range entry of a class that is being requoted
+     - The order is free. A strike uses the old or the new content. A table write starts no requote, so a class
+       reflects the new content after its next broadcast.
+   * - two ring frames
+     - They are served one after the other in order. A read after a write of the same entry returns the written
+       data.
+   * - class exposure read (0x80 + 4c) in the cycle in which the accumulator adds a change of class c
+     - The order is free. The snapshot contains every change added in earlier cycles and may or may not contain
+       the change of that cycle.
+   * - refused transaction in the cycle in which a ring write clears the refused counter
+     - The order is free. The count after the clear is 0 or 1.
+   * - walker and ring accesses
+     - They are independent, because the walker does not use the curve, fee or class range tables.
+   * - ``gw_ready`` low while a quote is offered
+     - The quote holds. Pass strikes stop when the FIFO credits run out. Preempting strikes go on, and their moved
+       quotes are discarded while the priority entry is full.
+   * - ring frame arriving during a reset
+     - Its bytes are dropped and it returns no echo.
+
+
+Resets
+======
+
+``rst_n`` resets the whole ``clk`` domain. ``ring_rst_n`` resets only the ring head and, through the abort, the
+partial frames in the lane ring. Either reset clears both pointers of both FIFOs in the ring head and holds both of
+its sides idle until both resets have ended, each as synchronized into that side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Minimum assertion
+     - Reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - The two-stage synchronizer takes up to three ``clk`` cycles, the spine forwards the reset to the lanes
+       through a register, and every flop must then see at least one cycle of reset. The ring head's ``ring_clk``
+       side must see the reset through its own synchronizer, which takes up to three ``ring_clk`` cycles, and hold
+       it for one more. At the nominal clocks both parts are 16 ns. In shift mode both clocks run at 100 MHz, and
+       the ``clk`` part decides.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The ``ring_clk`` synchronizer takes up to three cycles, and the ``ring_clk`` side must then be in reset for
+       one cycle. The ``clk`` side sees the reset through its synchronizer within three ``clk`` cycles.
+   * - both
+     - each its own minimum
+     - The ring head stays idle until both have ended, and the abort follows.
+
+The gray-pointer synchronizers have no reset. Both sides stay idle until both resets have ended, so the cleared
+pointers pass the synchronizers before either side moves.
+
+.. list-table:: Ports during and after a reset
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Port
+     - During ``rst_n``
+     - After ``rst_n``
+     - During ``ring_rst_n`` alone
+     - After ``ring_rst_n`` alone
+   * - ``prc_ready``
+     - 0
+     - 0 until every lane's walker has finished (256 cycles after the lanes leave reset), then as usual
+     - unaffected
+     - unaffected
+   * - ``gw_valid``
+     - 0, and quotes in flight are lost
+     - 0 until the first quote, whose sequence number is 0
+     - unaffected
+     - unaffected
+   * - ``ring_out``
+     - 0x00, and a frame being sent is cut
+     - 0x00 until the next echo
+     - 0x00, and a frame being sent is cut
+     - 0x00 until the next echo
+   * - ``ring_in``
+     - ignored
+     - ignored for four ``ring_clk`` cycles
+     - ignored
+     - ignored for four ``ring_clk`` cycles
+
+The sender must keep ``ring_in`` at 0x00 while either reset is asserted and for the first four ``ring_clk`` cycles
+after the later of the two ends. A header in any later cycle starts a frame. A frame that starts earlier is not
+accepted, and its later bytes can be taken as a new frame.
+
+After ``rst_n`` every flop with a reset holds its reset value, and the walker clears the theo rows and positions
+and invalidates the last quotes. The class exposure, the lane class exposure tables, the refused count, the
+snapshot and the sequence number are 0. No class is pending and no pass runs. The class range valid bits are 0, so
+no strike is requoted until the risk gate writes the class ranges again. The curve and fee rows keep their
+contents. A frame in the lane ring is lost and returns no echo.
+
+``ring_rst_n`` alone does not disturb the west and east ports or the requotes, and the lane tables and top
+registers keep their contents. A frame cut by a ring reset returns no echo. It may still have taken effect if all
+its bytes had reached its node, so the risk gate resends it. Every ring access can be repeated without harm.
+
+
+Figures
+=======
+
+The workload run of the testbench prints ``FIGURE lanes``, ``FIGURE requote_cycles`` and
+``FIGURE fill_to_quote_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``fill_to_quote_cycles``
+     - cycles from cycle 0 of a transaction to the first strike of its class leaving the compare stage of the
+       requote pipe, worst case over the workload
+     - 28
+   * - ``requote_cycles``
+     - cycles from the broadcast register of a class update to the last strike of a 256-strike class leaving the
+       compare stage, with no other updates
+     - 32 x 8 / ``LANES``
+
+On an idle engine with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.

@@ -1,0 +1,512 @@
+=======================
+BENUE-QSE Specification
+=======================
+
+BENUE-QSE is the quote width and skew engine of the options market-making ASIC. It takes theo updates and fills
+from pricing at the west edge, keeps the delta and vega exposure of 32 option classes, and sends moved quotes to
+the exchange gateway at the east edge. Every change of a class exposure requotes every strike of that class. The
+risk gate at the north edge loads the skew curves, fees and class ranges and reads the exposure through a byte-wide
+register ring. The engine runs at 1.0 GHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
+
+The engine consists of one top level, ``qse_top``, and one hardened lane partition, ``qse_lane``, which is placed
+``LANES`` times. ``LANES`` is 8 by default, and 6 and 7 are accepted. Each lane owns 256 strikes, striped by strike
+number. Strike *s* belongs to lane *s* mod ``LANES`` at local index *s* div ``LANES``. A class of 256 consecutive
+strikes therefore has 32 strikes in each of eight lanes. Ports, field formats, registers and the exact arithmetic
+are given in BENUE-QSE Interface.
+
+
+Data flow
+=========
+
+In normal operation a transaction passes through the engine as follows.
+
+1. The west port registers a transaction (a theo update or a fill for one strike). The steering finds the owning
+   lane and local index with a constant divider, refuses a reserved operation or a strike at or above
+   256 x ``LANES``, and sends the transaction along the spine to the lane's update port. That port has no ready,
+   because the steering spaces the transactions.
+2. The lane's exposure update unit reads the strike's theo row and position, computes the exposure change, writes
+   back, and returns the class and the delta and vega changes to the spine. Every transaction takes exactly six
+   cycles from the lane's update pins to its exposure pins. Back-to-back transactions on one strike are forwarded.
+3. The class accumulator in the spine center adds the change to the class exposure in one cycle, and the broadcast
+   register sends the new exposure, scaled to 16 bits, to every lane.
+4. Each lane stores the exposure in its class exposure table, issues the class's first strike at once and marks
+   the class pending. A pass then requotes every strike of the class. For each strike the requote pipe reads the
+   theo row, the class's curve and fee rows and the last quote, computes the skew and half-width, rounds the bid
+   down and the ask up to the tick, and keeps the quote only if it moved.
+5. A moved quote waits in the lane's output FIFO, or in the lane's single priority entry if it came from the first
+   strike. The quote merge at the east end of the spine sends one quote per cycle to the gateway.
+
+Exposure changes reach the accumulator in steering order, at most one per cycle, with no arbitration. Each lane
+issues one strike per cycle, so a class of 256 strikes takes 256 / ``LANES`` issue cycles per lane. The east port
+sends at most one quote per cycle for the whole engine.
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 30 35
+
+   * - Level
+     - Module
+     - Sign-off configuration
+     - Limits
+   * - lane partition
+     - ``qse_lane``
+     - ``signoff/qse_lane.toml``
+     - ``signoff/qse_lane.limits.toml``
+   * - top
+     - ``qse_top``
+     - ``signoff/qse_top.toml``
+     - ``signoff/qse_top.limits.toml``
+   * - revision B top
+     - ``qse_top``
+     - ``signoff/qse_top_revb.toml``
+     - ``signoff/qse_top.limits.toml`` with its own targets and a frozen table
+
+The cell counts below are planning estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 60 14
+
+   * - Unit
+     - Level
+     - Function
+     - Planned cells (estimate)
+   * - west input
+     - top
+     - registers ``prc_*`` at the pins, skid FIFO, ``prc_ready`` from a flop
+     - 1,000
+   * - steering
+     - top
+     - strike to lane and index (divide by ``LANES``), theo RAM slot reservation, spine registers to the lanes
+     - 1,500
+   * - class accumulators
+     - top
+     - 32 classes of delta and vega, 48-bit signed saturating, in flops, one-cycle read, add and write
+     - 5,000
+   * - class broadcast
+     - top
+     - broadcast register and fan-out registers to every lane
+     - 1,000
+   * - quote merge
+     - top
+     - round-robin merge of the lanes, east output register
+     - 2,500
+   * - ring head
+     - top
+     - ``ring_clk`` framing, asynchronous FIFOs each way, ring master, top registers
+     - 1,000
+   * - exposure update
+     - lane
+     - read, modify and write of theo row and position, two multipliers, forwarding
+     - 6,000
+   * - requote scheduler
+     - lane
+     - class exposure table, class range table, pending bits, pass state, FIFO credits
+     - 3,500
+   * - requote pipe
+     - lane
+     - segment select, slope multiply, half-width, tick rounding, moved-quote compare with forwarding
+     - 9,000
+   * - output FIFO and ring node
+     - lane
+     - 32-entry quote FIFO, priority entry, ring node with table access
+     - 3,500
+
+The planned total is 8 x 22,000 + 12,000 = 188,000 cells.
+
+**Synthesized cell counts: to be replaced by the first synthesis.**
+
+Two units set the timing. The class accumulator is a loop that cannot be pipelined, because back-to-back changes of
+one class must see each other. Its 32:1 read multiplexer, 48-bit saturating add and write decode are estimated at
+770 ps in LVT cells and 1,000 ps in RVT cells at the slow corner, so the loop is built from LVT cells and needs no
+SLVT. SLVT cells stay at or below 35% of all cells. The lane multipliers use radix-4 Booth recoding, a carry-save
+tree and a carry-lookahead final adder, as in the paper on an efficient 128-bit MAC for an RSA crypto-processor
+(section IV, MAC unit design), pipelined over two stages.
+
+
+Implementation rules
+====================
+
+* The RTL is hand-written Verilog-2005 (plain ``module``, ``always @(posedge clk)``, ``reg`` and ``wire``), one
+  module per file named after the module, in ``rtl/``, with one statement per line. It contains no ``initial``,
+  system task, ``ifdef`` or ``translate_off``. Assertions live only in the testbench.
+* Each clock domain uses one rising-edge clock. A flop has a synchronous active-high reset named ``reset`` or no
+  reset, and wide data flops preferably have none. There is no asynchronous reset anywhere.
+* ``LANES`` is a parameter of ``qse_top`` only. The lane has no parameter that the top overrides (``lane_id`` is a
+  port), and its index widths are fixed at 256 strikes and an 8-bit local index.
+* Clock gates are instantiated only through ``qse_clock_gate`` (cell ``ICGx1_ASAP7_75t_R``, pins ``ENA``, ``SE``,
+  ``CLK`` and ``GCLK``), and synchronizers only through ``qse_sync`` (two flops, parameter ``WIDTH``) and
+  ``qse_reset_sync``.
+* Every macro sits behind its wrapper, whose flops drive the macro's address, data and control pins directly.
+* Every stage fits 1.0 GHz at the slow corner, which allows roughly 14 to 18 gate levels and no adder wider than
+  24 bits plus a multiplexer. The accumulator's 48-bit add is the one exception.
+* Lane inputs are registered at the lane boundary unless a fixed latency in this specification needs otherwise,
+  and every lane output comes from a flop.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 48
+
+   * - Clock
+     - Source pin
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - west edge
+     - 1.0 ns
+     - 10.0 ns
+     - everything except the ``ring_clk`` side of the ring head
+   * - ``ring_clk``
+     - north edge
+     - 4.0 ns
+     - 10.0 ns
+     - ring head framing and its FIFO pointers
+
+The two clocks are asynchronous. Their only crossing is the pair of asynchronous FIFOs in the ring head (gray
+pointers, ``qse_sync`` synchronizers, depth 8). The lanes have ``clk`` alone, and the lane ring runs on ``clk``.
+Setup is checked at the slow corner and hold at the slow and fast (FF, 0.77 V, 0 C) corners, with 30 ps setup and
+8 ps hold uncertainty and 5% on-chip variation.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low at the pins. Each is synchronized by a two-flop
+``qse_reset_sync`` and used synchronously by every flop that has a reset, because the ASAP7 scan flops have no
+asynchronous reset. The lanes receive a synchronous active-low ``rst_n`` from one spine flop, in the same cycle in
+every lane. After ``rst_n`` a walker in each lane clears the theo RAM and the positions and invalidates the last
+quotes, so that positions and class exposure start consistent. The minimum lengths and what each reset does alone
+are given in BENUE-QSE Interface, section Resets.
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and ``test_mode`` are high, both clocks run at
+100 MHz from their pins, every flop is a scan flop on a chain of its own clock domain, and every clock gate is held
+open through its test enable.
+
+
+Memories
+========
+
+Each lane holds five macros, 40 in all at eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 28 36
+
+   * - Instance
+     - Macro
+     - Contents
+     - Accesses
+   * - ``u_theo_ram``
+     - ``fakeram_256x64``, single port
+     - theo, delta, vega and class per strike
+     - update read and write, requote read, walker clear
+   * - ``u_pos_rf``
+     - ``fakeregfile_128x64``
+     - signed position, two strikes per word
+     - update read, masked update write, walker clear
+   * - ``u_quote_rf``
+     - ``fakeregfile_128x64``
+     - last bid and ask, two strikes per word
+     - requote read, masked requote write, walker invalidate
+   * - ``u_curve_ram``
+     - ``fakeram7_64x256``
+     - eight curve segments per class and expiry
+     - requote read, ring read and write
+   * - ``u_fee_ram``
+     - ``fakeram7_64x28``
+     - fees, tick band and width coefficients per class and expiry
+     - requote read, ring read and write
+
+The wrappers are ``qse_ram_theo``, ``qse_rf_pos``, ``qse_rf_quote``, ``qse_ram_curve`` and ``qse_ram_fee``. The kit
+ships no simulation model for the ``fakeram7`` macros and a ``fakeregfile`` model with other ports, so the project
+keeps its own models in ``models/<macro>.v`` with the kit's pin names. The models behave as follows:
+
+* A read is synchronous. Its data appears after the clock edge that samples ``ce_in`` high and ``we_in`` low, and
+  holds until the next read.
+* A write (``ce_in`` and ``we_in`` high) stores ``wd_in``. The register file stores only the bits where
+  ``wmask_in`` is 1.
+* The single-port RAM returns the old data during a write cycle (the macro leaves it undefined).
+* The register file's read and write ports are independent, and a read of the address written in the same cycle
+  returns the old data.
+* Contents start unknown (X in four-state simulation, random in Verilator).
+
+The theo RAM is shared. A fill takes one access and a theo update two (read, then write in the next cycle). The
+preempting read of each broadcast has a fixed slot, and pass strikes use the cycles that remain. After ``rst_n``
+ends the walker owns the theo RAM, the position file and the quote file for 256 cycles, clears theo rows and
+positions to 0 and writes the invalid quote into every quote entry, and then raises ``lane_rdy``. The top holds
+``prc_ready`` low until every lane is ready. Curve, fee and class range contents are not cleared, but the range
+valid bits are flops and are cleared by ``rst_n``. Timing through the macros rests on typical-only Liberty and is
+an estimate.
+
+
+Requote scheduling and quote order
+==================================
+
+Each lane keeps a class range table of 32 entries (valid, and the local indices first, split and last, with
+first <= split <= last + 1), written through the ring. The strikes of a class are numbered in expiry order, so the
+local indices first to split - 1 hold the near expiry and split to last the far one. The curve and fee rows are then
+addressed from the range table without waiting for the theo row. Each lane also keeps a pending bit per class, the
+pass state (active, class, current index, end index), a round-robin pointer, the output FIFO of 32 entries
+(local index, class, bid, ask), one priority entry and the FIFO credits.
+
+The scheduler follows these rules.
+
+1. Every broadcast for a class that has a valid range in the lane issues the class's first strike at once, ahead
+   of the pass in progress and without a FIFO credit. No other strike preempts. The broadcast also sets the class
+   pending.
+2. Pending classes are served round-robin, starting with the next pending class after the one served last, in
+   class order and wrapping. Each gets one full pass from first to last in ascending order, one strike per cycle
+   when issue is allowed. The pending bit is cleared when the pass starts.
+3. A broadcast for the class whose pass is in progress leaves that pass's end unchanged and sets the class pending
+   again, so the class gets another full pass in its turn. Every pending class therefore finishes within two
+   passes over the lane's strikes.
+4. When a broadcast arrives while no pass is in progress and no class is pending, the pass of its class starts at
+   once and the preempting strike is the pass's first issue. A 256-strike class at eight lanes thus takes 32
+   issues per lane.
+5. A pass strike issues only with a FIFO credit (free FIFO entries minus pass strikes in flight) and only in a
+   cycle in which the theo, curve and fee RAMs are free. Update accesses and preempting reads come first, ring node
+   accesses next, and pass strikes take what is left.
+6. A quote is moved if its bid and ask differ from the newest last quote of the strike, which is either the
+   register file entry or a newer quote still in the pipe. A moved quote writes ``u_quote_rf`` and enters the
+   output FIFO, or the priority entry if it came from a preempting strike.
+7. A moved quote of a preempting strike that finds the priority entry occupied is discarded before it writes
+   ``u_quote_rf`` or enters the in-flight compare. Its class is pending, and the pass sends the quote later with a
+   credit. A discarded quote never removes a FIFO entry.
+8. A priority quote that is kept removes every older FIFO entry of the same strike.
+9. A lane offers its priority entry first and otherwise the head of its FIFO. No quote for a strike leaves the
+   lane after a newer quote for the same strike.
+10. The merge serves the lanes that offer a priority quote round-robin, and when none does, the lanes that offer
+    any quote round-robin. One quote leaves the east port per cycle while ``gw_ready`` is high.
+11. A strike uses the class exposure table entry as it stands at one fixed stage of the requote pipe. A broadcast
+    written in the same cycle is forwarded.
+
+The preempting read takes the theo RAM of every lane in the cycle B + 2 of the cycle table below. The steering
+therefore holds any transaction whose own theo RAM access would fall in a cycle reserved by an earlier transaction's
+broadcast. A transaction may enter the spine register in cycle *t* only if no transaction entered it in cycle
+*t* - 9, and a theo update also only if none entered in cycle *t* - 8, since its second access would meet the
+earlier preempting read. After a theo update to lane *L*, no transaction for lane *L* enters in the next cycle.
+Holds keep the steering order, and the whole stream waits behind a held transaction. ``prc_ready`` comes from a
+flop and may be computed ahead, so that an accepted transaction waits as little as possible. The skid FIFO holds at
+least two entries, more if full rate needs them, and no transaction is ever lost.
+
+
+Latency budget
+==============
+
+Cycle 0 is the cycle in which ``prc_valid`` and ``prc_ready`` are both high. In the table, U is the cycle in which
+``upd_valid`` is high at the lane pins and B the cycle in which ``cls_valid`` is high at the lane pins. On an idle
+engine U is cycle 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 20 18
+
+   * - Event
+     - Cycle
+     - Idle engine
+   * - west port flops hold the transaction
+     -
+     - 1
+   * - spine register, ``upd_*`` at the lane pins
+     - U
+     - 2
+   * - lane input register
+     - U + 1
+     - 3
+   * - theo RAM access of the update (a theo update also writes at U + 3)
+     - U + 2
+     - 4
+   * - ``exp_*`` at the lane pins (``LAT_EXP`` = 6 in every lane)
+     - U + 6
+     - 8
+   * - exposure in the spine register at the accumulator, which adds and writes
+     - U + 7
+     - 9
+   * - broadcast register holds the new 48-bit class value
+     - U + 8
+     - 10
+   * - ``cls_*`` at the lane pins (fan-out register computes the 16-bit values)
+     - U + 9 = B
+     - 11
+   * - class input register, preempting issue, class exposure table written at the end of the cycle
+     - B + 1
+     - 12
+   * - preempting read of theo, curve, fee and quote memories in every lane
+     - B + 2
+     - 13
+   * - preempting strike leaves the compare stage, at the latest
+     - B + 10
+     - 21
+   * - priority quote offered on ``qt_*`` from a flop, at the latest
+     - B + 11
+     - 22
+   * - ``gw_valid`` after the spine register, merge and east output register, at the latest
+     - B + 14
+     - 25
+
+``fill_to_quote_cycles`` is the number of cycles from cycle 0 of a transaction to the cycle in which the first
+strike of its class leaves the compare stage of the requote pipe. The workload reports its worst case, which must
+not exceed 28 cycles whatever the backlog. The bound holds because the first strike preempts and needs no FIFO
+credit. On an idle engine with ``gw_ready`` high, a moved first quote must also be at the east port (``gw_valid``)
+by cycle 28.
+
+``requote_cycles`` is the number of cycles from the broadcast register of a class update to the last strike of a
+256-strike class leaving the compare stage, with no other updates. Its limit is 32 x 8 / ``LANES``.
+
+The following figures follow from the table.
+
+* The preempting strike leaves the compare stage at U + 19. The 28-cycle bound therefore needs every accepted
+  transaction in the spine register by cycle 9, so the skid FIFO and the steering holds may delay it by at most
+  seven cycles. ``prc_ready`` is withheld when an accepted transaction could not meet this. Each stage that closure
+  adds between the spine register and the compare stage takes one cycle from that allowance.
+* The slot rule admits at most nine transactions in any 18 consecutive cycles, so the west port sustains at most
+  one transaction every two cycles, in bursts of at most nine.
+* A pass of a 256-strike class issues 256 / ``LANES`` strikes per lane (32 at eight lanes) in consecutive cycles
+  from B + 1. Its last strike leaves the compare stage at B + 41, which makes ``requote_cycles`` 42 at eight lanes
+  with the pipe depth of the table.
+
+
+Floorplan and clocking
+======================
+
+Revision A
+----------
+
+The lanes sit in two rows of four about a horizontal spine. The south row is placed R0 and the north row MX, so
+that every lane's pin edge faces the spine. MX needs a lane height of an even number of 0.27 um rows. All 283
+signal pins of a lane lie on that edge. Inside the lane the macros sit against the far edge and the sides with
+their pins toward the lane's logic. The kit macros have their pins on M4 along their own west edge, so a macro on
+the lane's west side is mirrored (MY).
+
+The spine holds all the top's logic: the west input and steering at its west end, the accumulators and the
+broadcast at its center, the merge and east output at its east end, and the ring head near the ring pins. Every
+channel between lanes and both end strips (east and west) are at most 10 um wide. The north and south strips are
+8 um. The lanes route on M1 to M5 and the top on M1 to M7, crossing the lanes on M6 and M7. Every lane port is
+registered on both sides, so the lane port budgets follow from the placement of the spine registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - west
+     - ``clk``, ``rst_n``, ``prc_valid``, ``prc_data[127:0]``, ``prc_ready``, ``scan_en``, ``test_mode``,
+       ``scan_in[3:0]``
+   * - east
+     - ``gw_valid``, ``gw_data[111:0]``, ``gw_ready``, ``scan_out[3:0]``
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_out[7:0]``
+   * - south
+     - none
+
+No west, east or clock pin lies within 12 um of the north edge.
+
+The clock enters at the west edge. The top's clock tree gives the west port flops a short tap of at most 150 ps at
+the slow corner, balances the spine, and drives each lane's ``clk`` pin early by the lane's own insertion delay,
+taken from its timing model. The east port flops see less than 380 ps of clock latency. The paths from the early
+west port flops into the steering then need a hold budget at the fast corner.
+
+The static IR drop of 3% is shared out as 1.2% inside the lane and 1.8% in the top, since the two drops add. The top
+grid on M6 and M7 lands on the lane's M5 supply pins. Each SRAM is taken at 2 mW.
+
+Revision B
+----------
+
+The risk gate takes a 10 um strip along the full north edge. The RTL and the lane database are frozen. The top
+moves the north row of lanes 10 um south, so the spine shrinks from 41 to 31 um, and re-places and re-routes its
+own cells with buffering and sizing only. The ring pins move 10 um south at unchanged x, and the west, east and
+south pins keep their coordinates. No lane moves east or west, so the channels and end strips stay at most 10 um.
+Revision B has its own sign-off configuration with the same limits, a frozen table and its own targets, and a
+script compares its pins with those of revision A.
+
+
+Sizes and margins
+=================
+
+The figures below are derived from the planning estimates. The lane outline is fixed at RTL freeze from the
+synthesized cell area, and the die is then derived again by the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Figure
+     - Derivation
+     - Value
+   * - lane macro area
+     - 702.2 (theo RAM) + 2 x 280.9 (register files) + 1,556.1 (curve RAM) + 87.8 (fee RAM) um\ :sup:`2`
+     - 2,908 um\ :sup:`2`
+   * - lane cell area (estimate)
+     - 22,000 cells at about 0.123 um\ :sup:`2` each
+     - 2,700 um\ :sup:`2`
+   * - lane area
+     - (2,700 + 2,908) / 0.54
+     - 10,385 um\ :sup:`2`
+   * - lane outline (estimate)
+     - The height of about 90 um is chosen so that the die comes out near 2.2:1 and rounded to an even number of
+       rows (334 of 0.27 um). The width is 10,385 / 90.18 um rounded up to a step of 1.728 um, which stays on the
+       site, M5 and M7 grids. Utilization is 53.7%.
+     - 115.78 x 90.18 um
+   * - lane pin pitch
+     - 115.78 um of spine edge for 283 pins
+     - 0.41 um
+   * - die width
+     - 4 x 115.78 (lanes) + 3 x 10 (channels) + 2 x 10 (end strips)
+     - 513.10 um
+   * - spine height (estimate)
+     - The densest cut, beside the accumulators, carries about 800 wires (exposure of four lanes 408, quotes of
+       four lanes 192, update bus 70, broadcast 102, ring, reset and scan 30). M4 and M6 give 36.5 horizontal
+       tracks per um, so revision B's 31 um spine uses about 70% of them and revision A about 53%.
+     - 41 um
+   * - die height, revision A
+     - 8 (south strip) + 90.18 (south row) + 41 (spine) + 90.18 (north row) + 8 (north strip)
+     - 237.36 um
+   * - aspect ratio, revision A
+     - 513.10 / 237.36
+     - 2.16:1
+   * - die height, revision B
+     - 237.36 - 10
+     - 227.36 um
+   * - aspect ratio, revision B
+     - 513.10 / 227.36
+     - 2.26:1
+   * - six or seven lanes (estimate)
+     - At six lanes each row holds three lanes, and the same die ratio needs a lane of about 139 x 75 um. At seven
+       the rows hold four and three lanes, and the eight-lane outline is kept.
+     -
+   * - west margin
+     - ``prc_ready`` leaves the block 1,000 - 650 (output delay) - 30 (uncertainty) ps after the clock edge at the
+       source. The tap takes at most 150 ps, which leaves 170 ps for clock-to-output and the wire to the pin.
+     - 320 ps
+   * - east margin
+     - 1,000 - 450 - 30 ps, of which the east port flops' clock latency takes at most 380 ps, leaving 140 ps for
+       clock-to-output and the wire
+     - 520 ps
+   * - ring margin
+     - 4,000 - 2,000 - 30 ps
+     - 1,970 ps
+   * - accumulator loop (estimate)
+     - 770 ps in LVT and 1,000 ps in RVT at the slow corner, against 970 ps less setup
+     - LVT
+   * - ring bandwidth
+     - one byte per ``ring_clk`` cycle each way, at 250 MHz. A curve row frame takes 35 byte times (140 ns), a
+       four-byte frame 7 (28 ns). One class exposure (four reads) takes 112 ns, all 32 classes 3.6 us, and a curve
+       table written to every lane through node 15 takes 9.0 us.
+     - 250 Mbyte/s
+   * - ring clock ratio
+     - ``ring_in`` has no flow control and the master injects at most one byte every four ``clk`` cycles. The
+       longest frames, each followed by one idle byte, fill 34 of every 35 byte times, so ``clk`` must be at least
+       4 x 34 / 35 times ``ring_clk``.
+     - 3.89, so 971 MHz at a 250 MHz ring
+   * - latency reserve
+     - 28 - 21 at the compare stage and 28 - 25 at the east port on an idle engine
+     - 7 and 3 cycles
+   * - SRAM power
+     - 40 macros at 2 mW
+     - 80 mW
