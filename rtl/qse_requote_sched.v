@@ -1,0 +1,210 @@
+module qse_requote_sched (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        test_enable,
+  input  wire        ready,
+  input  wire        cls_valid,
+  input  wire [4:0]  cls_class,
+  input  wire [15:0] cls_delta,
+  input  wire [15:0] cls_vega,
+  input  wire [4:0]  expo_class,
+  output wire [11:0] expo_x,
+  output wire [14:0] expo_a,
+  input  wire        range_we,
+  input  wire [4:0]  range_addr,
+  input  wire [24:0] range_wdata,
+  output wire [24:0] range_rdata,
+  input  wire        theo_busy,
+  input  wire        ring_req,
+  input  wire        ring_force,
+  output wire        ring_grant,
+  input  wire        fifo_pop,
+  input  wire        pass_unmoved,
+  input  wire        first_dropped,
+  input  wire [4:0]  dropped_class,
+  output wire        issue_valid,
+  output wire        issue_first,
+  output wire [7:0]  issue_index,
+  output wire [4:0]  issue_class,
+  output wire        issue_expiry
+);
+
+  // class input register
+  reg        cin_valid;
+  reg [4:0]  cin_class;
+  reg [11:0] cin_x;
+  reg [15:0] cin_vega;
+
+  always @(posedge clk) begin
+    if (reset)
+      cin_valid <= 1'b0;
+    else
+      cin_valid <= cls_valid;
+    cin_class <= cls_class;
+    cin_x <= cls_delta[15:4];
+    cin_vega <= cls_vega;
+  end
+
+  // |vs| clamped to 32767
+  wire [15:0] vega_magnitude = cin_vega[15] ? (16'd0 - cin_vega) : cin_vega;
+  wire [14:0] cin_a = vega_magnitude[15] ? 15'h7fff : vega_magnitude[14:0];
+
+  // class exposure table, one gated entry per class, reset loads zero
+  wire [26:0]     expo_load = reset ? 27'd0 : {cin_x, cin_a};
+  wire [26:0]     expo_table [0:31];
+
+  // class range table: usable (first <= last), first strike in expiry 1, valid, first, split, last
+  wire [7:0]       write_first = range_wdata[23:16];
+  wire [7:0]       write_split = range_wdata[15:8];
+  wire [7:0]       write_last = range_wdata[7:0];
+  wire             write_valid = range_wdata[24];
+  wire [26:0]      range_load = reset ? 27'd0 : {write_valid & (write_first <= write_last), write_first >= write_split, write_valid, range_wdata[23:0]};
+  wire [26:0]      range_table [0:31];
+
+  genvar class_index;
+  generate
+    for (class_index = 0; class_index < 32; class_index = class_index + 1) begin : g_class
+      wire       expo_clk;
+      wire       range_clk;
+      reg [26:0] expo_entry;
+      reg [26:0] range_entry;
+
+      qse_clock_gate u_expo_gate (
+        .clk         (clk),
+        .enable      (reset | (cin_valid & (cin_class == class_index))),
+        .test_enable (test_enable),
+        .gated_clk   (expo_clk)
+      );
+
+      always @(posedge expo_clk) begin
+        expo_entry <= expo_load;
+      end
+
+      qse_clock_gate u_range_gate (
+        .clk         (clk),
+        .enable      (reset | (range_we & (range_addr == class_index))),
+        .test_enable (test_enable),
+        .gated_clk   (range_clk)
+      );
+
+      always @(posedge range_clk) begin
+        range_entry <= range_load;
+      end
+
+      assign expo_table[class_index] = expo_entry;
+      assign range_table[class_index] = range_entry;
+    end
+  endgenerate
+
+  // exposure read for the requote pipe, with the broadcast of this cycle forwarded
+  wire        expo_forward = cin_valid & (cin_class == expo_class);
+  wire [26:0] expo_entry_read = expo_table[expo_class];
+  wire [26:0] ring_entry = range_table[range_addr];
+
+  assign range_rdata = ring_entry[24:0];
+
+  assign expo_x = expo_forward ? cin_x : expo_entry_read[26:15];
+  assign expo_a = expo_forward ? cin_a : expo_entry_read[14:0];
+
+  // pass state
+  reg        pass_active;
+  reg [4:0]  pass_class;
+  reg [7:0]  pass_index;
+  reg [7:0]  pass_end;
+  reg [7:0]  pass_split;
+  reg [31:0] pending;
+  reg [4:0]  last_served;
+  reg [5:0]  credit;
+
+  // round robin: first pending class after the last one served
+  wire [31:0] above_last = pending & ~((32'd2 << last_served) - 32'd1);
+  wire [31:0] candidates = (|above_last) ? above_last : pending;
+  reg  [4:0]  winner;
+  integer     scan;
+
+  always @(*) begin
+    winner = 5'd0;
+    for (scan = 31; scan >= 0; scan = scan - 1) begin
+      if (candidates[scan])
+        winner = scan[4:0];
+    end
+  end
+
+  // one range read serves both the broadcast class and the next pass
+  wire [4:0]  select_class = cin_valid ? cin_class : winner;
+  wire [26:0] select_entry = range_table[select_class];
+  wire        select_usable = select_entry[26];
+  wire        select_expiry = select_entry[25];
+  wire [7:0]  select_first = select_entry[23:16];
+  wire [7:0]  select_split = select_entry[15:8];
+  wire [7:0]  select_last = select_entry[7:0];
+
+  // A dropped first quote sets its class pending again, because a pass that started with it skips its strike.
+
+  // A ring access that has waited one cycle takes the curve and fee rams from a preempting strike, which
+  // then only marks its class pending. This bounds the ring read to the four cycles between ring bytes.
+  wire broadcast = cin_valid & select_usable;
+  wire preempt = broadcast & ~(ring_req & ring_force);
+  wire start_now = preempt & ~pass_active & ~(|pending);
+  wire start_next = ~cin_valid & ~pass_active & (|pending);
+  wire pass_issue = pass_active & (credit != 6'd0) & ready & ~theo_busy & ~broadcast & ~ring_req;
+
+  assign ring_grant = ring_req & (~broadcast | ring_force);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pending <= 32'd0;
+    end else begin
+      if (start_next)
+        pending[winner] <= 1'b0;
+      if (broadcast & ~start_now)
+        pending[cin_class] <= 1'b1;
+      if (first_dropped)
+        pending[dropped_class] <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pass_active <= 1'b0;
+      last_served <= 5'd31;
+    end else if (start_now) begin
+      pass_active <= (select_first != select_last);
+      last_served <= cin_class;
+    end else if (start_next) begin
+      pass_active <= 1'b1;
+      last_served <= winner;
+    end else if (pass_issue & (pass_index == pass_end)) begin
+      pass_active <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start_now | start_next) begin
+      pass_class <= select_class;
+      pass_end <= select_last;
+      pass_split <= select_split;
+    end
+    if (start_now)
+      pass_index <= select_first + 8'd1;
+    else if (start_next)
+      pass_index <= select_first;
+    else if (pass_issue)
+      pass_index <= pass_index + 8'd1;
+  end
+
+  // fifo credits: free entries minus pass strikes in flight
+  always @(posedge clk) begin
+    if (reset)
+      credit <= 6'd32;
+    else
+      credit <= credit - {5'd0, pass_issue} + {5'd0, fifo_pop} + {5'd0, pass_unmoved};
+  end
+
+  assign issue_valid = preempt | pass_issue;
+  assign issue_first = preempt;
+  assign issue_index = preempt ? select_first : pass_index;
+  assign issue_class = preempt ? cin_class : pass_class;
+  assign issue_expiry = preempt ? select_expiry : (pass_index >= pass_split);
+
+endmodule
