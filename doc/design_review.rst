@@ -40,9 +40,9 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
      - One class update moves 256 quotes while the east port sends one per cycle. The 16-entry lane FIFOs fill, a
        later fill's first quote waits about 150 cycles, and the 32-cycle requote fails.
      - high
-     - Lane FIFOs of 32 entries and a priority entry per lane, served first with the per-strike order kept.
-       ``fill_to_quote_cycles`` is taken at the compare stage, and the east-port latency is bounded on an idle
-       engine.
+     - Lane FIFOs of 32 entries and a priority entry per lane, served first with the per-strike order kept. The
+       28-cycle limit applies at the compare stage, which the testbench bounds from above by measuring at the east
+       port, and the east-port latency is bounded on an idle engine.
      - ``workload``, with its idle-engine east latency
    * - R5
      - Class A is preempted by class B. When A resumes, the lane holds only B's exposure, so A's remaining strikes
@@ -96,8 +96,9 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
      - Classes broadcast in a row each produce a moved first quote while the lane's single priority entry is
        still occupied. The plan has no place for the later quotes, so the pipe stalls or a quote is lost.
      - high
-     - Such a quote is discarded before it writes the quote file or the in-flight compare. Its class is pending,
-       and its pass sends the quote with a credit. A discarded quote removes no FIFO entry.
+     - A first quote is kept only if it moved, the priority entry is empty and no quote of its strike waits in the
+       FIFO. Otherwise it is dropped before it writes the quote file or the in-flight compare, and its class is set
+       pending again, so that a pass sends the quote with a credit. FIFO entries are never removed.
      - ``priority_overflow``
    * - R13
      - A class updated more often than its pass lasts keeps moving its pass end to the current strike, so the pass

@@ -4,7 +4,8 @@ BENUE-QSE Integration Notes
 
 BENUE-QSE is delivered as one hard block, ``qse_top``, which contains eight ``qse_lane`` partitions and 40 SRAM
 macros. It uses the ASAP7 metals M1 to M7 and the supply nets ``VDD`` and ``VSS``. Two revisions ship. Revision A is
-about 513 x 237 um, and revision B is the same block with 10 um ceded along the north edge, about 513 x 227 um. Both outlines are estimates until RTL freeze (BENUE-QSE Specification, section Sizes and margins).
+about 527 x 237 um, and revision B is the same block with 10 um ceded along the north edge, about 527 x 227 um.
+Both outlines are estimates until RTL freeze (BENUE-QSE Specification, section Sizes and margins).
 Both revisions have the same RTL, netlist function and lane database.
 
 
@@ -136,10 +137,11 @@ assumed to draw 2 mW (80 mW for all 40). The power of the logic comes from the w
 Reading the ring
 ================
 
-The risk gate sends frames on ``ring_in`` and receives every frame back on ``ring_out`` in the same order. A frame
-is a header, an address and its data bytes, most significant first, followed by at least one idle byte (0x00).
-A write comes back unchanged as its acknowledgement, and a read comes back with the data filled in. Formats and
-registers are given in BENUE-QSE Interface, section Ring.
+The risk gate sends frames on ``ring_in`` and receives them back on ``ring_out`` in the same order. A frame is a
+header, an address and its data bytes, most significant first, followed by at least five idle bytes (0x00). A
+write comes back unchanged as its acknowledgement, and a read comes back with the data filled in. A frame with the
+reserved op 3 is dropped and returns no echo. Formats and registers are given in BENUE-QSE Interface, section
+Ring.
 
 .. list-table:: Example frames (``x`` is any byte)
    :header-rows: 1
@@ -175,8 +177,9 @@ registers are given in BENUE-QSE Interface, section Ring.
 
 A full 96-bit exposure of a class is read with its three registers in the order shown, with no other exposure read
 between them. D is then the first word followed by the upper half of the second, and V the lower half of the second
-followed by the third. The echo of a frame starts about 20 ``ring_clk`` cycles after its last byte (estimate). A
-frame whose echo does not come back was cut by a reset and is sent again.
+followed by the third. The echo of a frame starts about 15 ``ring_clk`` cycles after its header (estimate). A
+frame whose echo does not come back, or during whose echo the risk gate asserted a reset, was cut by the reset.
+It is discarded and sent again.
 
 A table write starts no requote. The curve, fee and class range rows of a class are written before traffic for that
 class, or followed by an update of the class, so that its quotes use them.

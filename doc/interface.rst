@@ -134,12 +134,12 @@ cycle 0 for every latency. The engine places no rule on ``prc_valid`` or ``prc_d
      - quantity, signed 16, positive when bought (fill only)
 
 A transaction with op 2 or 3, or with a strike at or above 256 x ``LANES``, is refused. It completes its handshake,
-is dropped, and increments the refused counter (top register 1), which saturates at 16'hFFFF. It changes nothing
-else. Any other transaction goes to lane strike mod ``LANES`` at local index strike div ``LANES``.
+is dropped, and increments the refused count (top register 1). It changes nothing else. Any other transaction
+goes to lane strike mod ``LANES`` at local index strike div ``LANES``.
 
 ``prc_ready`` can fall in any cycle. It is low during ``rst_n`` and until every lane's walker has finished, and it
 is also lowered so that an accepted transaction reaches the spine register by cycle 9 (BENUE-QSE Specification,
-section Latency budget).
+section Requote scheduling and quote order). The port sustains at most nine transactions per 18 cycles.
 
 
 East quotes
@@ -268,6 +268,8 @@ Local strike i is requoted for the scheduler's class c, not for the class in its
 
 The quote is moved if (bid, ask) differs from the newest last quote of the strike, which is the register file
 entry or a newer quote of the strike still in the pipe. Only a moved quote is written to ``u_quote_rf`` and sent.
+A moved quote of a preempting strike can still be dropped, and the pass of its class then sends it (BENUE-QSE
+Specification, section Requote scheduling and quote order).
 
 The exposure that a strike uses is read at one fixed stage of the requote pipe, which the ports do not show. A
 quote is therefore correct if it equals the model's result for any exposure value that its class held from 128
@@ -284,9 +286,9 @@ Ring
 Frames
 ------
 
-``ring_in`` and ``ring_out`` carry one byte per ``ring_clk`` cycle. The byte 0x00 is the idle byte between frames.
-A frame is a header byte, an address byte and N data bytes in consecutive cycles, followed by at least one idle
-byte. Data bytes are sent most significant first.
+``ring_in`` and ``ring_out`` carry one byte per ``ring_clk`` cycle. A byte whose op field is 0 is an idle byte,
+and 0x00 is sent between frames. A frame is a header byte, an address byte and N data bytes in consecutive cycles,
+with data bytes most significant first. The risk gate leaves at least five idle bytes after every frame.
 
 .. list-table:: Header byte
    :header-rows: 1
@@ -295,8 +297,7 @@ byte. Data bytes are sent most significant first.
    * - Bits
      - Field
    * - 7:6
-     - op: 1 write, 2 read, 0 idle byte. Op 3 is reserved, and a header with op 3 is treated as an idle byte, so
-       the frame is not accepted.
+     - op: 1 write, 2 read, 3 reserved. Op 0 marks an idle byte.
    * - 5:4
      - target
    * - 3:0
@@ -332,20 +333,33 @@ byte. Data bytes are sent most significant first.
      - register number
      - 32-bit register
 
-Every frame comes back on ``ring_out`` in order, after passing every lane. A write returns unchanged as its
-acknowledgement. A read returns with its data bytes replaced by the data of the addressed node. A frame addressed to
-no node, to a target or register number that the node does not have, or to a row or class beyond the table, returns
-unchanged and changes nothing. A read with node 15 returns unchanged. A write to a read-only register changes nothing.
-A write with node 15 is done by every lane and returns once.
+Outside a frame, a byte with op 1, 2 or 3 starts a frame only if the byte before it had op 0 or 3. The frame then
+has the fixed length of its target, 34 bytes for target 0 and 6 for the others. A frame with op 3 is dropped
+whole, so it is neither forwarded nor echoed. After both reset pins have risen, the first ``ring_in`` byte that can
+count is the one sampled at the second ``ring_clk`` edge.
 
-The risk gate must keep first <= split <= last + 1 in every class range it writes, because the engine does not check
-it. The class range of a lane and the class field that theo updates write into the strikes of that lane must agree,
-since the range decides which strikes are requoted and the row decides where exposure is booked.
+Every other frame comes back on ``ring_out`` in order, after passing every lane, and is sent there in consecutive
+cycles. A write returns unchanged as its acknowledgement. A read returns with its data bytes replaced by the data of
+the addressed node. A frame addressed to a node that does not exist, to a target or register number that the node
+does not serve, or to a row or class beyond the table, returns unchanged and changes nothing. A read with node 15
+returns unchanged. A write to a read-only register changes nothing. A write with node 15 is done by every lane and
+returns once.
+
+A lane takes a write to targets 0 to 2 with node equal to its ``lane_id`` or 15, and a read of targets 0 to 3 with
+node equal to its ``lane_id``. A write to its target 3 changes nothing and is echoed. An address of row 64 or
+above, class 32 or above, or a register other than 0 passes the frame on unchanged.
+
+A class range entry is used only if it is valid and first <= last. The risk gate must also keep
+first <= split <= last + 1, because the engine does not check it. The class range of a lane and the class field
+that theo updates write into the strikes of that lane must agree, since the range decides which strikes are
+requoted and the row decides where exposure is booked. A table write starts no requote, so the risk gate writes the
+tables of a class before its traffic, or follows a change with an update of the class.
 
 Registers
 ---------
 
-The top registers are node 8, target 3.
+The top registers are node 8, target 3. Node 8 serves registers 0x00 to 0x02 and 0x80 to 0xFF. Frames to its
+registers 0x03 to 0x7F and to its targets 0 to 2 return unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +379,7 @@ The top registers are node 8, target 3.
      - {31'd0, ready}, where ready is 1 once the walker has finished in every lane
    * - 0x80 + 4c
      - read
-     - D[c][47:16], and a snapshot of D[c] and V[c] taken in the same cycle
+     - D[c][47:16] of the snapshot that the read takes
    * - 0x81 + 4c
      - read
      - {D_snap[15:0], V_snap[47:32]}
@@ -376,9 +390,15 @@ The top registers are node 8, target 3.
      - read
      - {27'd0, c}
 
-The snapshot is one pair of registers shared by all classes. Registers 0x81 + 4c and 0x82 + 4c return the snapshot
-of the most recent 0x80 + 4c read of any class, so a full 96-bit reading of class c reads 0x80 + 4c first. The
-snapshot is 0 after ``rst_n``.
+The refused count saturates at 16'hFFFF. A read returns the count as it stands when the frame's address byte
+returns to the master. A write with any data clears it when the frame's last data byte returns to the master, and
+the clear wins over a refusal in the same cycle.
+
+The snapshot is one pair of registers (D_snap and V_snap) shared by all classes and cleared by ``rst_n``. A read of
+0x80 + 4c copies D[c] and V[c] into it in the first cycle after the frame's address byte returns to the master in
+which no exposure change reaches the accumulator. Registers 0x81 + 4c and 0x82 + 4c return the snapshot of the most
+recent 0x80 + 4c read of any class, or zeros if there has been none since ``rst_n``. A full 96-bit reading of
+class c therefore reads 0x80 + 4c first.
 
 Each lane has targets 0, 1 and 2 for read and write, and one status register.
 
@@ -415,16 +435,21 @@ Inside the block the ring runs on ``clk`` from the ring master in the ring head 
      - abort
 
 On the ``ring_clk`` side the ring head frames ``ring_in`` and writes each frame byte with a start flag into an
-asynchronous FIFO of depth 8 toward ``clk``. The master injects the bytes into the lane ring, at most one every four
-``clk`` cycles, so that a node has at least four cycles between bytes for a memory read. It injects a byte only
-while the return FIFO has room for every byte in flight. Returning bytes go into a second asynchronous FIFO of depth
-8 toward ``ring_clk``, and the master replaces the data of top register reads on the way. The ``ring_clk`` side
-starts a frame on ``ring_out`` only when four of its bytes, or its last byte, are buffered, and then sends it in
-consecutive cycles.
+asynchronous FIFO of depth 8 toward ``clk``. The master injects at most one symbol every four ``clk`` cycles and
+leaves at least 16 cycles between a frame's address byte and its first data byte. A node thus has time for its
+memory read even behind nine preempting strikes in a row. Returning bytes go into the return FIFO, a second
+asynchronous FIFO of depth 8 toward ``ring_clk``, and the master replaces the data of top register reads on the
+way. The master injects only while the level of the return FIFO plus the bytes in flight is at most 7. The
+``ring_clk`` side starts a frame on ``ring_out`` when its header is at the head of the return FIFO and at least
+four of its bytes, or all of them, are buffered.
 
-After ``ring_rst_n`` ends, alone or with ``rst_n``, the master sends one abort symbol around the lane ring before
-any frame. Each node drops a partial frame on the abort and passes the abort on. The master drops every returning
-byte until its abort has come back.
+A node's access to the curve or fee RAM takes the first cycle in which no preempting strike issues in its lane. A
+header or an abort that reaches a node before the last data byte of a frame makes the node drop that partial frame.
+A write frame that was complete is still written after an abort.
+
+After any reset of the ring head, ``rst_n`` alone included, the master sends one abort symbol around the lane ring
+before any frame, once the lane reset has been released for two cycles. Each node drops a partial frame on the
+abort and passes the abort on. The master drops every returning byte until its abort has come back.
 
 
 Lane ports
@@ -585,6 +610,8 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - a transaction whose theo RAM access would meet a reserved preempting read
      - The steering holds it, and every later transaction with it, until its access falls in a free cycle.
        ``prc_ready`` may fall. No transaction is lost.
+   * - refused transaction at the steering head
+     - It takes the head for one cycle and is never held.
    * - preempting read against an update access in one lane
      - Cannot happen, because the steering reserves the slot of every preempting read.
    * - two exposure changes of one class in consecutive cycles
@@ -595,39 +622,42 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - broadcast for a class that is pending but has no pass in progress
      - The first strike issues at once, and the class stays pending for one pass.
    * - broadcast with no pass in progress and no class pending
-     - The pass of the class starts at once, and the first strike is its first issue.
-   * - broadcast for a class with no valid range in the lane
+     - The first strike issues at once and the class becomes pending. Its pass starts in the next cycle in which
+       the class input register holds no broadcast, and issues the first strike again.
+   * - broadcast for a class with no usable range in the lane
      - The lane writes its class exposure table and issues nothing.
-   * - moved first quote while the priority entry is occupied
-     - The quote is discarded and writes nothing. The pending pass of the class sends it.
-   * - kept priority quote while the FIFO holds older quotes of the same strike
-     - The older FIFO entries are removed, and the priority quote leaves first.
+   * - moved first quote while the priority entry is occupied, or while a quote of the same strike waits in the
+       FIFO
+     - The first quote is dropped, writes nothing and sets its class pending again. The class's pass sends the
+       quote later. FIFO entries stay in place.
    * - pass strike and preempting strike of one strike in the pipe together
      - Each compares with the newest quote ahead of it. No quote of the strike leaves after a newer one.
    * - two or more lanes offering a priority quote in one cycle
      - The merge sends one of them, chosen round-robin among those lanes. The others keep their entries.
    * - priority quote in one lane, FIFO quotes in others
      - The priority quote is sent first.
-   * - ring node access against a pass strike
-     - The ring node takes the memory cycle, and the pass strike issues in a later free cycle.
-   * - ring node access against an update access or a preempting read
-     - The ring node waits for a free cycle.
+   * - ring access to the curve or fee RAM against a pass strike
+     - The ring access takes the memory cycle, and the pass strike issues in a later free cycle.
+   * - ring access to the curve or fee RAM in a cycle in which a preempting strike issues
+     - The ring access waits for the first cycle in which no preempting strike issues.
    * - ring write to a curve, fee or class range entry of a class that is being requoted
      - The order is free. A strike uses the old or the new content. A table write starts no requote, so a class
        reflects the new content after its next broadcast.
    * - two ring frames
      - They are served one after the other in order. A read after a write of the same entry returns the written
        data.
-   * - class exposure read (0x80 + 4c) in the cycle in which the accumulator adds a change of class c
-     - The order is free. The snapshot contains every change added in earlier cycles and may or may not contain
-       the change of that cycle.
-   * - refused transaction in the cycle in which a ring write clears the refused counter
-     - The order is free. The count after the clear is 0 or 1.
+   * - abort reaching a node during a frame
+     - A partial frame is dropped. A write frame that was already complete is still written.
+   * - class exposure read (0x80 + 4c) while changes of class c reach the accumulator
+     - The snapshot is taken in the first cycle without a change at the accumulator, so it contains every change
+       added before that cycle.
+   * - refused transaction in the cycle in which a ring write clears the refused count
+     - The clear wins, and the count is 0 afterwards.
    * - walker and ring accesses
      - They are independent, because the walker does not use the curve, fee or class range tables.
    * - ``gw_ready`` low while a quote is offered
      - The quote holds. Pass strikes stop when the FIFO credits run out. Preempting strikes go on, and their moved
-       quotes are discarded while the priority entry is full.
+       quotes are dropped while the priority entry is full.
    * - ring frame arriving during a reset
      - Its bytes are dropped and it returns no echo.
 
@@ -689,19 +719,21 @@ pointers pass the synchronizers before either side moves.
      - 0x00, and a frame being sent is cut
      - 0x00 until the next echo
    * - ``ring_in``
-     - ignored
-     - ignored for four ``ring_clk`` cycles
-     - ignored
-     - ignored for four ``ring_clk`` cycles
+     - 0x00, ignored
+     - 0x00 for four ``ring_clk`` cycles
+     - 0x00, ignored
+     - 0x00 for four ``ring_clk`` cycles
 
 The sender must keep ``ring_in`` at 0x00 while either reset is asserted and for the first four ``ring_clk`` cycles
 after the later of the two ends. A header in any later cycle starts a frame. A frame that starts earlier is not
-accepted, and its later bytes can be taken as a new frame.
+accepted, and its later bytes can be taken as a new frame. An echo that a reset cuts on ``ring_out`` is followed
+by idle bytes, and the risk gate discards every frame on ``ring_out`` during which it asserted a reset.
 
 After ``rst_n`` every flop with a reset holds its reset value, and the walker clears the theo rows and positions
 and invalidates the last quotes. The class exposure, the lane class exposure tables, the refused count, the
-snapshot and the sequence number are 0. No class is pending and no pass runs. The class range valid bits are 0, so
-no strike is requoted until the risk gate writes the class ranges again. The curve and fee rows keep their
+snapshot and the sequence number are 0. No class is pending, no pass runs, every lane has 32 FIFO credits, and the
+round-robin pointers of the schedulers and of the merge start at class 0 and lane 0. The class range entries read
+back 0, so no strike is requoted until the risk gate writes the class ranges again. The curve and fee rows keep their
 contents. A frame in the lane ring is lost and returns no echo.
 
 ``ring_rst_n`` alone does not disturb the west and east ports or the requotes, and the lane tables and top
@@ -723,12 +755,14 @@ The workload run of the testbench prints ``FIGURE lanes``, ``FIGURE requote_cycl
      - Definition
      - Limit
    * - ``fill_to_quote_cycles``
-     - cycles from cycle 0 of a transaction to the first strike of its class leaving the compare stage of the
-       requote pipe, worst case over the workload
+     - cycles from cycle 0 of a transaction to the first quote of its class at the east port that reflects the
+       transaction, worst case over the workload. This bounds from above the figure that the limit applies to,
+       which ends when the first strike of the class reaches the compare stage.
      - 28
    * - ``requote_cycles``
      - cycles from the broadcast register of a class update to the last strike of a 256-strike class leaving the
-       compare stage, with no other updates
+       compare stage, with no other updates (43 at eight lanes as derived in BENUE-QSE Specification, section
+       Latency budget)
      - 32 x 8 / ``LANES``
 
 On an idle engine with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.

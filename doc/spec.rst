@@ -30,11 +30,12 @@ In normal operation a transaction passes through the engine as follows.
 3. The class accumulator in the spine center adds the change to the class exposure in one cycle, and the broadcast
    register sends the new exposure, scaled to 16 bits, to every lane.
 4. Each lane stores the exposure in its class exposure table, issues the class's first strike at once and marks
-   the class pending. A pass then requotes every strike of the class. For each strike the requote pipe reads the
-   theo row, the class's curve and fee rows and the last quote, computes the skew and half-width, rounds the bid
-   down and the ask up to the tick, and keeps the quote only if it moved.
-5. A moved quote waits in the lane's output FIFO, or in the lane's single priority entry if it came from the first
-   strike. The quote merge at the east end of the spine sends one quote per cycle to the gateway.
+   the class pending. In its round-robin turn a separate pass then requotes every strike of the class, the first
+   one included. For each strike the requote pipe reads the theo row, the class's curve and fee rows and the last
+   quote, computes the skew and half-width, rounds the bid down and the ask up to the tick, and keeps the quote
+   only if it moved.
+5. A moved pass quote waits in the lane's output FIFO, and a kept first-strike quote in the lane's single priority
+   entry. The quote merge at the east end of the spine sends one quote per cycle to the gateway.
 
 Exposure changes reach the accumulator in steering order, at most one per cycle, with no arbitration. Each lane
 issues one strike per cycle, so a class of 256 strikes takes 256 / ``LANES`` issue cycles per lane. The east port
@@ -118,7 +119,29 @@ The cell counts below are planning estimates.
 
 The planned total is 8 x 22,000 + 12,000 = 188,000 cells.
 
-**Synthesized cell counts: to be replaced by the first synthesis.**
+The first synthesis gives the figures below. It was run at the slow corner with typical-only SRAM timing, so the
+figures are estimates. The synthesis report counts the macros at their Liberty area (2,831 um\ :sup:`2` per
+lane), while the outline in section Sizes and margins uses their LEF size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Level
+     - Cells
+     - Area
+   * - ``qse_lane``
+     - 16,561
+     - 5,664 um\ :sup:`2` with macros, 2,833 um\ :sup:`2` of standard cells
+   * - ``qse_top`` without lanes
+     - 11,348
+     - 2,178 um\ :sup:`2`
+   * - ``qse_top`` at ``LANES`` = 8
+     - 8 x 16,561 + 11,348 = 143,836
+     -
+
+``LANES`` stays at 8. Of the accepted lane counts it comes nearest the planned 188,000 placed cells, because
+placement adds buffers, tap cells and scan logic to the synthesized netlist.
 
 Two units set the timing. The class accumulator is a loop that cannot be pipelined, because back-to-back changes of
 one class must see each other. Its 32:1 read multiplexer, 48-bit saturating add and write decode are estimated at
@@ -239,60 +262,75 @@ The theo RAM is shared. A fill takes one access and a theo update two (read, the
 preempting read of each broadcast has a fixed slot, and pass strikes use the cycles that remain. After ``rst_n``
 ends the walker owns the theo RAM, the position file and the quote file for 256 cycles, clears theo rows and
 positions to 0 and writes the invalid quote into every quote entry, and then raises ``lane_rdy``. The top holds
-``prc_ready`` low until every lane is ready. Curve, fee and class range contents are not cleared, but the range
-valid bits are flops and are cleared by ``rst_n``. Timing through the macros rests on typical-only Liberty and is
+``prc_ready`` low until every lane is ready. The curve and fee contents are not cleared. The class range table is
+held in flops, and ``rst_n`` clears every entry to 0. Timing through the macros rests on typical-only Liberty and is
 an estimate.
 
 
 Requote scheduling and quote order
 ==================================
 
-Each lane keeps a class range table of 32 entries (valid, and the local indices first, split and last, with
-first <= split <= last + 1), written through the ring. The strikes of a class are numbered in expiry order, so the
-local indices first to split - 1 hold the near expiry and split to last the far one. The curve and fee rows are then
-addressed from the range table without waiting for the theo row. Each lane also keeps a pending bit per class, the
-pass state (active, class, current index, end index), a round-robin pointer, the output FIFO of 32 entries
-(local index, class, bid, ask), one priority entry and the FIFO credits.
+Each lane keeps a class range table of 32 entries (valid, and the local indices first, split and last), written
+through the ring. The strikes of a class are numbered in expiry order, so the local indices first to split - 1
+hold the near expiry and split to last the far one. The curve and fee rows are then addressed from the range
+table without waiting for the theo row. An entry is used only if it is valid and first <= last. Keeping
+first <= split <= last + 1 is left to the risk gate. Each lane also keeps a pending bit per class, the pass state
+(active, class, current index, end index), a round-robin pointer, the output FIFO of 32 entries (local index,
+class, bid, ask), one priority entry and the FIFO credits.
 
 The scheduler follows these rules.
 
-1. Every broadcast for a class that has a valid range in the lane issues the class's first strike at once, ahead
-   of the pass in progress and without a FIFO credit. No other strike preempts. The broadcast also sets the class
-   pending.
-2. Pending classes are served round-robin, starting with the next pending class after the one served last, in
-   class order and wrapping. Each gets one full pass from first to last in ascending order, one strike per cycle
-   when issue is allowed. The pending bit is cleared when the pass starts.
-3. A broadcast for the class whose pass is in progress leaves that pass's end unchanged and sets the class pending
+1. Every broadcast for a class with a usable range in the lane issues the class's first strike in the next cycle,
+   ahead of the pass in progress and without a FIFO credit. This preempting strike is the only one that bypasses
+   the passes. The broadcast also sets the class pending, whether or not a pass is in progress.
+2. Pending classes are served round-robin in class order, starting from the class after the one whose pass started
+   last and wrapping. After reset class 0 is served first. The pointer moves to every class whose pass starts, and
+   the class's pending bit is cleared then. No pending pass starts in a cycle in which the class input register
+   holds a broadcast. A started pass issues from the next cycle, one strike per cycle when issue is allowed, from
+   first to last in ascending order.
+3. A pass is always separate from the preempting strike and issues the first strike again. If the preempting
+   quote was kept, the pass finds that quote unmoved.
+4. A broadcast for the class whose pass is in progress leaves that pass's end unchanged and sets the class pending
    again, so the class gets another full pass in its turn. Every pending class therefore finishes within two
    passes over the lane's strikes.
-4. When a broadcast arrives while no pass is in progress and no class is pending, the pass of its class starts at
-   once and the preempting strike is the pass's first issue. A 256-strike class at eight lanes thus takes 32
-   issues per lane.
-5. A pass strike issues only with a FIFO credit (free FIFO entries minus pass strikes in flight) and only in a
-   cycle in which the theo, curve and fee RAMs are free. Update accesses and preempting reads come first, ring node
-   accesses next, and pass strikes take what is left.
-6. A quote is moved if its bid and ask differ from the newest last quote of the strike, which is either the
-   register file entry or a newer quote still in the pipe. A moved quote writes ``u_quote_rf`` and enters the
-   output FIFO, or the priority entry if it came from a preempting strike.
-7. A moved quote of a preempting strike that finds the priority entry occupied is discarded before it writes
-   ``u_quote_rf`` or enters the in-flight compare. Its class is pending, and the pass sends the quote later with a
-   credit. A discarded quote never removes a FIFO entry.
-8. A priority quote that is kept removes every older FIFO entry of the same strike.
-9. A lane offers its priority entry first and otherwise the head of its FIFO. No quote for a strike leaves the
-   lane after a newer quote for the same strike.
-10. The merge serves the lanes that offer a priority quote round-robin, and when none does, the lanes that offer
-    any quote round-robin. One quote leaves the east port per cycle while ``gw_ready`` is high.
-11. A strike uses the class exposure table entry as it stands at one fixed stage of the requote pipe. A broadcast
-    written in the same cycle is forwarded.
+5. A pass strike issues only with a FIFO credit. The lane starts with 32 credits, a pass issue takes one, and one
+   returns when a quote moves from the FIFO to the lane output register or when a pass quote is found unmoved.
+6. The theo RAM serves update accesses and preempting strikes first. A ring access to the curve or fee RAM takes
+   the first cycle in which no preempting strike issues, so it never displaces one. Pass strikes issue only in the
+   cycles that remain.
+7. A quote is moved if its bid and ask differ from the newest last quote of the strike, which is either the
+   register file entry or a newer quote still in the pipe. A moved pass quote writes ``u_quote_rf`` and enters the
+   output FIFO.
+8. A quote of a preempting strike is kept only if it moved, the priority entry is empty in that cycle and no quote
+   of the same strike waits in the output FIFO. A kept quote writes ``u_quote_rf`` and enters the priority entry.
+   A moved quote that cannot be kept is dropped before it writes ``u_quote_rf`` or enters the in-flight compare,
+   and its class is set pending again, so that a pass sends the quote later with a credit. An unmoved quote is
+   not sent, as in a pass.
+9. FIFO entries are never removed. A lane offers its priority entry first and otherwise the head of its FIFO, and
+   no quote for a strike leaves the lane after a newer quote for the same strike. No quote therefore repeats the
+   previous quote sent for its strike.
+10. Each lane's offered quotes enter a two-entry buffer in the spine. The merge keeps one round-robin pointer, the
+    last lane granted for either kind of quote, and searches from the next lane, lane 0 first after reset. It
+    serves the lanes whose buffer head is a priority quote, and when there is none, every lane with a quote. One
+    quote leaves the east port per cycle while ``gw_ready`` is high, and sequence numbers follow the send order.
+11. A strike issued in cycle *I* reads the theo, curve and fee RAMs, the last quote and the class exposure table in
+    cycle *I* + 1 and reaches the compare stage in cycle *I* + 8. A broadcast that was at the lane pins in cycle
+    *I* is forwarded to that read.
 
 The preempting read takes the theo RAM of every lane in the cycle B + 2 of the cycle table below. The steering
 therefore holds any transaction whose own theo RAM access would fall in a cycle reserved by an earlier transaction's
 broadcast. A transaction may enter the spine register in cycle *t* only if no transaction entered it in cycle
 *t* - 9, and a theo update also only if none entered in cycle *t* - 8, since its second access would meet the
 earlier preempting read. After a theo update to lane *L*, no transaction for lane *L* enters in the next cycle.
-Holds keep the steering order, and the whole stream waits behind a held transaction. ``prc_ready`` comes from a
-flop and may be computed ahead, so that an accepted transaction waits as little as possible. The skid FIFO holds at
-least two entries, more if full rate needs them, and no transaction is ever lost.
+These holds count only transactions that reached the spine register. A refused transaction takes the steering
+head for one cycle and is never held. Holds keep the steering order, and the whole stream waits behind a held
+transaction, so no transaction is ever lost.
+
+The west port registers ``prc_valid`` and ``prc_data`` and feeds a skid FIFO of four entries. ``prc_ready`` comes
+from a flop. It is set for the next cycle when the block is out of reset, every lane is ready and the skid FIFO
+count, plus 1 for a transaction in the west port flops, plus 1 if ``prc_ready`` is high now, is at most 3.
+``prc_ready`` is withheld ahead of the holds so that every accepted transaction reaches the spine register at most
+seven cycles later than on an idle engine.
 
 
 Latency budget
@@ -339,36 +377,38 @@ engine U is cycle 2.
    * - preempting read of theo, curve, fee and quote memories in every lane
      - B + 2
      - 13
-   * - preempting strike leaves the compare stage, at the latest
-     - B + 10
-     - 21
-   * - priority quote offered on ``qt_*`` from a flop, at the latest
+   * - preempting strike in the compare stage
+     - B + 9
+     - 20
+   * - priority quote offered on ``qt_*`` from the lane output register, if that register is free
      - B + 11
      - 22
    * - ``gw_valid`` after the spine register, merge and east output register, at the latest
      - B + 14
      - 25
 
-``fill_to_quote_cycles`` is the number of cycles from cycle 0 of a transaction to the cycle in which the first
-strike of its class leaves the compare stage of the requote pipe. The workload reports its worst case, which must
-not exceed 28 cycles whatever the backlog. The bound holds because the first strike preempts and needs no FIFO
-credit. On an idle engine with ``gw_ready`` high, a moved first quote must also be at the east port (``gw_valid``)
-by cycle 28.
+``fill_to_quote_cycles`` counts the cycles from cycle 0 of a transaction to the first strike of its class in the
+compare stage of the requote pipe. Its worst case must not exceed 28 cycles whatever the backlog. The bound holds
+because the first strike preempts and needs no FIFO credit. The testbench cannot see the compare stage, so it
+measures at the east port up to the first quote of the transaction's class that reflects the transaction. That
+figure bounds the compare-stage figure from above. On an idle engine with ``gw_ready`` high, a moved first quote
+must be at the east port (``gw_valid``) by cycle 28.
 
 ``requote_cycles`` is the number of cycles from the broadcast register of a class update to the last strike of a
 256-strike class leaving the compare stage, with no other updates. Its limit is 32 x 8 / ``LANES``.
 
 The following figures follow from the table.
 
-* The preempting strike leaves the compare stage at U + 19. The 28-cycle bound therefore needs every accepted
-  transaction in the spine register by cycle 9, so the skid FIFO and the steering holds may delay it by at most
-  seven cycles. ``prc_ready`` is withheld when an accepted transaction could not meet this. Each stage that closure
+* The preempting strike reaches the compare stage at U + 18. A transaction that enters the spine register at most
+  seven cycles later than on an idle engine (by cycle 9) therefore reaches it by cycle 27. Each stage that closure
   adds between the spine register and the compare stage takes one cycle from that allowance.
-* The slot rule admits at most nine transactions in any 18 consecutive cycles, so the west port sustains at most
-  one transaction every two cycles, in bursts of at most nine.
-* A pass of a 256-strike class issues 256 / ``LANES`` strikes per lane (32 at eight lanes) in consecutive cycles
-  from B + 1. Its last strike leaves the compare stage at B + 41, which makes ``requote_cycles`` 42 at eight lanes
-  with the pipe depth of the table.
+* The slot rule admits at most nine transactions to the spine register in any 18 consecutive cycles, so the west
+  port sustains at most nine accepted transactions per 18 cycles.
+* The broadcast sets the class pending in cycle B + 1. Its pass starts in B + 2 and issues 256 / ``LANES``
+  strikes per lane (32 at eight lanes) in consecutive cycles from B + 3. The last strike reaches the compare stage
+  at B + 42, so ``requote_cycles`` is 43 at eight lanes. The limit of 32 cycles would have to hold the fixed pipe
+  latency as well as the 32 issues, so the figure exceeds it by 11 cycles. This is an open point, and the
+  scheduling is not changed to meet it.
 
 
 Floorplan and clocking
@@ -429,8 +469,9 @@ script compares its pins with those of revision A.
 Sizes and margins
 =================
 
-The figures below are derived from the planning estimates. The lane outline is fixed at RTL freeze from the
-synthesized cell area, and the die is then derived again by the same rules.
+The figures below are derived from the first synthesis (section Levels and units). They stay estimates until RTL
+freeze, because scan flops and timing repair add area. The lane outline and the die are then derived again by the
+same rules.
 
 .. list-table::
    :header-rows: 1
@@ -443,22 +484,22 @@ synthesized cell area, and the die is then derived again by the same rules.
      - 702.2 (theo RAM) + 2 x 280.9 (register files) + 1,556.1 (curve RAM) + 87.8 (fee RAM) um\ :sup:`2`
      - 2,908 um\ :sup:`2`
    * - lane cell area (estimate)
-     - 22,000 cells at about 0.123 um\ :sup:`2` each
-     - 2,700 um\ :sup:`2`
-   * - lane area
-     - (2,700 + 2,908) / 0.54
-     - 10,385 um\ :sup:`2`
+     - standard cells of the first synthesis, 16,561 cells
+     - 2,833 um\ :sup:`2`
+   * - lane area (estimate)
+     - (2,833 + 2,908) / 0.54
+     - 10,631 um\ :sup:`2`
    * - lane outline (estimate)
      - The height of about 90 um is chosen so that the die comes out near 2.2:1 and rounded to an even number of
-       rows (334 of 0.27 um). The width is 10,385 / 90.18 um rounded up to a step of 1.728 um, which stays on the
-       site, M5 and M7 grids. Utilization is 53.7%.
-     - 115.78 x 90.18 um
+       rows (334 of 0.27 um). The width is 10,631 / 90.18 um rounded up to a step of 1.728 um, which stays on the
+       site, M5 and M7 grids. Utilization is 53.4%.
+     - 119.23 x 90.18 um
    * - lane pin pitch
-     - 115.78 um of spine edge for 283 pins
-     - 0.41 um
+     - 119.23 um of spine edge for 283 pins
+     - 0.42 um
    * - die width
-     - 4 x 115.78 (lanes) + 3 x 10 (channels) + 2 x 10 (end strips)
-     - 513.10 um
+     - 4 x 119.23 (lanes) + 3 x 10 (channels) + 2 x 10 (end strips)
+     - 526.93 um
    * - spine height (estimate)
      - The densest cut, beside the accumulators, carries about 800 wires (exposure of four lanes 408, quotes of
        four lanes 192, update bus 70, broadcast 102, ring, reset and scan 30). M4 and M6 give 36.5 horizontal
@@ -468,16 +509,16 @@ synthesized cell area, and the die is then derived again by the same rules.
      - 8 (south strip) + 90.18 (south row) + 41 (spine) + 90.18 (north row) + 8 (north strip)
      - 237.36 um
    * - aspect ratio, revision A
-     - 513.10 / 237.36
-     - 2.16:1
+     - 526.93 / 237.36
+     - 2.22:1
    * - die height, revision B
      - 237.36 - 10
      - 227.36 um
    * - aspect ratio, revision B
-     - 513.10 / 227.36
-     - 2.26:1
+     - 526.93 / 227.36
+     - 2.32:1
    * - six or seven lanes (estimate)
-     - At six lanes each row holds three lanes, and the same die ratio needs a lane of about 139 x 75 um. At seven
+     - At six lanes each row holds three lanes, and the same die ratio needs a lane of about 141 x 76 um. At seven
        the rows hold four and three lanes, and the eight-lane outline is kept.
      -
    * - west margin
@@ -495,18 +536,19 @@ synthesized cell area, and the die is then derived again by the same rules.
      - 770 ps in LVT and 1,000 ps in RVT at the slow corner, against 970 ps less setup
      - LVT
    * - ring bandwidth
-     - one byte per ``ring_clk`` cycle each way, at 250 MHz. A curve row frame takes 35 byte times (140 ns), a
-       four-byte frame 7 (28 ns). One class exposure (four reads) takes 112 ns, all 32 classes 3.6 us, and a curve
-       table written to every lane through node 15 takes 9.0 us.
+     - One byte per ``ring_clk`` cycle each way, at 250 MHz. With five idle bytes after each frame, a curve row
+       frame takes 39 byte times (156 ns) and a four-byte frame 11 (44 ns). One class exposure (three reads) takes
+       132 ns, all 32 classes 4.2 us, and a curve table written to every lane through node 15 takes 10.0 us.
      - 250 Mbyte/s
    * - ring clock ratio
-     - ``ring_in`` has no flow control and the master injects at most one byte every four ``clk`` cycles. The
-       longest frames, each followed by one idle byte, fill 34 of every 35 byte times, so ``clk`` must be at least
-       4 x 34 / 35 times ``ring_clk``.
-     - 3.89, so 971 MHz at a 250 MHz ring
+     - ``ring_in`` has no flow control. The master spends 4N + 20 ``clk`` cycles on a frame of N data bytes (4 from
+       header to address, 16 to the first data byte, 4 for each further data byte and 4 before the next header),
+       against N + 7 byte times on ``ring_in``. Curve row frames need the most, 148 ``clk`` cycles for 39 byte
+       times.
+     - 3.80, so 949 MHz at a 250 MHz ring
    * - latency reserve
-     - 28 - 21 at the compare stage and 28 - 25 at the east port on an idle engine
-     - 7 and 3 cycles
+     - 28 - 20 at the compare stage and 28 - 25 at the east port on an idle engine
+     - 8 and 3 cycles
    * - SRAM power
      - 40 macros at 2 mW
      - 80 mW
