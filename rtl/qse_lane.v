@@ -99,7 +99,6 @@ module qse_lane (
   wire [24:0] range_wdata;
   wire [24:0] range_rdata;
   wire        ring_req;
-  wire        ring_force;
   wire        ring_grant;
   wire        fifo_pop;
   wire        pass_unmoved;
@@ -129,7 +128,6 @@ module qse_lane (
     .range_rdata  (range_rdata),
     .theo_busy    (walk_busy | upd_theo_req),
     .ring_req     (ring_req),
-    .ring_force   (ring_force),
     .ring_grant   (ring_grant),
     .fifo_pop     (fifo_pop),
     .pass_unmoved (pass_unmoved),
@@ -226,7 +224,6 @@ module qse_lane (
     .rn_in       (rn_in),
     .rn_out      (rn_out),
     .ram_req     (ring_req),
-    .ram_force   (ring_force),
     .ram_we      (ring_we),
     .ram_fee     (ring_fee),
     .ram_addr    (ring_addr),

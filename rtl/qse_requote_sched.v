@@ -16,7 +16,6 @@ module qse_requote_sched (
   output wire [24:0] range_rdata,
   input  wire        theo_busy,
   input  wire        ring_req,
-  input  wire        ring_force,
   output wire        ring_grant,
   input  wire        fifo_pop,
   input  wire        pass_unmoved,
@@ -139,17 +138,15 @@ module qse_requote_sched (
   wire [7:0]  select_split = select_entry[15:8];
   wire [7:0]  select_last = select_entry[7:0];
 
-  // A dropped first quote sets its class pending again, because a pass that started with it skips its strike.
+  // A dropped first quote sets its class pending again, because the pass that the broadcast asked for may have
+  // started before the drop and already passed the strike.
 
-  // A ring access that has waited one cycle takes the curve and fee rams from a preempting strike, which
-  // then only marks its class pending. This bounds the ring read to the four cycles between ring bytes.
-  wire broadcast = cin_valid & select_usable;
-  wire preempt = broadcast & ~(ring_req & ring_force);
-  wire start_now = preempt & ~pass_active & ~(|pending);
+  // ring accesses take the curve and fee rams in cycles without a preempting strike
+  wire preempt = cin_valid & select_usable;
   wire start_next = ~cin_valid & ~pass_active & (|pending);
-  wire pass_issue = pass_active & (credit != 6'd0) & ready & ~theo_busy & ~broadcast & ~ring_req;
+  wire pass_issue = pass_active & (credit != 6'd0) & ready & ~theo_busy & ~preempt & ~ring_req;
 
-  assign ring_grant = ring_req & (~broadcast | ring_force);
+  assign ring_grant = ring_req & ~preempt;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -157,7 +154,7 @@ module qse_requote_sched (
     end else begin
       if (start_next)
         pending[winner] <= 1'b0;
-      if (broadcast & ~start_now)
+      if (preempt)
         pending[cin_class] <= 1'b1;
       if (first_dropped)
         pending[dropped_class] <= 1'b1;
@@ -168,9 +165,6 @@ module qse_requote_sched (
     if (reset) begin
       pass_active <= 1'b0;
       last_served <= 5'd31;
-    end else if (start_now) begin
-      pass_active <= (select_first != select_last);
-      last_served <= cin_class;
     end else if (start_next) begin
       pass_active <= 1'b1;
       last_served <= winner;
@@ -180,14 +174,12 @@ module qse_requote_sched (
   end
 
   always @(posedge clk) begin
-    if (start_now | start_next) begin
+    if (start_next) begin
       pass_class <= select_class;
       pass_end <= select_last;
       pass_split <= select_split;
     end
-    if (start_now)
-      pass_index <= select_first + 8'd1;
-    else if (start_next)
+    if (start_next)
       pass_index <= select_first;
     else if (pass_issue)
       pass_index <= pass_index + 8'd1;

@@ -31,29 +31,33 @@ module qse_ring_master #(
   localparam [7:0]  LANE_COUNT = LANE_TOTAL[7:0];
 
   // injection, one symbol every four cycles, abort first after reset
-  reg  [1:0] spacing;
+  reg  [3:0] spacing;
   reg  [3:0] in_flight;
   reg        abort_pending;
+  reg        after_header;
 
   wire [4:0] committed;
   wire       slot;
   wire       send_abort;
   wire       send_byte;
   wire       sent;
+  wire       address_sent;
   wire       retired;
 
   assign committed = {1'b0, return_level} + {1'b0, in_flight};
-  assign slot = ~reset & lanes_awake & (spacing == 2'd0) & (committed <= 5'd7);
+  assign slot = ~reset & lanes_awake & (spacing == 4'd0) & (committed <= 5'd7);
   assign send_abort = slot & abort_pending;
   assign send_byte = slot & ~abort_pending & inbound_valid;
   assign sent = send_abort | send_byte;
+  assign address_sent = send_byte & after_header & ~inbound_data[8];
   assign inbound_pop = send_byte;
 
   always @(posedge clk) begin
     if (reset) begin
       ring_to_lanes <= 10'd0;
-      spacing <= 2'd0;
+      spacing <= 4'd0;
       abort_pending <= 1'b1;
+      after_header <= 1'b0;
       in_flight <= 4'd0;
     end else begin
       if (send_abort) begin
@@ -63,13 +67,20 @@ module qse_ring_master #(
       end else begin
         ring_to_lanes <= 10'd0;
       end
-      if (sent) begin
-        spacing <= 2'd3;
-      end else if (spacing != 2'd0) begin
-        spacing <= spacing - 2'd1;
+      // the first data byte follows the address byte 16 cycles later, so that a node can finish its ram read
+      // behind a burst of preempting reads
+      if (address_sent) begin
+        spacing <= 4'd15;
+      end else if (sent) begin
+        spacing <= 4'd3;
+      end else if (spacing != 4'd0) begin
+        spacing <= spacing - 4'd1;
       end
       if (send_abort) begin
         abort_pending <= 1'b0;
+      end
+      if (send_byte) begin
+        after_header <= inbound_data[8];
       end
       in_flight <= in_flight + {3'd0, sent} - {3'd0, retired};
     end

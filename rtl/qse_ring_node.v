@@ -6,10 +6,9 @@ module qse_ring_node (
   input  wire [9:0]   rn_in,
   output reg  [9:0]   rn_out,
   output reg          ram_req,
-  output reg          ram_force,
   output reg          ram_we,
-  output wire         ram_fee,
-  output wire [5:0]   ram_addr,
+  output reg          ram_fee,
+  output reg  [5:0]   ram_addr,
   input  wire         ram_grant,
   output wire [255:0] row,
   input  wire [255:0] curve_rdata,
@@ -39,8 +38,8 @@ module qse_ring_node (
   reg [5:0]   frame_addr;
   reg [4:0]   count;
   reg         load_table;
+  reg         read_pending;
   reg [1:0]   read_inflight;
-  reg         owe_shift;
   reg [255:0] buffer;
 
   // header: write to this lane or to every lane, read from this lane only
@@ -84,29 +83,36 @@ module qse_ring_node (
       count <= count + 5'd1;
   end
 
-  // ram request: a read at its address byte, a write after its last byte
-  wire read_request = address_taken & ~frame_write & ram_target;
+  // ram request: a read after its address byte, a write after its last byte
+  // a write can wait behind nine preempting reads while the next frame arrives, so its row and address are
+  // held, and a read of the next frame starts only once the write is granted to keep the row buffer intact
+  wire write_waiting = ram_req & ram_we;
+  wire read_start = read_pending & ~write_waiting;
+  wire read_request = read_start & ram_target;
   wire write_request = last_byte & frame_write & ram_target;
 
   always @(posedge clk) begin
-    if (reset) begin
-      ram_req <= 1'b0;
-      ram_force <= 1'b0;
-    end else if (read_request | write_request) begin
-      ram_req <= 1'b1;
-      ram_force <= 1'b0;
-    end else if (ram_grant | ((abort | header) & ~ram_we)) begin
-      ram_req <= 1'b0;
-      ram_force <= 1'b0;
-    end else begin
-      ram_force <= ram_req;
-    end
-    if (read_request | write_request)
-      ram_we <= frame_write;
+    if (reset | abort | header)
+      read_pending <= 1'b0;
+    else if (address_taken & ~frame_write)
+      read_pending <= 1'b1;
+    else if (read_start)
+      read_pending <= 1'b0;
   end
 
-  assign ram_fee = frame_target[0];
-  assign ram_addr = frame_addr;
+  always @(posedge clk) begin
+    if (reset)
+      ram_req <= 1'b0;
+    else if (read_request | write_request)
+      ram_req <= 1'b1;
+    else if (ram_grant | ((abort | header) & ~ram_we))
+      ram_req <= 1'b0;
+    if (read_request | write_request) begin
+      ram_we <= frame_write;
+      ram_fee <= frame_target[0];
+      ram_addr <= frame_addr;
+    end
+  end
 
   // read data returns two cycles after the grant
   always @(posedge clk) begin
@@ -120,7 +126,7 @@ module qse_ring_node (
     if (reset)
       load_table <= 1'b0;
     else
-      load_table <= address_taken & ~frame_write & frame_target[1];
+      load_table <= read_start & frame_target[1];
   end
 
   always @(posedge clk) begin
@@ -134,18 +140,16 @@ module qse_ring_node (
   assign range_wdata = buffer[24:0];
 
   // row buffer: writes shift bytes in, reads load it and shift it out
+  // read data is loaded well before the first data byte, which comes 16 cycles after the address byte
   wire        read_return = read_inflight[1] & (phase == PHASE_DATA) & ~frame_write;
   wire        replace = data_byte & ~frame_write;
-  wire        bypass = read_return & replace;
-  wire [7:0]  first_byte = frame_target[0] ? {4'd0, fee_rdata[27:24]} : curve_rdata[255:248];
   wire [31:0] word = (frame_target == 2'd0) ? curve_rdata[255:224] : (frame_target == 2'd1) ? {4'd0, fee_rdata} : (frame_target == 2'd2) ? {7'd0, range_rdata} : {29'd0, lane_id};
   wire        load = read_return | load_table;
-  wire        shift = data_byte | owe_shift;
   wire        buffer_clk;
 
   qse_clock_gate u_gate (
     .clk         (clk),
-    .enable      (load | shift),
+    .enable      (load | data_byte),
     .test_enable (test_enable),
     .gated_clk   (buffer_clk)
   );
@@ -157,21 +161,13 @@ module qse_ring_node (
       buffer <= {buffer[247:0], in_byte};
   end
 
-  // the first byte may leave straight from the ram; the buffer then shifts one cycle later
-  always @(posedge clk) begin
-    if (reset)
-      owe_shift <= 1'b0;
-    else
-      owe_shift <= bypass;
-  end
-
   assign row = buffer;
 
   always @(posedge clk) begin
     if (reset)
       rn_out <= 10'd0;
     else if (replace)
-      rn_out <= {ctl, bypass ? first_byte : buffer[255:248]};
+      rn_out <= {ctl, buffer[255:248]};
     else
       rn_out <= rn_in;
   end
