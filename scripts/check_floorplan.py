@@ -1,0 +1,287 @@
+# openroad -python -exit scripts/check_floorplan.py CONFIG.json LAYOUT.def
+import fnmatch
+import json
+import os
+import re
+import sys
+
+import odb
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+MEMORIES = ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256", "fakeram7_64x28"]
+
+
+def load(config, layout):
+    db = odb.dbDatabase.create()
+    lef = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
+    odb.read_lef(db, lef + "asap7_tech_1x_201209.lef")
+    for name in ["asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a"] + MEMORIES:
+        odb.read_lef(db, lef + name + ".lef")
+    for path in config.get("block_lefs", []):
+        odb.read_lef(db, path)
+    return odb.read_def(db.getTech(), layout).getBlock()
+
+
+def settings(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            for key, value in re.findall(r"(\w+)=('[^']*'|\S+)", line):
+                values[key] = value.strip("'")
+    return values
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def check_settings(config, block, failures):
+    flow = settings(config["settings"])
+    for key, expected in config["flow"].items():
+        if flow.get(key) != str(expected):
+            failures.append(f"settings: {key} is {flow.get(key)} in {config['settings']}, the target is {expected}")
+
+
+def check_outline(config, block, failures):
+    die = block.getDieArea()
+    height = um(block, die.dy())
+    rows = round(height / 0.27)
+    if config.get("even_rows") and (abs(rows * 0.27 - height) > 1e-6 or rows % 2):
+        failures.append(f"outline: height {height:.3f} um is not an even number of 0.27 um rows")
+    low, high = config["utilization_pct"]
+    core = block.getCoreArea()
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    percent = 100.0 * used / (core.dx() * core.dy())
+    print(f"outline {um(block, die.dx()):.3f} x {height:.3f} um, utilization {percent:.1f}%")
+    if not low <= percent <= high:
+        failures.append(f"utilization: {percent:.1f}% lies outside {low} to {high}%")
+
+
+def check_macros(config, block, failures):
+    die = block.getDieArea()
+    halo = round(config["halo_um"] * block.getDbUnitsPerMicron())
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for inst in macros:
+        box = inst.getBBox()
+        name = inst.getName()
+        if not inst.isPlaced():
+            failures.append(f"macro: {name} is not placed")
+            continue
+        if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax():
+            failures.append(f"macro: {name} leaves the die")
+        for other in macros:
+            edge = other.getBBox()
+            if (other.getName() > name and box.xMin() < edge.xMax() and edge.xMin() < box.xMax()
+                    and box.yMin() < edge.yMax() and edge.yMin() < box.yMax()):
+                failures.append(f"macro: {name} overlaps {other.getName()}")
+        if inst.getMaster().getName() not in MEMORIES:
+            continue
+        # memory pins lie on the LEF's left edge: mirrored (MY) in the west half, upright in the east half
+        west = (box.xMin() + box.xMax()) / 2 < (die.xMin() + die.xMax()) / 2
+        wanted = "MY" if west else "R0"
+        if inst.getOrient() != wanted:
+            failures.append(f"macro orientation: {name} is {inst.getOrient()}, its pins must face the logic ({wanted})")
+        core = block.getCoreArea()
+        near = round(0.1 * block.getDbUnitsPerMicron())
+        if not (box.yMin() - core.yMin() < near or box.xMin() - core.xMin() < near or core.xMax() - box.xMax() < near):
+            failures.append(f"macro: {name} stands against neither the south edge of the core nor a side")
+    for inst in block.getInsts():
+        if inst.getMaster().getType() != "CORE" or inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for macro in macros:
+            edge = macro.getBBox()
+            if (box.xMax() > edge.xMin() - halo and box.xMin() < edge.xMax() + halo
+                    and box.yMax() > edge.yMin() - halo and box.yMin() < edge.yMax() + halo):
+                failures.append(f"keep-out: {inst.getName()} lies within {config['halo_um']} um of {macro.getName()}")
+                break
+
+
+def check_blocks(config, block, failures):
+    rows = config.get("block_rows")
+    if not rows:
+        return
+    die = block.getDieArea()
+    middle = (die.yMin() + die.yMax()) / 2
+    widest = round(config["max_channel_um"] * block.getDbUnitsPerMicron())
+    for master, orientations in rows.items():
+        placed = [inst for inst in block.getInsts() if inst.getMaster().getName() == master]
+        for side, wanted in orientations.items():
+            row = [inst for inst in placed
+                   if ((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 < middle) == (side == "south")]
+            row.sort(key=lambda inst: inst.getBBox().xMin())
+            edges = [die.xMin()] + [x for inst in row for x in (inst.getBBox().xMin(), inst.getBBox().xMax())] + [die.xMax()]
+            for inst in row:
+                if inst.getOrient() != wanted:
+                    failures.append(f"block orientation: {inst.getName()} is {inst.getOrient()} in the {side} row, not {wanted}")
+            for low, high in zip(edges[0::2], edges[1::2]):
+                if high - low > widest:
+                    failures.append(f"channel: {um(block, high - low):.3f} um between {um(block, low):.3f} and "
+                                    f"{um(block, high):.3f} in the {side} row, over {config['max_channel_um']} um")
+            if row:
+                strip = die.yMax() - max(i.getBBox().yMax() for i in row) if side == "north" else \
+                    min(i.getBBox().yMin() for i in row) - die.yMin()
+                if strip > widest:
+                    failures.append(f"channel: the {side} strip is {um(block, strip):.3f} um, over {config['max_channel_um']} um")
+
+
+def pin_edge(block, box):
+    die = block.getDieArea()
+    if box.yMax() >= die.yMax():
+        return "north"
+    if box.yMin() <= die.yMin():
+        return "south"
+    if box.xMin() <= die.xMin():
+        return "west"
+    if box.xMax() >= die.xMax():
+        return "east"
+    return "inside"
+
+
+def check_pins(config, block, failures):
+    die = block.getDieArea()
+    clearance = config.get("north_clearance")
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edges = next((rule["edges"] for rule in config["pins"] if fnmatch.fnmatchcase(name, rule["name"])), None)
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                edge = pin_edge(block, box)
+                if edges is not None and edge not in edges:
+                    failures.append(f"pin side: {name} is on the {edge} edge, not on the {' or '.join(edges)}")
+                if clearance and any(fnmatch.fnmatchcase(name, pattern) for pattern in clearance["names"]):
+                    gap = um(block, die.yMax() - box.yMax())
+                    if gap < clearance["um"]:
+                        failures.append(f"pin side: {name} lies {gap:.2f} um from the north edge, within {clearance['um']} um")
+        if not bterm.getBPins():
+            failures.append(f"pin side: {name} is not placed")
+
+
+def check_layers(config, block, failures):
+    highest = LAYER_ORDER.index(config["top_layer"])
+
+    def above(layer):
+        return layer is not None and layer.getName() in LAYER_ORDER and LAYER_ORDER.index(layer.getName()) > highest
+
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if above(box.getTechLayer()):
+                    failures.append(f"routing layers: pin {bterm.getName()} is on {box.getTechLayer().getName()}")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and above(box.getTechLayer()):
+                    failures.append(f"routing layers: {net.getName()} has a strap on {box.getTechLayer().getName()}")
+                    break
+        wire = net.getWire()
+        if wire is not None:
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            while True:
+                code = decoder.next()
+                if code == odb.dbWireDecoder.END_DECODE:
+                    break
+                layer = decoder.getLayer()
+                if above(layer):
+                    failures.append(f"routing layers: {net.getName()} is routed on {layer.getName()}")
+                    break
+
+
+def loads(net):
+    """The input pins that a net reaches through the buffers and inverters that repair put in, each with
+    the number of inversions on the way."""
+    found = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        current, inversions = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for term in current.getITerms():
+            if not term.isInputSignal():
+                continue
+            master = term.getInst().getMaster().getName()
+            kind = re.match(r"(?:CK)?(BUF|INV|HB)\w*_ASAP7", master)
+            if kind:
+                for out in term.getInst().getITerms():
+                    if out.isOutputSignal():
+                        pending.append((out.getNet(), inversions + (kind.group(1) == "INV")))
+            else:
+                found.append((term, inversions))
+        for bterm in current.getBTerms():
+            found.append((bterm, inversions))
+    return found
+
+
+def check_scan(config, block, failures):
+    scan = config["scan"]
+    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    plain = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+             and not inst.getMaster().getName().startswith(("SDFH", "ICG"))]
+    if plain:
+        failures.append(f"scan: {len(plain)} flops are no scan flops, such as {plain[0]}")
+    enable = block.findBTerm("scan_en").getNet()
+    enabled = {term.getInst().getName() for term, inversions in loads(enable)
+               if isinstance(term, odb.dbITerm) and term.getMTerm().getName() == "SE" and inversions % 2 == 0}
+    for name in sorted(flops - enabled)[:5]:
+        failures.append(f"scan: {name} has its scan enable off scan_en")
+    blocks = config.get("block_chains", {})
+    visited = set()
+    for chain in scan["chains"]:
+        bterm = block.findBTerm(f"scan_in[{chain}]")
+        if bterm is None:
+            failures.append(f"scan: no port scan_in[{chain}]")
+            continue
+        net = bterm.getNet()
+        count = 0
+        while True:
+            terms = [term for term, inversions in loads(net)
+                     if isinstance(term, odb.dbBTerm) and term.getName() == f"scan_out[{chain}]"
+                     or isinstance(term, odb.dbITerm) and (term.getMTerm().getName() == "SI"
+                                                           or term.getMTerm().getName().startswith("scan_in"))]
+            if len(terms) != 1:
+                failures.append(f"scan: chain {chain} forks or breaks after {count} elements")
+                break
+            term = terms[0]
+            if isinstance(term, odb.dbBTerm):
+                break
+            inst = term.getInst()
+            key = (inst.getName(), term.getMTerm().getName())
+            if key in visited:
+                failures.append(f"scan: chain {chain} passes {inst.getName()} twice")
+                break
+            visited.add(key)
+            count += 1
+            if term.getMTerm().getName() == "SI":
+                net = inst.findITerm("QN").getNet()
+            else:
+                pins = blocks.get(inst.getMaster().getName(), {})
+                net = inst.findITerm(pins[term.getMTerm().getName()]).getNet()
+        print(f"scan chain {chain}: {count} elements")
+    missed = flops - {name for name, pin in visited if pin == "SI"}
+    if missed:
+        failures.append(f"scan: {len(missed)} flops on no chain, such as {sorted(missed)[0]}")
+
+
+def main():
+    config_path, layout = sys.argv[1], sys.argv[2]
+    with open(config_path) as handle:
+        config = json.load(handle)
+    block = load(config, layout)
+    failures = []
+    for check in (check_settings, check_outline, check_macros, check_blocks, check_pins, check_layers, check_scan):
+        check(config, block, failures)
+    for failure in failures[:40]:
+        print("FAIL", failure)
+    if len(failures) > 40:
+        print(f"FAIL and {len(failures) - 40} more")
+    print(f"check_floorplan: {layout}: {'FAIL' if failures else 'PASS'}, {len(failures)} faults")
+    sys.exit(1 if failures else 0)
+
+
+main()
