@@ -5,10 +5,13 @@ module qse_steering #(
   input  wire             reset,
 
   input  wire             head_valid,
-  input  wire [1:0]       head_op,
-  input  wire [11:0]      head_strike,
+  input  wire             head_theo,
+  input  wire             head_refused,
+  input  wire [2:0]       head_lane,
+  input  wire [7:0]       head_index,
   input  wire [52:0]      head_payload,
   output wire             head_take,
+  output wire [8:0]       spine_history,
 
   output reg  [LANES-1:0] upd_valid,
   output reg              upd_theo,
@@ -24,32 +27,12 @@ module qse_steering #(
   output reg  [15:0]      refused_count
 );
 
-  localparam [31:0] STRIKE_LIMIT = 256 * LANES;
-  localparam [11:0] STRIKES = STRIKE_LIMIT[11:0];
-
-  // strike to lane and local index
-  wire [2:0] lane;
-  wire [7:0] index;
-
-  qse_strike_divider #(
-    .LANES (LANES)
-  ) u_divider (
-    .strike (head_strike[10:0]),
-    .lane   (lane),
-    .index  (index)
-  );
-
-  wire             theo;
-  wire             refused;
   wire [LANES-1:0] lane_select;
-
-  assign theo = (head_op == 2'd0);
-  assign refused = head_op[1] | (head_strike >= STRIKES);
 
   genvar select_bit;
   generate
     for (select_bit = 0; select_bit < LANES; select_bit = select_bit + 1) begin : g_select
-      assign lane_select[select_bit] = (lane == select_bit);
+      assign lane_select[select_bit] = (head_lane == select_bit);
     end
   endgenerate
 
@@ -62,9 +45,10 @@ module qse_steering #(
   wire issue;
 
   // entered[k] is set when the spine register held a transaction k cycles ago
-  assign hold = entered[8] | (theo & entered[7]) | (|(lane_busy & lane_select));
-  assign issue = head_valid & ~refused & ~hold;
-  assign head_take = head_valid & (refused | ~hold);
+  assign hold = entered[8] | (head_theo & entered[7]) | (|(lane_busy & lane_select));
+  assign issue = head_valid & ~head_refused & ~hold;
+  assign head_take = head_valid & (head_refused | ~hold);
+  assign spine_history = {entered, spine_valid};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -76,14 +60,14 @@ module qse_steering #(
       spine_valid <= issue;
       entered <= {entered[7:1], spine_valid};
       upd_valid <= issue ? lane_select : {LANES{1'b0}};
-      lane_busy <= (issue & theo) ? lane_select : {LANES{1'b0}};
+      lane_busy <= (issue & head_theo) ? lane_select : {LANES{1'b0}};
     end
   end
 
   // spine data, loaded in every cycle
   always @(posedge clk) begin
-    upd_theo <= theo;
-    upd_index <= index;
+    upd_theo <= head_theo;
+    upd_index <= head_index;
     upd_data <= head_payload;
   end
 
@@ -91,7 +75,7 @@ module qse_steering #(
   always @(posedge clk) begin
     if (reset | refused_clear) begin
       refused_count <= 16'd0;
-    end else if (head_valid & refused & (refused_count != 16'hffff)) begin
+    end else if (head_valid & head_refused & (refused_count != 16'hffff)) begin
       refused_count <= refused_count + 16'd1;
     end
   end

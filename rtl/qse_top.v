@@ -38,10 +38,13 @@ module qse_top #(
 
   // west input and steering
   wire        head_valid;
-  wire [1:0]  head_op;
-  wire [11:0] head_strike;
+  wire        head_theo;
+  wire        head_refused;
+  wire [2:0]  head_lane;
+  wire [7:0]  head_index;
   wire [52:0] head_payload;
   wire        head_take;
+  wire [8:0]  spine_history;
   wire        lanes_ready;
   wire        lanes_awake;
   wire        lane_rst_n;
@@ -54,25 +57,30 @@ module qse_top #(
   wire [52:0]      upd_data;
   wire [LANES-1:0] lane_rdy;
 
-  qse_west_input u_west_input (
-    .clk          (clk),
-    .reset        (core_reset),
-    .gate_test    (gate_test),
-    .lanes_ready  (lanes_ready),
-    .prc_valid    (prc_valid),
-    .prc_op       (prc_data[127:126]),
-    .prc_strike   (prc_data[125:114]),
-    .prc_class    (prc_data[113:109]),
-    .prc_theo     (prc_data[79:64]),
-    .prc_delta    (prc_data[63:48]),
-    .prc_vega     (prc_data[47:32]),
-    .prc_quantity (prc_data[15:0]),
-    .prc_ready    (prc_ready),
-    .head_valid   (head_valid),
-    .head_op      (head_op),
-    .head_strike  (head_strike),
-    .head_payload (head_payload),
-    .head_take    (head_take)
+  qse_west_input #(
+    .LANES (LANES)
+  ) u_west_input (
+    .clk           (clk),
+    .reset         (core_reset),
+    .gate_test     (gate_test),
+    .lanes_ready   (lanes_ready),
+    .spine_history (spine_history),
+    .prc_valid     (prc_valid),
+    .prc_op        (prc_data[127:126]),
+    .prc_strike    (prc_data[125:114]),
+    .prc_class     (prc_data[113:109]),
+    .prc_theo      (prc_data[79:64]),
+    .prc_delta     (prc_data[63:48]),
+    .prc_vega      (prc_data[47:32]),
+    .prc_quantity  (prc_data[15:0]),
+    .prc_ready     (prc_ready),
+    .head_valid    (head_valid),
+    .head_theo     (head_theo),
+    .head_refused  (head_refused),
+    .head_lane     (head_lane),
+    .head_index    (head_index),
+    .head_payload  (head_payload),
+    .head_take     (head_take)
   );
 
   qse_steering #(
@@ -81,10 +89,13 @@ module qse_top #(
     .clk           (clk),
     .reset         (core_reset),
     .head_valid    (head_valid),
-    .head_op       (head_op),
-    .head_strike   (head_strike),
+    .head_theo     (head_theo),
+    .head_refused  (head_refused),
+    .head_lane     (head_lane),
+    .head_index    (head_index),
     .head_payload  (head_payload),
     .head_take     (head_take),
+    .spine_history (spine_history),
     .upd_valid     (upd_valid),
     .upd_theo      (upd_theo),
     .upd_index     (upd_index),
