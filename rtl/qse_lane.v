@@ -25,6 +25,7 @@ module qse_lane (
   output wire [15:0] qt_bid,
   output wire [15:0] qt_ask,
   input  wire        qt_ready,
+  output wire        qt_urgent,
   input  wire [9:0]  rn_in,
   output wire [9:0]  rn_out,
   output wire        lane_rdy
@@ -155,7 +156,6 @@ module qse_lane (
   wire         prio_commit;
   wire [44:0]  quote_entry;
   wire         prio_busy;
-  wire         fifo_holds_index;
 
   qse_requote_pipe u_pipe (
     .clk              (clk),
@@ -182,7 +182,6 @@ module qse_lane (
     .prio_commit      (prio_commit),
     .entry            (quote_entry),
     .prio_busy        (prio_busy),
-    .fifo_holds_index (fifo_holds_index),
     .pass_unmoved     (pass_unmoved),
     .first_dropped    (first_dropped),
     .dropped_class    (dropped_class)
@@ -199,7 +198,6 @@ module qse_lane (
     .prio_commit (prio_commit),
     .entry       (quote_entry),
     .prio_busy   (prio_busy),
-    .holds_index (fifo_holds_index),
     .pop         (fifo_pop),
     .qt_valid    (qt_valid),
     .qt_first    (qt_first),
@@ -207,7 +205,8 @@ module qse_lane (
     .qt_class    (qt_class),
     .qt_bid      (qt_bid),
     .qt_ask      (qt_ask),
-    .qt_ready    (qt_ready)
+    .qt_ready    (qt_ready),
+    .qt_urgent   (qt_urgent)
   );
 
   // ring node

@@ -12,6 +12,7 @@ module qse_quote_merge #(
   input  wire [LANES*16-1:0] qt_bid,
   input  wire [LANES*16-1:0] qt_ask,
   output wire [LANES-1:0]    qt_ready,
+  input  wire [LANES-1:0]    qt_urgent,
 
   output reg                 gw_valid,
   output wire [111:0]        gw_data,
@@ -24,6 +25,8 @@ module qse_quote_merge #(
   // payload: first, local index, class, bid, ask
   wire [LANES-1:0]    main_valid_bits;
   wire [LANES-1:0]    main_first_bits;
+  wire [LANES-1:0]    hold_first_bits;
+  wire [LANES-1:0]    urgent_bits;
   wire [LANES*46-1:0] main_payloads;
   wire [LANES-1:0]    lane_pop;
 
@@ -36,6 +39,7 @@ module qse_quote_merge #(
       reg        skid_valid;
       reg [45:0] skid_payload;
       reg        ready;
+      reg        urgent;
 
       wire        transfer;
       wire        main_free;
@@ -59,6 +63,13 @@ module qse_quote_merge #(
           skid_valid <= skid_valid_next;
           ready <= ~(main_valid_next & skid_valid_next);
         end
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          urgent <= 1'b0;
+        else
+          urgent <= qt_urgent[lane];
       end
 
       wire main_clk;
@@ -89,13 +100,17 @@ module qse_quote_merge #(
       assign qt_ready[lane] = ready;
       assign main_valid_bits[lane] = main_valid;
       assign main_first_bits[lane] = main_payload[45];
+      assign hold_first_bits[lane] = main_payload[45] | (skid_valid & skid_payload[45]);
+      assign urgent_bits[lane] = urgent;
       assign main_payloads[lane*46 +: 46] = main_payload;
     end
   endgenerate
 
-  // priority quotes first, then round robin after the last grant, lane 0 first after reset
+  // first quotes at the head, then lanes holding or expecting one, then any lane
+  // round robin within the group after the last grant, lane 0 first after reset
   reg  [LANES-2:0] last_grant;
-  wire [LANES-1:0] priority_requests;
+  wire [LANES-1:0] first_requests;
+  wire [LANES-1:0] urgent_requests;
   wire [LANES-1:0] candidates;
   wire [LANES-1:0] after_last;
   wire [LANES-1:0] masked;
@@ -103,8 +118,9 @@ module qse_quote_merge #(
   wire [LANES-1:0] candidates_lower;
   wire [LANES-1:0] pick;
 
-  assign priority_requests = main_valid_bits & main_first_bits;
-  assign candidates = (|priority_requests) ? priority_requests : main_valid_bits;
+  assign first_requests = main_valid_bits & main_first_bits;
+  assign urgent_requests = main_valid_bits & (hold_first_bits | urgent_bits);
+  assign candidates = (|first_requests) ? first_requests : (|urgent_requests) ? urgent_requests : main_valid_bits;
 
   assign after_last[0] = 1'b0;
   assign masked_lower[0] = 1'b0;

@@ -23,7 +23,6 @@ module qse_requote_pipe (
   output wire         prio_commit,
   output wire [44:0]  entry,
   input  wire         prio_busy,
-  input  wire         fifo_holds_index,
   output wire         pass_unmoved,
   output wire         first_dropped,
   output wire [4:0]   dropped_class
@@ -252,14 +251,14 @@ module qse_requote_pipe (
   wire        pass_strike = valid_compare & ~first_flag[7];
   wire        first_strike = valid_compare & first_flag[7];
 
-  // A first quote is dropped when the priority entry is taken or the fifo still holds its strike. Sending it
-  // ahead of that entry would reorder the strike, and dropping the entry could repeat the quote sent before it.
+  // A moved first quote is kept only in an empty priority entry, where it removes the older fifo entries of
+  // its strike. A dropped one writes nothing and its class goes pending again.
   assign fifo_fill = pass_strike;
   assign fifo_commit = pass_strike & moved;
   assign prio_fill = first_strike & ~prio_busy;
-  assign prio_commit = first_strike & ~prio_busy & ~fifo_holds_index & moved;
+  assign prio_commit = first_strike & ~prio_busy & moved;
   assign pass_unmoved = pass_strike & ~moved;
-  assign first_dropped = first_strike & moved & (prio_busy | fifo_holds_index);
+  assign first_dropped = first_strike & moved & prio_busy;
   assign dropped_class = class_id[8];
   assign entry = {index[8], class_id[8], quote8};
 

@@ -173,6 +173,7 @@ module qse_top #(
   wire [LANES*16-1:0] qt_bid;
   wire [LANES*16-1:0] qt_ask;
   wire [LANES-1:0]    qt_ready;
+  wire [LANES-1:0]    qt_urgent;
 
   qse_quote_merge #(
     .LANES (LANES)
@@ -187,6 +188,7 @@ module qse_top #(
     .qt_bid   (qt_bid),
     .qt_ask   (qt_ask),
     .qt_ready (qt_ready),
+    .qt_urgent (qt_urgent),
     .gw_valid (gw_valid),
     .gw_data  (gw_data),
     .gw_ready (gw_ready)
@@ -278,6 +280,7 @@ module qse_top #(
         .qt_bid    (qt_bid[lane*16 +: 16]),
         .qt_ask    (qt_ask[lane*16 +: 16]),
         .qt_ready  (qt_ready[lane]),
+        .qt_urgent (qt_urgent[lane]),
         .rn_in     (ring_chain[lane*10 +: 10]),
         .rn_out    (ring_chain[(lane+1)*10 +: 10]),
         .lane_rdy  (lane_rdy[lane])
