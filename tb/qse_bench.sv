@@ -31,6 +31,8 @@ module qse_bench
   // reset, five cycles put the first header on the first or second edge that may carry one
   localparam int RING_GAP_AFTER_RESET = 5;
   localparam int IDLE_LATENCY_LIMIT = 28;
+  // quotes that can be past the merge when a stalled east port resumes
+  localparam int GRANTED_AHEAD = 4;
 
   localparam int OPERATION_WRITE = 1;
   localparam int OPERATION_READ = 2;
@@ -1067,12 +1069,141 @@ module qse_bench
       if (settle_b < 0)
         report_error($sformatf("class %0d pending since cycle %0d not finished by cycle %0d while class %0d streams (Specification, Requote scheduling and quote order)",
                                class_b, handshake_b, cycle, class_a));
-      // while B and C fill the FIFOs, a quote of A's first strike may wait there and the preempting quote is
+      // while B and C fill the FIFOs, the priority entry can still be occupied and the preempting quote is
       // dropped; once they have drained every update is quoted as on an idle engine
       if (settle_b >= 0 && settle_c >= 0)
         priority_latencies(class_a, strike_a, ((settle_b > settle_c) ? settle_b : settle_c) + 64, theos,
                            IDLE_LATENCY_LIMIT, "passes of moving classes");
       final_book("preempt");
+    endtask
+
+    // after a long east stall a lane whose queue head is a first quote is served ahead of every non-first quote;
+    // quotes granted before the release can still sit past the merge, so lanes with one among them are not judged
+    function automatic int release_order(string label);
+      int head[MAX_LANES];
+      int plain;
+      int lane;
+      int judged;
+      for (lane = 0; lane < MAX_LANES; lane++)
+        head[lane] = -1;
+      plain = -1;
+      foreach (board.quote_log[index]) begin
+        lane = model.lane_of(board.quote_log[index].strike);
+        if (index < GRANTED_AHEAD) begin
+          head[lane] = -2;
+          continue;
+        end
+        if (head[lane] == -1)
+          head[lane] = index;
+        if (plain < 0 && !board.quote_log[index].first)
+          plain = index;
+      end
+      if (verbose)
+        foreach (board.quote_log[index])
+          if (index < 40)
+            $display("%s: release quote %0d cycle %0d lane %0d strike %0d class %0d first %0d", label, index,
+                     board.quote_log[index].cycle, model.lane_of(board.quote_log[index].strike),
+                     board.quote_log[index].strike, board.quote_log[index].cls, board.quote_log[index].first);
+      judged = 0;
+      for (lane = 0; lane < model.lanes; lane++) begin
+        if (head[lane] < 0 || !board.quote_log[head[lane]].first)
+          continue;
+        judged++;
+        if (plain >= 0 && head[lane] > plain)
+          report_error($sformatf("%s: first quote of strike %0d at the head of lane %0d when the east port resumed left at cycle %0d, after the quote of strike %0d with first 0 at cycle %0d (Specification, Requote scheduling and quote order)",
+                                 label, board.quote_log[head[lane]].strike, lane, board.quote_log[head[lane]].cycle,
+                                 board.quote_log[plain].strike, board.quote_log[plain].cycle));
+      end
+      return judged;
+    endfunction
+
+    function automatic int steepest_strike(int cls);
+      int best;
+      best = layout_first[cls];
+      for (int strike = layout_first[cls]; strike < layout_first[cls] + layout_count[cls]; strike++)
+        if ((model.row_delta[strike] < 0 ? -model.row_delta[strike] : model.row_delta[strike])
+            > (model.row_delta[best] < 0 ? -model.row_delta[best] : model.row_delta[best]))
+          best = strike;
+      return best;
+    endfunction
+
+    // a second update of class A finds the priority entries held by class B, so the pass queues its first strikes
+    // in the FIFO; a short east opening empties the priority entries, and the kept first quotes of a third update
+    // remove the queued ones
+    task automatic fifo_removal(int class_a, int class_b);
+      bit [31:0] values[3][MAX_LANES];
+      longint handshakes[3];
+      int fill_a;
+      int first_a;
+      int first_b;
+      int ahead;
+      int judged;
+      bit opened;
+      bit kept;
+      fill_a = steepest_strike(class_a);
+      board.quote_log.delete();
+      gw_mode = 2;
+      wait_cycles(4);
+      for (int update = 0; update < 3; update++) begin
+        if (update == 1) begin
+          west_push(fill_data(steepest_strike(class_b), 9000), 0);
+          west_drain(400);
+          wait_cycles(40);
+        end
+        if (update == 2) begin
+          wait_cycles(110);
+          gw_mode = 0;
+          wait_cycles(30);
+          gw_mode = 2;
+          wait_cycles(20);
+        end
+        west_push(fill_data(fill_a, 9000), 0);
+        west_drain(400);
+        handshakes[update] = last_handshake_cycle;
+        for (int lane = 0; lane < model.lanes; lane++)
+          values[update][lane] = board.current_quote(model.range_first[lane][class_a] * model.lanes + lane, class_a);
+        wait_cycles(40);
+      end
+      wait_cycles(160);
+      gw_mode = 0;
+      wait_quiet(6000);
+
+      // judged only where the class B quote left before the third update and the three values differ; the lane
+      // output register, the spine buffer and the quotes past the merge hold the quotes outside the FIFO
+      judged = 0;
+      for (int lane = 0; lane < model.lanes; lane++) begin
+        first_a = model.range_first[lane][class_a] * model.lanes + lane;
+        first_b = model.range_first[lane][class_b] * model.lanes + lane;
+        opened = 0;
+        foreach (board.quote_log[index])
+          if (board.quote_log[index].strike == first_b && board.quote_log[index].first
+              && board.quote_log[index].cycle < handshakes[2])
+            opened = 1;
+        if (!opened || values[1][lane] == values[0][lane] || values[1][lane] == values[2][lane])
+          continue;
+        judged++;
+        ahead = 0;
+        kept = 0;
+        foreach (board.quote_log[index]) begin
+          if (board.quote_log[index].cycle <= handshakes[2] || model.lane_of(board.quote_log[index].strike) != lane)
+            continue;
+          if (board.quote_log[index].strike == first_a && board.quote_log[index].quote == values[1][lane]
+              && ahead >= 3 + GRANTED_AHEAD)
+            report_error($sformatf("cycle %0d: quote bid %0d ask %0d of strike %0d sent, though it waited in the FIFO when the update at cycle %0d moved the first quote (Specification, Requote scheduling and quote order)",
+                                   board.quote_log[index].cycle, values[1][lane][31:16], values[1][lane][15:0], first_a,
+                                   handshakes[2]));
+          if (board.quote_log[index].strike == first_a && board.quote_log[index].quote == values[2][lane]
+              && board.quote_log[index].first)
+            kept = 1;
+          ahead++;
+        end
+        if (!kept)
+          report_error($sformatf("strike %0d: no first quote for the update at cycle %0d, though the priority entry had been emptied (Specification, Requote scheduling and quote order)",
+                                 first_a, handshakes[2]));
+      end
+      $display("priority_overflow: FIFO removal judged in %0d lanes", judged);
+      if (judged == 0)
+        report_error("priority_overflow: no lane set up for the FIFO removal check, which was not run");
     endtask
 
     task automatic test_priority_overflow();
@@ -1112,8 +1243,37 @@ module qse_bench
           report_error($sformatf("cycle %0d: first quote after the east stall is not the priority quote of class %0d (Specification, Requote scheduling and quote order)",
                                  cycle, classes[0]));
         wait_quiet(6000);
+        void'(release_order($sformatf("priority_overflow round %0d", round)));
         void'(board.final_check($sformatf("priority_overflow round %0d", round)));
       end
+
+      // class 18 lives in lanes 0 to 3, its first strikes on a flat row, so a fill queues only pass quotes there;
+      // the first quotes of class 14 then wait behind them but head the queues of lanes 4 and up
+      for (int lane = 0; lane < model.lanes; lane++)
+        void'(ring_post_write(TARGET_RANGE, lane, 18, (lane < 4) ? range_value(1, 100, 101, 107) : range_value(0, 0, 0, 0)));
+      void'(ring_post_write(TARGET_CURVE, ALL_NODES, 36, make_curve(2)));
+      void'(ring_post_write(TARGET_FEE, ALL_NODES, 36, {228'd0, make_fee(2)}));
+      void'(ring_post_write(TARGET_CURVE, ALL_NODES, 37, make_curve(1)));
+      void'(ring_post_write(TARGET_FEE, ALL_NODES, 37, {228'd0, make_fee(1)}));
+      ring_flush();
+      for (int lane = 0; lane < 4; lane++)
+        for (int index = 100; index < 108; index++)
+          west_push(theo_data(index * model.lanes + lane, 18, random_range(20000, 40000), 3000, random_sign(0, 4000)), 0);
+      wait_quiet(6000);
+      gw_mode = 2;
+      wait_cycles(4);
+      west_push(fill_data(100 * model.lanes + 1, 15000), 0);
+      west_drain(400);
+      wait_cycles(40);
+      west_push(fill_data(layout_first[classes[0]] + random_range(0, 63), 15000), 0);
+      west_drain(400);
+      wait_cycles(300);
+      board.quote_log.delete();
+      gw_mode = 0;
+      wait_quiet(6000);
+      if (release_order("priority_overflow behind passes") == 0)
+        report_error("priority_overflow behind passes: no lane held a first quote at its head when the east port resumed, the order was not checked");
+      fifo_removal(classes[0], classes[1]);
       final_book("priority_overflow");
     endtask
 
@@ -1737,9 +1897,14 @@ module qse_bench
                board.quotes_seen - quotes_before, cycle - load_start,
                real'(board.quotes_seen - quotes_before) / real'(cycle - load_start));
       final_book("workload");
-      $display("FIGURE fill_to_quote_cycles %0d", board.fill_to_quote_worst);
-      $display("workload: worst at the transaction of cycle %0d, %0d of %0d transactions over 28 cycles",
-               board.fill_to_quote_worst_cycle, board.fill_to_quote_over, board.fill_to_quote_count);
+      if (board.fill_to_quote_count == 0)
+        report_error("workload: no transaction moved the first quote of its class, fill_to_quote_cycles not measured");
+      // fill_to_quote_cycles is the handshake to the first quote of the class at the east port that reflects the
+      // transaction, minus the 5 fixed cycles from the compare stage to gw_valid of a priority quote
+      $display("FIGURE fill_to_quote_cycles %0d", board.fill_to_quote_worst - COMPARE_TO_EAST_CYCLES);
+      $display("workload: worst at the transaction of cycle %0d, %0d cycles to the east port, %0d of %0d transactions over %0d cycles",
+               board.fill_to_quote_worst_cycle, board.fill_to_quote_worst, board.fill_to_quote_over,
+               board.fill_to_quote_count, FILL_TO_QUOTE_LIMIT);
       for (int index = 0; index < 4; index++)
         check_exposure(classes[index]);
     endtask
@@ -1844,6 +2009,8 @@ module qse_bench
     runner.run(test_name);
     $display("test %s: %0d transactions, %0d quotes, %0d cycles", test_name, board.transactions_seen,
              board.quotes_seen, cycle);
+    if (board.first_repeats > 0)
+      $display("NOTE %0d first quotes repeated the previous quote of their strike", board.first_repeats);
     if (board.late_quotes > 0)
       $display("NOTE %0d quotes used a class exposure older than the %0d-cycle window, the oldest replaced %0d cycles before, all behind a busy east port",
                board.late_quotes, board.window, board.late_oldest);

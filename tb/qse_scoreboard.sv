@@ -4,6 +4,10 @@ package qse_scoreboard_pkg;
 
   import qse_model_pkg::*;
 
+  // compare stage to gw_valid of a priority quote (compare left at B + 9, gw_valid at B + 14)
+  localparam int COMPARE_TO_EAST_CYCLES = 5;
+  localparam int FILL_TO_QUOTE_LIMIT = 28;
+
   typedef struct {
     longint cycle;
     int delta;
@@ -56,6 +60,7 @@ package qse_scoreboard_pkg;
     int next_sequence;
     longint quotes_seen;
     longint transactions_seen;
+    longint first_repeats;
 
     pending_transaction_t pending[CLASSES][$];
     int fill_to_quote_worst;
@@ -80,6 +85,7 @@ package qse_scoreboard_pkg;
       fill_to_quote_over = 0;
       quotes_seen = 0;
       transactions_seen = 0;
+      first_repeats = 0;
       reset(0);
     endfunction
 
@@ -281,8 +287,14 @@ package qse_scoreboard_pkg;
                                model.range_first[lane][cls]));
       if (!class_live[lane][cls])
         report_error($sformatf("%s: quote of a class with no broadcast since reset (Specification, Requote scheduling and quote order)", where));
-      if (sent_valid[strike] && sent_quote[strike] == got)
-        report_error($sformatf("%s: repeats the previous quote of the strike (Interface, Requote)", where));
+      // a kept first quote removes older FIFO quotes of its strike, which had already changed the last quote,
+      // so it alone may equal the quote sent before them
+      if (sent_valid[strike] && sent_quote[strike] == got) begin
+        if (first)
+          first_repeats++;
+        else
+          report_error($sformatf("%s: repeats the previous quote of the strike with first 0 (Interface, Requote)", where));
+      end
 
       // candidate theo and exposure values held in the window
       matched = 0;
@@ -375,7 +387,7 @@ package qse_scoreboard_pkg;
       while (matched && pending[cls].size() > 0 && pending[cls][0].version <= max_exposure) begin
         if (pending[cls][0].counted) begin
           fill_to_quote_count++;
-          if (cycle - pending[cls][0].cycle > 28)
+          if (cycle - pending[cls][0].cycle - COMPARE_TO_EAST_CYCLES > FILL_TO_QUOTE_LIMIT)
             fill_to_quote_over++;
           if (cycle - pending[cls][0].cycle > fill_to_quote_worst) begin
             fill_to_quote_worst = int'(cycle - pending[cls][0].cycle);
