@@ -41,8 +41,9 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
        later fill's first quote waits about 150 cycles, and the 32-cycle requote fails.
      - high
      - Lane FIFOs of 32 entries and a priority entry per lane, served first with the per-strike order kept. The
-       28-cycle limit applies at the compare stage, which the testbench bounds from above by measuring at the east
-       port, and the east-port latency is bounded on an idle engine.
+       28-cycle limit applies at the compare stage. The testbench bounds it from above by measuring at the east
+       port and subtracting the fixed cycles from the compare stage to ``gw_valid``, and the east-port latency is
+       bounded on an idle engine.
      - ``workload``, with its idle-engine east latency
    * - R5
      - Class A is preempted by class B. When A resumes, the lane holds only B's exposure, so A's remaining strikes
@@ -96,9 +97,10 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
      - Classes broadcast in a row each produce a moved first quote while the lane's single priority entry is
        still occupied. The plan has no place for the later quotes, so the pipe stalls or a quote is lost.
      - high
-     - A first quote is kept only if it moved, the priority entry is empty and no quote of its strike waits in the
-       FIFO. Otherwise it is dropped before it writes the quote file or the in-flight compare, and its class is set
-       pending again, so that a pass sends the quote with a credit. FIFO entries are never removed.
+     - A moved first quote is kept when the priority entry is empty, and one cycle later it removes every older
+       quote of its strike from the FIFO. A removed entry is skipped at the head and returns its credit then. When
+       the priority entry is occupied, the first quote is dropped before it writes the quote file or enters the
+       in-flight compare, and its class is set pending again, so that a pass sends the quote with a credit.
      - ``priority_overflow``
    * - R13
      - A class updated more often than its pass lasts keeps moving its pass end to the current strike, so the pass
@@ -111,14 +113,16 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
      - A second fill on a class that is already pending issues no first strike, because only a class that was not
        pending preempted. Its first requote waits for the class's turn and misses the 28-cycle bound.
      - high
-     - Every broadcast issues the class's first strike at once.
+     - Every broadcast issues the class's first strike at once, without a FIFO credit, so the strike leaves the
+       compare stage 18 cycles after its transaction entered the spine register, by cycle 26.
      - ``preempt``, ``lane_burst``
    * - R15
      - Back-to-back fills to one lane keep its theo RAM busy with update accesses, so the preempting read of an
        earlier broadcast finds no free cycle and misses the 28-cycle bound.
      - high
      - The preempting read has a fixed cycle, and the steering holds any transaction whose theo RAM access would
-       fall in a reserved cycle.
+       fall in a reserved cycle. ``prc_ready`` is withheld ahead of these holds, so every accepted transaction
+       enters the spine register by cycle 8.
      - ``lane_burst``
    * - R16
      - ``ring_rst_n`` alone clears the ring head but leaves partial frames in the lane ring nodes, which then take

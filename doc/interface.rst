@@ -138,8 +138,9 @@ is dropped, and increments the refused count (top register 1). It changes nothin
 goes to lane strike mod ``LANES`` at local index strike div ``LANES``.
 
 ``prc_ready`` can fall in any cycle. It is low during ``rst_n`` and until every lane's walker has finished, and it
-is also lowered so that an accepted transaction reaches the spine register by cycle 9 (BENUE-QSE Specification,
-section Requote scheduling and quote order). The port sustains at most nine transactions per 18 cycles.
+is also lowered so that every accepted transaction enters the spine register by cycle 8 (BENUE-QSE Specification,
+section Requote scheduling and quote order). The rate that the port sustains depends on the mix of transactions
+and is given in BENUE-QSE Specification, section Latency budget.
 
 
 East quotes
@@ -268,7 +269,8 @@ Local strike i is requoted for the scheduler's class c, not for the class in its
 
 The quote is moved if (bid, ask) differs from the newest last quote of the strike, which is the register file
 entry or a newer quote of the strike still in the pipe. Only a moved quote is written to ``u_quote_rf`` and sent.
-A moved quote of a preempting strike can still be dropped, and the pass of its class then sends it (BENUE-QSE
+A moved quote of a preempting strike can still be dropped, and the pass of its class then sends it. A kept one
+removes the older quotes of its strike that wait in the lane's FIFO, and these are not sent (BENUE-QSE
 Specification, section Requote scheduling and quote order).
 
 The exposure that a strike uses is read at one fixed stage of the requote pipe, which the ports do not show. A
@@ -277,7 +279,8 @@ cycles before the quote left the east port up to that cycle. In addition:
 
 * Once traffic stops and the engine is idle, the last quote sent for every strike of every configured class equals
   the model's result with the final exposure.
-* No quote repeats the previous quote sent for its strike since the last ``rst_n``.
+* A quote with first = 0 never repeats the previous quote sent for its strike since the last ``rst_n``. A quote
+  with first = 1 can repeat it, because a removed FIFO entry had already written its quote to ``u_quote_rf``.
 
 
 Ring
@@ -571,6 +574,10 @@ event at these pins is given in BENUE-QSE Specification, section Latency budget.
      - in
      - 1
      - the quote leaves the lane in a cycle with ``qt_valid`` and ``qt_ready`` high
+   * - ``qt_urgent``
+     - out
+     - 1
+     - high while the priority entry holds a quote
    * - ``rn_in``
      - in
      - 10
@@ -626,16 +633,21 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
        the class input register holds no broadcast, and issues the first strike again.
    * - broadcast for a class with no usable range in the lane
      - The lane writes its class exposure table and issues nothing.
-   * - moved first quote while the priority entry is occupied, or while a quote of the same strike waits in the
-       FIFO
+   * - moved first quote while the priority entry is occupied
      - The first quote is dropped, writes nothing and sets its class pending again. The class's pass sends the
-       quote later. FIFO entries stay in place.
+       quote later. The FIFO is not changed.
+   * - moved first quote kept while older quotes of the same strike wait in the FIFO
+     - One cycle later those entries are removed. Each is skipped without a transfer when it reaches the head of
+       the FIFO and returns its credit then. The first quote may equal the quote sent for the strike before the
+       removed entries.
    * - pass strike and preempting strike of one strike in the pipe together
      - Each compares with the newest quote ahead of it. No quote of the strike leaves after a newer one.
-   * - two or more lanes offering a priority quote in one cycle
+   * - two or more lanes with a first quote at the head of their spine buffers
      - The merge sends one of them, chosen round-robin among those lanes. The others keep their entries.
-   * - priority quote in one lane, FIFO quotes in others
-     - The priority quote is sent first.
+   * - first quote in one lane, queued quotes in others
+     - A first quote at the head of its lane's spine buffer is sent first. A lane whose priority entry or spine
+       buffer holds a first quote is served ahead of lanes that hold none, so the quotes queued ahead of its first
+       quote leave first.
    * - ring access to the curve or fee RAM against a pass strike
      - The ring access takes the memory cycle, and the pass strike issues in a later free cycle.
    * - ring access to the curve or fee RAM in a cycle in which a preempting strike issues
@@ -756,8 +768,9 @@ The workload run of the testbench prints ``FIGURE lanes``, ``FIGURE requote_cycl
      - Limit
    * - ``fill_to_quote_cycles``
      - cycles from cycle 0 of a transaction to the first quote of its class at the east port that reflects the
-       transaction, worst case over the workload. This bounds from above the figure that the limit applies to,
-       which ends when the first strike of the class reaches the compare stage.
+       transaction, minus 5, the fixed cycles from leaving the compare stage to ``gw_valid`` of a priority quote,
+       worst case over the workload. Merge contention only adds cycles, so the figure bounds from above the
+       compare-stage latency that the limit applies to.
      - 28
    * - ``requote_cycles``
      - cycles from the broadcast register of a class update to the last strike of a 256-strike class leaving the

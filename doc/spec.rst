@@ -35,7 +35,8 @@ In normal operation a transaction passes through the engine as follows.
    quote, computes the skew and half-width, rounds the bid down and the ask up to the tick, and keeps the quote
    only if it moved.
 5. A moved pass quote waits in the lane's output FIFO, and a kept first-strike quote in the lane's single priority
-   entry. The quote merge at the east end of the spine sends one quote per cycle to the gateway.
+   entry. The quote merge at the east end of the spine sends one quote per cycle to the gateway and serves first
+   quotes, and the quotes queued ahead of them, before the others.
 
 Exposure changes reach the accumulator in steering order, at most one per cycle, with no arbitration. Each lane
 issues one strike per cycle, so a class of 256 strikes takes 256 / ``LANES`` issue cycles per lane. The east port
@@ -78,7 +79,7 @@ The cell counts below are planning estimates.
      - Planned cells (estimate)
    * - west input
      - top
-     - registers ``prc_*`` at the pins, skid FIFO, ``prc_ready`` from a flop
+     - registers ``prc_*`` at the pins, skid FIFO, ``prc_ready`` from a flop with a look-ahead over the spine slots
      - 1,000
    * - steering
      - top
@@ -94,7 +95,7 @@ The cell counts below are planning estimates.
      - 1,000
    * - quote merge
      - top
-     - round-robin merge of the lanes, east output register
+     - merge of the lanes in three grant groups with one round-robin pointer, east output register
      - 2,500
    * - ring head
      - top
@@ -293,26 +294,37 @@ The scheduler follows these rules.
 4. A broadcast for the class whose pass is in progress leaves that pass's end unchanged and sets the class pending
    again, so the class gets another full pass in its turn. Every pending class therefore finishes within two
    passes over the lane's strikes.
-5. A pass strike issues only with a FIFO credit. The lane starts with 32 credits, a pass issue takes one, and one
-   returns when a quote moves from the FIFO to the lane output register or when a pass quote is found unmoved.
+5. A pass strike issues only with a FIFO credit. The lane starts with 32 credits, and a pass issue takes one. A
+   credit returns when a quote moves from the FIFO to the lane output register, when a removed entry is skipped at
+   the head of the FIFO, or when a pass quote is found unmoved.
 6. The theo RAM serves update accesses and preempting strikes first. A ring access to the curve or fee RAM takes
    the first cycle in which no preempting strike issues, so it never displaces one. Pass strikes issue only in the
    cycles that remain.
 7. A quote is moved if its bid and ask differ from the newest last quote of the strike, which is either the
    register file entry or a newer quote still in the pipe. A moved pass quote writes ``u_quote_rf`` and enters the
    output FIFO.
-8. A quote of a preempting strike is kept only if it moved, the priority entry is empty in that cycle and no quote
-   of the same strike waits in the output FIFO. A kept quote writes ``u_quote_rf`` and enters the priority entry.
-   A moved quote that cannot be kept is dropped before it writes ``u_quote_rf`` or enters the in-flight compare,
-   and its class is set pending again, so that a pass sends the quote later with a credit. An unmoved quote is
-   not sent, as in a pass.
-9. FIFO entries are never removed. A lane offers its priority entry first and otherwise the head of its FIFO, and
-   no quote for a strike leaves the lane after a newer quote for the same strike. No quote therefore repeats the
-   previous quote sent for its strike.
-10. Each lane's offered quotes enter a two-entry buffer in the spine. The merge keeps one round-robin pointer, the
-    last lane granted for either kind of quote, and searches from the next lane, lane 0 first after reset. It
-    serves the lanes whose buffer head is a priority quote, and when there is none, every lane with a quote. One
-    quote leaves the east port per cycle while ``gw_ready`` is high, and sequence numbers follow the send order.
+8. The quote of a preempting strike, the first quote, is kept if it moved and the priority entry is empty in that
+   cycle. A kept first quote writes ``u_quote_rf`` and enters the priority entry. One cycle later it removes every
+   older quote of the same strike from the output FIFO. A removed entry is not sent. It is skipped when it reaches
+   the head of the FIFO and returns its credit then. If the priority entry is occupied, a moved first quote is
+   dropped before it writes ``u_quote_rf`` or enters the in-flight compare, and its class is set pending again, so
+   that a pass sends the quote later with a credit. An unmoved first quote is not sent, as in a pass.
+9. A lane offers its priority entry first and otherwise the head of its FIFO, and no quote for a strike leaves the
+   lane after a newer quote for the same strike. A quote that is not a first quote never repeats the previous quote
+   sent for its strike. A first quote can repeat it, because the quote of a removed entry was written to
+   ``u_quote_rf`` but not sent.
+10. Each lane's offered quotes enter a two-entry buffer in the spine, and the lane's ``qt_urgent`` output, which is
+    high while its priority entry holds a quote, is registered beside that buffer. In each cycle the merge grants
+    one lane from the first of these groups that is not empty:
+
+    a. lanes whose buffer head is a first quote,
+    b. lanes with a quote whose buffer holds a first quote or whose registered ``qt_urgent`` is high,
+    c. lanes with a quote.
+
+    The second group lets a lane send the quotes queued ahead of its first quote before the quotes of other lanes.
+    Within the group the merge searches from the lane after the last one granted. One round-robin pointer serves
+    all three groups, and lane 0 comes first after reset. One quote leaves the east port per cycle while
+    ``gw_ready`` is high, and sequence numbers follow the send order.
 11. A strike issued in cycle *I* reads the theo, curve and fee RAMs, the last quote and the class exposure table in
     cycle *I* + 1 and reaches the compare stage in cycle *I* + 8. A broadcast that was at the lane pins in cycle
     *I* is forwarded to that read.
@@ -326,11 +338,20 @@ These holds count only transactions that reached the spine register. A refused t
 head for one cycle and is never held. Holds keep the steering order, and the whole stream waits behind a held
 transaction, so no transaction is ever lost.
 
-The west port registers ``prc_valid`` and ``prc_data`` and feeds a skid FIFO of four entries. ``prc_ready`` comes
-from a flop. It is set for the next cycle when the block is out of reset, every lane is ready and the skid FIFO
-count, plus 1 for a transaction in the west port flops, plus 1 if ``prc_ready`` is high now, is at most 3.
-``prc_ready`` is withheld ahead of the holds so that every accepted transaction reaches the spine register at most
-seven cycles later than on an idle engine.
+The west port registers ``prc_valid`` and ``prc_data`` in its port flops and feeds a skid FIFO of four entries.
+``prc_ready`` comes from one flop and is withheld ahead of the holds, so that every accepted transaction enters
+the spine register by cycle 8 (cycle 2 on an idle engine). It is set for the next cycle when all of the following
+hold:
+
+* The block is out of reset and every lane is ready.
+* The skid FIFO count, plus 1 for a transaction in the port flops, plus 1 if ``prc_ready`` is high now, is at
+  most 3.
+* Every transaction that can be accepted in this cycle or the next still finds a spine slot within eight cycles of
+  its handshake, behind the transactions accepted before it.
+
+The free slots are found from the steering's record of spine-register entries in the last nine cycles and from the
+transaction in the port flops. A transaction whose type is not yet known is taken as a theo update to the lane of
+the transaction ahead of it, which is the case that needs the most slots.
 
 
 Latency budget
@@ -387,28 +408,47 @@ engine U is cycle 2.
      - B + 14
      - 25
 
-``fill_to_quote_cycles`` counts the cycles from cycle 0 of a transaction to the first strike of its class in the
-compare stage of the requote pipe. Its worst case must not exceed 28 cycles whatever the backlog. The bound holds
-because the first strike preempts and needs no FIFO credit. The testbench cannot see the compare stage, so it
-measures at the east port up to the first quote of the transaction's class that reflects the transaction. That
-figure bounds the compare-stage figure from above. On an idle engine with ``gw_ready`` high, a moved first quote
-must be at the east port (``gw_valid``) by cycle 28.
+``fill_to_quote_cycles`` counts the cycles from cycle 0 of a transaction until the first strike of its class
+leaves the compare stage of the requote pipe. Its worst case must not exceed 28 cycles whatever the backlog. The
+bound holds because the first strike preempts and needs no FIFO credit. The testbench cannot see the compare stage.
+It measures up to the first quote of the transaction's class at the east port that reflects the transaction and
+subtracts the fixed distance from the compare stage (B + 9) to ``gw_valid`` of a priority quote (B + 14). Merge
+contention only adds cycles, so the reported figure bounds the compare-stage latency from above. The definition
+that the testbench applies is given in BENUE-QSE Interface, section Figures. On an idle engine with ``gw_ready``
+high, a moved first quote must be at the east port (``gw_valid``) by cycle 28.
 
 ``requote_cycles`` is the number of cycles from the broadcast register of a class update to the last strike of a
 256-strike class leaving the compare stage, with no other updates. Its limit is 32 x 8 / ``LANES``.
 
 The following figures follow from the table.
 
-* The preempting strike reaches the compare stage at U + 18. A transaction that enters the spine register at most
-  seven cycles later than on an idle engine (by cycle 9) therefore reaches it by cycle 27. Each stage that closure
-  adds between the spine register and the compare stage takes one cycle from that allowance.
-* The slot rule admits at most nine transactions to the spine register in any 18 consecutive cycles, so the west
-  port sustains at most nine accepted transactions per 18 cycles.
+* The preempting strike leaves the compare stage at U + 18. Every accepted transaction enters the spine register
+  by cycle 8, so its first strike leaves the compare stage by cycle 26, two cycles inside the limit. Each stage
+  that closure adds between the spine register and the compare stage takes one cycle from that reserve.
 * The broadcast sets the class pending in cycle B + 1. Its pass starts in B + 2 and issues 256 / ``LANES``
   strikes per lane (32 at eight lanes) in consecutive cycles from B + 3. The last strike reaches the compare stage
   at B + 42, so ``requote_cycles`` is 43 at eight lanes. The limit of 32 cycles would have to hold the fixed pipe
   latency as well as the 32 issues, so the figure exceeds it by 11 cycles. This is an open point, and the
   scheduling is not changed to meet it.
+
+The slot rule admits at most nine transactions to the spine register in any 18 consecutive cycles. The west port
+sustains less, because ``prc_ready`` is withheld for the worst case of each transaction whose type is not yet
+known. The sustained rates at full offered load with eight lanes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Traffic
+     - Transactions per 18 cycles
+   * - fills
+     - 8.47 (8 in 17 cycles)
+   * - theo updates to random lanes
+     - 7.17
+   * - theo updates to one lane
+     - 4.50
+   * - theo updates and fills, half each
+     - 7.74
 
 
 Floorplan and clocking
@@ -418,7 +458,7 @@ Revision A
 ----------
 
 The lanes sit in two rows of four about a horizontal spine. The south row is placed R0 and the north row MX, so
-that every lane's pin edge faces the spine. MX needs a lane height of an even number of 0.27 um rows. All 283
+that every lane's pin edge faces the spine. MX needs a lane height of an even number of 0.27 um rows. All 284
 signal pins of a lane lie on that edge. Inside the lane the macros sit against the far edge and the sides with
 their pins toward the lane's logic. The kit macros have their pins on M4 along their own west edge, so a macro on
 the lane's west side is mirrored (MY).
@@ -495,14 +535,14 @@ same rules.
        site, M5 and M7 grids. Utilization is 53.4%.
      - 119.23 x 90.18 um
    * - lane pin pitch
-     - 119.23 um of spine edge for 283 pins
+     - 119.23 um of spine edge for 284 pins
      - 0.42 um
    * - die width
      - 4 x 119.23 (lanes) + 3 x 10 (channels) + 2 x 10 (end strips)
      - 526.93 um
    * - spine height (estimate)
      - The densest cut, beside the accumulators, carries about 800 wires (exposure of four lanes 408, quotes of
-       four lanes 192, update bus 70, broadcast 102, ring, reset and scan 30). M4 and M6 give 36.5 horizontal
+       four lanes 196, update bus 70, broadcast 102, ring, reset and scan 30). M4 and M6 give 36.5 horizontal
        tracks per um, so revision B's 31 um spine uses about 70% of them and revision A about 53%.
      - 41 um
    * - die height, revision A
@@ -547,8 +587,9 @@ same rules.
        times.
      - 3.80, so 949 MHz at a 250 MHz ring
    * - latency reserve
-     - 28 - 20 at the compare stage and 28 - 25 at the east port on an idle engine
-     - 8 and 3 cycles
+     - 28 - 26 at the compare stage after the latest spine entry (cycle 8), 28 - 20 there on an idle engine, and
+       28 - 25 at the east port on an idle engine
+     - 2, 8 and 3 cycles
    * - SRAM power
      - 40 macros at 2 mW
      - 80 mW
