@@ -232,8 +232,9 @@ Class exposure
    Ds   = sat16(D[c] >>> 16)                arithmetic shift first, then clamp to [-32768, 32767]
    Vs   = sat16(V[c] >>> 16)
 
-The broadcast carries (c, Ds, Vs). Every lane writes it into entry c of its class exposure table (32 entries of
-Ds and Vs, 0 after ``rst_n``), whether or not the class has a range in that lane.
+The broadcast carries c, X = Ds >>> 4 (12 bits, the only part of Ds that a lane reads) and Vs. Every lane writes
+them into entry c of its class exposure table (32 entries of X and Vs, 0 after ``rst_n``), whether or not the class
+has a range in that lane.
 
 Requote
 -------
@@ -540,8 +541,8 @@ event at these pins is given in BENUE-QSE Specification, section Latency budget.
      - class
    * - ``cls_delta``
      - in
-     - 16
-     - Ds
+     - 12
+     - Ds >>> 4, the part of Ds that segment select reads
    * - ``cls_vega``
      - in
      - 16

@@ -19,7 +19,7 @@ module qse_class_acc #(
 
   output wire                update_valid,
   output wire [4:0]          update_class,
-  output wire [31:0]         update_delta,
+  output wire [31:4]         update_delta,
   output wire [31:0]         update_vega
 );
 
@@ -187,7 +187,7 @@ module qse_class_acc #(
 
   assign update_valid = acc_valid;
   assign update_class = acc_class;
-  assign update_delta = delta_next[47:16];
+  assign update_delta = delta_next[47:20];
   assign update_vega = vega_next[47:16];
 
 endmodule

@@ -16,7 +16,7 @@ module qse_lane (
   output wire [47:0] exp_vega,
   input  wire        cls_valid,
   input  wire [4:0]  cls_class,
-  input  wire [15:0] cls_delta,
+  input  wire [11:0] cls_delta,
   input  wire [15:0] cls_vega,
   output wire        qt_valid,
   output wire        qt_first,

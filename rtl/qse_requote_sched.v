@@ -5,7 +5,7 @@ module qse_requote_sched (
   input  wire        ready,
   input  wire        cls_valid,
   input  wire [4:0]  cls_class,
-  input  wire [15:0] cls_delta,
+  input  wire [11:0] cls_delta,
   input  wire [15:0] cls_vega,
   input  wire [4:0]  expo_class,
   output wire [11:0] expo_x,
@@ -40,7 +40,7 @@ module qse_requote_sched (
     else
       cin_valid <= cls_valid;
     cin_class <= cls_class;
-    cin_x <= cls_delta[15:4];
+    cin_x <= cls_delta;
     cin_vega <= cls_vega;
   end
 

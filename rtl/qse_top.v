@@ -122,12 +122,12 @@ module qse_top #(
   wire [47:0] snapshot_vega;
   wire        update_valid;
   wire [4:0]  update_class;
-  wire [31:0] update_delta;
+  wire [31:4] update_delta;
   wire [31:0] update_vega;
 
   wire        cls_valid;
   wire [4:0]  cls_class;
-  wire [15:0] cls_delta;
+  wire [11:0] cls_delta;
   wire [15:0] cls_vega;
 
   qse_class_acc #(
