@@ -31,6 +31,11 @@ module qse_bench
   // reset, five cycles put the first header on the first or second edge that may carry one
   localparam int RING_GAP_AFTER_RESET = 5;
   localparam int IDLE_LATENCY_LIMIT = 28;
+  // handshake to gw_valid of the first quote that reflects it: spine entry by cycle 8 (cycle 2 when idle), then
+  // 23 cycles from the spine register to the east port
+  localparam int SPINE_TO_EAST_CYCLES = 23;
+  localparam int BUSY_SPINE_CYCLE = 8;
+  localparam int IDLE_SPINE_CYCLE = 2;
   // quotes that can be past the merge when a stalled east port resumes
   localparam int GRANTED_AHEAD = 4;
 
@@ -276,6 +281,117 @@ module qse_bench
         finish_run();
       if (cycle > watchdog_cycles)
         fail_now($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+    end
+  end
+
+  // west rule: the spine entries follow from the handshakes by the steering holds, and prc_ready may be high only
+  // if a theo update to the lane ahead, accepted in this cycle or the next, still enters by cycle 8
+  typedef struct {
+    longint handshake;
+    int lane;
+    longint entry;
+  } west_entry_t;
+
+  west_entry_t west_known[$];
+  // theo updates stored as 8 + lane
+  int spine_record[longint];
+  bit west_on;
+  bit west_allowed;
+  bit west_exact;
+  int west_reports;
+
+  function automatic longint spine_slot(longint earliest, bit theo, int lane);
+    longint slot;
+    slot = earliest;
+    while (spine_record.exists(slot - 9) || (theo && spine_record.exists(slot - 8))
+           || (spine_record.exists(slot - 1) && spine_record[slot - 1] == 8 + lane))
+      slot++;
+    return slot;
+  endfunction
+
+  function automatic bit west_rule(longint now, bit ready);
+    int queued;
+    int lane;
+    longint previous;
+    longint placed[$];
+    bit fits;
+    queued = ready;
+    foreach (west_known[index])
+      if (west_known[index].handshake + 2 <= now && now < west_known[index].entry)
+        queued++;
+    if (west_known.size() > 0 && west_known[$].handshake == now - 1)
+      queued++;
+    if (queued > 3)
+      return 0;
+    lane = (west_known.size() > 0) ? west_known[$].lane : 0;
+    previous = (west_known.size() > 0) ? west_known[$].entry : 0;
+    fits = 1;
+    for (longint handshake = ready ? now : now + 1; handshake <= now + 1; handshake++) begin
+      previous = spine_slot((handshake + 2 > previous + 1) ? handshake + 2 : previous + 1, 1, lane);
+      if (previous > handshake + BUSY_SPINE_CYCLE)
+        fits = 0;
+      spine_record[previous] = 8 + lane;
+      placed.push_back(previous);
+    end
+    foreach (placed[index])
+      spine_record.delete(placed[index]);
+    return fits;
+  endfunction
+
+  always @(negedge clk) begin
+    longint now;
+    longint earliest;
+    longint oldest;
+    bit ready;
+    bit theo;
+    int strike;
+    west_entry_t item;
+    if (started) begin
+      now = cycle + 1;
+      ready = prc_ready === 1'b1;
+      if (!checks_on || rst_n !== 1'b1) begin
+        west_on = 0;
+        west_known.delete();
+        spine_record.delete();
+      end else begin
+        if (west_on && ready && !west_allowed && west_reports < 3) begin
+          west_reports++;
+          report_error($sformatf("cycle %0d: prc_ready high, though a theo update to the lane ahead accepted now could miss the spine register by cycle %0d (Specification, Requote scheduling and quote order)",
+                                 now, BUSY_SPINE_CYCLE));
+        end
+        if (west_on && west_exact && !ready && west_allowed && west_reports < 3) begin
+          west_reports++;
+          report_error($sformatf("cycle %0d: prc_ready low, though every transaction accepted now or in the next cycle finds a spine slot by cycle %0d (Specification, Requote scheduling and quote order)",
+                                 now, BUSY_SPINE_CYCLE));
+        end
+        // from the first prc_ready after the walker
+        if (ready)
+          west_on = 1;
+        if (west_on) begin
+          west_allowed = west_rule(now, ready);
+          if (prc_valid && ready) begin
+            strike = int'(prc_data[125:114]);
+            theo = prc_data[127:126] == 2'd0;
+            item.handshake = now;
+            item.lane = strike % model.lanes;
+            earliest = now + 2;
+            if (west_known.size() > 0 && west_known[$].entry + 1 > earliest)
+              earliest = west_known[$].entry + 1;
+            // a refused transaction takes the steering head for one cycle and enters nothing
+            if (model.is_refused(prc_data)) begin
+              item.entry = earliest;
+            end else begin
+              item.entry = spine_slot(earliest, theo, item.lane);
+              spine_record[item.entry] = theo ? 8 + item.lane : item.lane;
+            end
+            west_known.push_back(item);
+            if (west_known.size() > 16)
+              void'(west_known.pop_front());
+          end
+          while (spine_record.first(oldest) && oldest < now - 20)
+            spine_record.delete(oldest);
+        end
+      end
     end
   end
 
@@ -1323,6 +1439,182 @@ module qse_bench
       check_exposure(19);
       $display("lane_burst: worst handshake to first reflecting quote %0d cycles over %0d transactions",
                board.fill_to_quote_worst, board.fill_to_quote_count);
+      west_bound();
+    endtask
+
+    // skew is 4 X on every segment, so every step of the class exposure moves the quote
+    function automatic bit [255:0] linear_curve();
+      bit [255:0] curve;
+      for (int segment = 0; segment < 8; segment++)
+        curve[32*segment +: 32] = segment_bits(-2048 + 512 * segment, -512 + 128 * segment, 256);
+      return curve;
+    endfunction
+
+    // block strikes back to delta 1000 and position 20000, class exposure to X = -1900
+    task automatic bound_book(int cls, int strikes[$], int balance);
+      int position;
+      int quantity;
+      longint need;
+      foreach (strikes[index]) begin
+        if (model.row_delta[strikes[index]] != 1000 || model.row_class[strikes[index]] != cls)
+          west_push(theo_data(strikes[index], cls, 30000, 1000, 0), 0);
+        position = model.position[strikes[index]];
+        while (position != 20000) begin
+          quantity = 20000 - position;
+          if (quantity > 30000)
+            quantity = 30000;
+          if (quantity < -30000)
+            quantity = -30000;
+          west_push(fill_data(strikes[index], quantity), 0);
+          position += quantity;
+        end
+      end
+      west_drain(4000);
+      for (int step = 0; step < 8; step++) begin
+        need = (-64'sd1900 <<< 20) - model.accumulated_delta[cls];
+        need = need / model.row_delta[balance];
+        if (need == 0)
+          break;
+        quantity = int'(clamp(need, -32768, 32767));
+        west_push(fill_data(balance, quantity), 0);
+        west_drain(200);
+      end
+      wait_quiet(6000);
+    endtask
+
+    // kinds: 0 fills to the quoted strike, 1 fills to the block, 2 theo updates to random lanes, 3 theo updates
+    // to lane 0, 4 theo updates to lane 5, 5 theo updates and fills to the block, 6 and up the repeated pattern of
+    // theo updates (T) and fills (F) to the lanes given
+    task automatic bound_burst(int cls, int kind, int count, int strikes[$], string label, string pattern,
+                               output longint accepted[$]);
+      int delta[$];
+      int pick;
+      bit theo;
+      int latency;
+      int limit;
+      int worst;
+      int failures;
+      int lanes;
+      lanes = model.lanes;
+      foreach (strikes[index])
+        delta.push_back(model.row_delta[strikes[index]]);
+      handshake_log.delete();
+      board.reflect_latency.delete();
+      for (int step = 0; step < count; step++) begin
+        case (kind)
+          0: begin pick = 0; theo = 0; end
+          1: begin pick = random_range(0, strikes.size() - 1); theo = 0; end
+          2: begin pick = random_range(0, strikes.size() - 1); theo = 1; end
+          3: begin pick = lanes * random_range(0, 3); theo = 1; end
+          4: begin pick = 5 + lanes * random_range(0, 3); theo = 1; end
+          5: begin pick = random_range(0, strikes.size() - 1); theo = random_range(0, 1); end
+          default: begin
+            theo = pattern[2 * (step % (pattern.len() / 2))] == "T";
+            pick = (pattern[2 * (step % (pattern.len() / 2)) + 1] - "0") % lanes + lanes * random_range(0, 3);
+          end
+        endcase
+        if (theo) begin
+          delta[pick] += 60;
+          west_push(theo_data(strikes[pick], cls, 30000, delta[pick], 0), 0);
+        end else begin
+          west_push(fill_data(strikes[pick], 1100), 0);
+        end
+      end
+      west_drain(count * 20);
+      wait_quiet(6000);
+      if ((model.class_delta(cls) >>> 4) >= 2047)
+        report_error($sformatf("lane_burst %s: class exposure reached the top of the broadcast, later transactions moved no quote", label));
+
+      accepted.delete();
+      worst = 0;
+      failures = 0;
+      foreach (handshake_log[index]) begin
+        accepted.push_back(handshake_log[index].cycle);
+        limit = ((index == 0) ? IDLE_SPINE_CYCLE : BUSY_SPINE_CYCLE) + SPINE_TO_EAST_CYCLES;
+        latency = board.reflect_latency.exists(handshake_log[index].cycle) ? board.reflect_latency[handshake_log[index].cycle] : -1;
+        if (latency > worst)
+          worst = latency;
+        if (latency < 0 || latency > limit) begin
+          failures++;
+          if (failures <= 3)
+            report_error($sformatf("lane_burst %s: transaction %0d of the burst, accepted at cycle %0d, %s (Specification, Latency budget)",
+                                   label, index, handshake_log[index].cycle,
+                                   (latency < 0) ? "moved no quote" : $sformatf("first reflected at the east port after %0d cycles, limit %0d", latency, limit)));
+        end
+      end
+      if (accepted.size() != count)
+        report_error($sformatf("lane_burst %s: %0d of %0d transactions accepted", label, accepted.size(), count));
+      if (accepted.size() > 1)
+        $display("lane_burst: %s, %0d accepted at %0.2f per 18 cycles, first reflecting quote after at most %0d cycles, %0d over the bound",
+                 label, accepted.size(), 18.0 * (accepted.size() - 1) / real'(accepted[accepted.size() - 1] - accepted[0]),
+                 worst, failures);
+    endtask
+
+    function automatic void steady_rate(longint accepted[$], int skip, int count, int cycles, int kind);
+      int failures;
+      failures = 0;
+      for (int index = skip; index + count < accepted.size(); index++)
+        if (accepted[index + count] - accepted[index] != cycles) begin
+          failures++;
+          if (failures <= 2)
+            report_error($sformatf("lane_burst kind %0d: transactions %0d and %0d of the burst accepted at cycles %0d and %0d, expected %0d in every %0d cycles at full offered load (Specification, Latency budget)",
+                                   kind, index, index + count, accepted[index], accepted[index + count], count, cycles));
+        end
+    endfunction
+
+    task automatic west_bound();
+      int cls;
+      int strikes[$];
+      int balance;
+      longint accepted[$];
+      string gaps;
+      // class 27 quotes one strike of lane 0 alone, while a block of strikes in every lane books to it; every
+      // transaction of a burst raises X by at least one step (fills of 1100 at delta 1000 and up, theo updates
+      // raising delta by 60 at position 20000 and up), so each moves that quote, and the east port never queues
+      cls = 27;
+      for (int index = 0; index < 4 * model.lanes; index++)
+        strikes.push_back(200 * model.lanes + index);
+      balance = 204 * model.lanes;
+      for (int lane = 0; lane < model.lanes; lane++)
+        void'(ring_post_write(TARGET_RANGE, lane, cls, (lane == 0) ? range_value(1, 200, 200, 200) : range_value(0, 0, 0, 0)));
+      for (int row = 2 * cls; row < 2 * cls + 2; row++) begin
+        void'(ring_post_write(TARGET_CURVE, ALL_NODES, row, linear_curve()));
+        void'(ring_post_write(TARGET_FEE, ALL_NODES, row, {228'd0, 6'd5, 6'd10, 16'd0}));
+      end
+      ring_flush();
+      west_push(theo_data(balance, cls, 30000, 32000, 0), 0);
+
+      for (int kind = 0; kind < 9; kind++) begin
+        bound_book(cls, strikes, balance);
+        // prc_ready is compared with the rule in both directions on these streams only; on the others the port
+        // can withhold a cycle longer than the rule after a held transaction
+        west_exact = kind == 0 || kind == 1 || kind >= 6;
+        case (kind)
+          0: bound_burst(cls, kind, 200, strikes, "fills to the quoted strike", "", accepted);
+          1: bound_burst(cls, kind, 120, strikes, "fills to every lane", "", accepted);
+          2: bound_burst(cls, kind, 120, strikes, "theo updates to random lanes", "", accepted);
+          3: bound_burst(cls, kind, 120, strikes, "theo updates to lane 0", "", accepted);
+          4: bound_burst(cls, kind, 120, strikes, "theo updates to lane 5", "", accepted);
+          5: bound_burst(cls, kind, 160, strikes, "theo updates and fills", "", accepted);
+          6: bound_burst(cls, kind, 120, strikes, "pattern T2F3", "T2F3", accepted);
+          7: bound_burst(cls, kind, 160, strikes, "pattern T2F0F1F7", "T2F0F1F7", accepted);
+          default: bound_burst(cls, kind, 180, strikes, "pattern T0F3F3F3T2F0", "T0F3F3F3T2F0", accepted);
+        endcase
+        west_exact = 0;
+        if (verbose) begin
+          gaps = "";
+          for (int index = 1; index < accepted.size() && index < 60; index++)
+            gaps = {gaps, $sformatf(" %0d", accepted[index] - accepted[index - 1])};
+          $display("lane_burst: handshake gaps%s", gaps);
+        end
+        // full offered load once steady: fills 8 in every 17 cycles, theo updates to one lane 4 in every 16
+        case (kind)
+          0, 1: steady_rate(accepted, 16, 8, 17, kind);
+          3, 4: steady_rate(accepted, 8, 4, 16, kind);
+          default: ;
+        endcase
+      end
+      final_book("lane_burst bound");
     endtask
 
     task automatic core_reset_pulse(real length);
@@ -1361,6 +1653,16 @@ module qse_bench
       wait_quiet(6000);
 
       for (int round = 0; round < 2; round++) begin
+        // every class holds an exposure before the second reset
+        if (round == 1) begin
+          for (int cls = 0; cls < CLASSES; cls++)
+            west_push(theo_data(1024 + cls, cls, random_range(9000, 56000), random_sign(1000, 30000),
+                                random_sign(1000, 30000)), 0);
+          for (int cls = 0; cls < CLASSES; cls++)
+            west_push(fill_data(1024 + cls, random_sign(1000, 30000)), 0);
+          west_drain(1000);
+        end
+
         // traffic, with the east port stalled in the second round
         for (int step = 0; step < 120; step++)
           push_random_transaction(20 + random_range(0, 2), random_range(0, 3));
@@ -1370,7 +1672,7 @@ module qse_bench
         end
         wait_cycles(150 + 37 * round);
 
-        // minimum reset mid-traffic; a transfer is presented from inside the reset on
+        // minimum reset mid-traffic; in the first round a transfer is presented from inside the reset on
         west_enable = 0;
         west_queue.delete();
         while (west_presenting)
@@ -1379,14 +1681,27 @@ module qse_bench
           core_reset_pulse(core_reset_length());
         join_none
         wait_cycles(RESET_MARGIN + 2);
-        west_push(fill_data(300, 5000), 0);
+        if (round == 0)
+          west_push(fill_data(300, 5000), 0);
         west_enable = 1;
         @(posedge rst_n);
         frame = ring_post(OPERATION_READ, TARGET_REGISTER, TOP_NODE, 2, none, 0);
+
+        // second round: every class exposure register reads 0 before any traffic, the snapshot first
+        if (round == 1) begin
+          ring_read_checked(TARGET_REGISTER, TOP_NODE, 8'h80 + 4 * 31 + 1);
+          ring_read_checked(TARGET_REGISTER, TOP_NODE, 8'h80 + 4 * 31 + 2);
+          for (int cls = 0; cls < CLASSES; cls++)
+            check_exposure(cls);
+          if (last_handshake_cycle > release_cycle)
+            report_error("core_reset: traffic accepted before the class exposure registers were read");
+          west_push(fill_data(300, 5000), 0);
+        end
         wait_walker();
         west_drain(200);
         accepted = last_handshake_cycle;
-        $display("core_reset: transfer presented at release accepted %0d cycles after rst_n rose", accepted - release_cycle);
+        if (round == 0)
+          $display("core_reset: transfer presented at release accepted %0d cycles after rst_n rose", accepted - release_cycle);
         ring_wait(frame);
         if (frame.lost)
           report_error("ring read of top register 2 during the walker was lost (Interface, Resets)");
@@ -1427,6 +1742,34 @@ module qse_bench
         #(4.0 * ring_period);
       ring_rst_n = 1;
       rst_n = 1;
+    endtask
+
+    // core reset at its minimum length in every cycle of a class range write to every lane, from its header on
+    // ring_in until its echo is back; after each, the entry reads 0 in every lane
+    task automatic range_reset_sweep();
+      ring_frame frame;
+      int none[$];
+      int cls;
+      longint span;
+      cls = 29;
+      frame = ring_post_write(TARGET_RANGE, ALL_NODES, cls, range_value(1, 10, 12, 20));
+      ring_wait(frame);
+      span = frame.reply_cycle - frame.sent_cycle;
+      for (longint offset = 0; offset <= span + 4; offset++) begin
+        @(posedge ring_clk);
+        frame = ring_post_write(TARGET_RANGE, ALL_NODES, cls, range_value(1, 10 + offset % 7, 12, 20 + offset % 5));
+        while (frame.sent_cycle == 0 && !frame.done)
+          @(posedge ring_clk);
+        while (cycle < frame.sent_cycle + offset)
+          @(negedge clk);
+        core_reset_pulse(core_reset_length());
+        ring_wait(frame);
+        for (int lane = 0; lane < model.lanes; lane++)
+          void'(ring_post(OPERATION_READ, TARGET_RANGE, lane, cls, none, 1));
+        ring_flush();
+      end
+      wait_walker();
+      $display("ring_reset: core reset in each of %0d cycles of a class range write", span + 5);
     endtask
 
     task automatic test_ring_reset();
@@ -1509,6 +1852,7 @@ module qse_bench
       wait_walker();
       ring_write(TARGET_FEE, model.lanes - 1, 63, {228'd0, fee_value});
       ring_read_checked(TARGET_FEE, model.lanes - 1, 63);
+      range_reset_sweep();
 
       configure_reset_classes();
       push_theo_load(20);
@@ -1971,6 +2315,10 @@ module qse_bench
     last_handshake_cycle = 0;
     last_valid_cycle = 0;
     last_idle_cycle = 0;
+    west_on = 0;
+    west_allowed = 0;
+    west_exact = 0;
+    west_reports = 0;
     for (int cls = 0; cls < CLASSES; cls++)
       layout_used[cls] = 0;
 

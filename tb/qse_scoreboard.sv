@@ -70,6 +70,8 @@ package qse_scoreboard_pkg;
 
     bit log_enabled;
     quote_record_t quote_log[$];
+    // cycles from each measured handshake to its first reflecting quote, by handshake cycle
+    int reflect_latency[longint];
 
     function new(qse_model model_handle);
       model = model_handle;
@@ -386,6 +388,8 @@ package qse_scoreboard_pkg;
       // first quote that reflects a transaction
       while (matched && pending[cls].size() > 0 && pending[cls][0].version <= max_exposure) begin
         if (pending[cls][0].counted) begin
+          if (log_enabled)
+            reflect_latency[pending[cls][0].cycle] = int'(cycle - pending[cls][0].cycle);
           fill_to_quote_count++;
           if (cycle - pending[cls][0].cycle - COMPARE_TO_EAST_CYCLES > FILL_TO_QUOTE_LIMIT)
             fill_to_quote_over++;
