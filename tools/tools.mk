@@ -19,3 +19,6 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV)
 
 # inputs of the equivalence stage, for its stamp
 EQUIV_INPUTS := tools/eqcheck.sh tools/eqcheck.yaml
+
+# options of the layout tool that the clock tree stages take from a hook file
+PNR_HOOKS := PNR_HOOKS=tools/pnr_hooks.tcl
