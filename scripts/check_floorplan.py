@@ -9,13 +9,15 @@ import odb
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 MEMORIES = ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256", "fakeram7_64x28"]
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
 def load(config, layout):
     db = odb.dbDatabase.create()
     lef = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
     odb.read_lef(db, lef + "asap7_tech_1x_201209.lef")
-    for name in ["asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a"] + MEMORIES:
+    for name in ["asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a"] + MEMORIES:
         odb.read_lef(db, lef + name + ".lef")
     for path in config.get("block_lefs", []):
         odb.read_lef(db, path)
@@ -48,13 +50,20 @@ def check_outline(config, block, failures):
     rows = round(height / 0.27)
     if config.get("even_rows") and (abs(rows * 0.27 - height) > 1e-6 or rows % 2):
         failures.append(f"outline: height {height:.3f} um is not an even number of 0.27 um rows")
-    low, high = config["utilization_pct"]
     core = block.getCoreArea()
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     percent = 100.0 * used / (core.dx() * core.dy())
     print(f"outline {um(block, die.dx()):.3f} x {height:.3f} um, utilization {percent:.1f}%")
-    if not low <= percent <= high:
-        failures.append(f"utilization: {percent:.1f}% lies outside {low} to {high}%")
+    if config.get("utilization_pct"):
+        low, high = config["utilization_pct"]
+        if not low <= percent <= high:
+            failures.append(f"utilization: {percent:.1f}% lies outside {low} to {high}%")
+    if config.get("aspect_ratio"):
+        low, high = config["aspect_ratio"]
+        ratio = die.dx() / die.dy()
+        print(f"aspect ratio {ratio:.3f}")
+        if not low <= ratio <= high:
+            failures.append(f"outline: aspect ratio {ratio:.3f} lies outside {low} to {high}")
 
 
 def check_macros(config, block, failures):
@@ -114,6 +123,10 @@ def check_blocks(config, block, failures):
             for inst in row:
                 if inst.getOrient() != wanted:
                     failures.append(f"block orientation: {inst.getName()} is {inst.getOrient()} in the {side} row, not {wanted}")
+            gaps = [high - low for low, high in zip(edges[0::2], edges[1::2])]
+            if gaps:
+                print(f"channels: {side} row, end strips {um(block, gaps[0]):.3f} and {um(block, gaps[-1]):.3f} um, "
+                      f"widest channel {um(block, max(gaps[1:-1] or [0])):.3f} um")
             for low, high in zip(edges[0::2], edges[1::2]):
                 if high - low > widest:
                     failures.append(f"channel: {um(block, high - low):.3f} um between {um(block, low):.3f} and "
@@ -121,6 +134,7 @@ def check_blocks(config, block, failures):
             if row:
                 strip = die.yMax() - max(i.getBBox().yMax() for i in row) if side == "north" else \
                     min(i.getBBox().yMin() for i in row) - die.yMin()
+                print(f"channels: {side} strip {um(block, strip):.3f} um")
                 if strip > widest:
                     failures.append(f"channel: the {side} strip is {um(block, strip):.3f} um, over {config['max_channel_um']} um")
 
@@ -141,6 +155,8 @@ def pin_edge(block, box):
 def check_pins(config, block, failures):
     die = block.getDieArea()
     clearance = config.get("north_clearance")
+    sides = {}
+    nearest = None
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -149,14 +165,18 @@ def check_pins(config, block, failures):
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 edge = pin_edge(block, box)
+                sides[edge] = sides.get(edge, 0) + 1
                 if edges is not None and edge not in edges:
                     failures.append(f"pin side: {name} is on the {edge} edge, not on the {' or '.join(edges)}")
                 if clearance and any(fnmatch.fnmatchcase(name, pattern) for pattern in clearance["names"]):
                     gap = um(block, die.yMax() - box.yMax())
+                    nearest = gap if nearest is None else min(nearest, gap)
                     if gap < clearance["um"]:
                         failures.append(f"pin side: {name} lies {gap:.2f} um from the north edge, within {clearance['um']} um")
         if not bterm.getBPins():
             failures.append(f"pin side: {name} is not placed")
+    print("pins: " + ", ".join(f"{count} on the {edge} edge" for edge, count in sorted(sides.items()))
+          + (f", the clearance pins {nearest:.2f} um or more below the north edge" if nearest is not None else ""))
 
 
 def check_layers(config, block, failures):
@@ -268,13 +288,123 @@ def check_scan(config, block, failures):
         failures.append(f"scan: {len(missed)} flops on no chain, such as {sorted(missed)[0]}")
 
 
+def master_counts(path):
+    """{master: count} of the logic cells of a netlist or a DEF, read as text."""
+    counts = {}
+    with open(path) as handle:
+        text = handle.read()
+    if path.endswith(".def"):
+        section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+        masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section, flags=re.M)
+    else:
+        masters = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, flags=re.M)
+    for master in masters:
+        if master not in ("module", "input", "output", "wire") and not PHYSICAL.match(master):
+            counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
+def vt_shares(counts):
+    shares = {}
+    for master, count in counts.items():
+        match = VT.search(master)
+        if match:
+            shares[match.group(1)] = shares.get(match.group(1), 0) + count
+    return shares
+
+
+def check_vt(config, block, failures):
+    """The share of each threshold among the logic cells, at this level and with its blocks' cells."""
+    limits = config.get("vt_max_pct")
+    if not limits:
+        return
+    own = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if not PHYSICAL.match(master) and not inst.getMaster().isBlock():
+            own[master] = own.get(master, 0) + 1
+    levels = {"level": own}
+    total = dict(own)
+    for master, path in config.get("vt_blocks", {}).items():
+        if not os.path.exists(path):
+            failures.append(f"vt: the block layout {path} is missing")
+            return
+        copies = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == master)
+        for cell, count in master_counts(path).items():
+            total[cell] = total.get(cell, 0) + copies * count
+        levels["with blocks"] = total
+    for label, counts in levels.items():
+        shares = vt_shares(counts)
+        cells = sum(shares.values())
+        print(f"vt {label}: {cells} cells, " + ", ".join(f"{vt} {100.0 * shares.get(vt, 0) / cells:.1f}%" for vt in ("SL", "L", "R")))
+        for vt, limit in limits.items():
+            percent = 100.0 * shares.get(vt, 0) / cells
+            if percent > limit:
+                failures.append(f"vt: {vt} cells are {percent:.1f}% of the {label} cells, over {limit}%")
+
+
+def check_density(config, block, failures):
+    """Cells and macros over the core: the synthesized netlist, which sized the outline, and the final cells."""
+    target = config.get("cell_utilization_pct")
+    if not target:
+        return
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    areas = {}
+    macros = 0
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        areas[master.getName()] = area
+        if master.isBlock():
+            macros += area
+        elif not PHYSICAL.match(master.getName()):
+            cells += area
+    print(f"density: final cells and macros {100.0 * (cells + macros) / core_area:.1f}% of the core")
+    netlist = config["synth_netlist"]
+    if not os.path.exists(netlist):
+        failures.append(f"utilization: the synthesized netlist {netlist} is missing")
+        return
+    db = block.getDataBase()
+    synthesized = 0
+    for master, count in master_counts(netlist).items():
+        found = db.findMaster(master)
+        if found is None:
+            failures.append(f"utilization: no LEF for {master} of {netlist}")
+            return
+        if not found.isBlock():
+            synthesized += count * found.getWidth() * found.getHeight()
+    percent = 100.0 * (synthesized + macros) / core_area
+    print(f"utilization: synthesized cells {um(block, um(block, synthesized)):.1f} um2 and macros "
+          f"{um(block, um(block, macros)):.1f} um2 are {percent:.1f}% of the core")
+    low, high = target
+    if not low <= percent <= high:
+        failures.append(f"utilization: {percent:.1f}% of the core lies outside {low} to {high}%")
+
+
+def read_config(path):
+    with open(path) as handle:
+        config = json.load(handle)
+    base = config.pop("include", None)
+    if base is None:
+        return config
+    merged = read_config(base)
+    merged.update(config)
+    return merged
+
+
 def main():
     config_path, layout = sys.argv[1], sys.argv[2]
-    with open(config_path) as handle:
-        config = json.load(handle)
+    config = read_config(config_path)
+    if not os.path.exists(layout):
+        print(f"FAIL the layout {layout} is missing")
+        print(f"check_floorplan: {layout}: FAIL, 1 faults")
+        sys.exit(1)
     block = load(config, layout)
     failures = []
-    for check in (check_settings, check_outline, check_macros, check_blocks, check_pins, check_layers, check_scan):
+    for check in (check_settings, check_outline, check_macros, check_blocks, check_pins, check_layers, check_scan,
+                  check_vt, check_density):
         check(config, block, failures)
     for failure in failures[:40]:
         print("FAIL", failure)

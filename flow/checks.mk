@@ -1,0 +1,144 @@
+include tools/checks.mk
+
+CHECKS_DIR := build/checks
+CHECK_LANE := build/qse_lane
+CHECK_TOP := build/qse_top
+
+# the routed netlists, or the placed lane's while the lane is not routed
+SCAN_LANE_NETLIST ?= $(firstword $(wildcard $(CHECK_LANE)/9_final.v $(CHECK_LANE)/4_gplace.v))
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP)/9_final.v))
+
+# parasitics for flat timing: auto takes sign-off's extraction where it was made from the level's final DEF,
+# else the flow's own; signoff or flow forces one
+FLAT_PARASITICS ?= auto
+FLAT_BUILD ?= build
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+CHECK_TARGETS := check-scan check-xprop check-flat check-final
+BAD_TARGETS := bad-scan bad-xprop bad-flat-setup bad-flat-clock bad-final-top bad-final-lane bad-missing
+SIGNOFF_CHECKS := $(CHECK_TARGETS)
+
+.PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)
+
+# scan shift through every chain of both levels
+check-scan:
+	@test -n "$(SCAN_LANE_NETLIST)" || { echo "check-scan: FAIL, no lane netlist ($(CHECK_LANE)/9_final.v or 4_gplace.v)"; exit 1; }
+	@test -n "$(SCAN_TOP_NETLIST)" || { echo "check-scan: FAIL, no top netlist ($(CHECK_TOP)/9_final.v)"; exit 1; }
+	@status=0; \
+	scripts/scan_shift.sh $(CHECKS_DIR)/scan qse_lane $(SCAN_LANE_NETLIST) || status=1; \
+	scripts/scan_shift.sh $(CHECKS_DIR)/scan qse_top $(SCAN_TOP_NETLIST) \
+	  qse_lane $(SCAN_LANE_NETLIST) $(CHECKS_DIR)/scan/qse_lane.json || status=1; \
+	exit $$status
+
+# no control output unknown after reset, in four states
+check-xprop:
+	@$(XPROP_RUN) $(CHECKS_DIR)/xprop
+
+# flat timing of the top with every lane, one session a mode and corner
+check-flat:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/qse_top.$$mode.sdc FLAT_PARASITICS=$(FLAT_PARASITICS) \
+	      FLAT_REPORTS=$(CHECKS_DIR)/flat/reports FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) FLAT_BUILD=$(FLAT_BUILD) \
+	      timeout 1200 $(FLAT_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E '^(flat |FAIL|clock:|port reference|Error)' $$log || { tail -n 3 $$log; failed=$$((failed + 1)); }; \
+	  done; \
+	done; \
+	cat $(CHECKS_DIR)/flat/reports/clocks_slow.rpt 2>/dev/null; \
+	echo "check-flat: $$failed of $(words $(FLAT_MODES)) x $(words $(FLAT_CORNERS)) sessions failed"; \
+	test $$failed -eq 0
+
+# floorplan targets on the final layouts: thresholds, utilization, outline, channels, pins
+check-final:
+	@mkdir -p $(CHECKS_DIR)/final
+	@status=0; \
+	for level in qse_lane qse_top; do \
+	  log=$(CHECKS_DIR)/final/$$level.log; \
+	  openroad -python -exit scripts/check_floorplan.py flow/$$level.final.json build/$$level/9_final.def > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|check_floorplan|outline|aspect|channels|pins|vt|density|utilization)' $$log | head -50; \
+	  grep -q '^check_floorplan' $$log || { grep -m 3 -E 'ERROR|error' $$log; echo "check-final: $$level did not finish"; status=1; }; \
+	done; \
+	exit $$status
+
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECK_TARGETS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# bad inputs: each check must refuse its case, for the reason given
+BAD := $(CHECKS_DIR)/bad
+
+# $(call refuse,NAME,COMMAND,PATTERN)
+define refuse
+	@mkdir -p $(BAD)
+	@if $(2) > $(BAD)/$(1).log 2>&1; then \
+	  tail -n 5 $(BAD)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; \
+	fi
+	@grep -q -E '$(3)' $(BAD)/$(1).log || { tail -n 5 $(BAD)/$(1).log; echo "$(1): the check failed for another reason"; exit 1; }
+	@echo "$(1): refused, $$(grep -m 1 -E '$(3)' $(BAD)/$(1).log | cut -c1-200)"
+endef
+
+# one flop of the lane's first chain with its scan enable tied low
+bad-scan:
+	@mkdir -p $(BAD)
+	@test -n "$(SCAN_LANE_NETLIST)" || { echo "bad-scan: no lane netlist"; exit 1; }
+	python3 tests/cases/scan_enable_low.py $(SCAN_LANE_NETLIST) $(BAD)/qse_lane_enable_low.v
+	$(call refuse,bad-scan,scripts/scan_shift.sh $(BAD)/scan qse_lane $(BAD)/qse_lane_enable_low.v,FAIL scan_in\[0\].*bits wrong)
+
+# prc_ready left out of the core reset
+bad-xprop:
+	@rm -rf $(BAD)/xprop_rtl && mkdir -p $(BAD)/xprop_rtl
+	@cp -r rtl $(BAD)/xprop_rtl/
+	patch -s -p1 -d $(BAD)/xprop_rtl < tests/cases/xprop_ready_unreset.patch
+	$(call refuse,bad-xprop,$(XPROP_RUN) $(BAD)/xprop $(BAD)/xprop_rtl/rtl,XPROP FAIL cycle [0-9]+: prc_ready is x)
+
+# 300 ps more setup uncertainty on clk, and clk 40 ps late at its pin
+bad-flat-setup:
+	$(call refuse,bad-flat-setup,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_EXTRA_SDC=tests/cases/flat_tight_clock.sdc CHECKS_DIR=$(BAD),setup registers WNS -[0-9])
+
+bad-flat-clock:
+	$(call refuse,bad-flat-clock,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_EXTRA_SDC=tests/cases/flat_late_clock.sdc CHECKS_DIR=$(BAD),FAIL clock: west port registers reach)
+
+# a top 20 um wider, and a lane with too many SLVT cells
+bad-final-top:
+	@mkdir -p $(BAD)
+	python3 tests/cases/top_wide_die.py $(CHECK_TOP)/9_final.def $(BAD)/qse_top_wide.def
+	$(call refuse,bad-final-top,openroad -python -exit scripts/check_floorplan.py flow/qse_top.final.json \
+	  $(BAD)/qse_top_wide.def,FAIL outline: aspect ratio)
+	@grep -m 1 'FAIL channel' $(BAD)/bad-final-top.log
+
+bad-final-lane:
+	@mkdir -p $(BAD)
+	python3 tests/cases/lane_slvt.py $(CHECK_LANE)/9_final.def $(BAD)/qse_lane_slvt.def
+	$(call refuse,bad-final-lane,openroad -python -exit scripts/check_floorplan.py flow/qse_lane.final.json \
+	  $(BAD)/qse_lane_slvt.def,FAIL vt: SL cells)
+
+# every check with an input that is missing
+bad-missing:
+	$(call refuse,bad-missing-scan,scripts/scan_shift.sh $(BAD)/scan qse_lane $(BAD)/missing.v,is missing)
+	$(call refuse,bad-missing-xprop,$(XPROP_RUN) $(BAD)/xprop $(BAD)/missing_rtl,no RTL in)
+	$(call refuse,bad-missing-flat,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_BUILD=$(BAD)/missing CHECKS_DIR=$(BAD)/missing_flat,flat timing: .* is missing)
+	$(call refuse,bad-missing-final,openroad -python -exit scripts/check_floorplan.py flow/qse_lane.final.json \
+	  $(BAD)/missing.def,the layout .* is missing)
+
+checks-bad:
+	@passed=0; failed=0; \
+	for case in $(BAD_TARGETS); do \
+	  echo "== $$case"; \
+	  if $(MAKE) --no-print-directory $$case; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$case failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
