@@ -9,7 +9,7 @@ SHELL := /bin/bash
 RTL := $(sort $(wildcard rtl/*.v))
 LANE := build/qse_lane
 TOP := build/qse_top
-LANE_VIEWS := $(LANE)/5_place/views
+LANE_VIEWS := $(LANE)/views
 
 # $(call stage,NAME,INPUTS,COMMAND)
 # Runs COMMAND unless INPUTS and COMMAND hash to the stamp of its last run, so a stage reruns when the
@@ -30,12 +30,14 @@ endef
 
 .PHONY: all lane top lane-synth lane-floorplan lane-scan lane-pdn lane-gplace lane-place lane-abstract \
 	lane-equiv lane-early top-synth top-synth-box top-floorplan top-scan top-pdn top-gplace top-place \
-	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist
+	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist \
+	lane-cts lane-groute lane-route lane-eco lane-finish lane-views top-cts top-groute top-route top-eco top-finish \
+	signoff signoff-lane signoff-top ir-top
 
 all: lane top
 
-lane: lane-abstract
-top: top-place check-top
+lane: lane-views
+top: top-finish check-top
 
 # lane
 
@@ -86,6 +88,44 @@ lane-equiv: lane-netlist
 lane-early: lane-place
 	signoff run signoff/qse_lane.toml --early $(LANE)/5_place.def
 
+# clock tree, routing and finishing on the placed lane
+lane-cts: lane-place
+	$(call stage,$(LANE)/stamps/cts,$(LANE)/5_place.odb $(LANE_SDC_FUNC) flow/load.tcl flow/lane_cts.tcl tools/pnr_hooks.tcl,\
+	  $(LANE_ENV) PREVIOUS=$(LANE)/5_place.odb $(LANE_PLACE) $(LANE_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/lane_cts.tcl)
+
+lane-groute: lane-cts
+	$(call stage,$(LANE)/stamps/groute,$(LANE)/6_cts.odb $(LANE_SDC_FUNC) flow/load.tcl flow/global_route.tcl,\
+	  $(LANE_ENV) PREVIOUS=$(LANE)/6_cts.odb $(LANE_PLACE) $(LANE_ROUTE) $(PNR_RUN) flow/global_route.tcl)
+
+lane-route: lane-groute
+	$(call stage,$(LANE)/stamps/route,$(LANE)/7_groute.odb $(LANE_SDC_FUNC) flow/load.tcl flow/detail_route.tcl,\
+	  $(LANE_ENV) PREVIOUS=$(LANE)/7_groute.odb $(LANE_PLACE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/detail_route.tcl)
+
+# ECO on the routed lane, used only with LANE_ECO=1: repair on extracted wires, then the touched nets are routed
+# again (ECO_SPEF=build/signoff/qse_lane/parasitics/%CORNER%.spef takes sign-off's extraction instead)
+lane-eco: lane-route
+	$(call stage,$(LANE)/stamps/eco,$(LANE)/8_route.odb $(LANE_SDC_FUNC) flow/load.tcl flow/eco.tcl,\
+	  $(LANE_ENV) PREVIOUS=$(LANE)/8_route.odb $(LANE_PLACE) $(LANE_MARGINS) FILL_CELLS='$(FILL_CELLS)' \
+	    $(if $(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)) $(PNR_RUN) flow/eco.tcl)
+
+LANE_FINAL := $(LANE)/9_final
+LANE_ROUTED := $(if $(LANE_ECO),$(LANE)/8_eco,$(LANE)/8_route)
+
+lane-finish: $(if $(LANE_ECO),lane-eco,lane-route)
+	$(call stage,$(LANE)/stamps/finish,$(LANE_ROUTED).odb $(LANE_SDC_FUNC) flow/load.tcl flow/finish.tcl scripts/def2gds.py,\
+	  $(LANE_ENV) PREVIOUS=$(LANE_ROUTED).odb $(PNR_RUN) flow/finish.tcl && \
+	  klayout -zz -r scripts/def2gds.py -rd def=$(LANE_FINAL).def -rd out=$(LANE)/qse_lane.gds \
+	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='$(GDS_EMPTY)' && \
+	  klayout -zz -r scripts/picture.py -rd def=$(LANE_FINAL).def -rd image=$(LANE_FINAL).png)
+
+# hand-off views of the routed lane, one session a corner
+lane-views: lane-finish
+	$(call stage,$(LANE)/stamps/views,$(LANE_FINAL).odb $(LANE_FINAL).spef $(LANE_SDC_FUNC) flow/load.tcl flow/lane_views.tcl,\
+	  for corner in slow typical fast; do \
+	    $(LANE_ENV) RESULTS=$(LANE_VIEWS) PREVIOUS=$(LANE_FINAL).odb SPEF=$(LANE_FINAL).spef CORNERS=$$corner \
+	      $(PNR_RUN) flow/lane_views.tcl || exit 1; \
+	  done)
+
 # top
 
 TOP_ENV = DESIGN=qse_top RESULTS=$(TOP) SDC_FUNC=$(TOP_SDC_FUNC) DONT_USE='$(DONT_USE)'
@@ -93,8 +133,8 @@ TOP_ENV = DESIGN=qse_top RESULTS=$(TOP) SDC_FUNC=$(TOP_SDC_FUNC) DONT_USE='$(DON
 $(TOP)/rtl.f: $(RTL)
 	$(shell mkdir -p $(TOP))$(file >$@,$(RTL))
 
-# the lanes as black boxes timed by the placed lane's slow view
-top-synth: $(TOP)/rtl.f lane-abstract
+# the lanes as black boxes timed by the routed lane's slow view
+top-synth: $(TOP)/rtl.f lane-views
 	$(call stage,$(TOP)/stamps/synth,$(RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(LANE_VIEWS)/qse_lane_slow.lib,\
 	  DONT_USE='$(DONT_USE)' $(SYNTH_RUN) qse_top $(TOP)/synth $(TOP_SDC_FUNC) $(TOP)/rtl.f qse_lane $(LANE_VIEWS)/qse_lane_slow.lib)
 
@@ -128,6 +168,60 @@ top-gplace: top-pdn
 top-place: top-gplace
 	$(call stage,$(TOP)/stamps/place,$(TOP)/4_gplace.odb $(TOP_SDC_FUNC) flow/load.tcl flow/detail_place.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/4_gplace.odb $(TOP_PLACE) $(PNR_RUN) flow/detail_place.tcl)
+
+# clock tree, routing and finishing on the placed top
+top-cts: top-place
+	$(call stage,$(TOP)/stamps/cts,$(TOP)/5_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/top_cts.tcl tools/pnr_hooks.tcl,\
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb $(TOP_PLACE) $(TOP_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/top_cts.tcl)
+
+top-groute: top-cts
+	$(call stage,$(TOP)/stamps/groute,$(TOP)/6_cts.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/global_route.tcl,\
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/6_cts.odb $(TOP_PLACE) $(TOP_ROUTE) $(PNR_RUN) flow/global_route.tcl)
+
+top-route: top-groute
+	$(call stage,$(TOP)/stamps/route,$(TOP)/7_groute.odb $(TOP_SDC_FUNC) flow/load.tcl flow/detail_route.tcl,\
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/7_groute.odb $(TOP_PLACE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/detail_route.tcl)
+
+# ECO on the routed top, used only with TOP_ECO=1, as for the lane
+top-eco: top-route
+	$(call stage,$(TOP)/stamps/eco,$(TOP)/8_route.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/eco.tcl,\
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/8_route.odb $(TOP_PLACE) $(TOP_HOLD_CELLS) $(TOP_MARGINS) \
+	    FILL_CELLS='$(FILL_CELLS)' $(if $(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)) $(PNR_RUN) flow/eco.tcl)
+
+TOP_FINAL := $(TOP)/9_final
+TOP_ROUTED := $(if $(TOP_ECO),$(TOP)/8_eco,$(TOP)/8_route)
+
+top-finish: $(if $(TOP_ECO),top-eco,top-route) lane-finish
+	$(call stage,$(TOP)/stamps/finish,$(TOP_ROUTED).odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/finish.tcl scripts/def2gds.py,\
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP_ROUTED).odb $(PNR_RUN) flow/finish.tcl && \
+	  klayout -zz -r scripts/def2gds.py -rd def=$(TOP_FINAL).def -rd out=$(TOP)/qse_top.gds \
+	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
+	    -rd empty='$(GDS_EMPTY)' && \
+	  klayout -zz -r scripts/picture.py -rd def=$(TOP_FINAL).def -rd image=$(TOP_FINAL).png \
+	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef))
+
+# sign-off, one level at a time: each run is memory-bound, and the top's needs the lane's
+signoff-lane: lane-views
+	signoff run signoff/qse_lane.toml
+
+signoff-top: top-finish
+	signoff run signoff/qse_top.toml
+	$(MAKE) --no-print-directory ir-top
+
+# The top's share of static drop, which sign-off leaves unmeasured while the limits give memory power at the top;
+# each lane draws the power of its own sign-off run.
+LANE_POWER = $(shell python3 -c "import json; print(json.load(open('build/signoff/qse_lane/report.json'))['figures']['power_mw'])")
+
+ir-top: top-finish
+	DEF=$(TOP_FINAL).def LANE_LEF=$(LANE_VIEWS)/qse_lane.lef LANE_LIB=$(LANE_VIEWS)/qse_lane_typical.lib \
+	  LANE_POWER_MW=$(LANE_POWER) LIMIT_PCT=1.8 REPORT=$(TOP)/reports/ir_top.rpt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/top_ir.tcl > $(TOP)/logs/ir_top.log 2>&1 || \
+	  { tail -3 $(TOP)/logs/ir_top.log; exit 1; }
+	@cat $(TOP)/reports/ir_top.rpt
+
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
 
 # checks
 
@@ -183,3 +277,5 @@ ci-top-signoff:
 
 clean:
 	rm -rf $(LANE) $(TOP)
+
+include flow/checks.mk

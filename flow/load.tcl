@@ -82,7 +82,32 @@ proc check_design_rules {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set log [utl::teeStringEnd]
-  if {[regexp -line {^Warning: There (are|is) \d+ .*$|^.*generated clock.*$} $log fault]} {
+
+  # Once the tree is built and the port delays refer to a register's clock pin, the timer lists inputs that
+  # nothing reads as unconstrained endpoints; those are left to the structure check.
+  set unread {}
+  foreach port [get_ports -quiet *] {
+    set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+      dict set unread [get_name $port] 1
+    }
+  }
+  set kept {}
+  set skipping 0
+  foreach line [split $log \n] {
+    if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} {
+      set skipping 1
+      continue
+    }
+    if {$skipping && [regexp {^  (\S+)$} $line -> name]} {
+      if {![dict exists $unread $name]} { lappend kept "unconstrained endpoint $name" }
+      continue
+    }
+    set skipping 0
+    lappend kept $line
+  }
+  set log [join $kept \n]
+  if {[regexp -line {^Warning: There (are|is) \d+ .*$|^.*generated clock.*$|^unconstrained endpoint .*$} $log fault]} {
     error "constraints are incomplete: $fault"
   }
 }
@@ -113,5 +138,82 @@ proc check_macros {} {
   }
   if {[llength $faults]} {
     error "illegal macros: [join $faults {; }]"
+  }
+}
+
+# The clock's rising edge at a pin at one corner, midway between its early and late arrival.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# The registers at the ends of paths from the given input ports and to the given output ports.
+proc port_registers {inputs outputs} {
+  set pins {}
+  if {[llength $inputs]} { lappend pins {*}[get_fanout -from [get_ports $inputs] -endpoints_only] }
+  if {[llength $outputs]} { lappend pins {*}[get_fanin -to [get_ports $outputs] -startpoints_only] }
+  set registers {}
+  foreach pin $pins {
+    set name [get_full_name [$pin instance]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} { dict set registers $name $inst }
+  }
+  return [dict values $registers]
+}
+
+# Writes the least, mean and largest clock arrival of each group of pins, {name pins ...}, at each corner.
+proc report_clock_groups {file groups} {
+  set channel [open $file w]
+  puts $channel [format "%-10s %-6s %6s %8s %8s %8s" group corner pins least mean largest]
+  foreach {name pins} $groups {
+    foreach corner $::corners {
+      set times {}
+      foreach pin $pins {
+        set time [clock_arrival $pin $corner]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {![llength $times]} continue
+      set times [lsort -real $times]
+      puts $channel [format "%-10s %-6s %6d %8.1f %8.1f %8.1f" $name $corner [llength $times] [lindex $times 0] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+    }
+  }
+  close $channel
+}
+
+# The top's groups: the west and east port registers, the rest of the core clock's registers, and the lanes'
+# clock pins, which the lanes' models extend by their own insertion delay.
+proc top_clock_groups {} {
+  set west [port_registers {prc_valid prc_data*} prc_ready]
+  set east [port_registers gw_ready {gw_valid gw_data*}]
+  set skip {}
+  foreach inst [concat $west $east] { dict set skip [$inst getName] 1 }
+  set core {}
+  set ring {}
+  set lanes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "qse_lane"} {
+      lappend lanes [$inst getName]/clk
+    } elseif {[string match SDFH* $master] && ![dict exists $skip [$inst getName]]} {
+      if {[string match u_ring_head.* [$inst getName]]} { lappend ring [$inst getName]/CLK } else { lappend core [$inst getName]/CLK }
+    }
+  }
+  list west [lmap inst $west { string cat [$inst getName] /CLK }] east [lmap inst $east { string cat [$inst getName] /CLK }] \
+    core $core lane_pins $lanes ring_head $ring
+}
+
+# The test inputs are left free so that repair sees the shift paths too. They are held in functional mode and
+# switch at the tester's rate in shift, so their own paths get ten cycles, also into the ring clock's registers,
+# whose crossing bound would otherwise take them.
+proc free_test_inputs {} {
+  set inputs [get_ports {scan_en test_mode}]
+  set_multicycle_path 10 -setup -from $inputs
+  set_multicycle_path 9 -hold -from $inputs
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne "clk"} { set_max_delay 10000 -from $inputs -to $clock }
   }
 }

@@ -5,3 +5,14 @@ TOP_SDC_SHIFT := constraints/qse_top.shift.sdc
 # placement: routing on M2 to M7, chains 0 to 2 on clk through the lanes' two chains each, chain 3 on ring_clk
 TOP_PLACE := TOP_LAYER=M7 PLACE_DENSITY=0.60 SCAN_CHAINS='clk {0 1 2} ring_clk 3' \
   SCAN_BLOCK_CHAINS='qse_lane {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}'
+
+# clock tree: the core's tree and three taps (west port registers, east port registers with the quote merge,
+# lane clock pins), trunks on M6 and M7
+TOP_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
+TOP_HOLD_CELLS := HOLD_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
+TOP_CTS := CLOCK_LAYERS=M6-M7 CTS_ROOT=BUFx24_ASAP7_75t_L CTS_NDR=none \
+  CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
+  CTS_MAX_SKEW=80 CTS_TAP_SKEW=30 CTS_DELAY_CELL=BUFx6f_ASAP7_75t_L WEST_TAP_PS=148 $(TOP_HOLD_CELLS) $(TOP_MARGINS)
+
+# global routing: the platform's 25% on every layer
+TOP_ROUTE := ROUTE_ADJUSTMENT=0.25 CLOCK_LAYERS=M6-M7 $(TOP_HOLD_CELLS) $(TOP_MARGINS)

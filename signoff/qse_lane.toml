@@ -118,4 +118,5 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 
 [files]
 synth = "build/qse_lane/synth/synth.v"
-def = "build/qse_lane/5_place.def"
+def = "build/qse_lane/9_final.def"
+gds = "build/qse_lane/qse_lane.gds"

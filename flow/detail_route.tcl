@@ -1,0 +1,18 @@
+source [file dirname [info script]]/load.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC) {set_case_analysis}
+set_propagated_clock [all_clocks]
+free_test_inputs
+
+# Every row is filled before the wires go in, decaps included, because decaps laid later can break spacing
+# to the wires on M1.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+file mkdir $results/reports
+detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $::env(TOP_LAYER) -verbose 1
+
+write_db $results/8_route.odb
+write_def $results/8_route.def

@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner for setup and the fast corner for
+hold, and rest on the typical-only memory models, so every slack of the lane and of the top is an estimate.
+Overflow is the global router's count of tracks over capacity; the DRC count is the router's own markers,
+or the sign-off deck's markers outside the rules that stock blocks break where the run says sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or state
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - :doc:`r01_first_synthesis`
+     - 74fe663, b49e2d5
+     - lane and top
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 5,664 lane, 2,178 top
+   * - :doc:`r02_lane_route`, first sign-off
+     - 30e5c8d, M5 straps at 5.4 um
+     - lane
+     - sign-off (OPEN)
+     - +37.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,602 cells, 10,624 core
+   * - :doc:`r02_lane_route`
+     - 6973605, M5 straps at 2.7 um
+     - lane
+     - sign-off (PASS)
+     - +43.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,580 cells, 10,624 core
+   * - :doc:`r03_top_clock`, one tree
+     - 30e5c8d (placed)
+     - top
+     - clock tree
+     - not repaired
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 89,197
+   * - :doc:`r03_top_clock`, taps, skew 30 ps
+     - 30e5c8d (placed)
+     - top
+     - clock tree
+     - -131.7
+     - -18,667
+     - +10.0
+     - n/a
+     - n/a
+     - 89,441
+   * - :doc:`r03_top_clock`, merge on the east tap
+     - 30e5c8d (placed)
+     - top
+     - clock tree
+     - +11.7
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - 89,425
+   * - :doc:`r04_top_route`, first sign-off
+     - 30e5c8d
+     - top
+     - sign-off (FAIL)
+     - +15.4
+     - 0
+     - +4.5
+     - 0
+     - 0 router; the deck's markers came from lanes misplaced in the GDS
+     - 3,761 cells, 124,837 die
+   * - :doc:`r04_top_route`, mesh only over the lanes
+     - 6973605
+     - top
+     - sign-off (OPEN)
+     - +19.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,694 cells, 124,837 die
+   * - :doc:`r04_top_route`, M6 at 2.7 um over the lanes
+     - 6973605
+     - top
+     - sign-off (OPEN)
+     - +51.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3,791 cells, 124,837 die
