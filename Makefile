@@ -222,6 +222,7 @@ ir-top: top-finish
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
+	$(MAKE) $(SIGNOFF_CHECKS)
 
 # checks
 
@@ -270,10 +271,10 @@ ci:
 	test $$failed -eq 0
 
 ci-lane-signoff:
-	signoff run signoff/qse_lane.toml --only lock,design,bench
+	signoff run signoff/qse_lane.toml --only lock,design,bench,coverage -j $(THREADS)
 
 ci-top-signoff:
-	signoff run signoff/qse_top.toml --only lock,design,bench
+	signoff run signoff/qse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 clean:
 	rm -rf $(LANE) $(TOP)

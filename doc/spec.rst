@@ -351,7 +351,10 @@ hold:
 
 The free slots are found from the steering's record of spine-register entries in the last nine cycles and from the
 transaction in the port flops. A transaction whose type is not yet known is taken as a theo update to the lane of
-the transaction ahead of it, which is the case that needs the most slots.
+the transaction ahead of it, which is the case that needs the most slots. Only the slot of the last transaction
+whose type is known is kept, so on theo-update and mixed traffic ``prc_ready`` can stay low one cycle longer than
+these conditions alone require (about 2% of cycles in the bench's streams). The sustained rates below are measured
+with this behaviour.
 
 
 Latency budget

@@ -2,8 +2,9 @@
 LANE_SDC_FUNC := constraints/qse_lane.func.sdc
 LANE_SDC_SHIFT := constraints/qse_lane.shift.sdc
 
-# floorplan: outline from the synthesized area at 54%, 90 um high
-LANE_FLOORPLAN := CORE_UTILIZATION=54 LANE_HEIGHT=90
+# floorplan: the outline frozen with the RTL, from 2,827.7 um2 of synthesized cells and 2,907.9 um2 of memories at
+# 54% of the core (119.232 x 89.1 um inside two free rows north and south), 90 um high in an even number of rows
+LANE_FLOORPLAN := CORE_UTILIZATION=54 LANE_OUTLINE='119.232 90.18'
 
 # placement: routing on M2 to M5, two chains on clk
 LANE_PLACE := TOP_LAYER=M5 PLACE_DENSITY=0.68 SCAN_CHAINS='clk {0 1}'

@@ -109,3 +109,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 3,791 cells, 124,837 die
+   * - :doc:`r05_rtl_freeze`
+     - 6973605
+     - lane and top
+     - RTL freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane outline 119.232 x 90.18 um, die 526.608 x 237.06 um
