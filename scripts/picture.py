@@ -1,4 +1,4 @@
-# klayout -zz -r scripts/picture.py -rd def=FILE -rd image=FILE.png [-rd blocks="A.lef B.lef"]
+# klayout -zz -r scripts/picture.py -rd def=FILE -rd image=FILE.png [-rd blocks="A.lef B.lef"] [-rd size=WxH]
 import os
 import pya
 
@@ -26,4 +26,5 @@ view.set_config("cell-box-text-transform", "false")
 view.set_config("cell-box-visible", "true")
 view.max_hier()
 view.zoom_fit()
-view.save_image(globals()["image"], 1600, 1000)
+width, height = (int(n) for n in globals().get("size", "1600x1000").split("x"))
+view.save_image(globals()["image"], width, height)
