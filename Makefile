@@ -28,7 +28,7 @@ define stage
 	fi
 endef
 
-.PHONY: all lane top lane-synth lane-floorplan lane-scan lane-pdn lane-gplace lane-place lane-abstract \
+.PHONY: bench-lanes all lane top lane-synth lane-floorplan lane-scan lane-pdn lane-gplace lane-place lane-abstract \
 	lane-equiv lane-early top-synth top-synth-box top-floorplan top-scan top-pdn top-gplace top-place \
 	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist \
 	lane-cts lane-groute lane-route lane-eco lane-finish lane-views top-cts top-groute top-route top-eco top-finish \
@@ -258,7 +258,7 @@ versions:
 
 # continuous integration
 
-CI_STEPS := ci-lane-signoff ci-top-signoff lane-place lane-equiv lane-early top-early check check-bad
+CI_STEPS := ci-lane-signoff ci-top-signoff bench-lanes lane-place lane-equiv lane-early top-early check check-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -269,6 +269,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# short runs at 6 and 7 lanes, which the sign-off bench cannot make since it takes the top's default
+bench-lanes:
+	BUILD_DIR=build/bench tests/bench_lanes.sh 6 7
 
 ci-lane-signoff:
 	signoff run signoff/qse_lane.toml --only lock,design,bench,coverage -j $(THREADS)

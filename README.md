@@ -59,7 +59,7 @@ estimate.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on both levels for the lock,
-the design description, the bench, coverage and (at the top) mutants, takes the lane through global and detailed
+the design description, the bench, coverage and (at the top) mutants, runs short benches at 6 and 7 lanes, takes the lane through global and detailed
 placement, proves the placed netlist equal to the RTL, runs `signoff run --early` on both levels, and checks the
 placed lane against the floorplan and scan targets, including one bad input that must be refused.
 
