@@ -119,3 +119,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - n/a
      - lane outline 119.232 x 90.18 um, die 526.608 x 237.06 um
+   * - :doc:`r06_clean_signoff`
+     - 12149de, clean checkout
+     - lane and top
+     - sign-off (lane PASS, top OPEN)
+     - lane +43.6, top +51.7
+     - 0
+     - lane +10.0, top +9.2
+     - 0
+     - 0
+     - 183,117 placed cells

@@ -16,8 +16,9 @@ a9eb0ae.
 ## Status
 
 The RTL is frozen at commit 6973605 (runs/r05_rtl_freeze.rst). The lane is signed off: the sign-off command gives
-SIGNOFF PASS for `qse_lane`. The top is not signed off: its run ends SIGNOFF OPEN, with four items in
-`signoff/pending`, so the design as a whole is not signed off. The second revision, which cedes the north 10 um
+SIGNOFF PASS for `qse_lane`. The top is not signed off: its run ends SIGNOFF OPEN on power, IR drop and the two
+workload goals, each a row of `signoff/pending`, so the design as a whole is not signed off. One own check, the
+flat timing of port paths, is open too. The second revision, which cedes the north 10 um
 strip, has not been started; its floorplan margins (no west, east or clock pin within 12 um of the north edge,
 channels and end strips under 10 um) are already in revision A.
 
@@ -26,22 +27,23 @@ channels and end strips under 10 um) are already in revision A.
 | `qse_top:goals:requote_cycles_at_8_lanes` | 44 against 32 | the figure counts the pipe's fixed latency on top of the 32 issue cycles a 256-strike class takes |
 | `qse_top:goals:bench_fill_to_quote_cycles` | 31 against 28 | the bench can only measure at the east port, where eight lanes share one quote per cycle; the compare stage is reached by cycle 26 by construction |
 | `qse_top:power`, `qse_top:ir` | own check: 1.00% of the top's 1.8% | the command cannot place the locked memory powers at the top, where the memories sit inside the lanes |
+| `flat_timing_ports` (own check) | -50.9 ps setup, -44.8 ps hold on port paths | the flat run counts port budgets from the mean over all registers, lanes included, 105 ps later than the top's own registers that the top's sign-off uses |
 
 ## Targets and results
 
-Figures come from the sign-off runs recorded in `runs/` (r02 for the lane, r04 for the top, both on the RTL of
-6973605) and from `make checks` on the same build. Every slack rests on the typical-only SRAM Liberty and is an
-estimate.
+Figures come from `make signoff` on a clean checkout of commit 12149de (RTL of 6973605), recorded with report
+excerpts in `runs/r06_clean_signoff.rst`; they equal those of the first sign-off runs r02 (lane) and r04 (top).
+Every slack rests on the typical-only SRAM Liberty and is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +43.6 ps, top +51.7 ps | sign-off, r02, r04 |
 | hold at FF with 8 ps uncertainty | met | lane +10.0 ps, top +9.2 ps | sign-off, r02, r04 |
-| flat timing across the hierarchy, every mode and corner | met | setup +0.9 ps at SS, hold +9.9 ps at FF | `make check-flat` |
+| flat timing across the hierarchy, every mode and corner | met | registers: setup +43.1 ps at SS, hold +9.4 ps at FF; port paths open against the flat clock mean (see pending) | `make check-flat`, r06 |
 | ring clock | 250 MHz | met in the same runs | sign-off |
 | modes | func, shift at 100 MHz | both timed, shift setup +269 ps at the top | sign-off |
-| west port flops' clock tap | at most 150 ps at SS | 147 ps (flow), 141.9 ps (flat) | r03, `make check-flat` |
-| east port flops' clock | under 380 ps | 327 ps | r03 |
+| west port flops' clock tap | at most 150 ps at SS | 144.3 ps | `make check-flat`, r06 |
+| east port flops' clock | under 380 ps | 305.4 ps | `make check-flat`, r06 |
 | SLVT share of cells | at most 35% | 0% | `make check-final` |
 | lane utilization | 54% | 54.0% of the core at the freeze | r05, `make check-final` |
 | top outline | about 2.2:1 | 526.608 x 237.06 um, 2.22:1 | `make check-final` |
