@@ -129,3 +129,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 183,117 placed cells
+   * - :doc:`r07_mutants_and_weaknesses`
+     - 4e27972 (bench), 6973605 (RTL)
+     - top
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

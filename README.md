@@ -29,6 +29,9 @@ channels and end strips under 10 um) are already in revision A.
 | `qse_top:power`, `qse_top:ir` | own check: 1.00% of the top's 1.8% | the command cannot place the locked memory powers at the top, where the memories sit inside the lanes |
 | `flat_timing_ports` (own check) | -50.9 ps setup, -44.8 ps hold on port paths | the flat run counts port budgets from the mean over all registers, lanes included, 105 ps later than the top's own registers that the top's sign-off uses |
 
+Mutant survivors that no port can show, the unbalanced scan chains of the top and other known weaknesses are
+listed in `runs/r07_mutants_and_weaknesses.rst`.
+
 ## Targets and results
 
 Figures come from `make signoff` on a clean checkout of commit 12149de (RTL of 6973605), recorded with report
