@@ -35,7 +35,8 @@ Other weaknesses that were found and left as they are:
   the RTL freeze.
 - ``prc_ready`` can stay low one cycle longer than its stated conditions, in about 2% of cycles on theo-update and
   mixed traffic; the stated sustained rates are measured with it.
-- The bench's workload figure ``fill_to_quote_cycles`` varies with the seed (31 to 34 on seeds 1, 2, 3 and 5). Seed
+- The bench's workload figure ``fill_to_quote_cycles`` varies with the seed (31 to 34 on seeds 1, 2, 3 and 5, on the RTL
+  of f66c5b4 with the bench of that time). Seed
   4 gives 329: a pass strike took the new theo value before the preempting read, so the first quote found nothing
   moved and the class's value left later as a queued quote behind a full FIFO. The compare-stage latency is not
   affected.
