@@ -13,7 +13,7 @@ module qse_broadcast (
   output reg  [15:0] cls_vega
 );
 
-  // broadcast register, class value bits 47:16
+  // broadcast register, class value bits 47:20 of delta and 47:16 of vega
   reg        broadcast_valid;
   reg [4:0]  broadcast_class;
   reg [31:4] broadcast_delta;
