@@ -29,3 +29,8 @@ fakeram_256x64 = 2.0
 fakeregfile_128x64 = 2.0
 fakeram7_64x256 = 2.0
 fakeram7_64x28 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 10740
+max = 10765

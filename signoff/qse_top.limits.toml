@@ -94,16 +94,11 @@ top_supply_layer = "M7"
 [limits]
 ir_drop_pct = 1.8
 
-[power.macro_mw]
-fakeram_256x64 = 2.0
-fakeregfile_128x64 = 2.0
-fakeram7_64x256 = 2.0
-fakeram7_64x28 = 2.0
-
+# a lane holds ceil(256 / lanes) strikes of a 256-strike class: 32 x 8 / 8 = 32, 37 x 7 / 8 = 32.375, 43 x 6 / 8 = 32.25
 [[goal]]
-figure = "requote_cycles_at_8_lanes"
-value = "bench_requote_cycles * bench_lanes / 8.0"
-max = 32
+figure = "requote_span_at_8_lanes"
+value = "bench_requote_span_cycles * bench_lanes / 8.0"
+max = 32.4
 
 [[goal]]
 figure = "bench_fill_to_quote_cycles"
