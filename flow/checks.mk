@@ -16,7 +16,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 CHECK_TARGETS := check-scan check-xprop check-flat check-final
-BAD_TARGETS := bad-scan bad-xprop bad-flat-setup bad-flat-clock bad-final-top bad-final-lane bad-missing
+BAD_TARGETS := bad-scan bad-xprop bad-flat-setup bad-flat-port bad-flat-clock bad-final-top bad-final-lane bad-ir bad-missing
 SIGNOFF_CHECKS := $(CHECK_TARGETS)
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)
@@ -106,9 +106,17 @@ bad-flat-setup:
 	$(call refuse,bad-flat-setup,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_EXTRA_SDC=tests/cases/flat_tight_clock.sdc CHECKS_DIR=$(BAD),setup registers WNS -[0-9])
 
+bad-flat-port:
+	$(call refuse,bad-flat-port,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_EXTRA_SDC=tests/cases/flat_port_late.sdc CHECKS_DIR=$(BAD),setup ports WNS -[0-9])
+
 bad-flat-clock:
 	$(call refuse,bad-flat-clock,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
-	  FLAT_EXTRA_SDC=tests/cases/flat_late_clock.sdc CHECKS_DIR=$(BAD),FAIL clock: west port registers reach)
+	  FLAT_EXTRA_SDC=tests/cases/flat_lane_clock.sdc CHECKS_DIR=$(BAD),FAIL clock: g_lane_3__u_lane mean)
+
+# a top report whose VSS drop takes the sum of the two levels past 3%
+bad-ir:
+	$(call refuse,bad-ir,python3 scripts/ir_total.py build/signoff/qse_lane/report.json tests/cases/ir_top_high.json,ir VSS: .*FAIL)
 
 # a top 20 um wider, and a lane with too many SLVT cells
 bad-final-top:

@@ -6,13 +6,16 @@ TOP_SDC_SHIFT := constraints/qse_top.shift.sdc
 TOP_PLACE := TOP_LAYER=M7 PLACE_DENSITY=0.60 SCAN_CHAINS='clk {0 1 2} ring_clk 3' \
   SCAN_BLOCK_CHAINS='qse_lane {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}'
 
-# clock tree: the core's tree and three taps (west port registers, east port registers with the quote merge,
-# lane clock pins), trunks on M6 and M7
+# clock tree: one tree for the top's registers, port registers included, and one for the lanes' clock pins,
+# trunks on M6 and M7. LANE_INSERTION_PS is the lanes' mean clock arrival at their registers less that at their
+# pins, by corner, as the flat timing run measures it (clocks report); the core's tree is delayed at its root
+# to meet the lanes' registers.
 TOP_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
 TOP_HOLD_CELLS := HOLD_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
 TOP_CTS := CLOCK_LAYERS=M6-M7 CTS_ROOT=BUFx24_ASAP7_75t_L CTS_NDR=none \
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
-  CTS_MAX_SKEW=80 CTS_TAP_SKEW=30 CTS_DELAY_CELL=BUFx6f_ASAP7_75t_L WEST_TAP_PS=148 $(TOP_HOLD_CELLS) $(TOP_MARGINS)
+  CTS_MAX_SKEW=80 CTS_TAP_SKEW=30 CTS_DELAY_CELL=BUFx6f_ASAP7_75t_L CTS_PAD_CELL=BUFx2_ASAP7_75t_L \
+  LANE_INSERTION_PS='slow 193.2 fast 115.2' $(TOP_HOLD_CELLS) $(TOP_MARGINS)
 
 # global routing: the platform's 25% on every layer
 TOP_ROUTE := ROUTE_ADJUSTMENT=0.25 CLOCK_LAYERS=M6-M7 $(TOP_HOLD_CELLS) $(TOP_MARGINS)

@@ -10,139 +10,147 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 
-# The clock pin that puts a register on the tree: its own, or that of the clock gate in front of it.
-proc clock_sink {inst} {
-  set term [$inst findITerm CLK]
-  set driver [[$term getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return [[$driver getInst] findITerm CLK]
-  }
-  return $term
-}
-
-proc register_sinks {registers} {
-  set sinks {}
-  foreach inst $registers {
-    set sink [clock_sink $inst]
-    dict set sinks [[$sink getInst] getName]/[[$sink getMTerm] getName] $sink
-  }
-  return [dict values $sinks]
-}
-
-# clock taps
-# The west port registers take a short tap of their own, since the pricing side leaves only 320 ps inside the
-# die, and the east port registers one whose latency stays under 380 ps. Each lane's clk pin hangs on a third
-# tap, whose tree counts the lane's own insertion delay from its timing model. These pins leave the main tree
-# before it is built.
-set west [register_sinks [port_registers {prc_valid prc_data*} prc_ready]]
-set merge {}
-foreach inst [$block getInsts] {
-  if {[string match u_quote_merge.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    lappend merge $inst
-  }
-}
-set east [register_sinks [concat [port_registers gw_ready {gw_valid gw_data*}] $merge]]
+# lane clock pins
+# Each lane's registers sit a fixed insertion delay behind its clk pin, so the lanes' pins take a tree of their
+# own, built first, and the core's tree is then held back at its root until its registers meet the lanes'.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "qse_lane"} { lappend lanes [$inst findITerm clk] }
 }
-foreach {tap terms} [list west $west east $east lanes $lanes] {
-  puts "cts: [llength $terms] clock pins on the $tap tap"
-  foreach term $terms { $term disconnect }
-}
+foreach term $lanes { $term disconnect }
+puts "cts: [llength $lanes] lane clock pins taken off the core's tree"
 
+# core tree: every register of the top, the west and east port registers included
 clock_tree_synthesis -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) {*}[tree_skew_bound $::env(CTS_MAX_SKEW)] \
   -apply_ndr $::env(CTS_NDR)
+set core_roots {}
+foreach term [$port_net getITerms] { lappend core_roots $term }
 
-# each tap starts at a buffer beside the clock pin
+# lane tree from a buffer beside the clock pin
 set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set root_master [[ord::get_db] findMaster $::env(CTS_ROOT)]
-set tap_nets {}
-set gated_nets {}
-foreach {tap terms} [list west $west east $east lanes $lanes] {
-  set buffer [odb::dbInst_create $block $root_master clkbuf_tap_$tap]
-  $buffer setLocation $port_x $port_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $port_net
-  set net [odb::dbNet_create $block clk_tap_$tap]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach term $terms {
-    $term connect $net
-    # a clock gate on a tap brings the net behind it, which gets a tree only if it is named
-    set gate [$term getInst]
-    if {[string match ICG* [[$gate getMaster] getName]]} {
-      lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
-    }
-  }
-  lappend tap_nets clk_tap_$tap
-}
+set buffer [odb::dbInst_create $block $root_master clkbuf_lanes]
+$buffer setLocation $port_x $port_y
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect $port_net
+set lane_net [odb::dbNet_create $block clk_lanes]
+$lane_net setSigType CLOCK
+[$buffer findITerm Y] connect $lane_net
+foreach term $lanes { $term connect $lane_net }
 global_connect
 detailed_placement
-
-# The trees behind clock gates go first, so that each tap's tree counts their latency and balances the gated
-# registers against the others.
-if {[llength $gated_nets]} {
-  clock_tree_synthesis -clk_nets $gated_nets -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) \
-    {*}[tree_skew_bound $::env(CTS_TAP_SKEW)] -apply_ndr $::env(CTS_NDR)
-}
-clock_tree_synthesis -clk_nets $tap_nets -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) \
+clock_tree_synthesis -clk_nets clk_lanes -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) \
   {*}[tree_skew_bound $::env(CTS_TAP_SKEW)] -apply_ndr $::env(CTS_NDR)
-
-file mkdir $results/reports
-estimate_parasitics -placement
-report_clock_groups $results/reports/cts_taps_built.rpt [top_clock_groups]
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC) {set_case_analysis}
 set_propagated_clock [all_clocks]
 free_test_inputs
+file mkdir $results/reports
 
-# The west registers take the pricing side's data 650 ps after the core's mean clock arrival, so their tap is
-# held just under the 150 ps that the pins allow: late enough for setup from the pins, and with the least hold
-# to make up where they feed the steering. Buffers go in ahead of the tap's root until it gets there.
-set west_pins [lmap term $west { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
-proc tap_arrival {pins} {
-  estimate_parasitics -placement
-  set times [lmap pin $pins { clock_arrival $pin slow }]
+# The tree builder leaves the lane pins some 20 ps apart, which their registers would carry. A buffer goes in
+# front of each early pin while that brings it nearer the latest.
+set lane_pins [lmap term $lanes { string cat [[$term getInst] getName] /clk }]
+estimate_parasitics -placement
+set latest [lindex [lsort -real [lmap pin $lane_pins { clock_arrival $pin slow }]] end]
+set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_CELL)]
+set pads 0
+foreach term $lanes pin $lane_pins {
+  for {set step 0} {$step < 4} {incr step} {
+    set before [clock_arrival $pin slow]
+    set net [$term getNet]
+    set pad [odb::dbInst_create $block $pad_master clkbuf_lane_pad$pads]
+    $pad setLocation {*}[lrange [$term getAvgXY] 1 2]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set inner [odb::dbNet_create $block clk_lane_pad$pads]
+    $inner setSigType CLOCK
+    [$pad findITerm Y] connect $inner
+    $term disconnect
+    $term connect $inner
+    estimate_parasitics -placement
+    set after [clock_arrival $pin slow]
+    if {abs($latest - $after) >= abs($latest - $before)} {
+      $term disconnect
+      $term connect $net
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $inner
+      break
+    }
+    incr pads
+  }
+}
+puts "cts: $pads buffers in front of the lane pins"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+estimate_parasitics -placement
+report_clock_groups $results/reports/cts_trees_built.rpt [top_clock_groups]
+
+# The lanes' registers are reached at the lane pins' mean arrival plus the lane's own insertion delay from its
+# pin, which the flat timing run measures (LANE_INSERTION_PS, by corner). Delay cells go in ahead of the core
+# tree's root, where they are common to every path between the top's registers, while they bring the core's
+# mean arrival nearer that of the lanes' registers at the worse of the slow and fast corners.
+set core_pins {}
+foreach {group pins} [top_clock_groups] {
+  if {$group in {west east core}} { lappend core_pins {*}$pins }
+}
+proc mean_arrival {pins corner} {
+  set times [lmap pin $pins { clock_arrival $pin $corner }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
-set root [$block findInst clkbuf_tap_west]
+proc group_gaps {core_pins lane_pins} {
+  estimate_parasitics -placement
+  lmap corner {slow fast} {
+    set lanes [expr {[mean_arrival $lane_pins $corner] + [dict get $::env(LANE_INSERTION_PS) $corner]}]
+    expr {[mean_arrival $core_pins $corner] - $lanes}
+  }
+}
+proc worst_gap {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)]
-set arrival [tap_arrival $west_pins]
-for {set count 0} {$count < 8} {incr count} {
-  set input [$root findITerm A]
-  set net [$input getNet]
-  set delay [odb::dbInst_create $block $delay_master clkbuf_tap_west_delay$count]
-  $delay setLocation {*}[$root getLocation]
+set gaps [group_gaps $core_pins $lane_pins]
+set count 0
+while {[lindex $gaps 0] < 0 && $count < 24} {
+  set delay [odb::dbInst_create $block $delay_master clkbuf_core_delay$count]
+  $delay setLocation $port_x $port_y
   $delay setPlacementStatus PLACED
-  [$delay findITerm A] connect $net
-  $input disconnect
-  set inner [odb::dbNet_create $block clk_tap_west_delay$count]
+  [$delay findITerm A] connect $port_net
+  set inner [odb::dbNet_create $block clk_core_delay$count]
   $inner setSigType CLOCK
   [$delay findITerm Y] connect $inner
-  $input connect $inner
-  set later [tap_arrival $west_pins]
-  if {$later > $::env(WEST_TAP_PS)} {
-    $input disconnect
-    $input connect $net
+  foreach term $core_roots {
+    $term disconnect
+    $term connect $inner
+  }
+  set later [group_gaps $core_pins $lane_pins]
+  if {[worst_gap $later] >= [worst_gap $gaps]} {
+    # one cell too many: it is taken out again
+    foreach term $core_roots {
+      $term disconnect
+      $term connect $port_net
+    }
+    [$delay findITerm A] disconnect
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $inner
+    set gaps [group_gaps $core_pins $lane_pins]
     break
   }
-  set arrival $later
+  set core_roots [list [$delay findITerm A]]
+  set gaps $later
+  incr count
 }
-puts [format "cts: west tap at %.1f ps with %d delay cells" $arrival $count]
+puts [format "cts: %d delay cells at the core root, core minus lane registers %.1f ps slow, %.1f ps fast" \
+  $count {*}$gaps]
 global_connect
 detailed_placement
 
-# repair keeps off the taps, which are built to their latencies
+# repair keeps off the clock trees, which are built to their latencies
 foreach inst [$block getInsts] {
-  if {[string match clkbuf*_tap_* [$inst getName]] || [string match clkbuf_tap_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+  if {[string match clkbuf_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
-report_clock_groups $results/reports/cts_taps_delayed.rpt [top_clock_groups]
+report_clock_groups $results/reports/cts_trees_delayed.rpt [top_clock_groups]
 
 estimate_parasitics -placement
 repair_design
@@ -150,14 +158,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# The west port registers feed the steering about 110 ps ahead of the core's tree at the fast corner, so hold
-# repair may use the delay cells that are otherwise barred.
+# hold repair may use the delay cells that are otherwise barred; their count is the hold cost
 report_worst_slack -max
+set cells_before [llength [$block getInsts]]
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 repair_design
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by hold repair"
 detailed_placement
 global_connect
 check_placement -verbose

@@ -22,11 +22,12 @@ set lane_height [microns [$lane_master getHeight]]
 # outline
 # Two rows of lanes about the spine. Channels and end strips are 9.936 um (23 steps of 0.432 um, on the site
 # and M5 grids), under the 10 um that the second revision allows, and the strips north and south are 8.1 um
-# (30 rows). The spine of 40.5 um holds the top's logic and its wires to the lanes' pin edges, and gives
-# up 10 um when the north row moves south in the second revision.
+# (30 rows). The second revision keeps the width and gives up 10 um of spine, so the spine is set for the two
+# outlines to straddle 2.2:1: 47.52 um (176 rows) gives 2.16:1 here and 2.25:1 with a spine of 37.52 um.
 set channel 9.936
 set strip 8.1
-set spine 40.5
+set spine 47.52
+set ceded 10.0
 set width [expr {$columns * $lane_width + ($columns + 1) * $channel}]
 set height [expr {2 * $strip + 2 * $lane_height + $spine}]
 puts [format "die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um" $width $height [expr {$width / $height}] $lane_width $lane_height]
@@ -77,10 +78,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # pins
 # West: pricing, the core clock and reset and the test inputs, across the spine next to the west input and
-# steering. East: gateway and scan outputs across the spine next to the merge. North: the ring, above the middle
-# channel where the ring head sits. None goes south, and the west and east groups keep 12 um from the north edge.
+# steering. East: gateway and scan outputs across the spine next to the merge. Both groups stay within the part
+# of the spine that the second revision keeps, so that they keep their coordinates there. North: the ring,
+# above the middle channel where the ring head sits. None goes south.
 set spine_low [expr {$strip + $lane_height}]
-set spine_high [expr {$spine_low + $spine}]
+set spine_high [expr {$spine_low + $spine - $ceded}]
 set middle [expr {$width / 2}]
 set_io_pin_constraint -region left:$spine_low-$spine_high \
   -pin_names [get_ports {clk rst_n prc_* scan_en test_mode scan_in*}]

@@ -124,9 +124,8 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   read_sdc $::env(FLAT_EXTRA_SDC)
 }
 
-# Port delays count from the mean clock arrival at the registers, which here takes in the lanes' registers too
-# and so lies later than at the top alone, where the lanes are macros. Paths from and to ports are therefore
-# reported but judged by the top's own sign-off; every path between registers and memories is judged here.
+# Port delays count from the mean clock arrival at the registers, which here takes in the lanes' registers too.
+# Paths from and to ports are grouped apart, and both groups are judged.
 group_path -name ports -from [all_inputs]
 group_path -name ports -to [all_outputs]
 
@@ -158,7 +157,7 @@ foreach side {max min} check {setup hold} {
       continue
     }
     lappend summary [format "%s %s WNS %.1f ps TNS %.1f ps (%d endpoints)" $check $label $worst $total $count]
-    if {$internal && $worst < 0} { incr failures }
+    if {$worst < 0} { incr failures }
   }
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
     -format full_clock_expanded -digits 1 > $reports/${mode}_${corner}_$check.rpt
@@ -254,32 +253,37 @@ if {$mode eq "func"} {
 
   # inside each lane, from its clock pin
   puts $channel ""
-  puts $channel [format "%-22s %8s %8s %8s" "lane, from its pin" least largest skew]
+  puts $channel [format "%-22s %8s %8s %8s %8s" "lane, from its pin" least mean largest skew]
+  set insertion {}
   foreach lane $lanes {
     set pin [clock_arrival $lane/clk]
     lassign [dict get $measured $lane] count least mean largest late
-    puts $channel [format "%-22s %8.1f %8.1f %8.1f" $lane [expr {$least - $pin}] [expr {$largest - $pin}] [expr {$largest - $least}]]
+    lappend insertion [expr {$mean - $pin}]
+    puts $channel [format "%-22s %8.1f %8.1f %8.1f %8.1f" $lane [expr {$least - $pin}] [expr {$mean - $pin}] \
+      [expr {$largest - $pin}] [expr {$largest - $least}]]
   }
+  puts $channel [format "lane insertion from the pin, mean over the lanes: %.1f ps" \
+    [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]]
   close $channel
   puts [read [set channel [open $reports/clocks_$corner.rpt]]]
   close $channel
 
-  # Insertion targets at the slow corner: west port registers at most 150 ps, east below 380 ps. They are held
-  # to the arrival midway between early and late, which leaves the 5% derates out, as the flow's clock report does.
-  if {$corner eq "slow"} {
-    foreach {name limit} {"west port registers" 150.0 "east port registers" 380.0} {
-      if {![dict exists $measured $name]} {
-        puts "FAIL clock: no $name found"
-        incr failures
-        continue
-      }
-      lassign [dict get $measured $name] count least mean largest late
-      if {($name eq "west port registers" && $largest > $limit) || ($name eq "east port registers" && $largest >= $limit)} {
-        puts [format "FAIL clock: %s reach %.1f ps at %s, over %.0f ps" $name $largest $corner $limit]
-        incr failures
-      } else {
-        puts [format "clock: %s at most %.1f ps at %s (%.1f late), within %.0f ps" $name $largest $corner $late $limit]
-      }
+  # One balanced tree for the block: every group of registers, port registers and each lane included, has
+  # its mean arrival within 10 ps of the mean over every register, which the port budgets count from.
+  set reference [lindex [spread $all_pins] 2]
+  foreach {name pins} $groups {
+    if {$name in {"ring_clk registers" "lane clock pins"}} continue
+    if {![dict exists $measured $name]} {
+      puts "FAIL clock: no $name found"
+      incr failures
+      continue
+    }
+    set offset [expr {[lindex [dict get $measured $name] 2] - $reference}]
+    if {abs($offset) > 10.0} {
+      puts [format "FAIL clock: %s mean %+.1f ps from the mean over every register at %s, beyond 10 ps" $name $offset $corner]
+      incr failures
+    } else {
+      puts [format "clock: %s mean %+.1f ps from the mean over every register at %s" $name $offset $corner]
     }
   }
 }

@@ -66,11 +66,6 @@ what = "constant_output"
 names = ["gw_data[111]"]
 reason = "the strike field is 12 bits wide, and a global strike number stays below 256 x LANES = 2,048, so its top bit is 0"
 
-# west port registers
-[[timing.offset]]
-name = ["u_west_input.port_*", "u_west_input.prc_ready*"]
-reason = "pricing drives and samples the west pins with no register of its own, so the registers at those pins sit on a short tap of the core clock, at most 150 ps at the slow corner, well ahead of the core's tree"
-
 [[inserted]]
 hold = { scan_en = 0, "qse_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
