@@ -32,7 +32,7 @@ endef
 	lane-equiv lane-early top-synth top-synth-box top-floorplan top-scan top-pdn top-gplace top-place \
 	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist \
 	lane-cts lane-groute lane-route lane-eco lane-finish lane-views top-cts top-groute top-route top-eco top-finish \
-	signoff signoff-lane signoff-top ir-top
+	signoff signoff-lane signoff-top ir-top docs
 
 all: lane top
 
@@ -251,7 +251,7 @@ versions:
 
 # continuous integration
 
-CI_STEPS := ci-lane-signoff ci-top-signoff bench-lanes lane-place lane-equiv lane-early top-early check check-bad
+CI_STEPS := ci-lane-signoff ci-top-signoff bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
 
 ci:
 	@passed=0; failed=0; \
@@ -262,6 +262,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# every document read with plain docutils, and a Sphinx role refused
+docs:
+	python3 scripts/check_docs.py doc/*.rst runs/*.rst tools/README.rst
+	@if python3 scripts/check_docs.py tests/cases/doc_sphinx_role.rst > /dev/null; then \
+	  echo "check_docs passed a document with a Sphinx role"; exit 1; fi
+	@echo "check_docs refused a document with a Sphinx role"
 
 # short runs at 6 and 7 lanes, which the sign-off bench cannot make since it takes the top's default
 bench-lanes:

@@ -4,7 +4,9 @@ BENUE-QSE Design Review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R11 are the faults found then. A second review of the revised
-plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
+plan found the faults in rows S1 to S5. The first full pass through sign-off showed the faults in rows R10a to
+R16, which correct the plan's clocking, figures, power limits and outline. Every fix is part of BENUE-QSE
+Specification and BENUE-QSE Interface.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
      - Every channel and end strip is at most 10 um in revision A, and the die width is derived from the lane
        width.
      - the floorplan check script on both revisions
-   * - R12
+   * - S1
      - Classes broadcast in a row each produce a moved first quote while the lane's single priority entry is
        still occupied. The plan has no place for the later quotes, so the pipe stalls or a quote is lost.
      - high
@@ -102,21 +104,21 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
        the priority entry is occupied, the first quote is dropped before it writes the quote file or enters the
        in-flight compare, and its class is set pending again, so that a pass sends the quote with a credit.
      - ``priority_overflow``
-   * - R13
+   * - S2
      - A class updated more often than its pass lasts keeps moving its pass end to the current strike, so the pass
        never ends and other pending classes are never served.
      - high
      - A broadcast for the class in progress leaves the pass end unchanged and sets the class pending again, so
        the class gets another full pass in its turn.
      - ``preempt``
-   * - R14
+   * - S3
      - A second fill on a class that is already pending issues no first strike, because only a class that was not
        pending preempted. Its first requote waits for the class's turn and misses the 28-cycle bound.
      - high
      - Every broadcast issues the class's first strike at once, without a FIFO credit, so the strike leaves the
        compare stage 18 cycles after its transaction entered the spine register, by cycle 26.
      - ``preempt``, ``lane_burst``
-   * - R15
+   * - S4
      - Back-to-back fills to one lane keep its theo RAM busy with update accesses, so the preempting read of an
        earlier broadcast finds no free cycle and misses the 28-cycle bound.
      - high
@@ -124,7 +126,7 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
        fall in a reserved cycle. ``prc_ready`` is withheld ahead of these holds, so every accepted transaction
        enters the spine register by cycle 8.
      - ``lane_burst``
-   * - R16
+   * - S5
      - ``ring_rst_n`` alone clears the ring head but leaves partial frames in the lane ring nodes, which then take
        bytes of the next frame as their own.
      - high
@@ -132,6 +134,83 @@ plan found the faults in rows R12 to R16. Every fix is part of BENUE-QSE Specifi
        frames on it, and the master drops returning bytes until it comes back. A cut frame is lost, and the risk
        gate resends it.
      - ``ring_reset``
+
+Corrections after the first full pass
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10a
+     - R10's short west tap assumed that port budgets count from the clock source. They count from the mean
+       clock arrival at the registers, so the west port registers 150 ps ahead of the top's mean needed about
+       4,800 hold cells at the top, and in the flat run, whose mean takes in the lanes' registers 105 ps later,
+       the port paths missed by 50.9 ps setup and 44.8 ps hold.
+     - high
+     - One balanced tree for the block. The top's registers, the port registers among them, hang on one tree
+       delayed at its root, and the lanes' clock pins on another, so that the lanes' registers and the top's
+       share one mean arrival. The west port registers sit at that mean, at the pins.
+     - flat timing (``check-flat``), which judges port paths against the mean over every register; the top's
+       sign-off with no timing offset; runs/r08
+   * - R10b
+     - A tree with the lanes as sinks at their modelled insertion delay left the spine 60 to 100 ps after the
+       lanes.
+     - medium
+     - The lanes' pins have a tree of their own, built first and padded to within a few ps. The core's tree takes
+       its extra delay at its root until its mean meets the lanes' registers, whose insertion from the pin is the
+       one the flat run measures.
+     - group means in the flat run's clocks report, each within 10 ps of the block's mean at both corners;
+       runs/r08
+   * - R12
+     - The locked ``requote_cycles`` counted the 11-cycle latency from the broadcast into a throughput target, so
+       one strike per lane per cycle read 44 against 32.
+     - medium
+     - The figure is ``requote_span_cycles``, the span of one full pass at the compare stage, and the goal is
+       ``requote_span_at_8_lanes``.
+     - ``workload`` (``FIGURE requote_span_cycles``) against the goal
+   * - R12a
+     - Counted from the pass's own first strike, the span leaves out the preempting strike and the bubble after
+       it, 34 cycles in all while the figure read 32. At 6 or 7 lanes a lane holds 43 or 37 strikes, so 32 x 8 /
+       ``LANES`` fails a correct design.
+     - medium
+     - The span counts from the preempting strike to the pass's last strike, the pass skips a strike that the
+       preempting read already priced with the newest exposure, and the goal allows ceil(256 / ``LANES``)
+       strikes per lane.
+     - ``workload`` at 8 lanes; the 6- and 7-lane benches (``make bench-lanes``)
+   * - R13
+     - The top's limits gave memory power to macros that lie inside the lanes, so sign-off could not run power
+       or IR at the top.
+     - medium
+     - The top's limits carry no memory power, and each lane counts with its own sign-off run's power.
+     - the top's sign-off power and IR checks; ``make ir-top`` for the two levels' drops added
+   * - R14
+     - At the west port's sustained rate (8 fills in 17 cycles) every broadcast offered a first quote in each of
+       eight lanes, 3.8 per cycle against one sent. Priority entries stayed full, first quotes were discarded,
+       and a class's quote waited for its pass, 256 cycles or more, while the compare-stage figure read 26.
+     - high
+     - Only the lane that holds the class's first strike sends a priority quote, a moved first quote is never
+       discarded, and ``fill_to_quote_cycles`` counts only kept requotes. The workload has a full-rate phase.
+     - ``workload`` (``FIGURE fill_to_quote_cycles``); ``tests/workload_seeds.sh`` on five seeds
+   * - R15
+     - The testbench cannot see the compare stage from the ports. A requote that moves nothing never reaches a
+       port, and the distance from the compare stage to ``gw_valid`` is not fixed.
+     - medium
+     - Probes at named points, bound to the lane's ports and to the memories' pins, which every simulation of
+       the sign-off bench can see, the lane's netlist included. BENUE-QSE Interface names them.
+     - the bench on RTL and on the netlists (sign-off's gate-level runs)
+   * - R16
+     - The die width is fixed at 526.6 um by the lanes and the kept west and east pins. At 237 um revision A was
+       2.22:1 and revision B 2.32:1, outside the floorplan check's band of 2.1 to 2.3.
+     - medium
+     - Revision A is 244.08 um high (spine 47.52 um), 2.16:1, so that revision B is 2.25:1.
+     - the floorplan check on both revisions (``check-final``)
+
 
 The runs named in the last column exist in the testbench ``tb/qse_tb.sv`` and are selected with ``+test=NAME``.
 The runs ``smoke``, ``random`` and ``ring_access`` cover ordinary traffic and the ring. The ``LANES`` = 6 and 7

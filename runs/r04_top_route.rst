@@ -2,7 +2,7 @@ Top routing, GDS and sign-off
 =============================
 
 The top (11,560 synthesized cells, 8 lanes from their routed views) was taken from placement through the tree of
-:doc:`r03_top_clock`, global and detailed routing on M2 to M7, fill, extraction and the GDS, and through whole
+``r03_top_clock.rst``, global and detailed routing on M2 to M7, fill, extraction and the GDS, and through whole
 sign-off runs. The lanes' abstracts close M1 to M5 over each lane, so the top's wires cross the lanes on M6 and
 M7 only; the top's grid lands its M6 straps on the lanes' M5 supply pins.
 

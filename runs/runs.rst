@@ -19,7 +19,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - Overflow
      - DRC count
      - Area (um2)
-   * - :doc:`r01_first_synthesis`
+   * - ``r01_first_synthesis.rst``
      - 74fe663, b49e2d5
      - lane and top
      - synthesis
@@ -29,7 +29,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - n/a
      - 5,664 lane, 2,178 top
-   * - :doc:`r02_lane_route`, first sign-off
+   * - ``r02_lane_route.rst``, first sign-off
      - 30e5c8d, M5 straps at 5.4 um
      - lane
      - sign-off (OPEN)
@@ -39,7 +39,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 3,602 cells, 10,624 core
-   * - :doc:`r02_lane_route`
+   * - ``r02_lane_route.rst``
      - 6973605, M5 straps at 2.7 um
      - lane
      - sign-off (PASS)
@@ -49,7 +49,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 3,580 cells, 10,624 core
-   * - :doc:`r03_top_clock`, one tree
+   * - ``r03_top_clock.rst``, one tree
      - 30e5c8d (placed)
      - top
      - clock tree
@@ -59,7 +59,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - n/a
      - 89,197
-   * - :doc:`r03_top_clock`, taps, skew 30 ps
+   * - ``r03_top_clock.rst``, taps, skew 30 ps
      - 30e5c8d (placed)
      - top
      - clock tree
@@ -69,7 +69,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - n/a
      - 89,441
-   * - :doc:`r03_top_clock`, merge on the east tap
+   * - ``r03_top_clock.rst``, merge on the east tap
      - 30e5c8d (placed)
      - top
      - clock tree
@@ -79,7 +79,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - n/a
      - 89,425
-   * - :doc:`r04_top_route`, first sign-off
+   * - ``r04_top_route.rst``, first sign-off
      - 30e5c8d
      - top
      - sign-off (FAIL)
@@ -89,7 +89,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0 router; the deck's markers came from lanes misplaced in the GDS
      - 3,761 cells, 124,837 die
-   * - :doc:`r04_top_route`, mesh only over the lanes
+   * - ``r04_top_route.rst``, mesh only over the lanes
      - 6973605
      - top
      - sign-off (OPEN)
@@ -99,7 +99,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 3,694 cells, 124,837 die
-   * - :doc:`r04_top_route`, M6 at 2.7 um over the lanes
+   * - ``r04_top_route.rst``, M6 at 2.7 um over the lanes
      - 6973605
      - top
      - sign-off (OPEN)
@@ -109,7 +109,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 3,791 cells, 124,837 die
-   * - :doc:`r05_rtl_freeze`
+   * - ``r05_rtl_freeze.rst``
      - 6973605
      - lane and top
      - RTL freeze
@@ -119,7 +119,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - n/a
      - lane outline 119.232 x 90.18 um, die 526.608 x 237.06 um
-   * - :doc:`r06_clean_signoff`
+   * - ``r06_clean_signoff.rst``
      - 12149de, clean checkout
      - lane and top
      - sign-off (lane PASS, top OPEN)
@@ -129,7 +129,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 183,117 placed cells
-   * - :doc:`r07_mutants_and_weaknesses`
+   * - ``r07_mutants_and_weaknesses.rst``
      - 4e27972 (bench), 6973605 (RTL)
      - top
      - mutants
