@@ -5,7 +5,8 @@ import sys
 
 
 def digest(command, files):
-    total = hashlib.sha256(command.encode())
+    with open(command, "rb") as handle:
+        total = hashlib.sha256(handle.read())
     for name in files:
         total.update(name.encode())
         with open(name, "rb") as handle:
