@@ -162,7 +162,8 @@ top-pdn: top-scan
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/2_scan.odb $(PNR_RUN) flow/top_pdn.tcl)
 
 top-gplace: top-pdn
-	$(call stage,$(TOP)/stamps/gplace,$(TOP)/3_pdn.odb $(TOP_SDC_FUNC) flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl,\
+	$(call stage,$(TOP)/stamps/gplace,$(TOP)/3_pdn.odb $(TOP_SDC_FUNC) flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+	  $(LANE)/reports/scan_chains.rpt,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/3_pdn.odb $(TOP_PLACE) $(PNR_RUN) flow/global_place.tcl)
 
 top-place: top-gplace
@@ -226,7 +227,7 @@ check: lane-place
 	  { grep -E '^FAIL|^check' $(LANE)/logs/check.log; exit 1; }
 	@grep -E '^scan|^outline|^check' $(LANE)/logs/check.log
 
-check-top: top-place
+check-top: top-place lane-abstract
 	$(CHECK) flow/qse_top.check.json $(TOP)/5_place.def > $(TOP)/logs/check.log 2>&1 || \
 	  { grep -E '^FAIL|^check' $(TOP)/logs/check.log; exit 1; }
 	@grep -E '^scan|^outline|^check' $(TOP)/logs/check.log

@@ -41,16 +41,19 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 2000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# test ports at 40% of their chain's clock: chains 0 to 2 on clk, chain 3 on ring_clk
-set core_test [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2]}]
+# test ports at 40% of their chain's clock: chains 0 to 15 on clk, chain 16 on ring_clk
+set core_test [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$core -max 400 $core_test
 set_input_delay {*}$core -min 0 $core_test
-set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$ring -max 1600 [get_ports {scan_in[3]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ring -max 1600 [get_ports {scan_out[3]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 1600 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring -max 1600 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # resets
 # Both resets are asynchronous at the pins and enter only two-flop synchronizers (clk and ring_clk sides).

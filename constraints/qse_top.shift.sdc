@@ -22,16 +22,20 @@ set_load 5 [all_outputs]
 # every port at 40% of the shift period, on the clock of the logic behind it
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
-set core_inputs [get_ports {prc_valid prc_data* gw_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2]}]
+set core_inputs [get_ports {prc_valid prc_data* gw_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14] scan_in[15]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {prc_ready gw_valid gw_data* scan_out[0] scan_out[1] scan_out[2]}]
+set core_outputs [get_ports {prc_ready gw_valid gw_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14] scan_out[15]}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
-set ring_inputs [get_ports {ring_in* scan_in[3]}]
+set ring_inputs [get_ports {ring_in* scan_in[16]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set ring_outputs [get_ports {ring_out* scan_out[3]}]
+set ring_outputs [get_ports {ring_out* scan_out[16]}]
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 

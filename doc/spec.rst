@@ -212,6 +212,53 @@ The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and ``test_m
 open through its test enable.
 
 
+Scan chains
+===========
+
+The flow swaps every flop for its scan twin after the floorplan and stitches the chains by location after the
+first global placement, so the RTL ties every ``scan_out`` low and leaves every ``scan_in`` unused. A chain holds
+the flops of one clock domain, and no chain ends on the first stage of a synchronizer.
+
+Each lane has two chains on ``clk``, cut from one west-to-east path through the lane so that they differ by at most
+one flop. The top has 16 chains on ``clk`` and one on ``ring_clk``. Every ``clk`` chain of the top enters at a west
+pin, holds exactly one lane chain and an equal share of the top's own ``clk`` flops, and leaves at an east pin. The
+stitcher weighs a lane chain by the flop count in the lane's own scan report, which it writes when it stitches the
+lane, so the top's ``clk`` chains come out within one flop of each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 34 38
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops per chain
+   * - lane 0 and 1
+     - ``clk``
+     - ``scan_in[1:0]``, ``scan_out[1:0]`` of ``qse_lane``
+     - 2,783 and 2,784 (5,567 in the lane)
+   * - top 0 to 15
+     - ``clk``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 3,102 or 3,103, each one lane chain and 318 to 320 top flops (8 x 5,567 + 5,105 = 49,641 in all)
+   * - top 16
+     - ``ring_clk``
+     - ``scan_in[16]``, ``scan_out[16]``
+     - 139
+
+In ``shift`` both clocks run at 100 MHz, and a pattern load takes as many cycles as the longest chain, 3,103 cycles
+or 31.0 us. The ``ring_clk`` chain is loaded in the same cycles. Sixteen chains on ``clk`` give each top chain one
+lane chain, which is the shortest load that the lane's two chains allow. Eight chains of two lane chains each would
+take 6,205 cycles (62.1 us), and a load shorter than 31.0 us needs more chains in the lane. The 17 inputs and 17
+outputs fit in the west and east pin bands beside the spine.
+
+The floorplan check holds the placed layouts to these chains. It counts 2 chains in the lane and 17 at the top,
+takes a lane chain's length from the lane's placed layout, and fails when the lane's chains differ by more than one
+flop or the longest ``clk`` chain of the top is more than 5% above the mean of the top's ``clk`` chains. The scan
+shift simulation shifts through every chain of both levels on the routed netlists, each chain for its own length
+and 1,024 cycles more, and reports each chain's length.
+
+
 Memories
 ========
 
@@ -480,9 +527,9 @@ registered on both sides, so the lane port budgets follow from the placement of 
      - Pins
    * - west
      - ``clk``, ``rst_n``, ``prc_valid``, ``prc_data[127:0]``, ``prc_ready``, ``scan_en``, ``test_mode``,
-       ``scan_in[3:0]``
+       ``scan_in[16:0]``
    * - east
-     - ``gw_valid``, ``gw_data[111:0]``, ``gw_ready``, ``scan_out[3:0]``
+     - ``gw_valid``, ``gw_data[111:0]``, ``gw_ready``, ``scan_out[16:0]``
    * - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_out[7:0]``
    * - south

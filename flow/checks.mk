@@ -16,7 +16,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 CHECK_TARGETS := check-scan check-xprop check-flat check-final
-BAD_TARGETS := bad-scan bad-xprop bad-flat-setup bad-flat-port bad-flat-clock bad-final-top bad-final-lane bad-ir bad-missing
+BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-flat-setup bad-flat-port bad-flat-clock bad-final-top bad-final-lane bad-ir bad-missing
 SIGNOFF_CHECKS := $(CHECK_TARGETS)
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)
@@ -93,6 +93,16 @@ bad-scan:
 	@test -n "$(SCAN_LANE_NETLIST)" || { echo "bad-scan: no lane netlist"; exit 1; }
 	python3 tests/cases/scan_enable_low.py $(SCAN_LANE_NETLIST) $(BAD)/qse_lane_enable_low.v
 	$(call refuse,bad-scan,scripts/scan_shift.sh $(BAD)/scan qse_lane $(BAD)/qse_lane_enable_low.v,FAIL scan_in\[0\].*bits wrong)
+
+# one element of the shortest chain spliced into the longest: a lane chain at the top, a flop in the lane
+bad-scan-balance:
+	@mkdir -p $(BAD)
+	python3 tests/cases/scan_unbalanced.py $(CHECK_TOP)/5_place.def $(BAD)/qse_top_unbalanced.def
+	$(call refuse,bad-scan-balance-top,openroad -python -exit scripts/check_floorplan.py flow/qse_top.check.json \
+	  $(BAD)/qse_top_unbalanced.def,FAIL scan: chain [0-9]+ holds [0-9]+ flops.* over 5%)
+	python3 tests/cases/scan_unbalanced.py $(CHECK_LANE)/5_place.def $(BAD)/qse_lane_unbalanced.def
+	$(call refuse,bad-scan-balance-lane,openroad -python -exit scripts/check_floorplan.py flow/qse_lane.check.json \
+	  $(BAD)/qse_lane_unbalanced.def,FAIL scan: chains 0 to 1 hold [0-9]+ to [0-9]+ flops, more than 1 apart)
 
 # prc_ready left out of the core reset
 bad-xprop:

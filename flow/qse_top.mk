@@ -2,9 +2,9 @@
 TOP_SDC_FUNC := constraints/qse_top.func.sdc
 TOP_SDC_SHIFT := constraints/qse_top.shift.sdc
 
-# placement: routing on M2 to M7, chains 0 to 2 on clk through the lanes' two chains each, chain 3 on ring_clk
-TOP_PLACE := TOP_LAYER=M7 PLACE_DENSITY=0.60 SCAN_CHAINS='clk {0 1 2} ring_clk 3' \
-  SCAN_BLOCK_CHAINS='qse_lane {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}'
+# placement: routing on M2 to M7, chains 0 to 15 on clk with one lane chain each, chain 16 on ring_clk
+TOP_PLACE := TOP_LAYER=M7 PLACE_DENSITY=0.60 SCAN_CHAINS='clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} ring_clk 16' \
+  SCAN_BLOCK_CHAINS='qse_lane build/qse_lane/reports/scan_chains.rpt'
 
 # clock tree: one tree for the top's registers, port registers included, and one for the lanes' clock pins,
 # trunks on M6 and M7. LANE_INSERTION_PS is the lanes' mean clock arrival at their registers less that at their

@@ -30,22 +30,39 @@ proc term_center {term} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# chain elements, {domain x y inst in_pin out_pin}: scan flops, and the chains of hardened blocks, whose pins
-# SCAN_BLOCK_CHAINS names by master
+# hardened blocks: SCAN_BLOCK_CHAINS gives each block master its own scan report, whose lines name a chain's
+# input pin, output pin and flop count
+set block_chains {}
+if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
+  dict for {master report} $::env(SCAN_BLOCK_CHAINS) {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] >= 5 && [string is integer -strict [lindex $line 0]]} {
+        lassign $line chain clock in_pin out_pin length
+        dict lappend block_chains $master $in_pin $out_pin $length
+      }
+    }
+    close $channel
+    if {![dict exists $block_chains $master]} {
+      error "scan: $report lists no chain of $master"
+    }
+  }
+}
+
+# chain elements, {domain x y inst in_pin out_pin flops}: scan flops, and the chains of hardened blocks
 set elements {}
-set block_chains [expr {[info exists ::env(SCAN_BLOCK_CHAINS)] ? $::env(SCAN_BLOCK_CHAINS) : {}}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if {[string match SDFH* $master_name]} {
     set domain [clock_source [$inst findITerm CLK]]
     lassign [term_center [$inst findITerm SI]] x y
-    lappend elements [list $domain $x $y $inst SI QN]
+    lappend elements [list $domain $x $y $inst SI QN 1]
   } elseif {[dict exists $block_chains $master_name]} {
     set domain [clock_source [$inst findITerm clk]]
-    foreach {in_pin out_pin} [dict get $block_chains $master_name] {
+    foreach {in_pin out_pin length} [dict get $block_chains $master_name] {
       lassign [[$inst findITerm $in_pin] getAvgXY] found x y
-      lappend elements [list $domain $x $y $inst $in_pin $out_pin]
+      lappend elements [list $domain $x $y $inst $in_pin $out_pin $length]
     }
   }
 }
@@ -54,13 +71,14 @@ foreach inst [$block getInsts] {
 set band [expr {round(5.0 * $dbu)}]
 set stitched 0
 set tied {}
+set report {}
 dict for {domain chains} $::env(SCAN_CHAINS) {
   set members [lsearch -all -inline -index 0 -exact $elements $domain]
   if {![llength $members]} {
     error "scan: no register on clock $domain"
   }
 
-  # one snake over bands 5 um wide, from west to east, down one band and up the next, cut into equal chains
+  # one snake over bands 5 um wide, from west to east, down one band and up the next
   set keyed {}
   foreach member $members {
     lassign $member domain x y
@@ -68,24 +86,52 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
     set height [expr {$column % 2 ? $y : -$y}]
     lappend keyed [list $column $height $member]
   }
-  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  set order {}
+  set rank 0
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [list [incr rank] [lindex $item 2]]
+  }
+  set flops {}
+  set blocks {}
+  set total 0
+  foreach item $order {
+    if {[lindex $item 1 4] eq "SI"} { lappend flops $item } else { lappend blocks $item }
+    incr total [lindex $item 1 6]
+  }
+
+  # Block chains are dealt out in snake order, one or more to a chain, and the flops are then cut in snake order
+  # so that every chain comes to an equal share of the domain's flops.
   set count [llength $chains]
-  set total [llength $order]
+  set parts [lrepeat $count {}]
+  set loads [lrepeat $count 0]
+  for {set index 0} {$index < [llength $blocks]} {incr index} {
+    set item [lindex $blocks $index]
+    set part [expr {$index * $count / [llength $blocks]}]
+    lset parts $part [linsert [lindex $parts $part] end $item]
+    lset loads $part [expr {[lindex $loads $part] + [lindex $item 1 6]}]
+  }
+  set taken 0
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set share [expr {($index + 1) * $total / $count - $index * $total / $count}]
+    set room [expr {$share - [lindex $loads $index]}]
+    if {$room < 0} {
+      error "scan: chain $chain on $domain takes [lindex $loads $index] flops of block chains, over its share of $share"
+    }
+    set segment [concat [lindex $parts $index] [lrange $flops $taken [expr {$taken + $room - 1}]]]
+    incr taken $room
+    set segment [lmap item [lsort -integer -index 0 $segment] { lindex $item 1 }]
 
     # a chain may not end on a synchronizer's first stage, whose output only its second stage may read
-    set segment [lrange $order $first $last]
     for {set tail [expr {[llength $segment] - 1}]} {$tail > 0} {incr tail -1} {
       if {![string match *stage1* [[lindex $segment $tail 3] getName]]} break
     }
     set segment [concat [lreplace $segment $tail $tail] [list [lindex $segment $tail]]]
 
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
     foreach member $segment {
-      lassign $member domain x y inst in_pin out_pin
+      lassign $member domain x y inst in_pin out_pin size
       set input [$inst findITerm $in_pin]
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $previous
@@ -95,6 +141,7 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
         set previous [odb::dbNet_create $block "scan_chain${chain}_[incr stitched]"]
         $output connect $previous
       }
+      incr length $size
     }
 
     # the port, tied low in the RTL, now takes the last element of the chain
@@ -102,9 +149,17 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
     lappend tied [$port getNet]
     $port disconnect
     $port connect $previous
-    puts "scan: chain $chain on $domain, [expr {$last - $first + 1}] elements"
+    puts "scan: chain $chain on $domain, $length flops in [llength $segment] elements"
+    lappend report [format "%-6s %-9s %-13s %-14s %7d %9d" $chain $domain "scan_in\[$chain\]" "scan_out\[$chain\]" \
+      $length [llength $segment]]
   }
 }
+
+file mkdir $results/reports
+set channel [open $results/reports/scan_chains.rpt w]
+puts $channel [format "%-6s %-9s %-13s %-14s %7s %9s" chain clock input output flops elements]
+puts $channel [join $report \n]
+close $channel
 
 # the constant drivers that the scan outputs leave behind
 set removed 0

@@ -19,8 +19,8 @@ module qse_top #(
 
   input  wire         scan_en,
   input  wire         test_mode,
-  input  wire [3:0]   scan_in,
-  output wire [3:0]   scan_out
+  input  wire [16:0]  scan_in,
+  output wire [16:0]  scan_out
 );
 
   // core reset
@@ -289,6 +289,6 @@ module qse_top #(
   endgenerate
 
   // chains are stitched after synthesis
-  assign scan_out = 4'd0;
+  assign scan_out = 17'd0;
 
 endmodule

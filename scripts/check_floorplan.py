@@ -237,6 +237,77 @@ def loads(net):
     return found
 
 
+def scan_ports(block):
+    """{chain: (scan_in, scan_out)} of a level's ports."""
+    chains = {}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
+        if match:
+            chains[int(match.group(1))] = (bterm, block.findBTerm(f"scan_out[{match.group(1)}]"))
+    return chains
+
+
+def trace_chain(block, chain, pins, lengths, visited):
+    """One chain from its input port: (elements, flops, fault). A block chain counts the flops that its own
+    layout holds, or None where that is unknown."""
+    start, end = pins
+    if end is None:
+        return 0, 0, f"chain {chain} has no port scan_out[{chain}]"
+    net = start.getNet()
+    elements = 0
+    flops = 0
+    while True:
+        terms = [term for term, inversions in loads(net)
+                 if isinstance(term, odb.dbBTerm) and term.getName() == end.getName()
+                 or isinstance(term, odb.dbITerm) and (term.getMTerm().getName() == "SI"
+                                                       or term.getMTerm().getName().startswith("scan_in"))]
+        if len(terms) != 1:
+            return elements, flops, f"chain {chain} forks or breaks after {elements} elements"
+        term = terms[0]
+        if isinstance(term, odb.dbBTerm):
+            return elements, flops, None
+        inst = term.getInst()
+        pin = term.getMTerm().getName()
+        if (inst.getName(), pin) in visited:
+            return elements, flops, f"chain {chain} passes {inst.getName()} twice"
+        visited.add((inst.getName(), pin))
+        elements += 1
+        if pin == "SI":
+            flops = None if flops is None else flops + 1
+            net = inst.findITerm("QN").getNet()
+            continue
+        chains = lengths.get(inst.getMaster().getName(), {})
+        if pin not in chains:
+            return elements, flops, f"chain {chain} enters {inst.getName()} at {pin}, which is no chain of its layout"
+        length, out_pin = chains[pin]
+        flops = None if flops is None or length is None else flops + length
+        net = inst.findITerm(out_pin).getNet()
+
+
+def block_chain_lengths(config, failures):
+    """{master: {input pin: (flops, output pin)}} of the hardened blocks, traced in each block's own layout."""
+    found = {}
+    for master, pins in config.get("block_chains", {}).items():
+        found[master] = {in_pin: (None, out_pin) for in_pin, out_pin in pins.items()}
+        path = config.get("block_layouts", {}).get(master)
+        if path is None:
+            continue
+        if not os.path.exists(path):
+            failures.append(f"scan: the {master} layout {path} is missing")
+            continue
+        block = load({}, path)
+        visited = set()
+        for chain, ports in sorted(scan_ports(block).items()):
+            elements, flops, fault = trace_chain(block, chain, ports, {}, visited)
+            if fault:
+                failures.append(f"scan: {master} {fault}")
+            in_pin = ports[0].getName()
+            if in_pin in found[master]:
+                found[master][in_pin] = (None if fault else flops, found[master][in_pin][1])
+        print(f"scan {master}: " + ", ".join(f"{pin} {flops} flops" for pin, (flops, out) in sorted(found[master].items())))
+    return found
+
+
 def check_scan(config, block, failures):
     scan = config["scan"]
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
@@ -250,42 +321,51 @@ def check_scan(config, block, failures):
                if isinstance(term, odb.dbITerm) and term.getMTerm().getName() == "SE" and inversions % 2 == 0}
     for name in sorted(flops - enabled)[:5]:
         failures.append(f"scan: {name} has its scan enable off scan_en")
-    blocks = config.get("block_chains", {})
+
+    ports = scan_ports(block)
+    if sorted(ports) != sorted(scan["chains"]):
+        failures.append(f"scan: the level has {len(ports)} chains ({', '.join(map(str, sorted(ports)))}), "
+                        f"the target is {len(scan['chains'])}")
+    lengths = block_chain_lengths(config, failures)
     visited = set()
+    measured = {}
     for chain in scan["chains"]:
-        bterm = block.findBTerm(f"scan_in[{chain}]")
-        if bterm is None:
+        if chain not in ports:
             failures.append(f"scan: no port scan_in[{chain}]")
             continue
-        net = bterm.getNet()
-        count = 0
-        while True:
-            terms = [term for term, inversions in loads(net)
-                     if isinstance(term, odb.dbBTerm) and term.getName() == f"scan_out[{chain}]"
-                     or isinstance(term, odb.dbITerm) and (term.getMTerm().getName() == "SI"
-                                                           or term.getMTerm().getName().startswith("scan_in"))]
-            if len(terms) != 1:
-                failures.append(f"scan: chain {chain} forks or breaks after {count} elements")
-                break
-            term = terms[0]
-            if isinstance(term, odb.dbBTerm):
-                break
-            inst = term.getInst()
-            key = (inst.getName(), term.getMTerm().getName())
-            if key in visited:
-                failures.append(f"scan: chain {chain} passes {inst.getName()} twice")
-                break
-            visited.add(key)
-            count += 1
-            if term.getMTerm().getName() == "SI":
-                net = inst.findITerm("QN").getNet()
-            else:
-                pins = blocks.get(inst.getMaster().getName(), {})
-                net = inst.findITerm(pins[term.getMTerm().getName()]).getNet()
-        print(f"scan chain {chain}: {count} elements")
+        elements, length, fault = trace_chain(block, chain, ports[chain], lengths, visited)
+        if fault:
+            failures.append(f"scan: {fault}")
+            continue
+        measured[chain] = length
+        print(f"scan chain {chain}: {elements} elements, {length if length is not None else 'unknown'} flops")
     missed = flops - {name for name, pin in visited if pin == "SI"}
     if missed:
         failures.append(f"scan: {len(missed)} flops on no chain, such as {sorted(missed)[0]}")
+    for inst in block.getInsts():
+        for pin in lengths.get(inst.getMaster().getName(), {}):
+            if (inst.getName(), pin) not in visited:
+                failures.append(f"scan: the {inst.getMaster().getName()} chain at {inst.getName()}/{pin} lies on no chain")
+
+    # balance: chains of one group equal within a number of flops, or the longest within a share of their mean
+    for group in scan.get("balance", []):
+        chains = group["chains"]
+        values = [measured.get(chain) for chain in chains]
+        if None in values:
+            failures.append(f"scan: the balance of chains {chains[0]} to {chains[-1]} is unknown")
+            continue
+        mean = sum(values) / len(values)
+        longest = max(values)
+        over = 100.0 * (longest - mean) / mean
+        print(f"scan balance, chains {chains[0]} to {chains[-1]}: {min(values)} to {longest} flops, mean {mean:.1f}, "
+              f"longest {over:.2f}% over the mean")
+        if "within_flops" in group and longest - min(values) > group["within_flops"]:
+            failures.append(f"scan: chains {chains[0]} to {chains[-1]} hold {min(values)} to {longest} flops, "
+                            f"more than {group['within_flops']} apart")
+        if "within_pct" in group and over > group["within_pct"]:
+            chain = chains[values.index(longest)]
+            failures.append(f"scan: chain {chain} holds {longest} flops, {over:.2f}% over their mean of {mean:.1f}, "
+                            f"over {group['within_pct']}%")
 
 
 def master_counts(path):

@@ -388,6 +388,9 @@ def main():
         for chain in level["chains"]:
             print(f"scan {chain['in']} -> {chain['out']}: {chain['length']} flops ({chain['flops']} here, "
                   f"{len(chain['blocks'])} block chains), parity {chain['parity']}")
+        longest = max((chain["length"] for chain in level["chains"]), default=0)
+        print(f"scan chains {level['module']}: {len(level['chains'])}, longest {longest} flops, "
+              f"{longest / 100:.2f} us a load at 100 MHz")
         for fault in level["faults"]:
             print("FAIL", fault)
         print(f"scan trace {level['module']}: {'FAIL' if level['faults'] else 'PASS'}, {level['flops']} flops")

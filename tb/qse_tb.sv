@@ -16,8 +16,8 @@ module qse_tb;
   wire [7:0]   ring_out;
   wire         scan_en;
   wire         test_mode;
-  wire [3:0]   scan_in;
-  wire [3:0]   scan_out;
+  wire [16:0]  scan_in;
+  wire [16:0]  scan_out;
 
   qse_top dut (
     .clk        (clk),
@@ -53,8 +53,10 @@ module qse_tb;
     .ring_out   (ring_out),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_out[3:0])
   );
+
+  assign scan_in[16:4] = 13'd0;
 
 endmodule

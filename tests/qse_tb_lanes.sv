@@ -18,8 +18,8 @@ module qse_tb_lanes #(
   wire [7:0]   ring_out;
   wire         scan_en;
   wire         test_mode;
-  wire [3:0]   scan_in;
-  wire [3:0]   scan_out;
+  wire [16:0]  scan_in;
+  wire [16:0]  scan_out;
 
   qse_top #(
     .LANES (LANES)
@@ -57,8 +57,10 @@ module qse_tb_lanes #(
     .ring_out   (ring_out),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_out[3:0])
   );
+
+  assign scan_in[16:4] = 13'd0;
 
 endmodule

@@ -19,7 +19,7 @@ module xprop_tb;
   wire          gw_valid;
   wire  [111:0] gw_data;
   wire  [7:0]   ring_out;
-  wire  [3:0]   scan_out;
+  wire  [16:0]  scan_out;
 
   always #0.5 clk = ~clk;
   always #2.0 ring_clk = ~ring_clk;
@@ -39,7 +39,7 @@ module xprop_tb;
     .ring_out   (ring_out),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
-    .scan_in    (4'd0),
+    .scan_in    (17'd0),
     .scan_out   (scan_out)
   );
 
