@@ -4,7 +4,7 @@ read_constraints $::env(SDC_FUNC) {set_case_analysis}
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -50,10 +50,20 @@ set_propagated_clock [all_clocks]
 free_test_inputs
 file mkdir $results/reports
 
+# Clock arrivals from here on are read on global routes: the placement estimate misjudges the lane tree's long
+# wires on M6 and M7 by some 20 ps. Each edit is routed again incrementally before the next reading.
+global_route
+global_route -start_incremental
+proc routed_parasitics {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
 # The tree builder leaves the lane pins some 20 ps apart, which their registers would carry. A buffer goes in
 # front of each early pin while that brings it nearer the latest.
 set lane_pins [lmap term $lanes { string cat [[$term getInst] getName] /clk }]
-estimate_parasitics -placement
+routed_parasitics
 set latest [lindex [lsort -real [lmap pin $lane_pins { clock_arrival $pin slow }]] end]
 set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_CELL)]
 set pads 0
@@ -70,23 +80,20 @@ foreach term $lanes pin $lane_pins {
     [$pad findITerm Y] connect $inner
     $term disconnect
     $term connect $inner
-    estimate_parasitics -placement
+    routed_parasitics
     set after [clock_arrival $pin slow]
     if {abs($latest - $after) >= abs($latest - $before)} {
       $term disconnect
       $term connect $net
       odb::dbInst_destroy $pad
       odb::dbNet_destroy $inner
+      routed_parasitics
       break
     }
     incr pads
   }
 }
 puts "cts: $pads buffers in front of the lane pins"
-global_connect
-detailed_placement
-estimate_parasitics -placement
-estimate_parasitics -placement
 report_clock_groups $results/reports/cts_trees_built.rpt [top_clock_groups]
 
 # The lanes' registers are reached at the lane pins' mean arrival plus the lane's own insertion delay from its
@@ -102,7 +109,7 @@ proc mean_arrival {pins corner} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 proc group_gaps {core_pins lane_pins} {
-  estimate_parasitics -placement
+  routed_parasitics
   lmap corner {slow fast} {
     set lanes [expr {[mean_arrival $lane_pins $corner] + [dict get $::env(LANE_INSERTION_PS) $corner]}]
     expr {[mean_arrival $core_pins $corner] - $lanes}
@@ -143,14 +150,16 @@ while {[lindex $gaps 0] < 0 && $count < 24} {
 }
 puts [format "cts: %d delay cells at the core root, core minus lane registers %.1f ps slow, %.1f ps fast" \
   $count {*}$gaps]
+report_clock_groups $results/reports/cts_trees_delayed.rpt [top_clock_groups]
+global_route -end_incremental
 global_connect
 detailed_placement
+estimate_parasitics -placement
 
 # repair keeps off the clock trees, which are built to their latencies
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
-report_clock_groups $results/reports/cts_trees_delayed.rpt [top_clock_groups]
 
 estimate_parasitics -placement
 repair_design
@@ -175,7 +184,7 @@ check_design_rules
 
 file mkdir $results/reports
 estimate_parasitics -placement
-report_clock_groups $results/reports/cts_taps.rpt [top_clock_groups]
+report_clock_groups $results/reports/cts_trees.rpt [top_clock_groups]
 report_clock_skew > $results/reports/cts_skew.rpt
 report_worst_slack -max > $results/reports/cts_wns.rpt
 report_tns -max >> $results/reports/cts_wns.rpt
