@@ -33,7 +33,7 @@ set outside [at_mean_arrival clk]
 set spine_inputs [get_ports {rst_n lane_id* upd_* cls_* qt_ready}]
 set_input_delay {*}$outside -max 250 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set spine_outputs [get_ports {exp_* qt_valid qt_first qt_urgent qt_index* qt_class* qt_bid* qt_ask* lane_rdy}]
+set spine_outputs [get_ports {exp_* qt_valid qt_first qt_urgent qt_index* qt_class* qt_bid* qt_ask* mon_* lane_rdy}]
 set_output_delay {*}$outside -max 250 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

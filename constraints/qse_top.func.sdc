@@ -34,6 +34,11 @@ set east_outputs [get_ports {gw_valid gw_data*}]
 set_output_delay {*}$core -max 450 $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
+# east: monitor, at 40% of the period like the test ports
+set monitor_outputs [get_ports {mon_first mon_class* mon_last}]
+set_output_delay {*}$core -max 400 $monitor_outputs
+set_output_delay {*}$core -min 0 $monitor_outputs
+
 # north: risk ring
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 2000 [get_ports ring_in*]

@@ -27,9 +27,9 @@ set core_inputs [get_ports {prc_valid prc_data* gw_ready scan_en test_mode scan_
   scan_in[14] scan_in[15]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {prc_ready gw_valid gw_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-  scan_out[14] scan_out[15]}]
+set core_outputs [get_ports {prc_ready gw_valid gw_data* mon_first mon_class* mon_last scan_out[0] scan_out[1]
+  scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
+  scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 set ring_inputs [get_ports {ring_in* scan_in[16]}]

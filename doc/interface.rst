@@ -100,6 +100,21 @@ Top ports
      - 4
      -
      - scan chain outputs, tied to 0 in the RTL and connected when the flow stitches the chains
+   * - ``mon_first``
+     - out
+     - 1
+     - ``clk``
+     - first requote of a class after its broadcast left the compare stage, straight from a flop (section Monitor)
+   * - ``mon_class``
+     - out
+     - 5
+     - ``clk``
+     - class of that requote, 0 while ``mon_first`` is low, straight from flops
+   * - ``mon_last``
+     - out
+     - 1
+     - ``clk``
+     - last strike of a pass left the compare stage, straight from a flop
 
 
 West transactions
@@ -142,6 +157,35 @@ is also lowered so that every accepted transaction enters the spine register by 
 section Requote scheduling and quote order). The rate that the port sustains depends on the mix of transactions
 and is given in BENUE-QSE Specification, section Latency budget.
 
+``prc_ready`` follows an exact rule, so it can be predicted in every cycle from the handshakes, the op and strike
+fields of the accepted transactions and ``rst_n``. Below, cycle *c* begins at a rising edge of ``clk``, and a
+transaction is accepted in the cycle of its handshake. Each accepted transaction is given a spine cycle, which is
+the cycle in which it is held in the spine register, in the order of acceptance:
+
+1. A transaction accepted in cycle *h* is placed no earlier than cycle *h* + 2 and no earlier than one cycle after
+   the spine cycle of the transaction accepted before it.
+2. A refused transaction takes that earliest cycle as its spine cycle, although it enters nothing.
+3. Any other transaction enters in the first cycle *t* from that earliest cycle on for which no transaction entered
+   in cycle *t* - 9, no transaction entered in cycle *t* - 8 if it is a theo update, and the transaction that
+   entered in cycle *t* - 1, if any, is not a theo update to its lane (strike mod ``LANES``).
+
+``prc_ready`` is high in cycle *c* + 1 exactly when all of the following hold:
+
+* ``rst_n`` was high at each of the 260 rising edges that begin cycles *c* - 260 to *c* - 1.
+* At most three transactions are counted. A transaction accepted in cycle *c* - 1 is counted, an earlier one is
+  counted if its spine cycle is *c* + 1 or later, and one more is counted if ``prc_ready`` is high in cycle *c*.
+* A theo update to the lane of the last transaction accepted before cycle *c* (any lane if there is none since the
+  reset), accepted in cycle *c* + 1, would enter by cycle *c* + 9. If ``prc_ready`` is high in cycle *c*, a theo
+  update to that lane accepted in cycle *c* is placed ahead of it and must enter by cycle *c* + 8.
+
+The placements in the last condition follow steps 1 and 3 behind every transaction already accepted. The type of a
+transaction is not known at the port before its handshake, and a theo update to the lane ahead needs the most
+slots, so every accepted transaction enters the spine register by cycle 8. The first condition makes
+``prc_ready`` low from the second cycle after a rising edge that finds ``rst_n`` low, and first high 261 cycles
+after the first rising edge that finds ``rst_n`` high again. That time covers the reset synchronizer, the lanes'
+reset register and the walker's 256 cycles, and it holds for every ``rst_n`` pulse of at least the minimum length
+given in section Resets.
+
 
 East quotes
 ===========
@@ -171,6 +215,43 @@ and ``gw_ready`` low, ``gw_valid`` and ``gw_data`` hold. ``rst_n`` is the one ex
        after reset carries 0)
    * - 45:0
      - reserved, driven 0
+
+
+Monitor
+=======
+
+The monitor outputs show two events of the requote pipe's compare stage at the top's ports, so that every
+simulation of the block, the netlists included, can time the requotes without reaching inside it. A requote whose
+quote did not move never reaches ``gw_*``, and the distance from the compare stage to ``gw_valid`` depends on the
+queues, so the figures are read here instead. Each event is registered once in the lane and once at the top's east
+edge, and appears at the top's ports exactly 2 cycles after the cycle in which its strike was in the compare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Port
+     - Event in the compare stage two cycles earlier
+   * - ``mon_first``
+     - In the head lane of a class, the first requote of the class after a broadcast. This is the preempting strike
+       of the broadcast. If the head lane had no free priority slot in B + 1, it is the pass's requote of the class's
+       first strike that follows the broadcast, which reads the class exposure of that broadcast or a newer one.
+       The quote need not have moved.
+   * - ``mon_class``
+     - The class of that requote while ``mon_first`` is high, else 0.
+   * - ``mon_last``
+     - The last strike of a pass, in any lane. Passes that end in the same cycle in several lanes give one pulse.
+
+Every broadcast of a class with a usable range in its head lane gives one ``mon_first``, except that broadcasts
+which find no priority slot can share one, if a later broadcast arrives before the pass has requoted the first
+strike. A class with no head lane gives none. ``mon_first`` comes from one lane at a time while the head lanes find
+free priority slots. A pass's first-strike requote after a broadcast without a slot can leave the compare stage in
+the same cycle as another lane's requote, and ``mon_class`` is then the OR of both classes. The RTL flags such a
+cycle in simulation.
+
+A moved first quote that leaves the compare stage in cycle *C* is transferred at the east port no earlier than
+*C* + 5, and by the bound of BENUE-QSE Specification, section Latency budget. Each first quote at the east port
+therefore has a ``mon_first`` of its own class at least 3 cycles earlier.
 
 
 Exposure and quote arithmetic
@@ -270,9 +351,8 @@ Local strike i is requoted for the scheduler's class c, not for the class in its
 
 The quote is moved if (bid, ask) differs from the newest last quote of the strike, which is the register file
 entry or a newer quote of the strike still in the pipe. Only a moved quote is written to ``u_quote_rf`` and sent.
-A moved quote of a preempting strike can still be dropped, and the pass of its class then sends it. A kept one
-removes the older quotes of its strike that wait in the lane's FIFO, and these are not sent (BENUE-QSE
-Specification, section Requote scheduling and quote order).
+A moved quote of a preempting strike is never dropped. It removes the older quotes of its strike that wait in the
+lane's FIFO, and these are not sent (BENUE-QSE Specification, section Requote scheduling and quote order).
 
 The exposure that a strike uses is read at one fixed stage of the requote pipe, which the ports do not show. A
 quote is therefore correct if it equals the model's result for any exposure value that its class held from 128
@@ -330,7 +410,7 @@ with data bytes most significant first. The risk gate leaves at least five idle 
      - class range
      - 4
      - class 0 to 31
-     - {7'b0, valid, first, split, last}
+     - {6'b0, head, valid, first, split, last}
    * - 3
      - status register
      - 4
@@ -354,7 +434,10 @@ node equal to its ``lane_id``. A write to its target 3 changes nothing and is ec
 above, class 32 or above, or a register other than 0 passes the frame on unchanged.
 
 A class range entry is used only if it is valid and first <= last. The risk gate must also keep
-first <= split <= last + 1, because the engine does not check it. The class range of a lane and the class field
+first <= split <= last + 1, because the engine does not check it. The head bit (data bit 25) is set in exactly
+one lane per class, the lane that holds the class's lowest strike, and only that lane sends the first quote of the
+class. A class whose entries all have head 0 is requoted by its passes alone and sends no first quote. Bits 31 to
+26 are ignored on a write and read back as 0. The class range of a lane and the class field
 that theo updates write into the strikes of that lane must agree, since the range decides which strikes are
 requoted and the row decides where exposure is booked. A table write starts no requote, so the risk gate writes the
 tables of a class before its traffic, or follows a change with an update of the class.
@@ -441,13 +524,14 @@ Inside the block the ring runs on ``clk`` from the ring master in the ring head 
 On the ``ring_clk`` side the ring head frames ``ring_in`` and writes each frame byte with a start flag into an
 asynchronous FIFO of depth 8 toward ``clk``. The master injects at most one symbol every four ``clk`` cycles and
 leaves at least 16 cycles between a frame's address byte and its first data byte. A node thus has time for its
-memory read even behind nine preempting strikes in a row. Returning bytes go into the return FIFO, a second
+memory read even behind nine broadcasts in a row. Returning bytes go into the return FIFO, a second
 asynchronous FIFO of depth 8 toward ``ring_clk``, and the master replaces the data of top register reads on the
 way. The master injects only while the level of the return FIFO plus the bytes in flight is at most 7. The
 ``ring_clk`` side starts a frame on ``ring_out`` when its header is at the head of the return FIFO and at least
 four of its bytes, or all of them, are buffered.
 
-A node's access to the curve or fee RAM takes the first cycle in which no preempting strike issues in its lane. A
+A node's access to the curve or fee RAM takes the first cycle in which the lane's class input register holds no
+broadcast, that is a cycle after one with ``cls_valid`` low at the lane pins. A
 header or an abort that reaches a node before the last data byte of a frame makes the node drop that partial frame.
 A write frame that was complete is still written after an abort.
 
@@ -554,7 +638,7 @@ event at these pins is given in BENUE-QSE Specification, section Latency budget.
    * - ``qt_first``
      - out
      - 1
-     - the offered quote is the priority entry
+     - the offered quote comes from the priority queue
    * - ``qt_index``
      - out
      - 8
@@ -578,7 +662,20 @@ event at these pins is given in BENUE-QSE Specification, section Latency budget.
    * - ``qt_urgent``
      - out
      - 1
-     - high while the priority entry holds a quote
+     - high while the priority queue holds a quote
+   * - ``mon_first``
+     - out
+     - 1
+     - in the class's head lane, the first requote of the class after its broadcast left the compare stage in the
+       previous cycle
+   * - ``mon_class``
+     - out
+     - 5
+     - class of that requote, 0 while ``mon_first`` is low
+   * - ``mon_last``
+     - out
+     - 1
+     - the last strike of a pass left the compare stage in the previous cycle
    * - ``rn_in``
      - in
      - 10
@@ -592,8 +689,10 @@ event at these pins is given in BENUE-QSE Specification, section Latency budget.
      - 1
      - 1 once the walker has finished after reset
 
-The preempting strike of a broadcast issues one cycle after ``cls_valid`` at the lane pins and reads the memories
-one cycle later, in every lane.
+The preempting strike of a broadcast issues one cycle after ``cls_valid`` at the lane pins, in the class's head
+lane, and reads the memories one cycle later. In the other lanes a pass of the class that starts with the broadcast
+issues its first strike in the same cycle. The memory access schedule of the lane is given in BENUE-QSE
+Specification, section Latency budget.
 
 
 Concurrent requests
@@ -625,18 +724,22 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - two exposure changes of one class in consecutive cycles
      - The accumulator adds both in order, and two broadcasts follow one cycle apart, each with the running total.
    * - broadcast for a class whose pass is in progress
-     - The first strike issues at once. The pass keeps its end, and the class becomes pending again. Strikes of the
-       pass that read the exposure after the table entry is written use the new value.
+     - The head lane issues the first strike at once. The pass keeps its end, and the class becomes pending again.
+       Strikes of the pass that read the exposure after the table entry is written use the new value.
    * - broadcast for a class that is pending but has no pass in progress
-     - The first strike issues at once, and the class stays pending for one pass.
+     - The head lane issues the first strike at once, and the class stays pending for one pass.
    * - broadcast with no pass in progress and no class pending
-     - The first strike issues at once and the class becomes pending. Its pass starts in the next cycle in which
-       the class input register holds no broadcast, and issues the first strike again.
+     - The pass of the class starts at once. The head lane issues the preempting strike and continues the pass
+       from the second strike. Every other lane issues the pass's first strike in the same cycle.
+   * - pass of a class whose preempting strike saw the newest exposure
+     - The pass starts from the second strike, because the first strike's quote is already current. A broadcast
+       of the class that issued no preempting strike, or a write of its range, makes the pass start from the
+       first strike again.
    * - broadcast for a class with no usable range in the lane
      - The lane writes its class exposure table and issues nothing.
-   * - moved first quote while the priority entry is occupied
-     - The first quote is dropped, writes nothing and sets its class pending again. The class's pass sends the
-       quote later. The FIFO is not changed.
+   * - broadcast while the head lane's nine priority slots are taken
+     - No preempting strike issues. The class is pending, or its pass starts, as for any broadcast, and the pass
+       sends the class's first strike with first = 0. A moved first quote is never dropped.
    * - moved first quote kept while older quotes of the same strike wait in the FIFO
      - One cycle later those entries are removed. Each is skipped without a transfer when it reaches the head of
        the FIFO and returns its credit then. The first quote may equal the quote sent for the strike before the
@@ -646,13 +749,13 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - two or more lanes with a first quote at the head of their spine buffers
      - The merge sends one of them, chosen round-robin among those lanes. The others keep their entries.
    * - first quote in one lane, queued quotes in others
-     - A first quote at the head of its lane's spine buffer is sent first. A lane whose priority entry or spine
+     - A first quote at the head of its lane's spine buffer is sent first. A lane whose priority queue or spine
        buffer holds a first quote is served ahead of lanes that hold none, so the quotes queued ahead of its first
        quote leave first.
    * - ring access to the curve or fee RAM against a pass strike
      - The ring access takes the memory cycle, and the pass strike issues in a later free cycle.
-   * - ring access to the curve or fee RAM in a cycle in which a preempting strike issues
-     - The ring access waits for the first cycle in which no preempting strike issues.
+   * - ring access to the curve or fee RAM in a cycle in which the class input register holds a broadcast
+     - The ring access waits for the first cycle in which the class input register holds none.
    * - ring write to a curve, fee or class range entry of a class that is being requoted
      - The order is free. A strike uses the old or the new content. A table write starts no requote, so a class
        reflects the new content after its next broadcast.
@@ -669,8 +772,8 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - walker and ring accesses
      - They are independent, because the walker does not use the curve, fee or class range tables.
    * - ``gw_ready`` low while a quote is offered
-     - The quote holds. Pass strikes stop when the FIFO credits run out. Preempting strikes go on, and their moved
-       quotes are dropped while the priority entry is full.
+     - The quote holds. Pass strikes stop when the FIFO credits run out. Preempting strikes stop when the nine
+       priority slots are taken, and their classes are then served by their passes.
    * - ring frame arriving during a reset
      - Its bytes are dropped and it returns no echo.
 
@@ -726,6 +829,11 @@ pointers pass the synchronizers before either side moves.
      - 0 until the first quote, whose sequence number is 0
      - unaffected
      - unaffected
+   * - ``mon_*``
+     - 0
+     - 0 until the first requote
+     - unaffected
+     - unaffected
    * - ``ring_out``
      - 0x00, and a frame being sent is cut
      - 0x00 until the next echo
@@ -744,7 +852,8 @@ by idle bytes, and the risk gate discards every frame on ``ring_out`` during whi
 
 After ``rst_n`` every flop with a reset holds its reset value, and the walker clears the theo rows and positions
 and invalidates the last quotes. The class exposure, the lane class exposure tables, the refused count, the
-snapshot and the sequence number are 0. No class is pending, no pass runs, every lane has 32 FIFO credits, and the
+snapshot and the sequence number are 0. No class is pending, no pass runs, every lane has 32 FIFO credits and nine
+priority slots, and the
 round-robin pointers of the schedulers and of the merge start at class 0 and lane 0. The class range entries read
 back 0, so no strike is requoted until the risk gate writes the class ranges again. The curve and fee rows keep their
 contents. A frame in the lane ring is lost and returns no echo.
@@ -757,26 +866,87 @@ its bytes had reached its node, so the risk gate resends it. Every ring access c
 Figures
 =======
 
-The workload run of the testbench prints ``FIGURE lanes``, ``FIGURE requote_cycles`` and
-``FIGURE fill_to_quote_cycles``.
+The testbench reads the figures at the top's ports. The monitor outputs (section Monitor) are the probe point for
+the compare stage, and ``gw_*`` for the east port. The bench reaches nothing inside the block, so the same runs apply
+to the RTL and to every netlist.
+
+The workload run (``+test=workload``) prints the figures below. The other runs print no figure, but every run checks
+the monitor outputs. A first quote transferred at the east port in cycle *T* needs a ``mon_first`` of its class of
+its own with compare stage *C* at most *T* - 5, and it must leave by the east bound of BENUE-QSE Specification,
+section Latency budget, where *C* is taken as the newest such ``mon_first``.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 56 20
 
    * - Figure
-     - Definition
+     - Definition and method
      - Limit
+   * - ``lanes``
+     - ``LANES``, read from top register 0
+     -
+   * - ``requote_span_cycles``
+     - Cycles from a 256-strike class's first requote after a theo update (its preempting strike) to the last
+       strike of its pass leaving the compare stage, both counted, with no other updates. It is read from the
+       ``mon_first`` of the class to the last ``mon_last`` pulse, both 2 cycles behind the compare stage.
+     - ``requote_span_cycles`` x ``LANES`` / 8 at most 32.4
    * - ``fill_to_quote_cycles``
-     - cycles from cycle 0 of a transaction to the first quote of its class at the east port that reflects the
-       transaction, minus 5, the fixed cycles from leaving the compare stage to ``gw_valid`` of a priority quote,
-       worst case over the workload. Merge contention only adds cycles, so the figure bounds from above the
-       compare-stage latency that the limit applies to.
+     - Worst case over the whole run, the full-rate phase included, of the cycles from cycle 0 of a transaction to
+       the compare stage of the first requote of its class after its broadcast, taken from ``mon_first`` less 2
+       cycles. Each ``mon_first`` answers the oldest accepted transaction of its class that is still waiting, if the
+       class has a usable range in its head lane. A transaction whose class shows no ``mon_first`` within 28 cycles
+       is a miss and fails the run, and so does a ``mon_first`` earlier than cycle 20 of its transaction or with
+       no transaction waiting.
      - 28
-   * - ``requote_cycles``
-     - cycles from the broadcast register of a class update to the last strike of a 256-strike class leaving the
-       compare stage, with no other updates (43 at eight lanes as derived in BENUE-QSE Specification, section
-       Latency budget)
-     - 32 x 8 / ``LANES``
+   * - ``east_first_quote_cycles``
+     - Worst case over the whole run of the cycles from cycle 0 of a transaction that moved the quote of its
+       class's first strike to ``gw_valid`` of the first quote of the class that reflects it
+     - the bound under load in BENUE-QSE Specification, section Latency budget
 
-On an idle engine with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.
+The workload consists of a span measurement on an idle engine, a 256-strike class whose every quote moves, 500
+transactions over ten classes at random spacing with ``gw_ready`` high in 95% of cycles, and 400 fills back to back
+over the same classes, which the west port accepts at its full sustained rate of 8 in 17 cycles. On an idle engine
+with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.
+
+Probe check
+-----------
+
+A separate check, ``tests/bench_probes.sh``, runs the same testbench with probes added (``tb/qse_probe.sv``,
+``tb/qse_probe_check.sv``) in a few short runs (smoke, preempt, core reset and the workload). It is not part of the
+sign-off runs, because the probes are bound into the design. They are bound to modules which every simulation keeps:
+the lane (``qse_lane``, at its ports) and the memory macros. The lane's internal signals, the compare stage among
+them, are never probed. A macro probe belongs to the lane whose instance path begins its own, and the two register
+files are told apart by their instance names (``u_pos_rf``, ``u_quote_rf``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Probe instance
+     - Bound to
+     - Signals sampled every cycle
+   * - ``lane_probe``
+     - ``qse_lane``
+     - ``lane_id``, ``rst_n``, ``upd_valid``, ``upd_theo``, ``upd_index``, ``cls_*``, ``qt_*``, ``rn_in``
+   * - ``memory_probe``
+     - ``fakeram_256x64`` (``u_theo_ram``)
+     - ``ce_in``, ``we_in``, ``addr_in``, ``rd_out``
+   * - ``memory_probe``
+     - ``fakeregfile_128x64`` (``u_pos_rf``, ``u_quote_rf``)
+     - ``ren_in``, ``raddr_in``, ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``
+   * - ``memory_probe``
+     - ``fakeram7_64x256`` (``u_curve_ram``), ``fakeram7_64x28`` (``u_fee_ram``)
+     - ``ce_in``, ``we_in``, ``addr_in``
+
+The probes check each macro enable in every cycle against the memory access schedule of BENUE-QSE Specification,
+so an enable that is asserted when no access is due fails the run. A theo RAM read that is neither an update read
+nor the walker is a requote read (cycle R at the macro pins). Its curve and fee reads are in the same cycle, its
+quote file read in R + 6, and its quote file write in R + 8 if the quote moved. The probes price every requote read
+from the theo row that the macro returns, the class exposure that reached the lane's ``cls_*`` pins by the issue
+cycle R - 1 and the lane's curve and fee rows, and decide from the newest written quote whether the quote moved.
+Every moved quote must later leave at the lane's ``qt_*`` port, a first quote with ``qt_first`` high, unless a newer
+first quote of its strike removed it from the FIFO. In the workload run they also measure ``requote_span_cycles``
+from the requote reads at the theo RAM pins and ``fill_to_quote_cycles`` from the first requote read of the class's
+first strike after the broadcast, and the run fails if either differs from the monitor outputs. The check must
+refuse each stuck-enable case in ``tests/cases/`` (``theo_ce_stuck.patch``, ``pos_ren_stuck.patch``,
+``quote_ren_stuck.patch``) with ``--case``.

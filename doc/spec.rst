@@ -115,7 +115,7 @@ The cell counts below are planning estimates.
      - 9,000
    * - output FIFO and ring node
      - lane
-     - 32-entry quote FIFO, priority entry, ring node with table access
+     - 32-entry quote FIFO, nine-entry priority queue, ring node with table access
      - 3,500
 
 The planned total is 8 x 22,000 + 12,000 = 188,000 cells.
@@ -318,50 +318,64 @@ an estimate.
 Requote scheduling and quote order
 ==================================
 
-Each lane keeps a class range table of 32 entries (valid, and the local indices first, split and last), written
-through the ring. The strikes of a class are numbered in expiry order, so the local indices first to split - 1
-hold the near expiry and split to last the far one. The curve and fee rows are then addressed from the range
-table without waiting for the theo row. An entry is used only if it is valid and first <= last. Keeping
-first <= split <= last + 1 is left to the risk gate. Each lane also keeps a pending bit per class, the pass state
+Each lane keeps a class range table of 32 entries (head, valid, and the local indices first, split and last),
+written through the ring. The strikes of a class are numbered in expiry order, so the local indices first to
+split - 1 hold the near expiry and split to last the far one. The curve and fee rows are then addressed from the
+range table without waiting for the theo row. An entry is used only if it is valid and first <= last. Keeping
+first <= split <= last + 1 is left to the risk gate. The head bit is set in the one lane that holds the class's
+first strike in global strike order (lane *s* mod ``LANES`` for the class's lowest strike *s*), and that lane
+alone sends the class's first quote. Each lane also keeps a pending bit and a fresh bit per class, the pass state
 (active, class, current index, end index), a round-robin pointer, the output FIFO of 32 entries (local index,
-class, bid, ask), one priority entry and the FIFO credits.
+class, bid, ask) with its credits, and a priority queue of nine entries with its slot count.
 
 The scheduler follows these rules.
 
-1. Every broadcast for a class with a usable range in the lane issues the class's first strike in the next cycle,
-   ahead of the pass in progress and without a FIFO credit. This preempting strike is the only one that bypasses
-   the passes. The broadcast also sets the class pending, whether or not a pass is in progress.
-2. Pending classes are served round-robin in class order, starting from the class after the one whose pass started
+1. A broadcast for a class with a usable range in the lane is held by the class input register in cycle B + 1.
+   If the lane is the class's head lane and a priority slot is free, the class's first strike issues in that
+   cycle, ahead of any pass and without a FIFO credit. This preempting strike is the only one that bypasses the
+   passes, and it sets the class's fresh bit. A broadcast that issues no preempting strike clears the fresh bit.
+2. If no pass is in progress and no class is pending in cycle B + 1, the broadcast starts the pass of its class
+   in that cycle. In the head lane the preempting strike has already priced the first strike, so the pass
+   continues from first + 1 and issues from B + 2. In every other lane, and in a head lane whose preempting
+   strike could not issue, the pass issues its first strike in B + 1 itself if it has a FIFO credit. A class
+   with one strike in the head lane needs no pass there. Otherwise the broadcast sets the class pending.
+3. Pending classes are served round-robin in class order, starting from the class after the one whose pass started
    last and wrapping. After reset class 0 is served first. The pointer moves to every class whose pass starts, and
    the class's pending bit is cleared then. No pending pass starts in a cycle in which the class input register
-   holds a broadcast. A started pass issues from the next cycle, one strike per cycle when issue is allowed, from
-   first to last in ascending order.
-3. A pass is always separate from the preempting strike and issues the first strike again. If the preempting
-   quote was kept, the pass finds that quote unmoved.
+   holds a broadcast. A pending pass issues from the cycle after its start, one strike per cycle when issue is
+   allowed, in ascending order from first, or from first + 1 if the class's fresh bit is set. A pending class
+   whose range is no longer usable at its turn is cleared without a pass.
 4. A broadcast for the class whose pass is in progress leaves that pass's end unchanged and sets the class pending
    again, so the class gets another full pass in its turn. Every pending class therefore finishes within two
    passes over the lane's strikes.
 5. A pass strike issues only with a FIFO credit. The lane starts with 32 credits, and a pass issue takes one. A
    credit returns when a quote moves from the FIFO to the lane output register, when a removed entry is skipped at
    the head of the FIFO, or when a pass quote is found unmoved.
-6. The theo RAM serves update accesses and preempting strikes first. A ring access to the curve or fee RAM takes
-   the first cycle in which no preempting strike issues, so it never displaces one. Pass strikes issue only in the
-   cycles that remain.
-7. A quote is moved if its bid and ask differ from the newest last quote of the strike, which is either the
-   register file entry or a newer quote still in the pipe. A moved pass quote writes ``u_quote_rf`` and enters the
-   output FIFO.
-8. The quote of a preempting strike, the first quote, is kept if it moved and the priority entry is empty in that
-   cycle. A kept first quote writes ``u_quote_rf`` and enters the priority entry. One cycle later it removes every
-   older quote of the same strike from the output FIFO. A removed entry is not sent. It is skipped when it reaches
-   the head of the FIFO and returns its credit then. If the priority entry is occupied, a moved first quote is
-   dropped before it writes ``u_quote_rf`` or enters the in-flight compare, and its class is set pending again, so
-   that a pass sends the quote later with a credit. An unmoved first quote is not sent, as in a pass.
-9. A lane offers its priority entry first and otherwise the head of its FIFO, and no quote for a strike leaves the
-   lane after a newer quote for the same strike. A quote that is not a first quote never repeats the previous quote
-   sent for its strike. A first quote can repeat it, because the quote of a removed entry was written to
-   ``u_quote_rf`` but not sent.
-10. Each lane's offered quotes enter a two-entry buffer in the spine, and the lane's ``qt_urgent`` output, which is
-    high while its priority entry holds a quote, is registered beside that buffer. In each cycle the merge grants
+6. A preempting strike issues only while the priority quotes queued plus the preempting strikes in flight are
+   fewer than nine. A slot returns when a first quote moves from the queue to the lane output register, or one
+   cycle after the compare stage if the first quote did not move. The steering admits at most nine transactions,
+   and so nine broadcasts, in any 18 consecutive cycles, and a slot is held for ten cycles when the lane output
+   register is free. Nine slots therefore never hold back a preempting strike while every first quote leaves the
+   queue within 18 cycles of its issue. With ``gw_ready`` high that fails only if first quotes of several lanes
+   meet at the merge in long bursts. A broadcast that finds no free slot issues no preempting strike, and its
+   class's pass sends the quote.
+7. The theo RAM serves update accesses and the broadcast's strike first. A ring access to the curve or fee RAM
+   takes the first cycle in which the class input register holds no broadcast, so it never displaces a
+   broadcast's strike. Pass strikes issue only in the cycles that remain.
+8. A quote is moved if its bid and ask differ from the newest last quote of the strike, which is either the
+   register file entry or a newer quote still in the pipe. A moved pass quote writes ``u_quote_rf`` and enters
+   the output FIFO.
+9. The quote of a preempting strike, the first quote, is never discarded. A moved first quote writes
+   ``u_quote_rf`` and enters the priority queue, where a slot was reserved for it at issue. One cycle later it
+   removes every older quote of the same strike from the output FIFO. A removed entry is not sent. It is skipped
+   when it reaches the head of the FIFO and returns its credit then. An unmoved first quote is not sent, as in a
+   pass.
+10. A lane offers the head of its priority queue first and otherwise the head of its FIFO, and no quote for a
+    strike leaves the lane after a newer quote for the same strike. A quote that is not a first quote never
+    repeats the previous quote sent for its strike. A first quote can repeat it, because the quote of a removed
+    entry was written to ``u_quote_rf`` but not sent.
+11. Each lane's offered quotes enter a two-entry buffer in the spine, and the lane's ``qt_urgent`` output, which is
+    high while its priority queue holds a quote, is registered beside that buffer. In each cycle the merge grants
     one lane from the first of these groups that is not empty:
 
     a. lanes whose buffer head is a first quote,
@@ -372,13 +386,14 @@ The scheduler follows these rules.
     Within the group the merge searches from the lane after the last one granted. One round-robin pointer serves
     all three groups, and lane 0 comes first after reset. One quote leaves the east port per cycle while
     ``gw_ready`` is high, and sequence numbers follow the send order.
-11. A strike issued in cycle *I* reads the theo, curve and fee RAMs, the last quote and the class exposure table in
-    cycle *I* + 1 and reaches the compare stage in cycle *I* + 8. A broadcast that was at the lane pins in cycle
-    *I* is forwarded to that read.
+12. A strike issued in cycle *I* reads the theo, curve and fee RAMs and the class exposure table in cycle *I* + 1,
+    reads ``u_quote_rf`` in cycle *I* + 7 and reaches the compare stage in cycle *I* + 8. A moved quote writes
+    ``u_quote_rf`` in cycle *I* + 9 and is offered on ``qt_*`` from cycle *I* + 10 at the earliest. A broadcast
+    that was at the lane pins in cycle *I* is forwarded to the exposure read.
 
-The preempting read takes the theo RAM of every lane in the cycle B + 2 of the cycle table below. The steering
-therefore holds any transaction whose own theo RAM access would fall in a cycle reserved by an earlier transaction's
-broadcast. A transaction may enter the spine register in cycle *t* only if no transaction entered it in cycle
+The broadcast's strike (the preempting strike in the head lane, the first strike of a starting pass elsewhere)
+takes the theo RAM of every lane in the cycle B + 2 of the cycle table below. The steering therefore holds any
+transaction whose own theo RAM access would fall in a cycle reserved by an earlier transaction's broadcast. A transaction may enter the spine register in cycle *t* only if no transaction entered it in cycle
 *t* - 9, and a theo update also only if none entered in cycle *t* - 8, since its second access would meet the
 earlier preempting read. After a theo update to lane *L*, no transaction for lane *L* enters in the next cycle.
 These holds count only transactions that reached the spine register. A refused transaction takes the steering
@@ -396,12 +411,11 @@ hold:
 * Every transaction that can be accepted in this cycle or the next still finds a spine slot within eight cycles of
   its handshake, behind the transactions accepted before it.
 
-The free slots are found from the steering's record of spine-register entries in the last nine cycles and from the
-transaction in the port flops. A transaction whose type is not yet known is taken as a theo update to the lane of
-the transaction ahead of it, which is the case that needs the most slots. Only the slot of the last transaction
-whose type is known is kept, so on theo-update and mixed traffic ``prc_ready`` can stay low one cycle longer than
-these conditions alone require (about 2% of cycles in the bench's streams). The sustained rates below are measured
-with this behaviour.
+The free slots are found from the steering's record of spine-register entries in the last nine cycles, from the
+transaction in the port flops and from whether the steering issues its head in the current cycle. A transaction
+whose type is not yet known is taken as a theo update to the lane of the transaction ahead of it, which is the case
+that needs the most slots. ``prc_ready`` follows these conditions exactly in every cycle. The same rule, stated in
+terms of the port alone, is given in BENUE-QSE Interface, section West transactions.
 
 
 Latency budget
@@ -442,10 +456,11 @@ engine U is cycle 2.
    * - ``cls_*`` at the lane pins (fan-out register computes the 16-bit values)
      - U + 9 = B
      - 11
-   * - class input register, preempting issue, class exposure table written at the end of the cycle
+   * - class input register, preempting strike issued in the head lane, first strike of a starting pass issued in
+       the other lanes, class exposure table written at the end of the cycle
      - B + 1
      - 12
-   * - preempting read of theo, curve, fee and quote memories in every lane
+   * - theo, curve and fee reads of those strikes in every lane
      - B + 2
      - 13
    * - preempting strike in the compare stage
@@ -454,32 +469,42 @@ engine U is cycle 2.
    * - priority quote offered on ``qt_*`` from the lane output register, if that register is free
      - B + 11
      - 22
-   * - ``gw_valid`` after the spine register, merge and east output register, at the latest
+   * - ``gw_valid`` after the spine register, merge and east output register
      - B + 14
      - 25
+   * - last strike of a 256-strike class in the compare stage, eight lanes, no other updates
+     - B + 40
+     - 51
 
-``fill_to_quote_cycles`` counts the cycles from cycle 0 of a transaction until the first strike of its class
-leaves the compare stage of the requote pipe. Its worst case must not exceed 28 cycles whatever the backlog. The
-bound holds because the first strike preempts and needs no FIFO credit. The testbench cannot see the compare stage.
-It measures up to the first quote of the transaction's class at the east port that reflects the transaction and
-subtracts the fixed distance from the compare stage (B + 9) to ``gw_valid`` of a priority quote (B + 14). Merge
-contention only adds cycles, so the reported figure bounds the compare-stage latency from above. The definition
-that the testbench applies is given in BENUE-QSE Interface, section Figures. On an idle engine with ``gw_ready``
-high, a moved first quote must be at the east port (``gw_valid``) by cycle 28.
+``fill_to_quote_cycles`` counts the cycles from cycle 0 of a transaction until the first requote of its class
+that is kept leaves the compare stage of the requote pipe. A requote is kept if its quote did not move, or if the
+quote was written to ``u_quote_rf`` and queued for the merge. Its worst case must not exceed 28 cycles. The
+preempting strike is always kept (rule 9 of section Requote scheduling and quote order) and leaves the compare
+stage at U + 18. Every accepted transaction enters the spine register by cycle 8, so ``fill_to_quote_cycles`` is
+at most 26 whenever the head lane has a free priority slot in cycle B + 1. No backlog of pass strikes or FIFO
+entries can delay it, because the preempting strike needs no FIFO credit and the requote pipe never stalls. Only a
+lack of priority slots can (rule 6), and then the class's pass gives the first kept requote. Each stage that
+closure adds between the spine register and the compare stage takes one cycle from the reserve of two.
 
-``requote_cycles`` is the number of cycles from the broadcast register of a class update to the last strike of a
-256-strike class leaving the compare stage, with no other updates. Its limit is 32 x 8 / ``LANES``.
+A moved first quote that leaves the compare stage in cycle *C* (B + 9 when its strike issued in B + 1) is
+transferred at the east port in cycle *C* + 5 + *n* + *s* at the latest. Here *n* is the number of quotes
+transferred at the east port from cycle *C* + 1 until the first quote's own transfer, and *s* the number of cycles
+in that span with ``gw_ready`` low. The quotes that can be ahead of it are the older first quotes in its lane's
+priority queue (at most eight), the quote in its lane's output register and the two in its lane's spine buffer,
+the quotes already in the east entries, and the quotes of other lanes that the merge grants first (rule 11). On an
+idle engine *n* and *s* are 0, so with ``gw_ready`` high the quote is at the east port (``gw_valid``) in cycle
+B + 14, cycle 25, within the limit of 28.
 
-The following figures follow from the table.
-
-* The preempting strike leaves the compare stage at U + 18. Every accepted transaction enters the spine register
-  by cycle 8, so its first strike leaves the compare stage by cycle 26, two cycles inside the limit. Each stage
-  that closure adds between the spine register and the compare stage takes one cycle from that reserve.
-* The broadcast sets the class pending in cycle B + 1. Its pass starts in B + 2 and issues 256 / ``LANES``
-  strikes per lane (32 at eight lanes) in consecutive cycles from B + 3. The last strike reaches the compare stage
-  at B + 42, so ``requote_cycles`` is 43 at eight lanes. The limit of 32 cycles would have to hold the fixed pipe
-  latency as well as the 32 issues, so the figure exceeds it by 11 cycles. This is an open point, and the
-  scheduling is not changed to meet it.
+``requote_span_cycles`` counts the cycles from a 256-strike class's first requote after an update, its preempting
+strike, to the last strike of its pass leaving the compare stage, both counted, with no other updates. Each lane
+holds *k* = ceil(256 / ``LANES``) strikes of the class at most. The head lane issues the preempting strike in
+B + 1 and the *k* - 1 further strikes of its pass from B + 2, and every other lane issues its *k* strikes from
+B + 1 (rule 2). The last strike leaves the compare stage in B + *k* + 8 and the preempting strike in B + 9, so the
+span is *k* cycles: 32 at eight lanes, 37 at seven and 43 at six. A lane's 32 FIFO credits cover every strike at
+eight lanes. At six or seven lanes they hold the span only while fewer than 32 moved quotes wait in a lane. At the
+lane's ``qt_*``
+port both ends appear exactly two cycles after the compare stage when the lane's FIFO and output register are
+empty.
 
 The slot rule admits at most nine transactions to the spine register in any 18 consecutive cycles. The west port
 sustains less, because ``prc_ready`` is withheld for the worst case of each transaction whose type is not yet
@@ -500,6 +525,90 @@ known. The sustained rates at full offered load with eight lanes are given below
    * - theo updates and fills, half each
      - 7.74
 
+
+Memory access schedule
+----------------------
+
+Every macro access of a lane follows from an event at the lane pins or from another access of the same lane, as
+the table gives. The cycles are those in which the enable is high at the macro pins, behind the wrapper's
+register. U, B are as in the cycle table. F is the first cycle with ``rst_n`` low at the lane pins and R the first
+cycle with ``rst_n`` high after it. Q is the cycle of a requote read. For a ring frame addressed to the lane, A is
+the cycle in which its address byte is on ``rn_in`` and L the cycle of its last data byte. A ring access is
+requested in A + 2 (read) or L + 1 (write), and granted in G, the first cycle from the request on in which
+``cls_valid`` was low at the lane pins one cycle earlier. An enable is never high in a cycle that the table does
+not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Macro
+     - Enables
+     - Cycle
+     - Access
+   * - ``u_theo_ram``
+     - ``ce_in``, ``we_in``
+     - R + 2 to R + 257
+     - walker clears rows 0 to 255 in order, ``lane_rdy`` is high from R + 257
+   * -
+     - ``ce_in``
+     - U + 2
+     - update read, fill or theo update
+   * -
+     - ``ce_in``, ``we_in``
+     - U + 3
+     - new row of a theo update
+   * -
+     - ``ce_in``
+     - Q
+     - requote read, always with the curve and fee reads of the same cycle
+   * - ``u_pos_rf``
+     - write enable
+     - R + 2 to R + 257
+     - walker clears words 0 to 127 (two cycles per word, one per half)
+   * -
+     - read enable
+     - U + 2
+     - position read, fill or theo update
+   * -
+     - write enable
+     - U + 5
+     - new position, fills only
+   * - ``u_quote_rf``
+     - write enable
+     - R + 2 to R + 257
+     - walker writes the invalid quote into every half word
+   * -
+     - read enable
+     - Q + 6
+     - last quote of the strike read in Q
+   * -
+     - write enable
+     - Q + 8
+     - only if the quote of the strike read in Q moved
+   * - ``u_curve_ram``
+     - ``ce_in``
+     - Q
+     - row 2c + e of the requote read
+   * -
+     - ``ce_in`` (with ``we_in`` for a write)
+     - G + 1
+     - ring access of a target 0 frame
+   * - ``u_fee_ram``
+     - ``ce_in``
+     - Q
+     - row 2c + e of the requote read
+   * -
+     - ``ce_in`` (with ``we_in`` for a write)
+     - G + 1
+     - ring access of a target 1 frame
+
+Requote reads follow the scheduling rules. A read in B + 2 belongs to the broadcast's strike, so it takes place
+exactly when rule 1 or rule 2 of section Requote scheduling and quote order issues a strike in B + 1. Every other
+requote read belongs to a pass. It reads a strike of the pass's class in ascending order, at most one per cycle,
+never in a cycle with an update access or a ring access, and only while the class has a pass that has not
+reached its last strike. A reset cancels every access due in F + 3 or later, so from F + 3 to R + 1 no enable is
+high. Frames to targets 2 and 3 use no macro.
 
 Floorplan and clocking
 ======================

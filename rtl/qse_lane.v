@@ -26,6 +26,9 @@ module qse_lane (
   output wire [15:0] qt_ask,
   input  wire        qt_ready,
   output wire        qt_urgent,
+  output wire        mon_first,
+  output wire [4:0]  mon_class,
+  output wire        mon_last,
   input  wire [9:0]  rn_in,
   output wire [9:0]  rn_out,
   output wire        lane_rdy
@@ -43,13 +46,16 @@ module qse_lane (
   end
 
   // post-reset clear
-  wire       walk_busy;
+  // the walker counts as busy during reset as well, where it would rewrite row 0 every cycle, so the memory
+  // enables take it only once reset has ended
+  wire       walk_active;
+  wire       walk_busy = walk_active & ~reset;
   wire [7:0] walk_index;
 
   qse_walker u_walker (
     .clk   (clk),
     .reset (reset),
-    .busy  (walk_busy),
+    .busy  (walk_active),
     .index (walk_index),
     .done  (lane_rdy)
   );
@@ -97,19 +103,21 @@ module qse_lane (
   wire [14:0] expo_a;
   wire        range_we;
   wire [4:0]  range_addr;
-  wire [24:0] range_wdata;
-  wire [24:0] range_rdata;
+  wire [25:0] range_wdata;
+  wire [25:0] range_rdata;
   wire        ring_req;
   wire        ring_grant;
   wire        fifo_pop;
   wire        pass_unmoved;
-  wire        first_dropped;
-  wire [4:0]  dropped_class;
+  wire        prio_pop;
+  wire        first_unmoved;
   wire        issue_valid;
   wire        issue_first;
   wire [7:0]  issue_index;
   wire [4:0]  issue_class;
   wire        issue_expiry;
+  wire        issue_mon_first;
+  wire        issue_mon_last;
 
   qse_requote_sched u_sched (
     .clk          (clk),
@@ -132,13 +140,15 @@ module qse_lane (
     .ring_grant   (ring_grant),
     .fifo_pop     (fifo_pop),
     .pass_unmoved (pass_unmoved),
-    .first_dropped (first_dropped),
-    .dropped_class (dropped_class),
+    .prio_pop     (prio_pop),
+    .first_unmoved (first_unmoved),
     .issue_valid  (issue_valid),
     .issue_first  (issue_first),
     .issue_index  (issue_index),
     .issue_class  (issue_class),
-    .issue_expiry (issue_expiry)
+    .issue_expiry (issue_expiry),
+    .issue_mon_first (issue_mon_first),
+    .issue_mon_last (issue_mon_last)
   );
 
   // requote pipe
@@ -155,7 +165,6 @@ module qse_lane (
   wire         prio_fill;
   wire         prio_commit;
   wire [44:0]  quote_entry;
-  wire         prio_busy;
 
   qse_requote_pipe u_pipe (
     .clk              (clk),
@@ -164,6 +173,8 @@ module qse_lane (
     .issue_first      (issue_first),
     .issue_index      (issue_index),
     .issue_class      (issue_class),
+    .issue_mon_first  (issue_mon_first),
+    .issue_mon_last   (issue_mon_last),
     .expo_class       (expo_class),
     .expo_x           (expo_x),
     .expo_a           (expo_a),
@@ -181,10 +192,11 @@ module qse_lane (
     .prio_fill        (prio_fill),
     .prio_commit      (prio_commit),
     .entry            (quote_entry),
-    .prio_busy        (prio_busy),
     .pass_unmoved     (pass_unmoved),
-    .first_dropped    (first_dropped),
-    .dropped_class    (dropped_class)
+    .first_unmoved    (first_unmoved),
+    .mon_first        (mon_first),
+    .mon_class        (mon_class),
+    .mon_last         (mon_last)
   );
 
   // output fifo
@@ -197,7 +209,7 @@ module qse_lane (
     .prio_fill   (prio_fill),
     .prio_commit (prio_commit),
     .entry       (quote_entry),
-    .prio_busy   (prio_busy),
+    .prio_pop    (prio_pop),
     .pop         (fifo_pop),
     .qt_valid    (qt_valid),
     .qt_first    (qt_first),

@@ -7,7 +7,7 @@ module qse_quote_fifo (
   input  wire        prio_fill,
   input  wire        prio_commit,
   input  wire [44:0] entry,
-  output wire        prio_busy,
+  output wire        prio_pop,
   output wire        pop,
   output reg         qt_valid,
   output reg         qt_first,
@@ -24,9 +24,36 @@ module qse_quote_fifo (
   reg [31:0] occupied;
   reg [31:0] removed;
 
-  // priority entry
-  reg        prio_valid;
-  reg [44:0] prio_entry;
+  // priority queue of nine entries, slots reserved by the scheduler
+  reg [3:0]  prio_write;
+  reg [3:0]  prio_read;
+  reg [3:0]  prio_count;
+  reg [7:0]  removal_index;
+  wire [44:0] prio_storage [0:8];
+
+  genvar prio_slot;
+  generate
+    for (prio_slot = 0; prio_slot < 9; prio_slot = prio_slot + 1) begin : g_prio
+      wire       prio_clk;
+      reg [44:0] prio_entry;
+
+      qse_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (prio_fill & (prio_write == prio_slot)),
+        .test_enable (test_enable),
+        .gated_clk   (prio_clk)
+      );
+
+      always @(posedge prio_clk) begin
+        prio_entry <= entry;
+      end
+
+      assign prio_storage[prio_slot] = prio_entry;
+    end
+  endgenerate
+
+  wire        prio_valid = (prio_count != 4'd0);
+  wire [44:0] prio_head = prio_storage[prio_read];
 
   // storage, one gated entry each
   // A pass quote is written into the entry at the write pointer before the compare result is known, and only
@@ -52,16 +79,15 @@ module qse_quote_fifo (
       end
 
       assign storage[slot] = slot_entry;
-      assign same_strike[slot] = slot_entry[44:37] == prio_entry[44:37];
+      assign same_strike[slot] = slot_entry[44:37] == removal_index;
     end
   endgenerate
 
-  assign prio_busy = prio_valid;
   assign qt_urgent = prio_valid;
 
   // A kept priority quote removes the older entries of its strike one cycle after its commit, comparing
-  // against the priority entry, so the compare stays off the commit path. No live entry can leave in that
-  // cycle because the priority entry goes first.
+  // against a copy of its index, so the compare stays off the commit path. No live entry can leave in that
+  // cycle because the priority queue goes first and holds that quote.
   reg remove_pending;
 
   always @(posedge clk) begin
@@ -69,6 +95,8 @@ module qse_quote_fifo (
       remove_pending <= 1'b0;
     else
       remove_pending <= prio_commit;
+    if (prio_commit)
+      removal_index <= entry[44:37];
   end
 
   wire [31:0] strike_removed = remove_pending ? (occupied & same_strike) : 32'd0;
@@ -86,15 +114,20 @@ module qse_quote_fifo (
 
   assign pop = load | skip;
 
+  assign prio_pop = take_prio;
+
   always @(posedge clk) begin
-    if (reset)
-      prio_valid <= 1'b0;
-    else if (prio_commit)
-      prio_valid <= 1'b1;
-    else if (take_prio)
-      prio_valid <= 1'b0;
-    if (prio_fill)
-      prio_entry <= entry;
+    if (reset) begin
+      prio_write <= 4'd0;
+      prio_read <= 4'd0;
+      prio_count <= 4'd0;
+    end else begin
+      if (prio_commit)
+        prio_write <= (prio_write == 4'd8) ? 4'd0 : prio_write + 4'd1;
+      if (take_prio)
+        prio_read <= (prio_read == 4'd8) ? 4'd0 : prio_read + 4'd1;
+      prio_count <= prio_count + {3'd0, prio_commit} - {3'd0, take_prio};
+    end
   end
 
   always @(posedge clk) begin
@@ -132,7 +165,7 @@ module qse_quote_fifo (
 
   always @(posedge clk) begin
     if (take_prio)
-      {qt_index, qt_class, qt_bid, qt_ask} <= prio_entry;
+      {qt_index, qt_class, qt_bid, qt_ask} <= prio_head;
     else if (load)
       {qt_index, qt_class, qt_bid, qt_ask} <= head;
   end

@@ -5,6 +5,8 @@ module qse_requote_pipe (
   input  wire         issue_first,
   input  wire [7:0]   issue_index,
   input  wire [4:0]   issue_class,
+  input  wire         issue_mon_first,
+  input  wire         issue_mon_last,
   output wire [4:0]   expo_class,
   input  wire [11:0]  expo_x,
   input  wire [14:0]  expo_a,
@@ -22,15 +24,18 @@ module qse_requote_pipe (
   output wire         prio_fill,
   output wire         prio_commit,
   output wire [44:0]  entry,
-  input  wire         prio_busy,
   output wire         pass_unmoved,
-  output wire         first_dropped,
-  output wire [4:0]   dropped_class
+  output wire         first_unmoved,
+  output reg          mon_first,
+  output reg  [4:0]   mon_class,
+  output reg          mon_last
 );
 
   // strike control through the stages
   reg [7:1] valid;
   reg [7:0] first_flag;
+  reg [7:0] mon_first_flag;
+  reg [7:0] mon_last_flag;
   reg [7:0] index [1:8];
   reg [4:0] class_id [1:8];
   reg       valid_compare;
@@ -44,6 +49,8 @@ module qse_requote_pipe (
       valid_compare <= valid[7];
     end
     first_flag <= {first_flag[6:0], issue_first};
+    mon_first_flag <= {mon_first_flag[6:0], issue_mon_first};
+    mon_last_flag <= {mon_last_flag[6:0], issue_mon_last};
   end
 
   always @(posedge clk) begin
@@ -251,15 +258,13 @@ module qse_requote_pipe (
   wire        pass_strike = valid_compare & ~first_flag[7];
   wire        first_strike = valid_compare & first_flag[7];
 
-  // A moved first quote is kept only in an empty priority entry, where it removes the older fifo entries of
-  // its strike. A dropped one writes nothing and its class goes pending again.
+  // the scheduler reserved a priority slot for every first strike, so a moved first quote is always kept
   assign fifo_fill = pass_strike;
   assign fifo_commit = pass_strike & moved;
-  assign prio_fill = first_strike & ~prio_busy;
-  assign prio_commit = first_strike & ~prio_busy & moved;
+  assign prio_fill = first_strike;
+  assign prio_commit = first_strike & moved;
   assign pass_unmoved = pass_strike & ~moved;
-  assign first_dropped = first_strike & moved & prio_busy;
-  assign dropped_class = class_id[8];
+  assign first_unmoved = first_strike & ~moved;
   assign entry = {index[8], class_id[8], quote8};
 
   wire written = fifo_commit | prio_commit;
@@ -280,6 +285,21 @@ module qse_requote_pipe (
     recent1_quote <= quote8;
     recent2_index <= recent1_index;
     recent2_quote <= recent1_quote;
+  end
+
+  // monitor outputs, one cycle after the compare stage
+  wire compare_first = valid_compare & mon_first_flag[7];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      mon_first <= 1'b0;
+      mon_class <= 5'd0;
+      mon_last <= 1'b0;
+    end else begin
+      mon_first <= compare_first;
+      mon_class <= compare_first ? class_id[8] : 5'd0;
+      mon_last <= valid_compare & mon_last_flag[7];
+    end
   end
 
 endmodule

@@ -12,20 +12,22 @@ module qse_requote_sched (
   output wire [14:0] expo_a,
   input  wire        range_we,
   input  wire [4:0]  range_addr,
-  input  wire [24:0] range_wdata,
-  output wire [24:0] range_rdata,
+  input  wire [25:0] range_wdata,
+  output wire [25:0] range_rdata,
   input  wire        theo_busy,
   input  wire        ring_req,
   output wire        ring_grant,
   input  wire        fifo_pop,
   input  wire        pass_unmoved,
-  input  wire        first_dropped,
-  input  wire [4:0]  dropped_class,
+  input  wire        prio_pop,
+  input  wire        first_unmoved,
   output wire        issue_valid,
   output wire        issue_first,
   output wire [7:0]  issue_index,
   output wire [4:0]  issue_class,
-  output wire        issue_expiry
+  output wire        issue_expiry,
+  output wire        issue_mon_first,
+  output wire        issue_mon_last
 );
 
   // class input register
@@ -52,13 +54,16 @@ module qse_requote_sched (
   wire [26:0]     expo_load = reset ? 27'd0 : {cin_x, cin_a};
   wire [26:0]     expo_table [0:31];
 
-  // class range table: usable (first <= last), first strike in expiry 1, valid, first, split, last
+  // class range table: usable (first <= last), first strike in expiry 1, head, valid, first, split, last
+  // head marks the lane that holds the class's first strike in global order, the only one that preempts
   wire [7:0]       write_first = range_wdata[23:16];
   wire [7:0]       write_split = range_wdata[15:8];
   wire [7:0]       write_last = range_wdata[7:0];
   wire             write_valid = range_wdata[24];
-  wire [26:0]      range_load = reset ? 27'd0 : {write_valid & (write_first <= write_last), write_first >= write_split, write_valid, range_wdata[23:0]};
-  wire [26:0]      range_table [0:31];
+  wire [27:0]      range_load = reset ? 28'd0 : {write_valid & (write_first <= write_last), write_first >= write_split, range_wdata};
+  wire [27:0]      range_table [0:31];
+  wire [31:0]      usable_bits;
+  wire [31:0]      head_bits;
 
   genvar class_index;
   generate
@@ -66,7 +71,7 @@ module qse_requote_sched (
       wire       expo_clk;
       wire       range_clk;
       reg [26:0] expo_entry;
-      reg [26:0] range_entry;
+      reg [27:0] range_entry;
 
       qse_clock_gate u_expo_gate (
         .clk         (clk),
@@ -92,15 +97,17 @@ module qse_requote_sched (
 
       assign expo_table[class_index] = expo_entry;
       assign range_table[class_index] = range_entry;
+      assign usable_bits[class_index] = range_entry[27];
+      assign head_bits[class_index] = range_entry[25];
     end
   endgenerate
 
   // exposure read for the requote pipe, with the broadcast of this cycle forwarded
   wire        expo_forward = cin_valid & (cin_class == expo_class);
   wire [26:0] expo_entry_read = expo_table[expo_class];
-  wire [26:0] ring_entry = range_table[range_addr];
+  wire [27:0] ring_entry = range_table[range_addr];
 
-  assign range_rdata = ring_entry[24:0];
+  assign range_rdata = ring_entry[25:0];
 
   assign expo_x = expo_forward ? cin_x : expo_entry_read[26:15];
   assign expo_a = expo_forward ? cin_a : expo_entry_read[14:0];
@@ -112,8 +119,10 @@ module qse_requote_sched (
   reg [7:0]  pass_end;
   reg [7:0]  pass_split;
   reg [31:0] pending;
+  reg [31:0] fresh;
   reg [4:0]  last_served;
   reg [5:0]  credit;
+  reg [3:0]  prio_credit;
 
   // round robin: first pending class after the last one served
   wire [31:0] above_last = pending & ~((32'd2 << last_served) - 32'd1);
@@ -129,24 +138,30 @@ module qse_requote_sched (
     end
   end
 
-  // one range read serves both the broadcast class and the next pass
+  // one range read gives the indices of the broadcast class or of the next pass
   wire [4:0]  select_class = cin_valid ? cin_class : winner;
-  wire [26:0] select_entry = range_table[select_class];
-  wire        select_usable = select_entry[26];
-  wire        select_expiry = select_entry[25];
+  wire [27:0] select_entry = range_table[select_class];
+  wire        select_usable = select_entry[27];
+  wire        select_expiry = select_entry[26];
   wire [7:0]  select_first = select_entry[23:16];
   wire [7:0]  select_split = select_entry[15:8];
   wire [7:0]  select_last = select_entry[7:0];
+  wire        select_single = (select_first == select_last);
 
-  // A dropped first quote sets its class pending again, because the pass that the broadcast asked for may have
-  // started before the drop and already passed the strike.
+  // the broadcast decisions read their own two bits, so the round robin stays off the issue control
+  wire broadcast = cin_valid & usable_bits[cin_class];
+  wire idle = ~pass_active & ~(|pending);
+  wire preempt = broadcast & head_bits[cin_class] & (prio_credit != 4'd0);
+  wire start_now = broadcast & idle;
+  wire start_issue = start_now & ~preempt & (credit != 6'd0) & ready & ~theo_busy;
+  wire broadcast_issue = preempt | start_issue;
 
-  // ring accesses take the curve and fee rams in cycles without a preempting strike
-  wire preempt = cin_valid & select_usable;
+  // ring accesses take the curve and fee rams in cycles without a broadcast
+  assign ring_grant = ring_req & ~cin_valid;
+
   wire start_next = ~cin_valid & ~pass_active & (|pending);
-  wire pass_issue = pass_active & (credit != 6'd0) & ready & ~theo_busy & ~preempt & ~ring_req;
-
-  assign ring_grant = ring_req & ~preempt;
+  wire skip_first = fresh[winner];
+  wire pass_issue = pass_active & (credit != 6'd0) & ready & ~theo_busy & ~preempt & ~ring_grant;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -154,10 +169,20 @@ module qse_requote_sched (
     end else begin
       if (start_next)
         pending[winner] <= 1'b0;
-      if (preempt)
+      if (broadcast & ~idle)
         pending[cin_class] <= 1'b1;
-      if (first_dropped)
-        pending[dropped_class] <= 1'b1;
+    end
+  end
+
+  // A pass may skip its first strike while the last preempting read of the class saw the newest exposure.
+  always @(posedge clk) begin
+    if (reset) begin
+      fresh <= 32'd0;
+    end else begin
+      if (cin_valid)
+        fresh[cin_class] <= preempt;
+      if (range_we)
+        fresh[range_addr] <= 1'b0;
     end
   end
 
@@ -165,8 +190,11 @@ module qse_requote_sched (
     if (reset) begin
       pass_active <= 1'b0;
       last_served <= 5'd31;
+    end else if (start_now) begin
+      pass_active <= ~(broadcast_issue & select_single);
+      last_served <= cin_class;
     end else if (start_next) begin
-      pass_active <= 1'b1;
+      pass_active <= select_usable & ~(skip_first & select_single);
       last_served <= winner;
     end else if (pass_issue & (pass_index == pass_end)) begin
       pass_active <= 1'b0;
@@ -174,29 +202,78 @@ module qse_requote_sched (
   end
 
   always @(posedge clk) begin
-    if (start_next) begin
+    if (start_now | start_next) begin
       pass_class <= select_class;
       pass_end <= select_last;
       pass_split <= select_split;
     end
-    if (start_next)
-      pass_index <= select_first;
+    if (start_now)
+      pass_index <= select_first + {7'd0, broadcast_issue};
+    else if (start_next)
+      pass_index <= select_first + {7'd0, skip_first};
     else if (pass_issue)
       pass_index <= pass_index + 8'd1;
   end
 
   // fifo credits: free entries minus pass strikes in flight
+  wire pass_taken = pass_issue | start_issue;
+
   always @(posedge clk) begin
     if (reset)
       credit <= 6'd32;
     else
-      credit <= credit - {5'd0, pass_issue} + {5'd0, fifo_pop} + {5'd0, pass_unmoved};
+      credit <= credit - {5'd0, pass_taken} + {5'd0, fifo_pop} + {5'd0, pass_unmoved};
   end
 
-  assign issue_valid = preempt | pass_issue;
+  // priority slots: free queue entries minus preempting strikes in flight
+  // an unmoved first quote returns its slot a cycle late, which keeps the compare off this path
+  reg unmoved_return;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      unmoved_return <= 1'b0;
+      prio_credit <= 4'd9;
+    end else begin
+      unmoved_return <= first_unmoved;
+      prio_credit <= prio_credit - {3'd0, preempt} + {3'd0, prio_pop} + {3'd0, unmoved_return};
+    end
+  end
+
+  // monitor: the first requote of a head-lane class after its broadcast, and the last strike of a pass
+  // a blocked broadcast leaves its class due until a pass requotes the first strike, which reads the newest exposure
+  reg [31:0] first_due;
+  reg        pass_at_first;
+
+  wire blocked_head = broadcast & head_bits[cin_class] & ~broadcast_issue;
+  wire pass_mon = pass_issue & pass_at_first & (first_due[pass_class] | (blocked_head & (cin_class == pass_class)));
+
+  always @(posedge clk) begin
+    if (reset) begin
+      first_due <= 32'd0;
+    end else begin
+      if (cin_valid)
+        first_due[cin_class] <= blocked_head;
+      if (pass_mon)
+        first_due[pass_class] <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start_now)
+      pass_at_first <= ~broadcast_issue;
+    else if (start_next)
+      pass_at_first <= ~skip_first;
+    else if (pass_issue)
+      pass_at_first <= 1'b0;
+  end
+
+  assign issue_mon_first = preempt | (start_issue & head_bits[cin_class]) | pass_mon;
+  assign issue_mon_last = (pass_issue & (pass_index == pass_end)) | (start_issue & select_single);
+
+  assign issue_valid = broadcast_issue | pass_issue;
   assign issue_first = preempt;
-  assign issue_index = preempt ? select_first : pass_index;
-  assign issue_class = preempt ? cin_class : pass_class;
-  assign issue_expiry = preempt ? select_expiry : (pass_index >= pass_split);
+  assign issue_index = broadcast_issue ? select_first : pass_index;
+  assign issue_class = broadcast_issue ? cin_class : pass_class;
+  assign issue_expiry = broadcast_issue ? select_expiry : (pass_index >= pass_split);
 
 endmodule

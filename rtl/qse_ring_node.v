@@ -15,8 +15,8 @@ module qse_ring_node (
   input  wire [27:0]  fee_rdata,
   output reg          range_we,
   output wire [4:0]   range_addr,
-  output wire [24:0]  range_wdata,
-  input  wire [24:0]  range_rdata
+  output wire [25:0]  range_wdata,
+  input  wire [25:0]  range_rdata
 );
 
   localparam CTL_HEADER = 2'd1;
@@ -137,13 +137,13 @@ module qse_ring_node (
   end
 
   assign range_addr = frame_addr[4:0];
-  assign range_wdata = buffer[24:0];
+  assign range_wdata = buffer[25:0];
 
   // row buffer: writes shift bytes in, reads load it and shift it out
   // read data is loaded well before the first data byte, which comes 16 cycles after the address byte
   wire        read_return = read_inflight[1] & (phase == PHASE_DATA) & ~frame_write;
   wire        replace = data_byte & ~frame_write;
-  wire [31:0] word = (frame_target == 2'd0) ? curve_rdata[255:224] : (frame_target == 2'd1) ? {4'd0, fee_rdata} : (frame_target == 2'd2) ? {7'd0, range_rdata} : {29'd0, lane_id};
+  wire [31:0] word = (frame_target == 2'd0) ? curve_rdata[255:224] : (frame_target == 2'd1) ? {4'd0, fee_rdata} : (frame_target == 2'd2) ? {6'd0, range_rdata} : {29'd0, lane_id};
   wire        load = read_return | load_table;
   wire        buffer_clk;
 

@@ -14,6 +14,10 @@ module qse_top #(
   output wire [111:0] gw_data,
   input  wire         gw_ready,
 
+  output reg          mon_first,
+  output reg  [4:0]   mon_class,
+  output reg          mon_last,
+
   input  wire [7:0]   ring_in,
   output wire [7:0]   ring_out,
 
@@ -194,6 +198,47 @@ module qse_top #(
     .gw_ready (gw_ready)
   );
 
+  // compare-stage monitor, registered at the east edge
+  wire [LANES-1:0]   lane_mon_first;
+  wire [LANES*5-1:0] lane_mon_class;
+  wire [LANES-1:0]   lane_mon_last;
+  reg  [4:0]         mon_class_any;
+  integer            mon_lane;
+
+  always @(*) begin
+    mon_class_any = 5'd0;
+    for (mon_lane = 0; mon_lane < LANES; mon_lane = mon_lane + 1)
+      mon_class_any = mon_class_any | lane_mon_class[mon_lane*5 +: 5];
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      mon_first <= 1'b0;
+      mon_class <= 5'd0;
+      mon_last <= 1'b0;
+    end else begin
+      mon_first <= |lane_mon_first;
+      mon_class <= mon_class_any;
+      mon_last <= |lane_mon_last;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // only the head lane of a class raises mon_first, and one broadcast reaches the lanes per cycle
+  // checked once a core reset of four cycles has reached the lanes, since a random start state is no reset
+  reg [2:0] mon_reset_cycles;
+
+  initial
+    mon_reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (mon_reset_cycles != 3'd4)
+      mon_reset_cycles <= core_reset ? mon_reset_cycles + 3'd1 : 3'd0;
+    if (mon_reset_cycles == 3'd4 && !core_reset && lanes_awake && $countones(lane_mon_first) > 1)
+      $error("mon_first raised by lanes %b, classes %h", lane_mon_first, lane_mon_class);
+  end
+`endif
+
   // ring head and master
   wire       head_reset;
   wire       inbound_valid;
@@ -281,6 +326,9 @@ module qse_top #(
         .qt_ask    (qt_ask[lane*16 +: 16]),
         .qt_ready  (qt_ready[lane]),
         .qt_urgent (qt_urgent[lane]),
+        .mon_first (lane_mon_first[lane]),
+        .mon_class (lane_mon_class[lane*5 +: 5]),
+        .mon_last  (lane_mon_last[lane]),
         .rn_in     (ring_chain[lane*10 +: 10]),
         .rn_out    (ring_chain[(lane+1)*10 +: 10]),
         .lane_rdy  (lane_rdy[lane])

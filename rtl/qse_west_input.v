@@ -169,7 +169,6 @@ module qse_west_input #(
   // bit k of these vectors is the slot k cycles ahead, bit i of the history an entry i cycles back
   wire [9:0] fill_free;
   wire [9:0] theo_free;
-  wire       next_entry;
 
   assign fill_free[0] = 1'b0;
   assign theo_free[0] = 1'b0;
@@ -184,9 +183,8 @@ module qse_west_input #(
     end
   endgenerate
 
-  // a waiting head is assumed to enter next cycle if that slot is free
-  assign next_entry = head_valid & fill_free[1];
-  assign theo_free[9] = fill_free[9] & ~next_entry;
+  // slot 9 is taken as free here and closed at the ready flop if the steering issues its head now
+  assign theo_free[9] = fill_free[9];
 
   // slots later than the first candidate
   function [9:0] later_than;
@@ -202,7 +200,8 @@ module qse_west_input #(
 
   // room for the transfer in flight and one more
   // both are taken as theo updates to the lane of the transaction ahead, since their type is not known yet
-  function fits;
+  // bit 1 with theo slot 9 closed by an entry next cycle, bit 0 with it free
+  function [1:0] fits;
     input [9:0] after_last;
     input       last_theo;
     input       in_flight;
@@ -216,15 +215,17 @@ module qse_west_input #(
       start = last_theo ? {after_last[8:0], 1'b0} : after_last;
       flight_placed = 1'b0;
       fits_after_flight = 1'b0;
-      for (k = 4; k < 10; k = k + 1) begin
+      for (k = 4; k < 9; k = k + 1) begin
         flight_placed = flight_placed | (start[k - 2] & free[k - 2]);
         fits_after_flight = fits_after_flight | (flight_placed & free[k]);
       end
+      flight_placed = flight_placed | (start[7] & free[7]);
       fits_alone = 1'b0;
-      for (k = 3; k < 10; k = k + 1) begin
+      for (k = 3; k < 9; k = k + 1) begin
         fits_alone = fits_alone | (start[k] & free[k]);
       end
-      fits = in_flight ? fits_after_flight : fits_alone;
+      fits[1] = in_flight ? fits_after_flight : fits_alone;
+      fits[0] = fits[1] | (free[9] & (in_flight ? flight_placed : start[9]));
     end
   endfunction
 
@@ -249,12 +250,12 @@ module qse_west_input #(
   assign after_theo = later_than({after_last[9:1], 1'b0} & theo_free);
   assign after_theo_held = later_than({after_last[8:0], 1'b0} & theo_free);
 
-  wire fits_idle;
-  wire fits_refused;
-  wire fits_fill;
-  wire fits_fill_held;
-  wire fits_theo;
-  wire fits_theo_held;
+  wire [1:0] fits_idle;
+  wire [1:0] fits_refused;
+  wire [1:0] fits_fill;
+  wire [1:0] fits_fill_held;
+  wire [1:0] fits_theo;
+  wire [1:0] fits_theo_held;
 
   assign fits_idle = fits(after_last, tail_theo, prc_ready, theo_free);
   assign fits_refused = fits(after_refused, 1'b0, prc_ready, theo_free);
@@ -264,8 +265,8 @@ module qse_west_input #(
   assign fits_theo_held = fits(after_theo_held, 1'b1, prc_ready, theo_free);
 
   // both outcomes of the lane-busy rule are formed first because the port lane arrives late
-  wire       port_fits_free;
-  wire       port_fits_held;
+  wire [1:0] port_fits_free;
+  wire [1:0] port_fits_held;
   wire [9:1] after_port_free;
   wire [9:1] after_port_held;
 
@@ -277,19 +278,23 @@ module qse_west_input #(
   // ready assumes a transfer in every cycle with ready high
   wire [2:0] committed;
   wire       room;
-  wire       ready_free;
-  wire       ready_held;
+  wire [1:0] ready_free;
+  wire [1:0] ready_held;
   wire [9:1] after_free;
   wire [9:1] after_held;
   wire       port_held;
+  wire       head_enters;
 
   assign committed = count + {2'd0, accepted} + {2'd0, prc_ready};
   assign room = lanes_ready & (committed <= 3'd3);
-  assign ready_free = room & (accepted ? port_fits_free : fits_idle);
-  assign ready_held = room & (accepted ? port_fits_held : fits_idle);
+  assign ready_free = {2{room}} & (accepted ? port_fits_free : fits_idle);
+  assign ready_held = {2{room}} & (accepted ? port_fits_held : fits_idle);
   assign after_free = accepted ? after_port_free : after_last[9:1];
   assign after_held = accepted ? after_port_held : after_last[9:1];
   assign port_held = tail_theo & (tail_lane == port_lane);
+
+  // the head enters the spine register next cycle
+  assign head_enters = head_take & ~head_refused;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -297,7 +302,7 @@ module qse_west_input #(
       after_tail <= 9'h1ff;
       tail_theo <= 1'b0;
     end else begin
-      prc_ready <= port_held ? ready_held : ready_free;
+      prc_ready <= port_held ? ready_held[head_enters] : ready_free[head_enters];
       after_tail <= port_held ? after_held : after_free;
       if (accepted) begin
         tail_theo <= port_is_theo & ~port_refused;

@@ -15,6 +15,9 @@ module qse_bench
   input  wire          gw_valid,
   input  wire  [111:0] gw_data,
   output logic         gw_ready,
+  input  wire          mon_first,
+  input  wire  [4:0]   mon_class,
+  input  wire          mon_last,
   output logic [7:0]   ring_in,
   input  wire  [7:0]   ring_out,
   output logic         scan_en,
@@ -44,6 +47,9 @@ module qse_bench
 
   qse_model model;
   qse_scoreboard board;
+`ifdef QSE_PROBES
+  qse_probe_check_pkg::probe_checker probes;
+`endif
 
   string test_name;
   int seed;
@@ -103,6 +109,16 @@ module qse_bench
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+`ifdef QSE_PROBES
+  always @(posedge clk)
+    qse_probe_pkg::label <= cycle + 2;
+
+  // probe samples of the cycle just ended
+  always @(posedge clk)
+    if (started)
+      probes.step(cycle + 1);
+`endif
 
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
@@ -222,6 +238,11 @@ module qse_bench
           walker_pending = 1;
           model.core_reset();
           board.reset(cycle);
+          monitor_reset(cycle);
+`ifdef QSE_PROBES
+          // the cleared tables do not describe the reads still in the probe window
+          probes.table_busy_until = cycle + 2;
+`endif
           ready_cycles.delete();
           last_idle_cycle = cycle;
         end
@@ -271,16 +292,208 @@ module qse_bench
           if (walker_pending)
             report_error($sformatf("cycle %0d: transfer accepted while the walker runs (Interface, Resets)", cycle + 1));
           board.west(cycle + 1, prc_data);
+          if (!model.is_refused(prc_data)) begin
+            monitor_accepted(cycle + 1, (prc_data[127:126] == 1) ? model.row_class[int'(prc_data[125:114])]
+                                                                  : int'(prc_data[113:109]));
+`ifdef QSE_PROBES
+            probes.accepted(cycle + 1, (prc_data[127:126] == 1) ? model.row_class[int'(prc_data[125:114])]
+                                                                 : int'(prc_data[113:109]));
+`endif
+          end
           last_handshake_cycle = cycle + 1;
           if (handshake_log.size() < 4096)
             handshake_log.push_back('{cycle + 1, prc_data});
         end
       end
 
+`ifdef QSE_PROBES
+      // table writes in flight: requote reads from here on are not priced by the model
+      if (table_write_pending())
+        probes.table_busy_until = cycle + 2;
+`endif
+
       if (error_count >= max_errors)
         finish_run();
       if (cycle > watchdog_cycles)
         fail_now($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+    end
+  end
+
+  // compare-stage monitor: mon_* show an event of the compare stage two cycles later at the east edge
+  localparam int MONITOR_DELAY = 2;
+  // idle engine: the preempting strike leaves the compare stage in cycle 20 of its transaction
+  localparam int FILL_TO_QUOTE_MIN = 20;
+  localparam int FILL_TO_QUOTE_LIMIT = 28;
+  // compare stage to the east transfer of a first quote when nothing is ahead of it
+  localparam int FIRST_QUOTE_DELAY = 5;
+
+  // transactions whose class has a head lane, by class, waiting for mon_first
+  bit monitor_on;
+  longint monitor_waiting[CLASSES][$];
+  // compare cycles of mon_first not yet taken by a first quote at the east port
+  longint monitor_firsts[CLASSES][$];
+  // east transfers and cycles with gw_ready low, counted up to each cycle from east_base on
+  longint east_base;
+  int east_transfers[$];
+  int east_stalls[$];
+  int monitor_reports;
+  int fill_to_quote_worst;
+  longint fill_to_quote_worst_cycle;
+  int fill_to_quote_count;
+  int fill_to_quote_misses;
+  int east_bound_checked;
+  int east_bound_slack;
+  bit span_on;
+  int span_class;
+  longint span_first;
+  longint span_last;
+  int span_firsts;
+  int span_lasts;
+
+  function automatic void monitor_error(string text);
+    monitor_reports++;
+    if (monitor_reports <= 10)
+      report_error(text);
+  endfunction
+
+  function automatic void monitor_clear_figures();
+    fill_to_quote_worst = 0;
+    fill_to_quote_worst_cycle = 0;
+    fill_to_quote_count = 0;
+    fill_to_quote_misses = 0;
+    east_bound_checked = 0;
+    east_bound_slack = 1 << 30;
+  endfunction
+
+  function automatic void monitor_reset(longint now);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      monitor_waiting[cls].delete();
+      monitor_firsts[cls].delete();
+    end
+    east_base = now + 1;
+    east_transfers.delete();
+    east_stalls.delete();
+  endfunction
+
+  function automatic bit has_head_lane(int cls);
+    for (int lane = 0; lane < model.lanes; lane++)
+      if (model.range_valid[lane][cls] && model.range_fields_known[lane][cls] && model.range_head[lane][cls]
+          && model.range_first[lane][cls] <= model.range_last[lane][cls])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void monitor_accepted(longint handshake, int cls);
+    if (monitor_on && has_head_lane(cls))
+      monitor_waiting[cls].push_back(handshake);
+  endfunction
+
+  // each mon_first answers the oldest waiting transaction of its class; a broadcast that found no priority slot
+  // can share its first requote with a later one, which only makes the later transaction look slower
+  function automatic void monitor_first_seen(longint compare, int cls);
+    int latency;
+    monitor_firsts[cls].push_back(compare);
+    if (span_on && cls == span_class) begin
+      span_firsts++;
+      if (span_first < 0)
+        span_first = compare;
+    end
+    if (!monitor_on)
+      return;
+    if (monitor_waiting[cls].size() == 0) begin
+      monitor_error($sformatf("cycle %0d: mon_first of class %0d from compare stage cycle %0d with no transaction of the class waiting (Interface, Monitor)",
+                              compare + MONITOR_DELAY, cls, compare));
+      return;
+    end
+    latency = int'(compare - monitor_waiting[cls].pop_front());
+    if (latency < FILL_TO_QUOTE_MIN)
+      monitor_error($sformatf("cycle %0d: mon_first of class %0d %0d cycles after its transaction, the idle engine needs %0d (Specification, Latency budget)",
+                              compare + MONITOR_DELAY, cls, latency, FILL_TO_QUOTE_MIN));
+    fill_to_quote_count++;
+    if (latency > fill_to_quote_worst) begin
+      fill_to_quote_worst = latency;
+      fill_to_quote_worst_cycle = compare - latency;
+    end
+  endfunction
+
+  // a transaction still waiting at the limit is a miss
+  function automatic void monitor_misses(longint compare);
+    for (int cls = 0; cls < CLASSES; cls++)
+      while (monitor_waiting[cls].size() > 0 && compare - monitor_waiting[cls][0] > FILL_TO_QUOTE_LIMIT) begin
+        fill_to_quote_misses++;
+        monitor_error($sformatf("cycle %0d: no mon_first of class %0d within %0d cycles of its transaction at cycle %0d (Specification, Latency budget)",
+                                compare + MONITOR_DELAY, cls, FILL_TO_QUOTE_LIMIT, monitor_waiting[cls][0]));
+        void'(monitor_waiting[cls].pop_front());
+      end
+  endfunction
+
+  function automatic int east_count(bit stalls, longint upto);
+    int index;
+    if (upto < east_base)
+      return 0;
+    index = int'(upto - east_base);
+    if (stalls)
+      return east_stalls[index];
+    return east_transfers[index];
+  endfunction
+
+  // a first quote at the east port needs a mon_first of its class of its own, at least 5 cycles earlier, and
+  // leaves by C + 5 + n + s; C is taken as the newest such mon_first, which can only loosen the bound
+  function automatic void monitor_east_first(longint transfer, int cls);
+    longint newest;
+    int ahead;
+    int stalls;
+    int bound;
+    newest = -1;
+    for (int index = monitor_firsts[cls].size() - 1; index >= 0; index--)
+      if (monitor_firsts[cls][index] + FIRST_QUOTE_DELAY <= transfer) begin
+        newest = monitor_firsts[cls][index];
+        break;
+      end
+    if (newest < 0) begin
+      monitor_error($sformatf("cycle %0d: first quote of class %0d at the east port with no mon_first of the class left at least %0d cycles earlier (Interface, Monitor)",
+                              transfer, cls, FIRST_QUOTE_DELAY));
+      return;
+    end
+    void'(monitor_firsts[cls].pop_front());
+    if (newest < east_base)
+      return;
+    ahead = east_count(0, transfer - 1) - east_count(0, newest);
+    stalls = east_count(1, transfer) - east_count(1, newest);
+    bound = int'(newest) + FIRST_QUOTE_DELAY + ahead + stalls;
+    east_bound_checked++;
+    if (bound - int'(transfer) < east_bound_slack)
+      east_bound_slack = bound - int'(transfer);
+    if (transfer > bound)
+      monitor_error($sformatf("cycle %0d: first quote of class %0d left the compare stage in cycle %0d, bound C + 5 + n + s = %0d (n %0d, s %0d) (Specification, Latency budget)",
+                              transfer, cls, newest, bound, ahead, stalls));
+  endfunction
+
+  always @(negedge clk) begin
+    longint now;
+    now = cycle + 1;
+    if (started && checks_on && rst_n === 1'b1 && core_reset_low == 0) begin
+      if ($isunknown({mon_first, mon_class, mon_last}))
+        monitor_error($sformatf("cycle %0d: mon_first %b mon_class %b mon_last %b unknown after reset (Interface, Resets)",
+                                now, mon_first, mon_class, mon_last));
+      if (mon_first !== 1'b1 && mon_class !== 5'd0)
+        monitor_error($sformatf("cycle %0d: mon_class %0d without mon_first (Interface, Monitor)", now, mon_class));
+      while (east_transfers.size() < now - east_base) begin
+        east_transfers.push_back((east_transfers.size() > 0) ? east_transfers[$] : 0);
+        east_stalls.push_back((east_stalls.size() > 0) ? east_stalls[$] : 0);
+      end
+      east_transfers.push_back(((east_transfers.size() > 0) ? east_transfers[$] : 0) + int'(gw_valid === 1'b1 && gw_ready));
+      east_stalls.push_back(((east_stalls.size() > 0) ? east_stalls[$] : 0) + int'(!gw_ready));
+      if (mon_first === 1'b1)
+        monitor_first_seen(now - MONITOR_DELAY, int'(mon_class));
+      if (mon_last === 1'b1 && span_on) begin
+        span_lasts++;
+        span_last = now - MONITOR_DELAY;
+      end
+      if (monitor_on)
+        monitor_misses(now - MONITOR_DELAY);
+      if (gw_valid === 1'b1 && gw_ready && gw_data[94])
+        monitor_east_first(now, int'(gw_data[99:95]));
     end
   end
 
@@ -297,7 +510,6 @@ module qse_bench
   int spine_record[longint];
   bit west_on;
   bit west_allowed;
-  bit west_exact;
   int west_reports;
 
   function automatic longint spine_slot(longint earliest, bit theo, int lane);
@@ -357,11 +569,6 @@ module qse_bench
         if (west_on && ready && !west_allowed && west_reports < 3) begin
           west_reports++;
           report_error($sformatf("cycle %0d: prc_ready high, though a theo update to the lane ahead accepted now could miss the spine register by cycle %0d (Specification, Requote scheduling and quote order)",
-                                 now, BUSY_SPINE_CYCLE));
-        end
-        if (west_on && west_exact && !ready && west_allowed && west_reports < 3) begin
-          west_reports++;
-          report_error($sformatf("cycle %0d: prc_ready low, though every transaction accepted now or in the next cycle finds a spine slot by cycle %0d (Specification, Requote scheduling and quote order)",
                                  now, BUSY_SPINE_CYCLE));
         end
         // from the first prc_ready after the walker
@@ -476,6 +683,18 @@ module qse_bench
       ring_idle_count++;
     end
   end
+
+  function automatic bit table_write_pending();
+    if (ring_current != null && ring_current.operation() == OPERATION_WRITE && ring_current.target() != TARGET_REGISTER)
+      return 1;
+    foreach (ring_queue[index])
+      if (ring_queue[index].operation() == OPERATION_WRITE && ring_queue[index].target() != TARGET_REGISTER)
+        return 1;
+    foreach (ring_outstanding[index])
+      if (ring_outstanding[index].operation() == OPERATION_WRITE && ring_outstanding[index].target() != TARGET_REGISTER)
+        return 1;
+    return 0;
+  endfunction
 
   // ring monitor
   int ring_reset_low;
@@ -784,8 +1003,8 @@ module qse_bench
       return fee;
     endfunction
 
-    function automatic bit [255:0] range_value(bit valid, int first, int split, int last);
-      return {224'd0, 7'd0, valid, 8'(first), 8'(split), 8'(last)};
+    function automatic bit [255:0] range_value(bit valid, int first, int split, int last, bit head = 0);
+      return {224'd0, 6'd0, head, valid, 8'(first), 8'(split), 8'(last)};
     endfunction
 
     // posts the writes; ring_flush completes them
@@ -811,7 +1030,8 @@ module qse_bench
         if (!valid)
           void'(ring_post_write(TARGET_RANGE, lane, cls, range_value(0, 0, 0, 0)));
         else
-          void'(ring_post_write(TARGET_RANGE, lane, cls, range_value(1, local_first, local_split, local_last)));
+          void'(ring_post_write(TARGET_RANGE, lane, cls, range_value(1, local_first, local_split, local_last,
+                                                                      lane == model.lane_of(first))));
       end
       layout_first[cls] = first;
       layout_count[cls] = count;
@@ -1363,24 +1583,42 @@ module qse_bench
         void'(board.final_check($sformatf("priority_overflow round %0d", round)));
       end
 
-      // class 18 lives in lanes 0 to 3, its first strikes on a flat row, so a fill queues only pass quotes there;
-      // the first quotes of class 14 then wait behind them but head the queues of lanes 4 and up
+      // class 18 lives in lanes 0 to 4 with its head in lane 0 and its first strikes on a flat row, so a fill
+      // queues only pass quotes there, ahead of the first quote of class 14 in lane 0; classes 19 to 21 live in
+      // lanes 5 to 7 alone, one each, and are updated before class 14, so that their first quotes head those lanes
       for (int lane = 0; lane < model.lanes; lane++)
-        void'(ring_post_write(TARGET_RANGE, lane, 18, (lane < 4) ? range_value(1, 100, 101, 107) : range_value(0, 0, 0, 0)));
+        void'(ring_post_write(TARGET_RANGE, lane, 18, (lane < 5) ? range_value(1, 100, 101, 107, lane == 0) : range_value(0, 0, 0, 0)));
       void'(ring_post_write(TARGET_CURVE, ALL_NODES, 36, make_curve(2)));
       void'(ring_post_write(TARGET_FEE, ALL_NODES, 36, {228'd0, make_fee(2)}));
       void'(ring_post_write(TARGET_CURVE, ALL_NODES, 37, make_curve(1)));
       void'(ring_post_write(TARGET_FEE, ALL_NODES, 37, {228'd0, make_fee(1)}));
+      for (int cls = 19; cls < 22; cls++) begin
+        for (int lane = 0; lane < model.lanes; lane++)
+          void'(ring_post_write(TARGET_RANGE, lane, cls, (lane == cls - 14) ? range_value(1, 150, 152, 153, 1)
+                                                                            : range_value(0, 0, 0, 0)));
+        for (int row = 2 * cls; row < 2 * cls + 2; row++) begin
+          void'(ring_post_write(TARGET_CURVE, ALL_NODES, row, make_curve(1)));
+          void'(ring_post_write(TARGET_FEE, ALL_NODES, row, {228'd0, make_fee(1)}));
+        end
+      end
       ring_flush();
-      for (int lane = 0; lane < 4; lane++)
+      for (int lane = 0; lane < 5; lane++)
         for (int index = 100; index < 108; index++)
           west_push(theo_data(index * model.lanes + lane, 18, random_range(20000, 40000), 3000, random_sign(0, 4000)), 0);
+      for (int cls = 19; cls < 22; cls++) begin
+        for (int index = 150; index < 154; index++)
+          west_push(theo_data(index * model.lanes + cls - 14, cls, random_range(20000, 40000), random_sign(500, 4000),
+                              random_sign(0, 4000)), 0);
+        west_push(fill_data(150 * model.lanes + cls - 14, 20000), 0);
+      end
       wait_quiet(6000);
       gw_mode = 2;
       wait_cycles(4);
       west_push(fill_data(100 * model.lanes + 1, 15000), 0);
       west_drain(400);
       wait_cycles(40);
+      for (int cls = 19; cls < 22; cls++)
+        west_push(fill_data(random_range(151, 153) * model.lanes + cls - 14, 15000), 0);
       west_push(fill_data(layout_first[classes[0]] + random_range(0, 63), 15000), 0);
       west_drain(400);
       wait_cycles(300);
@@ -1576,7 +1814,7 @@ module qse_bench
         strikes.push_back(200 * model.lanes + index);
       balance = 204 * model.lanes;
       for (int lane = 0; lane < model.lanes; lane++)
-        void'(ring_post_write(TARGET_RANGE, lane, cls, (lane == 0) ? range_value(1, 200, 200, 200) : range_value(0, 0, 0, 0)));
+        void'(ring_post_write(TARGET_RANGE, lane, cls, (lane == 0) ? range_value(1, 200, 200, 200, 1) : range_value(0, 0, 0, 0)));
       for (int row = 2 * cls; row < 2 * cls + 2; row++) begin
         void'(ring_post_write(TARGET_CURVE, ALL_NODES, row, linear_curve()));
         void'(ring_post_write(TARGET_FEE, ALL_NODES, row, {228'd0, 6'd5, 6'd10, 16'd0}));
@@ -1586,9 +1824,6 @@ module qse_bench
 
       for (int kind = 0; kind < 9; kind++) begin
         bound_book(cls, strikes, balance);
-        // prc_ready is compared with the rule in both directions on these streams only; on the others the port
-        // can withhold a cycle longer than the rule after a held transaction
-        west_exact = kind == 0 || kind == 1 || kind >= 6;
         case (kind)
           0: bound_burst(cls, kind, 200, strikes, "fills to the quoted strike", "", accepted);
           1: bound_burst(cls, kind, 120, strikes, "fills to every lane", "", accepted);
@@ -1600,7 +1835,6 @@ module qse_bench
           7: bound_burst(cls, kind, 160, strikes, "pattern T2F0F1F7", "T2F0F1F7", accepted);
           default: bound_burst(cls, kind, 180, strikes, "pattern T0F3F3F3T2F0", "T0F3F3F3T2F0", accepted);
         endcase
-        west_exact = 0;
         if (verbose) begin
           gaps = "";
           for (int index = 1; index < accepted.size() && index < 60; index++)
@@ -2131,17 +2365,18 @@ module qse_bench
       int spacing_high;
       start_up();
       $display("FIGURE lanes %0d", model.lanes);
+      monitor_clear_figures();
+      monitor_on = 1;
 
-      // requote span: a 256-strike class whose lane 0 holds one second-expiry strike at its end, every other
-      // strike on a flat row, so that only the preempting strike and the pass's last strike of lane 0 move
+      // requote span: a 256-strike class whose lanes each hold one second-expiry strike at their end, every
+      // other strike on a flat row, so that only the preempting strike and the last strike of each lane move
       void'(ring_post_write(TARGET_CURVE, ALL_NODES, 0, make_curve(2)));
       void'(ring_post_write(TARGET_FEE, ALL_NODES, 0, {228'd0, make_fee(2)}));
       void'(ring_post_write(TARGET_CURVE, ALL_NODES, 1, make_curve(1)));
       void'(ring_post_write(TARGET_FEE, ALL_NODES, 1, {228'd0, make_fee(1)}));
       for (int lane = 0; lane < model.lanes; lane++) begin
         void'(model.lane_range(0, 256, 256, lane, lane_first, lane_split, lane_end));
-        void'(ring_post_write(TARGET_RANGE, lane, 0, range_value(1, lane_first, (lane == 0) ? lane_end : lane_end + 1,
-                                                                 lane_end)));
+        void'(ring_post_write(TARGET_RANGE, lane, 0, range_value(1, lane_first, lane_end, lane_end, lane == 0)));
       end
       layout_first[0] = 0;
       layout_count[0] = 256;
@@ -2150,34 +2385,57 @@ module qse_bench
       push_theo_load(0);
       west_push(fill_data(0, 30000), 0);
       wait_quiet(6000);
-      lane_last = model.range_last[0][0] * model.lanes;
       board.quote_log.delete();
+      span_on = 1;
+      span_class = 0;
+      span_first = -1;
+      span_last = -1;
+      span_firsts = 0;
+      span_lasts = 0;
       west_push(theo_data(0, 0, model.row_theo[0] + 3000, model.row_delta[0] + 2500, model.row_vega[0]), 0);
       west_drain(100);
       handshake = last_handshake_cycle;
+`ifdef QSE_PROBES
+      probes.span_start(0);
+`endif
       wait_quiet(2000);
-      first_arrival = -1;
-      last_arrival = -1;
-      foreach (board.quote_log[index]) begin
-        if (board.quote_log[index].strike == 0)
-          first_arrival = board.quote_log[index].cycle;
-        if (board.quote_log[index].strike == lane_last)
-          last_arrival = board.quote_log[index].cycle;
-      end
-      if (first_arrival < 0 || last_arrival < 0) begin
-        report_error($sformatf("requote measurement: quotes of strike 0 (cycle %0d) and strike %0d (cycle %0d) expected",
-                               first_arrival, lane_last, last_arrival));
-        requote = -1;
+      wait_cycles(40);
+      span_on = 0;
+      // from the mon_first of the class to the last mon_last, both at the same distance from the compare stage
+      requote = -1;
+      if (span_firsts != 1 || span_lasts == 0)
+        report_error($sformatf("requote span: %0d mon_first of class 0 and %0d mon_last, expected 1 and at least 1 (Interface, Monitor)",
+                               span_firsts, span_lasts));
+      else
+        requote = int'(span_last - span_first + 1);
+`ifdef QSE_PROBES
+      probes.span_on = 0;
+      if (probes.span_reads.size() == 0 || probes.span_first_offer < 0) begin
+        report_error("requote span: no requote read or no quote of class 0 seen by the probes");
       end else begin
-        // both strikes take the same path from the compare stage to the east pin, so the east-pin gap is the gap
-        // at the compare stage; 11 cycles from the broadcast register to the preempting strike's compare stage
-        // come from the timing contract (B-1 to B+10)
-        requote = int'(last_arrival - first_arrival) + 11;
+        // compare stage from the requote reads at the theo RAM pins (R + 7 for both ends), and at the quote port
+        // from the first and last moved quote offered (R + 9 for both ends when the lane holds nothing else)
+        $display("probes: requote span %0d cycles at the theo RAM pins, %0d at the quote ports, %0d requote reads",
+                 probes.span_reads[$] - probes.span_reads[0] + 1, probes.span_last_offer - probes.span_first_offer + 1,
+                 probes.span_reads.size());
+        if (probes.span_reads[$] - probes.span_reads[0] + 1 != requote
+            || probes.span_last_offer - probes.span_first_offer + 1 != requote)
+          report_error($sformatf("requote span: %0d cycles at the monitor port, %0d from the theo RAM reads, %0d at the quote ports (Interface, Figures)",
+                                 requote, probes.span_reads[$] - probes.span_reads[0] + 1,
+                                 probes.span_last_offer - probes.span_first_offer + 1));
+        if (probes.span_reads.size() != 256)
+          report_error($sformatf("requote span: %0d requote reads of the class, expected 256 (Specification, Requote scheduling and quote order)",
+                                 probes.span_reads.size()));
       end
-      $display("FIGURE requote_cycles %0d", requote);
+`endif
+      $display("FIGURE requote_span_cycles %0d", requote);
+      first_arrival = -1;
+      foreach (board.quote_log[index])
+        if (board.quote_log[index].strike == 0 && first_arrival < 0)
+          first_arrival = board.quote_log[index].cycle;
       latency = int'(first_arrival - handshake);
-      $display("FIGURE east_first_quote_cycles %0d", latency);
-      if (latency < 0 || latency > IDLE_LATENCY_LIMIT)
+      $display("workload: idle engine first quote at the east port %0d cycles after the handshake", latency);
+      if (first_arrival < 0 || latency > IDLE_LATENCY_LIMIT)
         report_error($sformatf("idle engine first quote %0d cycles after the handshake, limit %0d (Specification, Latency budget)", latency,
                                IDLE_LATENCY_LIMIT));
 
@@ -2214,9 +2472,6 @@ module qse_bench
       for (int index = 0; index < 10; index++)
         push_theo_load(classes[index]);
       wait_quiet(12000);
-      board.fill_to_quote_worst = 0;
-      board.fill_to_quote_count = 0;
-      board.fill_to_quote_over = 0;
       board.log_enabled = 0;
       load_start = cycle;
       quotes_before = board.quotes_seen;
@@ -2240,15 +2495,49 @@ module qse_bench
       $display("workload: 500 transactions and %0d quotes in %0d cycles, %0.2f quotes per cycle at the east port",
                board.quotes_seen - quotes_before, cycle - load_start,
                real'(board.quotes_seen - quotes_before) / real'(cycle - load_start));
+
+      // full rate: fills back to back over every class, so that the priority quotes of many classes meet
+      load_start = cycle;
+      quotes_before = board.quotes_seen;
+      handshake = board.transactions_seen;
+      for (int step = 0; step < 400; step++)
+        west_push(fill_data(class_strike(classes[random_range(0, 9)]), random_sign(50, 3000)), 0);
+      west_drain(40000);
+      $display("workload: full rate, %0d transactions in %0d cycles (%0.2f per 17), %0d quotes",
+               board.transactions_seen - handshake, last_handshake_cycle - load_start,
+               17.0 * real'(board.transactions_seen - handshake) / real'(last_handshake_cycle - load_start),
+               board.quotes_seen - quotes_before);
       final_book("workload");
+      wait_cycles(2 * FILL_TO_QUOTE_LIMIT);
+      monitor_on = 0;
+      for (int cls = 0; cls < CLASSES; cls++)
+        if (monitor_waiting[cls].size() > 0)
+          monitor_error($sformatf("workload: %0d transactions of class %0d never saw a mon_first (Specification, Latency budget)",
+                                  monitor_waiting[cls].size(), cls));
+
+      // first kept requote of each transaction's class at the monitor port, less its distance from the compare stage
+      if (fill_to_quote_count == 0)
+        report_error("workload: no mon_first seen, fill_to_quote_cycles not measured");
+      $display("FIGURE fill_to_quote_cycles %0d", fill_to_quote_worst);
+      $display("workload: fill_to_quote_cycles worst at the transaction of cycle %0d, %0d transactions, %0d misses",
+               fill_to_quote_worst_cycle, fill_to_quote_count, fill_to_quote_misses);
+      $display("workload: east bound C + 5 + n + s checked on %0d first quotes, least slack %0d", east_bound_checked,
+               east_bound_slack);
+`ifdef QSE_PROBES
+      probes.final_check(cycle);
+      $display("probes: fill_to_quote_cycles %0d, worst at the transaction of cycle %0d, %0d of %0d transactions over 28",
+               probes.fill_to_quote_worst, probes.fill_to_quote_worst_cycle, probes.fill_to_quote_over,
+               probes.fill_to_quote_count);
+      if (probes.fill_to_quote_worst != fill_to_quote_worst)
+        report_error($sformatf("workload: fill_to_quote_cycles %0d at the monitor port, %0d from the probes (Interface, Figures)",
+                               fill_to_quote_worst, probes.fill_to_quote_worst));
+`endif
+      // east pin: first quote of the class that reflects a transaction which moved the class's first quote
       if (board.fill_to_quote_count == 0)
-        report_error("workload: no transaction moved the first quote of its class, fill_to_quote_cycles not measured");
-      // fill_to_quote_cycles is the handshake to the first quote of the class at the east port that reflects the
-      // transaction, minus the 5 fixed cycles from the compare stage to gw_valid of a priority quote
-      $display("FIGURE fill_to_quote_cycles %0d", board.fill_to_quote_worst - COMPARE_TO_EAST_CYCLES);
-      $display("workload: worst at the transaction of cycle %0d, %0d cycles to the east port, %0d of %0d transactions over %0d cycles",
-               board.fill_to_quote_worst_cycle, board.fill_to_quote_worst, board.fill_to_quote_over,
-               board.fill_to_quote_count, FILL_TO_QUOTE_LIMIT);
+        report_error("workload: no transaction moved the first quote of its class, east_first_quote_cycles not measured");
+      $display("FIGURE east_first_quote_cycles %0d", board.fill_to_quote_worst);
+      $display("workload: east_first_quote_cycles worst at the transaction of cycle %0d, over %0d transactions",
+               board.fill_to_quote_worst_cycle, board.fill_to_quote_count);
       for (int index = 0; index < 4; index++)
         check_exposure(classes[index]);
     endtask
@@ -2282,6 +2571,14 @@ module qse_bench
   initial begin
     model = new();
     board = new(model);
+`ifdef QSE_PROBES
+    probes = new(model);
+`endif
+    monitor_on = 0;
+    span_on = 0;
+    monitor_reports = 0;
+    monitor_clear_figures();
+    monitor_reset(0);
     cycle = 0;
     ring_cycle = 0;
     started = 0;
@@ -2317,7 +2614,6 @@ module qse_bench
     last_idle_cycle = 0;
     west_on = 0;
     west_allowed = 0;
-    west_exact = 0;
     west_reports = 0;
     for (int cls = 0; cls < CLASSES; cls++)
       layout_used[cls] = 0;
@@ -2353,10 +2649,20 @@ module qse_bench
 
     run_clocks();
     started = 1;
+`ifdef QSE_PROBES
+    // probes from inside the first reset, so that the walker is checked too
+    repeat (8) @(negedge clk);
+    probes.start(cycle + 1);
+`endif
     runner = new();
     runner.run(test_name);
     $display("test %s: %0d transactions, %0d quotes, %0d cycles", test_name, board.transactions_seen,
              board.quotes_seen, cycle);
+`ifdef QSE_PROBES
+    probes.final_check(cycle);
+    $display("probes: %0d lane cycles checked, %0d requote reads, %0d preempting reads", probes.enable_cycles,
+             probes.requote_reads, probes.preempt_reads);
+`endif
     if (board.first_repeats > 0)
       $display("NOTE %0d first quotes repeated the previous quote of their strike", board.first_repeats);
     if (board.late_quotes > 0)

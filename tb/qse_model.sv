@@ -156,6 +156,7 @@ package qse_model_pkg;
     bit [27:0] fee[MAX_LANES][64];
     bit fee_known[MAX_LANES][64];
     bit range_valid[MAX_LANES][CLASSES];
+    bit range_head[MAX_LANES][CLASSES];
     int range_first[MAX_LANES][CLASSES];
     int range_split[MAX_LANES][CLASSES];
     int range_last[MAX_LANES][CLASSES];
@@ -176,6 +177,7 @@ package qse_model_pkg;
           range_valid_known[lane][cls] = 0;
           range_fields_known[lane][cls] = 0;
           range_valid[lane][cls] = 0;
+          range_head[lane][cls] = 0;
         end
       end
       core_reset();
@@ -201,6 +203,7 @@ package qse_model_pkg;
       for (int lane = 0; lane < MAX_LANES; lane++)
         for (int cls = 0; cls < CLASSES; cls++) begin
           range_valid[lane][cls] = 0;
+          range_head[lane][cls] = 0;
           range_first[lane][cls] = 0;
           range_split[lane][cls] = 0;
           range_last[lane][cls] = 0;
@@ -346,7 +349,7 @@ package qse_model_pkg;
           end
           TARGET_RANGE: begin
             known = range_valid_known[node][address] && range_fields_known[node][address];
-            value = {231'd0, range_valid[node][address], 8'(range_first[node][address]),
+            value = {230'd0, range_head[node][address], range_valid[node][address], 8'(range_first[node][address]),
                      8'(range_split[node][address]), 8'(range_last[node][address])};
           end
           default: value = {253'd0, 3'(node)};
@@ -419,6 +422,7 @@ package qse_model_pkg;
             end
             TARGET_RANGE: if (address < CLASSES) begin
               range_valid[lane][address] = value[24];
+              range_head[lane][address] = value[25];
               range_first[lane][address] = int'(value[23:16]);
               range_split[lane][address] = int'(value[15:8]);
               range_last[lane][address] = int'(value[7:0]);

@@ -207,15 +207,15 @@ package qse_scoreboard_pkg;
       end
 
       // a broadcast requotes the class in every lane holding a valid range
+      // only the head lane sends a first quote, so only a move of its first strike is timed
       counted = 0;
       for (lane = 0; lane < model.lanes; lane++) begin
         if (!(model.range_valid[lane][cls] && model.range_fields_known[lane][cls]))
           continue;
-        if (class_live[lane][cls]) begin
-          if (current_quote(model.range_first[lane][cls] * model.lanes + lane, cls) != first_before[lane])
+        if (model.range_head[lane][cls]) begin
+          if (!class_live[lane][cls]
+              || current_quote(model.range_first[lane][cls] * model.lanes + lane, cls) != first_before[lane])
             counted = 1;
-        end else begin
-          counted = 1;
         end
         class_live[lane][cls] = 1;
       end
@@ -284,6 +284,9 @@ package qse_scoreboard_pkg;
         report_error($sformatf("%s: strike not in the class range of lane %0d (Specification, Requote scheduling and quote order)", where, lane));
         return;
       end
+      if (first && !model.range_head[lane][cls])
+        report_error($sformatf("%s: first set in lane %0d, which does not hold the class's first strike (Specification, Requote scheduling and quote order)",
+                               where, lane));
       if (first && index != model.range_first[lane][cls])
         report_error($sformatf("%s: first set on local index %0d, class first is %0d (Interface, East quotes)", where, index,
                                model.range_first[lane][cls]));

@@ -14,6 +14,9 @@ module qse_tb_lanes #(
   wire         gw_valid;
   wire [111:0] gw_data;
   wire         gw_ready;
+  wire         mon_first;
+  wire [4:0]   mon_class;
+  wire         mon_last;
   wire [7:0]   ring_in;
   wire [7:0]   ring_out;
   wire         scan_en;
@@ -34,12 +37,25 @@ module qse_tb_lanes #(
     .gw_valid   (gw_valid),
     .gw_data    (gw_data),
     .gw_ready   (gw_ready),
+    .mon_first  (mon_first),
+    .mon_class  (mon_class),
+    .mon_last   (mon_last),
     .ring_in    (ring_in),
     .ring_out   (ring_out),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
+  );
+
+  qse_ready_check #(
+    .LANES (LANES)
+  ) ready_check (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .prc_valid (prc_valid),
+    .prc_data  (prc_data),
+    .prc_ready (prc_ready)
   );
 
   qse_bench bench (
@@ -53,6 +69,9 @@ module qse_tb_lanes #(
     .gw_valid   (gw_valid),
     .gw_data    (gw_data),
     .gw_ready   (gw_ready),
+    .mon_first  (mon_first),
+    .mon_class  (mon_class),
+    .mon_last   (mon_last),
     .ring_in    (ring_in),
     .ring_out   (ring_out),
     .scan_en    (scan_en),

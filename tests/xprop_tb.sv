@@ -18,6 +18,9 @@ module xprop_tb;
   wire          prc_ready;
   wire          gw_valid;
   wire  [111:0] gw_data;
+  wire          mon_first;
+  wire  [4:0]   mon_class;
+  wire          mon_last;
   wire  [7:0]   ring_out;
   wire  [16:0]  scan_out;
 
@@ -35,6 +38,9 @@ module xprop_tb;
     .gw_valid   (gw_valid),
     .gw_data    (gw_data),
     .gw_ready   (gw_ready),
+    .mon_first  (mon_first),
+    .mon_class  (mon_class),
+    .mon_last   (mon_last),
     .ring_in    (ring_in),
     .ring_out   (ring_out),
     .scan_en    (1'b0),
@@ -72,6 +78,12 @@ module xprop_tb;
         errors++;
         if (errors <= 10)
           $display("XPROP FAIL cycle %0d: gw_valid is %b", core_cycle, gw_valid);
+      end
+      if ($isunknown({mon_first, mon_class, mon_last})) begin
+        errors++;
+        if (errors <= 10)
+          $display("XPROP FAIL cycle %0d: mon_first, mon_class, mon_last are %b %b %b", core_cycle, mon_first, mon_class,
+                   mon_last);
       end
       if (prc_ready === 1'b1 && ready_cycle < 0)
         ready_cycle = core_cycle;
@@ -117,10 +129,10 @@ module xprop_tb;
     core_reset(4 * RESET_CYCLES);
     repeat (RUN_CYCLES) @(negedge clk);
     if (errors) begin
-      $display("XPROP FAIL %0d unknown samples of prc_ready, gw_valid and ring_out", errors);
+      $display("XPROP FAIL %0d unknown samples of prc_ready, gw_valid, mon_* and ring_out", errors);
       $error("control outputs unknown after reset");
     end else begin
-      $display("XPROP PASS prc_ready, gw_valid and ring_out known at every sample after reset, %0d cycles", core_cycle);
+      $display("XPROP PASS prc_ready, gw_valid, mon_* and ring_out known at every sample after reset, %0d cycles", core_cycle);
     end
     $finish;
   end
