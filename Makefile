@@ -183,10 +183,10 @@ top-route: top-groute
 	$(call stage,$(TOP)/stamps/route,$(TOP)/7_groute.odb $(TOP_SDC_FUNC) flow/load.tcl flow/detail_route.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/7_groute.odb $(TOP_PLACE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/detail_route.tcl)
 
-# ECO on the routed top, used only with TOP_ECO=1, as for the lane
+# ECO on the routed top, on by default (TOP_ECO in flow/qse_top.mk): the west tap trimmed, then repair
 top-eco: top-route
 	$(call stage,$(TOP)/stamps/eco,$(TOP)/8_route.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/eco.tcl,\
-	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/8_route.odb $(TOP_PLACE) $(TOP_HOLD_CELLS) $(TOP_MARGINS) \
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/8_route.odb $(TOP_PLACE) $(TOP_HOLD_CELLS) $(TOP_MARGINS) $(TOP_ECO_SETTINGS) \
 	    FILL_CELLS='$(FILL_CELLS)' $(if $(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)) $(PNR_RUN) flow/eco.tcl)
 
 TOP_FINAL := $(TOP)/9_final

@@ -24,6 +24,62 @@ report_worst_slack -min >> $results/reports/eco_before.rpt
 
 # places and masters before the edits, so that only the nets the edits touch are routed again
 set block [ord::get_db_block]
+set touched {}
+
+# west port register trim
+# The core's tree reaches the west port registers, at the pins beside the clock port, some 10 ps before its mean.
+# On the extracted wires, the same pad cell goes in front of every leaf buffer that clocks them, while that
+# brings their mean arrival nearer that of the lanes' registers (pin arrival plus LANE_INSERTION_PS) at the
+# worse of the two corners.
+if {[info exists ::env(WEST_TRIM)]} {
+  set west_pins {}
+  set lane_pins {}
+  foreach {group pins} [top_clock_groups] {
+    if {$group eq "west"} { set west_pins $pins }
+    if {$group eq "lane_pins"} { set lane_pins $pins }
+  }
+  set leaves {}
+  foreach pin $west_pins {
+    set term [$block findITerm $pin]
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set leaves [[$driver getInst] getName] [[$driver getInst] findITerm A] }
+  }
+  set leaves [dict values $leaves]
+  foreach term $leaves { unset_dont_touch [get_cells [[$term getInst] getName]] }
+  proc mean_at {pins corner} {
+    set times [lmap pin $pins { clock_arrival $pin $corner }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+  }
+  proc west_gaps {west_pins lane_pins} {
+    lmap corner {slow fast} {
+      expr {[mean_at $west_pins $corner] - [mean_at $lane_pins $corner] - [dict get $::env(LANE_INSERTION_PS) $corner]}
+    }
+  }
+  proc worst {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }
+  set gaps [west_gaps $west_pins $lane_pins]
+  set start $gaps
+  set pads 0
+  for {set step 0} {$step < 3} {incr step} {
+    set choice ""
+    set best [worst $gaps]
+    foreach master $::env(CTS_PAD_CELLS) {
+      set cells [lmap term $leaves { insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2] }]
+      set later [west_gaps $west_pins $lane_pins]
+      foreach cell $cells { remove_cell $cell }
+      if {[worst $later] < $best} { set best [worst $later]; set choice $master }
+    }
+    if {$choice eq ""} break
+    foreach term $leaves {
+      set cell [insert_cell $choice clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]]
+      incr pads
+    }
+    set gaps [west_gaps $west_pins $lane_pins]
+  }
+  foreach term $leaves { set_dont_touch [get_cells [[$term getInst] getName]] }
+  puts [format "eco: %d pads in front of %d leaf buffers of the west port registers, %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f before" \
+    $pads [llength $leaves] {*}$gaps {*}$start]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -37,7 +93,6 @@ repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_
 set_dont_use $::env(DONT_USE)
 detailed_placement
 
-set touched {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue

@@ -217,3 +217,33 @@ proc free_test_inputs {} {
     if {[get_name $clock] ne "clk"} { set_max_delay 10000 -from $inputs -to $clock }
   }
 }
+
+# Puts a cell of the given master in front of the pins, on a net of its own; returns the cell.
+proc insert_cell {master name pins x y} {
+  set block [ord::get_db_block]
+  set net [[lindex $pins 0] getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  set inner [odb::dbNet_create $block $name]
+  $inner setSigType CLOCK
+  [$cell findITerm Y] connect $inner
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $inner
+  }
+  return $cell
+}
+
+# Takes the cell out again and joins its pins to its input net; returns that net.
+proc remove_cell {cell} {
+  set net [[$cell findITerm A] getNet]
+  set inner [[$cell findITerm Y] getNet]
+  foreach pin [$inner getITerms] {
+    if {[$pin getInst] ne $cell} { $pin disconnect; $pin connect $net }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $inner
+  return $net
+}

@@ -41,8 +41,12 @@ $lane_net setSigType CLOCK
 foreach term $lanes { $term connect $lane_net }
 global_connect
 detailed_placement
+# The lane tree's wires span half the die, and wire delay changes far less from the slow corner to the fast one
+# than a cell's. Buffers every few tens of microns make the lane pins' arrival scale with the corners as the
+# core's tree does, so that one root delay serves both corners.
 clock_tree_synthesis -clk_nets clk_lanes -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) \
-  {*}[tree_skew_bound $::env(CTS_TAP_SKEW)] -apply_ndr $::env(CTS_NDR)
+  {*}[tree_skew_bound $::env(CTS_TAP_SKEW)] -apply_ndr $::env(CTS_NDR) \
+  -distance_between_buffers $::env(CTS_LANE_BUFFER_DISTANCE)
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC) {set_case_analysis}
@@ -60,36 +64,27 @@ proc routed_parasitics {} {
   global_route -start_incremental
 }
 
-# The tree builder leaves the lane pins some 20 ps apart, which their registers would carry. A buffer goes in
-# front of each early pin while that brings it nearer the latest.
+# The tree builder leaves the lane pins some 20 ps apart, which their registers would carry. The pad cell that
+# brings an early pin nearest the latest goes in front of it, as long as one does.
 set lane_pins [lmap term $lanes { string cat [[$term getInst] getName] /clk }]
 routed_parasitics
 set latest [lindex [lsort -real [lmap pin $lane_pins { clock_arrival $pin slow }]] end]
-set pad_master [[ord::get_db] findMaster $::env(CTS_PAD_CELL)]
 set pads 0
 foreach term $lanes pin $lane_pins {
   for {set step 0} {$step < 4} {incr step} {
-    set before [clock_arrival $pin slow]
-    set net [$term getNet]
-    set pad [odb::dbInst_create $block $pad_master clkbuf_lane_pad$pads]
-    $pad setLocation {*}[lrange [$term getAvgXY] 1 2]
-    $pad setPlacementStatus PLACED
-    [$pad findITerm A] connect $net
-    set inner [odb::dbNet_create $block clk_lane_pad$pads]
-    $inner setSigType CLOCK
-    [$pad findITerm Y] connect $inner
-    $term disconnect
-    $term connect $inner
-    routed_parasitics
-    set after [clock_arrival $pin slow]
-    if {abs($latest - $after) >= abs($latest - $before)} {
-      $term disconnect
-      $term connect $net
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $inner
+    set best [expr {abs($latest - [clock_arrival $pin slow])}]
+    set choice ""
+    foreach master $::env(CTS_PAD_CELLS) {
+      set cell [insert_cell $master clkbuf_lane_pad$pads [list $term] {*}[lrange [$term getAvgXY] 1 2]]
       routed_parasitics
-      break
+      set gap [expr {abs($latest - [clock_arrival $pin slow])}]
+      remove_cell $cell
+      if {$gap < $best} { set best $gap; set choice $master }
     }
+    routed_parasitics
+    if {$choice eq ""} break
+    insert_cell $choice clkbuf_lane_pad$pads [list $term] {*}[lrange [$term getAvgXY] 1 2]
+    routed_parasitics
     incr pads
   }
 }
@@ -117,6 +112,7 @@ proc group_gaps {core_pins lane_pins} {
 }
 proc worst_gap {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)]
+set core_tree_inputs $core_roots
 set gaps [group_gaps $core_pins $lane_pins]
 set count 0
 while {[lindex $gaps 0] < 0 && $count < 24} {
@@ -150,6 +146,7 @@ while {[lindex $gaps 0] < 0 && $count < 24} {
 }
 puts [format "cts: %d delay cells at the core root, core minus lane registers %.1f ps slow, %.1f ps fast" \
   $count {*}$gaps]
+
 report_clock_groups $results/reports/cts_trees_delayed.rpt [top_clock_groups]
 global_route -end_incremental
 global_connect
