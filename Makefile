@@ -285,3 +285,5 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 include flow/checks.mk
+include flow/revb.mk
+include flow/views.mk

@@ -192,3 +192,105 @@ Revision B changes only the top's layout. The north row of lanes moves 10 um sou
 10 um. The pins ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]`` and ``ring_out[7:0]`` move 10 um south at unchanged
 x positions. Every west, east and south pin keeps its coordinates, and a script compares them with revision A. The
 views, port budgets and timing environment are the same as in revision A.
+
+Revision B is made from revision A's final database rather than from the RTL, so that a rebuild of revision A is
+left unchanged by it. Its sign-off configuration holds the same limits, modes, macros and crossings as revision A's,
+and compares its final layout with revision A's: the ports, the logic up to buffers and cell sizes, and the edge
+and order of every pin must be unchanged.
+
+.. list-table:: Differences between the revisions
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - die
+     - as floorplanned
+     - the same width, 10 um lower
+   * - south row of lanes
+     - as floorplanned
+     - unchanged
+   * - north row of lanes
+     - as floorplanned
+     - 10 um south, at unchanged x
+   * - spine between the rows
+     - as floorplanned
+     - 10 um narrower
+   * - ring pins
+     - north edge
+     - 10 um south, at unchanged x
+   * - west, east and south pins
+     - as placed
+     - unchanged
+   * - lane database
+     - frozen
+     - the same
+   * - top netlist
+     - synthesized, scan stitched
+     - the same logic, buffers and sizes changed by repair
+   * - top placement and routing
+     - full flow
+     - cells placed again in the narrower spine, routed again
+   * - clock tree
+     - built at the top's clock tree stage
+     - the same tree, its nets buffered again where placement stretched them
+   * - power grid
+     - built on the outline
+     - built again on the new outline, with the same layers and pitches
+   * - sign-off configuration
+     - ``signoff/qse_top.toml``
+     - ``signoff/qse_top_revb.toml``, with a ``[frozen]`` table
+   * - layout and views
+     - ``build/qse_top``, ``build/views``
+     - ``build/qse_top_revb``, ``build/views_revb``
+
+
+Rebuilding the views
+====================
+
+The views are built from the final databases and are never committed. ``make views`` builds both revisions, and
+runs the flow of either revision first where its inputs have changed. Each Liberty model and its
+SPEF are written in a session of their own, with only that corner loaded, so that each model carries its own
+corner's clock-to-output. The models are written from the functional constraints without their driving cells and
+case analysis, so that the clock port's driver is not counted into every arc and the scan pins keep their arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Builds
+   * - ``make top-finish``
+     - revision A's layout and GDS in ``build/qse_top``
+   * - ``make revb``
+     - revision B's layout and GDS in ``build/qse_top_revb``, then its pin and floorplan checks
+   * - ``make views``
+     - the views of both revisions in ``build/views`` and ``build/views_revb``
+   * - ``make signoff-top``, ``make signoff-revb``
+     - the sign-off run of each revision
+   * - ``make check-pins``
+     - the comparison of revision B's pins with revision A's
+   * - ``make summary``
+     - the pin and timing summary of each revision, from its final layout and its sign-off run
+
+Each views folder holds the files below. The lane's views are the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``qse_top.gds``, ``qse_lane.gds``
+     - layout
+   * - ``qse_top.lef``, ``qse_lane.lef``
+     - abstract, written from the slow corner's session
+   * - ``qse_top_CORNER.lib``, ``qse_lane_CORNER.lib``
+     - timing model at the slow, typical and fast corner
+   * - ``qse_top_CORNER.spef``, ``qse_lane_CORNER.spef``
+     - parasitics extracted from the final layout, one file a corner
+   * - ``qse_top.v``, ``qse_lane.v``
+     - netlist without the physical cells (taps, fillers, decaps)
+   * - ``qse_top.MODE.sdc``, ``qse_lane.MODE.sdc``
+     - constraints of ``func`` and ``shift``, with the clocks propagated

@@ -26,6 +26,59 @@ report_worst_slack -min >> $results/reports/eco_before.rpt
 set block [ord::get_db_block]
 set touched {}
 
+# core root trim
+# Where the outline changed under a built tree (the second revision), delay cells at the core tree's root are
+# taken out, or pad cells put in, on the extracted wires while that brings the mean arrival of the top's
+# registers nearer that of the lanes' registers at the worse of the two corners.
+proc mean_at {pins corner} {
+  set times [lmap pin $pins { clock_arrival $pin $corner }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc gaps_to_lanes {pins lane_pins} {
+  lmap corner {slow fast} {
+    expr {[mean_at $pins $corner] - [mean_at $lane_pins $corner] - [dict get $::env(LANE_INSERTION_PS) $corner]}
+  }
+}
+proc worst {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }
+if {[info exists ::env(CORE_TRIM)]} {
+  set top_pins {}
+  set lane_pins {}
+  foreach {group pins} [top_clock_groups] {
+    if {$group in {west east core}} { lappend top_pins {*}$pins }
+    if {$group eq "lane_pins"} { set lane_pins $pins }
+  }
+  set port_net [[$block findBTerm clk] getNet]
+  proc chain_head {port_net} {
+    foreach term [$port_net getITerms] {
+      if {[string match clkbuf_core_delay* [[$term getInst] getName]]} { return [$term getInst] }
+    }
+    return NULL
+  }
+  unset_dont_touch [get_cells clkbuf_core_delay*]
+  set gaps [gaps_to_lanes $top_pins $lane_pins]
+  set start $gaps
+  for {set step 0} {$step < 6} {incr step} {
+    set head [chain_head $port_net]
+    if {$head eq "NULL"} break
+    set master [[$head getMaster] getName]
+    set name [$head getName]
+    set location [$head getLocation]
+    set downstream [lmap term [[[$head findITerm Y] getNet] getITerms] { expr {[$term getInst] eq $head ? [continue] : $term} }]
+    set net [remove_cell $head]
+    set later [gaps_to_lanes $top_pins $lane_pins]
+    if {[worst $later] < [worst $gaps]} {
+      dict set touched [$net getName] $net
+      set gaps $later
+      continue
+    }
+    insert_cell $master $name $downstream {*}$location
+    break
+  }
+  set_dont_touch [get_cells clkbuf_core_delay*]
+  puts [format "eco: top registers %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f before the core root trim" \
+    {*}$gaps {*}$start]
+}
+
 # west port register trim
 # The core's tree reaches the west port registers, at the pins beside the clock port, some 10 ps before its mean.
 # On the extracted wires, the same pad cell goes in front of every leaf buffer that clocks them, while that
@@ -46,17 +99,7 @@ if {[info exists ::env(WEST_TRIM)]} {
   }
   set leaves [dict values $leaves]
   foreach term $leaves { unset_dont_touch [get_cells [[$term getInst] getName]] }
-  proc mean_at {pins corner} {
-    set times [lmap pin $pins { clock_arrival $pin $corner }]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-  }
-  proc west_gaps {west_pins lane_pins} {
-    lmap corner {slow fast} {
-      expr {[mean_at $west_pins $corner] - [mean_at $lane_pins $corner] - [dict get $::env(LANE_INSERTION_PS) $corner]}
-    }
-  }
-  proc worst {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }
-  set gaps [west_gaps $west_pins $lane_pins]
+  set gaps [gaps_to_lanes $west_pins $lane_pins]
   set start $gaps
   set pads 0
   for {set step 0} {$step < 3} {incr step} {
@@ -64,7 +107,7 @@ if {[info exists ::env(WEST_TRIM)]} {
     set best [worst $gaps]
     foreach master $::env(CTS_PAD_CELLS) {
       set cells [lmap term $leaves { insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2] }]
-      set later [west_gaps $west_pins $lane_pins]
+      set later [gaps_to_lanes $west_pins $lane_pins]
       foreach cell $cells { remove_cell $cell }
       if {[worst $later] < $best} { set best [worst $later]; set choice $master }
     }
@@ -73,7 +116,7 @@ if {[info exists ::env(WEST_TRIM)]} {
       set cell [insert_cell $choice clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]]
       incr pads
     }
-    set gaps [west_gaps $west_pins $lane_pins]
+    set gaps [gaps_to_lanes $west_pins $lane_pins]
   }
   foreach term $leaves { set_dont_touch [get_cells [[$term getInst] getName]] }
   puts [format "eco: %d pads in front of %d leaf buffers of the west port registers, %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f before" \

@@ -46,6 +46,11 @@ modes = ["func"]
 output_ns = [0.0, 0.25]
 
 [[timing.port]]
+name = "mon_*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
 name = "lane_rdy"
 modes = ["func"]
 output_ns = [0.0, 0.25]
