@@ -94,6 +94,30 @@ each other, and the block synchronizes everything that crosses between them. The
 the ratio to ``ring_clk`` that BENUE-QSE Specification derives in section Sizes and margins. The clock sources are
 assumed to add 30 ps setup and 8 ps hold uncertainty.
 
+The block's clock reference is the mean insertion delay from the clock pin to its registers, over every register
+of the domain, lanes included. The block is balanced so that the top's own registers, its port registers and each
+lane's registers share that mean within 10 ps. The chip's tree must deliver the clock edge to ``clk`` so that this
+mean meets the chip's own register mean, and the port budgets of the specification count from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Clock pin
+     - SS, 0.63 V, 100 C
+     - FF
+     - Measured by
+   * - ``clk``, revision A
+     - 577 ps
+     - 348 ps
+     - flat timing, r08
+   * - ``ring_clk``, revision A
+     - 100 ps
+     - 59 ps
+     - flat timing, r08
+
+Revision B keeps the same trees, with the top's registers up to 12 ps later at SS (runs/r09).
+
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously. Each must be held for
 its minimum length and ``ring_in`` must stay idle around a reset, as BENUE-QSE Interface specifies in section
 Resets. After ``rst_n`` the block clears its memories for 256 cycles and keeps ``prc_ready`` low until done, and the
@@ -113,11 +137,11 @@ Scan
      - 1 to shift, 0 in mission mode
    * - ``test_mode``
      - 1 in test, 0 in mission mode. With ``scan_en`` it holds every clock gate open.
-   * - ``scan_in[2:0]``, ``scan_out[2:0]``
-     - chains 0 to 2, ``clk`` domain, each passing through the two chains of several lanes and through the top's
-       own ``clk`` flops
-   * - ``scan_in[3]``, ``scan_out[3]``
-     - chain 3, ``ring_clk`` domain, the ``ring_clk`` flops of the ring head
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chains 0 to 15, ``clk`` domain, each passing through one lane chain and a share of the top's own ``clk``
+       flops (3,355 flops each with the lanes of r09)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - chain 16, ``ring_clk`` domain, the 139 ``ring_clk`` flops of the ring head
 
 In shift mode both ``scan_en`` and ``test_mode`` are 1, and both clocks run at 100 MHz from their pins. Every flop
 of the block is a scan flop on a chain of its own clock domain. The chains are stitched by location after

@@ -92,12 +92,12 @@ Top ports
      - test mode, which holds every clock gate open while ``scan_en`` is high
    * - ``scan_in``
      - in
-     - 4
+     - 17
      -
-     - scan chains 0 to 2 in the ``clk`` domain (through the lanes), chain 3 in the ``ring_clk`` domain
+     - scan chains 0 to 15 in the ``clk`` domain (one lane chain each), chain 16 in the ``ring_clk`` domain
    * - ``scan_out``
      - out
-     - 4
+     - 17
      -
      - scan chain outputs, tied to 0 in the RTL and connected when the flow stitches the chains
    * - ``mon_first``

@@ -1,20 +1,20 @@
 name,figure,value
-qse_lane,bench_east_first_quote_cycles,25
-qse_lane,bench_fill_to_quote_cycles,31
+qse_lane,bench_east_first_quote_cycles,116
+qse_lane,bench_fill_to_quote_cycles,26
 qse_lane,bench_lanes,8
-qse_lane,bench_requote_cycles,44
-qse_lane,cell_area_um2,3580.4
+qse_lane,bench_requote_span_cycles,32
+qse_lane,cell_area_um2,3874.24
 qse_lane,core_area_um2,10623.6
 qse_lane,die_area_um2,10752.3
 qse_lane,excepted_endpoints,0
 qse_lane,exceptions,4
-qse_lane,hold_slack_ns,0.010026
+qse_lane,hold_slack_ns,0.007992
 qse_lane,period_ns,1
-qse_lane,power_mw,34.0462
-qse_lane,setup_slack_ns,0.043628
-qse_lane,synth_cells,16295
-qse_lane,timed_endpoints,24034
-qse_lane,wire_length_um,119821
+qse_lane,power_mw,34.2492
+qse_lane,setup_slack_ns,0.053746
+qse_lane,synth_cells,17350
+qse_lane,timed_endpoints,26082
+qse_lane,wire_length_um,128089
 qse_top,bench_east_first_quote_cycles,25
 qse_top,bench_fill_to_quote_cycles,31
 qse_top,bench_lanes,8
