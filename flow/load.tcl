@@ -226,7 +226,7 @@ proc insert_cell {master name pins x y} {
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $net
-  set inner [odb::dbNet_create $block $name]
+  set inner [odb::dbNet_create $block ${name}_net]
   $inner setSigType CLOCK
   [$cell findITerm Y] connect $inner
   foreach pin $pins {
