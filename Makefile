@@ -216,7 +216,8 @@ ir-top:
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
-	$(MAKE) $(SIGNOFF_CHECKS)
+	$(MAKE) signoff-revb
+	$(MAKE) $(SIGNOFF_CHECKS) check-pins check-final-revb check-flat-revb
 
 # checks
 
