@@ -202,11 +202,12 @@ top-finish: $(if $(TOP_ECO),top-eco,top-route) lane-finish
 	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef))
 
 # sign-off, one level at a time: each run is memory-bound, and the top's needs the lane's
+# SIGNOFF_FLAGS=--record writes a release run's figures to runs/signoff.csv
 signoff-lane: lane-views
-	signoff run signoff/qse_lane.toml
+	signoff run signoff/qse_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-finish
-	signoff run signoff/qse_top.toml
+	signoff run signoff/qse_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory ir-top
 
 # The two levels' static drops add up: each rail is held to the 3% that the lane's 1.2% and the top's 1.8% share.

@@ -74,6 +74,20 @@ if {[info exists ::env(CORE_TRIM)]} {
     insert_cell $master $name $downstream {*}$location
     break
   }
+
+  # then each delay cell takes the buffer size that brings the gaps nearest, a few ps a step
+  foreach cell [$block getInsts] {
+    if {![string match clkbuf_core_delay* [$cell getName]]} continue
+    set chosen [[$cell getMaster] getName]
+    set best [worst $gaps]
+    foreach master $::env(CORE_TRIM_SIZES) {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      set later [gaps_to_lanes $top_pins $lane_pins]
+      if {[worst $later] < $best} { set best [worst $later]; set chosen $master }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $chosen]
+    set gaps [gaps_to_lanes $top_pins $lane_pins]
+  }
   set_dont_touch [get_cells clkbuf_core_delay*]
   puts [format "eco: top registers %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f before the core root trim" \
     {*}$gaps {*}$start]

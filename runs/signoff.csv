@@ -15,20 +15,39 @@ qse_lane,setup_slack_ns,0.053746
 qse_lane,synth_cells,17350
 qse_lane,timed_endpoints,26082
 qse_lane,wire_length_um,128089
-qse_top,bench_east_first_quote_cycles,25
-qse_top,bench_fill_to_quote_cycles,31
+qse_top,bench_east_first_quote_cycles,116
+qse_top,bench_fill_to_quote_cycles,26
 qse_top,bench_lanes,8
-qse_top,bench_requote_cycles,44
-qse_top,cell_area_um2,3790.97
-qse_top,core_area_um2,124838
-qse_top,die_area_um2,124838
+qse_top,bench_requote_span_cycles,32
+qse_top,cell_area_um2,3930.56
+qse_top,core_area_um2,128534
+qse_top,die_area_um2,128534
 qse_top,excepted_endpoints,232
 qse_top,exceptions,16
-qse_top,hold_slack_ns,0.009177
+qse_top,hold_slack_ns,0.008659
 qse_top,max_delays_ns,1
 qse_top,period_ns,1
-qse_top,requote_cycles_at_8_lanes,44
-qse_top,setup_slack_ns,0.051702
-qse_top,synth_cells,11601
-qse_top,timed_endpoints,23022
-qse_top,wire_length_um,334249
+qse_top,power_mw,277.847
+qse_top,requote_span_at_8_lanes,32
+qse_top,setup_slack_ns,0.009484
+qse_top,synth_cells,12184
+qse_top,timed_endpoints,23090
+qse_top,wire_length_um,358335
+qse_top_revb,bench_east_first_quote_cycles,116
+qse_top_revb,bench_fill_to_quote_cycles,26
+qse_top_revb,bench_lanes,8
+qse_top_revb,bench_requote_span_cycles,32
+qse_top_revb,cell_area_um2,3986.61
+qse_top_revb,core_area_um2,123131
+qse_top_revb,die_area_um2,123268
+qse_top_revb,excepted_endpoints,232
+qse_top_revb,exceptions,16
+qse_top_revb,hold_slack_ns,0.005297
+qse_top_revb,max_delays_ns,1
+qse_top_revb,period_ns,1
+qse_top_revb,power_mw,277.859
+qse_top_revb,requote_span_at_8_lanes,32
+qse_top_revb,setup_slack_ns,0.007708
+qse_top_revb,synth_cells,12184
+qse_top_revb,timed_endpoints,23090
+qse_top_revb,wire_length_um,354719
