@@ -208,17 +208,22 @@ signoff-lane: lane-views
 
 signoff-top: top-finish
 	signoff run signoff/qse_top.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory ir-top
 
 # The two levels' static drops add up: each rail is held to the 3% that the lane's 1.2% and the top's 1.8% share.
 ir-top:
 	python3 scripts/ir_total.py build/signoff/qse_lane/report.json build/signoff/qse_top/report.json
 
+# every step runs, and the target fails at the end if any step failed
+SIGNOFF_STEPS := signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb
+
 signoff:
-	$(MAKE) signoff-lane
-	$(MAKE) signoff-top
-	$(MAKE) signoff-revb
-	$(MAKE) $(SIGNOFF_CHECKS) check-pins check-final-revb check-flat-revb
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff steps failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # checks
 
