@@ -139,3 +139,23 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - n/a
      - n/a
+   * - ``r08_block_clock.rst``
+     - 69821ff
+     - top, flat
+     - ECO on the routed top, flat timing
+     - flat: registers +43.1, ports +9.9
+     - 0
+     - flat: registers +9.2, ports +15.5
+     - 0
+     - 0
+     - 3,931 (top cells)
+   * - ``r09_closure.rst``
+     - 50728ce (lane, top), 38b892a (revision B)
+     - lane, top, revision B
+     - sign-off (lane PASS, top FAIL on stale pending rows, revision B PASS)
+     - lane +53.7, top +9.5, B +7.7
+     - 0
+     - lane +8.0, top +8.7, B +5.3
+     - 0
+     - 0
+     - cells: lane 3,874, top 3,931, B 3,987
