@@ -32,7 +32,7 @@ endef
 	lane-equiv lane-early top-synth top-synth-box top-floorplan top-scan top-pdn top-gplace top-place \
 	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist \
 	lane-cts lane-groute lane-route lane-eco lane-finish lane-views top-cts top-groute top-route top-eco top-finish \
-	signoff signoff-lane signoff-top ir-top docs
+	signoff signoff-lane signoff-top ir-top docs workload-seeds bench-probes
 
 all: lane top
 
@@ -270,6 +270,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the workload on five seeds, and the memory enables checked by bound probes, both outside the sign-off command
+workload-seeds:
+	BUILD_DIR=build/seeds tests/workload_seeds.sh
+
+bench-probes:
+	BUILD_DIR=build/probes tests/bench_probes.sh
+	BUILD_DIR=build/probes_bad tests/bench_probes.sh --case tests/cases/theo_ce_stuck.patch
 
 # every document read with plain docutils, and a Sphinx role refused
 docs:
