@@ -873,7 +873,9 @@ to the RTL and to every netlist.
 The workload run (``+test=workload``) prints the figures below. The other runs print no figure, but every run checks
 the monitor outputs. A first quote transferred at the east port in cycle *T* needs a ``mon_first`` of its class of
 its own with compare stage *C* at most *T* - 5, and it must leave by the east bound of BENUE-QSE Specification,
-section Latency budget, where *C* is taken as the newest such ``mon_first``.
+section Latency budget, where *C* is taken as the newest such ``mon_first``. The ``preempt`` run also matches every
+``mon_first`` of its last phase with a waiting transaction, as the workload does. In that phase a class whose pass
+waits behind another class's pass in a lane that is not its head lane must raise no ``mon_first`` there.
 
 .. list-table::
    :header-rows: 1

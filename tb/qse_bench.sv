@@ -416,6 +416,15 @@ module qse_bench
     end
   endfunction
 
+  function automatic void monitor_unanswered(string label);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      if (monitor_waiting[cls].size() > 0)
+        monitor_error($sformatf("%s: %0d transactions of class %0d never saw a mon_first (Specification, Latency budget)",
+                                label, monitor_waiting[cls].size(), cls));
+      monitor_waiting[cls].delete();
+    end
+  endfunction
+
   // a transaction still waiting at the limit is a miss
   function automatic void monitor_misses(longint compare);
     for (int cls = 0; cls < CLASSES; cls++)
@@ -1411,6 +1420,18 @@ module qse_bench
         priority_latencies(class_a, strike_a, ((settle_b > settle_c) ? settle_b : settle_c) + 64, theos,
                            IDLE_LATENCY_LIMIT, "passes of moving classes");
       final_book("preempt");
+
+      // B is updated while D's passes run: B's head lane preempts them, and the other lanes start B's pass from
+      // pending at its first strike, which is no first requote, so B shows one mon_first
+      monitor_on = 1;
+      west_push(fill_data(class_strike(class_d), 5000), 0);
+      west_push(fill_data(layout_first[class_b] + 3, 9000), 2);
+      west_drain(400);
+      wait_quiet(4000);
+      wait_cycles(2 * FILL_TO_QUOTE_LIMIT);
+      monitor_on = 0;
+      monitor_unanswered("preempt behind passes");
+      final_book("preempt behind passes");
     endtask
 
     // after a long east stall a lane whose queue head is a first quote is served ahead of every non-first quote;
@@ -2510,10 +2531,7 @@ module qse_bench
       final_book("workload");
       wait_cycles(2 * FILL_TO_QUOTE_LIMIT);
       monitor_on = 0;
-      for (int cls = 0; cls < CLASSES; cls++)
-        if (monitor_waiting[cls].size() > 0)
-          monitor_error($sformatf("workload: %0d transactions of class %0d never saw a mon_first (Specification, Latency budget)",
-                                  monitor_waiting[cls].size(), cls));
+      monitor_unanswered("workload");
 
       // first kept requote of each transaction's class at the monitor port, less its distance from the compare stage
       if (fill_to_quote_count == 0)
