@@ -236,20 +236,20 @@ lane, so the top's ``clk`` chains come out within one flop of each other.
    * - lane 0 and 1
      - ``clk``
      - ``scan_in[1:0]``, ``scan_out[1:0]`` of ``qse_lane``
-     - 2,783 and 2,784 (5,567 in the lane)
+     - 3,035 and 3,036 (6,071 in the lane)
    * - top 0 to 15
      - ``clk``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 3,102 or 3,103, each one lane chain and 318 to 320 top flops (8 x 5,567 + 5,105 = 49,641 in all)
+     - 3,355, each one lane chain and 319 or 320 top flops (8 x 6,071 + 5,112 = 53,680 in all)
    * - top 16
      - ``ring_clk``
      - ``scan_in[16]``, ``scan_out[16]``
      - 139
 
-In ``shift`` both clocks run at 100 MHz, and a pattern load takes as many cycles as the longest chain, 3,103 cycles
-or 31.0 us. The ``ring_clk`` chain is loaded in the same cycles. Sixteen chains on ``clk`` give each top chain one
+In ``shift`` both clocks run at 100 MHz, and a pattern load takes as many cycles as the longest chain, 3,355 cycles
+or 33.6 us. The ``ring_clk`` chain is loaded in the same cycles. Sixteen chains on ``clk`` give each top chain one
 lane chain, which is the shortest load that the lane's two chains allow. Eight chains of two lane chains each would
-take 6,205 cycles (62.1 us), and a load shorter than 31.0 us needs more chains in the lane. The 17 inputs and 17
+take 6,710 cycles (67.1 us), and a load shorter than 33.6 us needs more chains in the lane. The 17 inputs and 17
 outputs fit in the west and east pin bands beside the spine.
 
 The floorplan check holds the placed layouts to these chains. It counts 2 chains in the lane and 17 at the top,

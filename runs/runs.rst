@@ -159,3 +159,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - cells: lane 3,874, top 3,931, B 3,987
+   * - ``r10_release.rst``
+     - 322cbf6, clean checkout
+     - lane, top, revision B
+     - release sign-off (PASS at all three)
+     - lane +53.7, top +9.5, B +11.1
+     - 0
+     - lane +8.0, top +8.7, B +4.8
+     - 0
+     - 0
+     - cells: lane 3,874, top 3,931

@@ -37,17 +37,17 @@ qse_top_revb,bench_east_first_quote_cycles,116
 qse_top_revb,bench_fill_to_quote_cycles,26
 qse_top_revb,bench_lanes,8
 qse_top_revb,bench_requote_span_cycles,32
-qse_top_revb,cell_area_um2,3986.61
+qse_top_revb,cell_area_um2,3986.96
 qse_top_revb,core_area_um2,123131
 qse_top_revb,die_area_um2,123268
 qse_top_revb,excepted_endpoints,232
 qse_top_revb,exceptions,16
-qse_top_revb,hold_slack_ns,0.005297
+qse_top_revb,hold_slack_ns,0.004775
 qse_top_revb,max_delays_ns,1
 qse_top_revb,period_ns,1
-qse_top_revb,power_mw,277.859
+qse_top_revb,power_mw,277.862
 qse_top_revb,requote_span_at_8_lanes,32
-qse_top_revb,setup_slack_ns,0.007708
+qse_top_revb,setup_slack_ns,0.011128
 qse_top_revb,synth_cells,12184
 qse_top_revb,timed_endpoints,23090
-qse_top_revb,wire_length_um,354719
+qse_top_revb,wire_length_um,354714
