@@ -214,7 +214,8 @@ ir-top:
 	python3 scripts/ir_total.py build/signoff/qse_lane/report.json build/signoff/qse_top/report.json
 
 # every step runs, and the target fails at the end if any step failed
-SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb
+SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb \
+  check-scan-revb
 
 signoff:
 	@failed=""; \

@@ -16,7 +16,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 CHECK_TARGETS := check-scan check-xprop check-flat check-final
-BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-flat-setup bad-flat-port bad-flat-clock bad-final-top bad-final-lane bad-ir bad-missing
+BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-flat-setup bad-flat-port bad-flat-clock bad-final-top bad-final-lane bad-ir bad-missing check-pins-bad
 SIGNOFF_CHECKS := $(CHECK_TARGETS)
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)

@@ -7,7 +7,7 @@ REVB_CEDED_UM := 10
 REVB_ENV = DESIGN=qse_top RESULTS=$(REVB) SDC_FUNC=$(TOP_SDC_FUNC) DONT_USE='$(DONT_USE)' $(TOP_BLOCKS)
 
 .PHONY: revb revb-floorplan revb-pdn revb-place revb-groute revb-route revb-eco revb-finish signoff-revb check-pins \
-	check-pins-bad check-final-revb check-flat-revb
+	check-pins-bad check-final-revb check-flat-revb check-scan-revb
 
 revb: revb-finish check-pins check-final-revb
 
@@ -72,6 +72,10 @@ check-final-revb:
 	openroad -python -exit scripts/check_floorplan.py flow/qse_top_revb.final.json $(REVB_FINAL).def \
 	  > $(REVB)/logs/check_final.log 2>&1 || { grep -E '^(FAIL|check_floorplan)' $(REVB)/logs/check_final.log; exit 1; }
 	@grep -E '^(outline|aspect|channels|pins|check_floorplan)' $(REVB)/logs/check_final.log
+
+# scan shift through every chain of revision B's top, with the same lane
+check-scan-revb:
+	$(MAKE) --no-print-directory check-scan SCAN_TOP_NETLIST=$(REVB_FINAL).v CHECKS_DIR=build/checks_revb
 
 # flat timing of revision B's top with every lane
 check-flat-revb:

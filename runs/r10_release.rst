@@ -93,6 +93,45 @@ Figures
 The lane's and the top's figures equal those of the working-build runs of r09, the layouts being rebuilt from the
 same inputs. Every slack rests on the typical-only SRAM Liberty and is an estimate.
 
+Workload seeds
+==============
+
+``make workload-seeds`` (``tests/workload_seeds.sh``) on commit 92f64ef, whose RTL and workload are the release's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``requote_span_cycles``
+     - ``fill_to_quote_cycles``
+     - ``east_first_quote_cycles``
+   * - 1
+     - 32
+     - 26
+     - 116
+   * - 2
+     - 32
+     - 26
+     - 133
+   * - 3
+     - 32
+     - 26
+     - 267
+   * - 4
+     - 32
+     - 26
+     - 102
+   * - 5
+     - 32
+     - 26
+     - 104
+
+Each run checks every first quote at the east port against the specification's bound under load, so the spread
+of ``east_first_quote_cycles`` follows the queues ahead of it and breaks no bound.
+
+Revision B's scan chains were traced after the release run by ``make check-scan-revb`` on the same layout: 17
+chains, the longest 3,355 flops, every bit intact.
+
 After the release run
 =====================
 
