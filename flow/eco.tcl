@@ -28,18 +28,8 @@ set touched {}
 
 # core root trim
 # Where the outline changed under a built tree (the second revision), delay cells at the core tree's root are
-# taken out, or pad cells put in, on the extracted wires while that brings the mean arrival of the top's
-# registers nearer that of the lanes' registers at the worse of the two corners.
-proc mean_at {pins corner} {
-  set times [lmap pin $pins { clock_arrival $pin $corner }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-proc gaps_to_lanes {pins lane_pins} {
-  lmap corner {slow fast} {
-    expr {[mean_at $pins $corner] - [mean_at $lane_pins $corner] - [dict get $::env(LANE_INSERTION_PS) $corner]}
-  }
-}
-proc worst {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }
+# taken out, and then sized, on the extracted wires while that brings the mean arrival of the top's registers
+# nearer that of the lanes' registers at the worse of the two corners.
 if {[info exists ::env(CORE_TRIM)]} {
   set top_pins {}
   set lane_pins {}
@@ -66,7 +56,7 @@ if {[info exists ::env(CORE_TRIM)]} {
     set downstream [lmap term [[[$head findITerm Y] getNet] getITerms] { expr {[$term getInst] eq $head ? [continue] : $term} }]
     set net [remove_cell $head]
     set later [gaps_to_lanes $top_pins $lane_pins]
-    if {[worst $later] < [worst $gaps]} {
+    if {[worst_gap $later] < [worst_gap $gaps]} {
       dict set touched [$net getName] $net
       set gaps $later
       continue
@@ -79,11 +69,11 @@ if {[info exists ::env(CORE_TRIM)]} {
   foreach cell [$block getInsts] {
     if {![string match clkbuf_core_delay* [$cell getName]]} continue
     set chosen [[$cell getMaster] getName]
-    set best [worst $gaps]
+    set best [worst_gap $gaps]
     foreach master $::env(CORE_TRIM_SIZES) {
       $cell swapMaster [[ord::get_db] findMaster $master]
       set later [gaps_to_lanes $top_pins $lane_pins]
-      if {[worst $later] < $best} { set best [worst $later]; set chosen $master }
+      if {[worst_gap $later] < $best} { set best [worst_gap $later]; set chosen $master }
     }
     $cell swapMaster [[ord::get_db] findMaster $chosen]
     set gaps [gaps_to_lanes $top_pins $lane_pins]
@@ -118,16 +108,16 @@ if {[info exists ::env(WEST_TRIM)]} {
   set pads 0
   for {set step 0} {$step < 3} {incr step} {
     set choice ""
-    set best [worst $gaps]
+    set best [worst_gap $gaps]
     foreach master $::env(CTS_PAD_CELLS) {
       set cells [lmap term $leaves { insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2] }]
       set later [gaps_to_lanes $west_pins $lane_pins]
       foreach cell $cells { remove_cell $cell }
-      if {[worst $later] < $best} { set best [worst $later]; set choice $master }
+      if {[worst_gap $later] < $best} { set best [worst_gap $later]; set choice $master }
     }
     if {$choice eq ""} break
     foreach term $leaves {
-      set cell [insert_cell $choice clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]]
+      insert_cell $choice clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]
       incr pads
     }
     set gaps [gaps_to_lanes $west_pins $lane_pins]

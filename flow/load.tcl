@@ -247,3 +247,19 @@ proc remove_cell {cell} {
   odb::dbNet_destroy $inner
   return $net
 }
+
+# Mean clock arrival over the pins at one corner.
+proc mean_arrival {pins corner} {
+  set times [lmap pin $pins { clock_arrival $pin $corner }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# The pins' mean arrival less that of the lanes' registers (lane pins plus LANE_INSERTION_PS), slow and fast.
+proc gaps_to_lanes {pins lane_pins} {
+  lmap corner {slow fast} {
+    set lanes [expr {[mean_arrival $lane_pins $corner] + [dict get $::env(LANE_INSERTION_PS) $corner]}]
+    expr {[mean_arrival $pins $corner] - $lanes}
+  }
+}
+
+proc worst_gap {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }

@@ -99,44 +99,19 @@ set core_pins {}
 foreach {group pins} [top_clock_groups] {
   if {$group in {west east core}} { lappend core_pins {*}$pins }
 }
-proc mean_arrival {pins corner} {
-  set times [lmap pin $pins { clock_arrival $pin $corner }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
 proc group_gaps {core_pins lane_pins} {
   routed_parasitics
-  lmap corner {slow fast} {
-    set lanes [expr {[mean_arrival $lane_pins $corner] + [dict get $::env(LANE_INSERTION_PS) $corner]}]
-    expr {[mean_arrival $core_pins $corner] - $lanes}
-  }
+  gaps_to_lanes $core_pins $lane_pins
 }
-proc worst_gap {gaps} { lindex [lsort -real [lmap gap $gaps { expr {abs($gap)} }]] end }
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)]
 set core_tree_inputs $core_roots
 set gaps [group_gaps $core_pins $lane_pins]
 set count 0
 while {[lindex $gaps 0] < 0 && $count < 24} {
-  set delay [odb::dbInst_create $block $delay_master clkbuf_core_delay$count]
-  $delay setLocation $port_x $port_y
-  $delay setPlacementStatus PLACED
-  [$delay findITerm A] connect $port_net
-  set inner [odb::dbNet_create $block clk_core_delay$count]
-  $inner setSigType CLOCK
-  [$delay findITerm Y] connect $inner
-  foreach term $core_roots {
-    $term disconnect
-    $term connect $inner
-  }
+  set delay [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay$count $core_roots $port_x $port_y]
   set later [group_gaps $core_pins $lane_pins]
   if {[worst_gap $later] >= [worst_gap $gaps]} {
     # one cell too many: it is taken out again
-    foreach term $core_roots {
-      $term disconnect
-      $term connect $port_net
-    }
-    [$delay findITerm A] disconnect
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $inner
+    remove_cell $delay
     set gaps [group_gaps $core_pins $lane_pins]
     break
   }
