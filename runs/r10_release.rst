@@ -135,7 +135,9 @@ chains, the longest 3,355 flops, every bit intact.
 After the release run
 =====================
 
-Later commits changed no RTL, constraint or layout script. The preempt run gained a phase that catches lane 3's
+Later commits changed no RTL or constraint. The clock balancing procedures of the tree stage and the ECO were
+merged into ``flow/load.tcl`` (commit after fc47b4b); rebuilt, the top and revision B are the same layouts line for
+line but for the root delay nets' names and the order of nets. The preempt run gained a phase that catches lane 3's
 ``first_due[11]`` held at 1, a top survivor of this run; the CI run of commit c1591df reads the top's mutants as 27
 of 30 and 19 of 20 with it. The lane's equivalence job in CI lets an x of the reference take any value (the queue's
 read past its end), which the sign-off command's own equivalence checks did not need. The survivors left at the top

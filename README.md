@@ -27,8 +27,9 @@ stand in `signoff/pending`:
 
 Everything else passes: flat timing of revision A in every mode and corner, the scan shift through all 17 chains
 of the top and both of the lane, the four-state reset simulation, revision B's pin and floorplan checks, and the
-two levels' IR drops added. Later commits (the mutant test of the preempt run, CI's equivalence job, make targets,
-records) change no RTL, constraint or layout script; `runs/r10_release.rst` lists them. Every slack rests on the
+two levels' IR drops added. Later commits change no RTL or constraint: the mutant test of the preempt run, CI's equivalence job, make targets,
+records, and a refactor of the clock balancing scripts that rebuilds the same layouts but for the delay nets'
+names; `runs/r10_release.rst` lists them. Every slack rests on the
 typical-only SRAM Liberty and is an estimate.
 
 ## Targets and results
