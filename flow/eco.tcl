@@ -27,9 +27,10 @@ set block [ord::get_db_block]
 set touched {}
 
 # core root trim
-# Where the outline changed under a built tree (the second revision), delay cells at the core tree's root are
-# taken out, and then sized, on the extracted wires while that brings the mean arrival of the top's registers
-# nearer that of the lanes' registers at the worse of the two corners.
+# The core tree's root delay is trimmed on the extracted wires: delay cells are added in front of the chain, or
+# taken out of it, and then sized, while that brings the mean arrival of the top's registers nearer that of the
+# lanes' registers at the worse of the two corners. The tree stage reads arrivals on estimated wires, and the
+# second revision moves the lanes under a built tree.
 if {[info exists ::env(CORE_TRIM)]} {
   set top_pins {}
   set lane_pins {}
@@ -37,19 +38,34 @@ if {[info exists ::env(CORE_TRIM)]} {
     if {$group in {west east core}} { lappend top_pins {*}$pins }
     if {$group eq "lane_pins"} { set lane_pins $pins }
   }
-  set port_net [[$block findBTerm clk] getNet]
-  proc chain_head {port_net} {
-    foreach term [$port_net getITerms] {
-      if {[string match clkbuf_core_delay* [[$term getInst] getName]]} { return [$term getInst] }
+  # the first cell of the delay chain, or the core tree's root where the chain is empty
+  proc chain_head {} {
+    set block [ord::get_db_block]
+    foreach cell [$block getInsts] {
+      if {![string match clkbuf_core_delay* [$cell getName]]} continue
+      set driver [[[$cell findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_core_delay* [[$driver getInst] getName]]} { return $cell }
     }
-    return NULL
+    return [$block findInst clkbuf_0_clk]
   }
-  unset_dont_touch [get_cells clkbuf_core_delay*]
+  unset_dont_touch [get_cells -quiet clkbuf_core_delay*]
   set gaps [gaps_to_lanes $top_pins $lane_pins]
   set start $gaps
-  for {set step 0} {$step < 6} {incr step} {
-    set head [chain_head $port_net]
-    if {$head eq "NULL"} break
+  set added 0
+  while {[lindex $gaps 0] + [lindex $gaps 1] < 0 && $added < 6} {
+    set head [chain_head]
+    set cell [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay_eco$added [list [$head findITerm A]] {*}[$head getLocation]]
+    set later [gaps_to_lanes $top_pins $lane_pins]
+    if {[worst_gap $later] >= [worst_gap $gaps]} {
+      remove_cell $cell
+      break
+    }
+    set gaps $later
+    incr added
+  }
+  for {set step 0} {$step < 6 && !$added} {incr step} {
+    set head [chain_head]
+    if {![string match clkbuf_core_delay* [$head getName]]} break
     set master [[$head getMaster] getName]
     set name [$head getName]
     set location [$head getLocation]
@@ -78,7 +94,7 @@ if {[info exists ::env(CORE_TRIM)]} {
     $cell swapMaster [[ord::get_db] findMaster $chosen]
     set gaps [gaps_to_lanes $top_pins $lane_pins]
   }
-  set_dont_touch [get_cells clkbuf_core_delay*]
+  set_dont_touch [get_cells -quiet clkbuf_core_delay*]
   puts [format "eco: top registers %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f before the core root trim" \
     {*}$gaps {*}$start]
 }

@@ -114,6 +114,17 @@ check_design_rules
 
 file mkdir $results/reports
 estimate_parasitics -placement
+set registers {}
+set memories {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers [$inst getName]/CLK }
+}
+foreach {name net} $memory_buffers {
+  foreach term [$net getITerms] {
+    if {[[$term getInst] getName] eq $name} { lappend memories $name/[[$term getMTerm] getName] }
+  }
+}
+report_clock_groups $results/reports/cts_trees.rpt [list registers $registers memories $memories]
 report_clock_skew > $results/reports/cts_skew.rpt
 foreach corner $corners {
   report_clock_latency -corner $corner -include_internal_latency >> $results/reports/cts_skew.rpt

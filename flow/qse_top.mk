@@ -6,22 +6,25 @@ TOP_SDC_SHIFT := constraints/qse_top.shift.sdc
 TOP_PLACE := TOP_LAYER=M7 PLACE_DENSITY=0.60 SCAN_CHAINS='clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} ring_clk 16' \
   SCAN_BLOCK_CHAINS='qse_lane build/qse_lane/reports/scan_chains.rpt'
 
-# clock tree: one tree for the top's registers, port registers included, and one for the lanes' clock pins,
-# trunks on M6 and M7. LANE_INSERTION_PS is the lanes' mean clock arrival at their registers less that at their
+# clock tree: a feeder on wide M6 and M7 wires from the clock pin to the middle of the spine, where the tree of
+# the top's registers (port registers included) starts and two buffers drive the lanes' clock pins, one for each
+# half of the die. LANE_INSERTION_PS is the lanes' mean clock arrival at their registers less that at their
 # pins, by corner, as the flat timing run measures it (clocks report); the core's tree is delayed at its root
 # to meet the lanes' registers.
 TOP_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
 TOP_HOLD_CELLS := HOLD_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
-TOP_BALANCE := LANE_INSERTION_PS='slow 189.6 fast 112.0' \
-  CTS_PAD_CELLS='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L'
+TOP_BALANCE := LANE_INSERTION_PS='slow 193.1 fast 114.2' \
+  CTS_PAD_CELLS='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L' CTS_DELAY_CELL=BUFx6f_ASAP7_75t_L
 TOP_CTS := CLOCK_LAYERS=M6-M7 CTS_ROOT=BUFx24_ASAP7_75t_L CTS_NDR=none \
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \
-  CTS_MAX_SKEW=80 CTS_TAP_SKEW=30 CTS_DELAY_CELL=BUFx6f_ASAP7_75t_L $(TOP_BALANCE) \
-  CTS_LANE_BUFFER_DISTANCE=40 $(TOP_HOLD_CELLS) $(TOP_MARGINS)
+  CTS_MAX_SKEW=80 CTS_FEEDER_CELL=BUFx24_ASAP7_75t_L CTS_FEEDER_DISTANCE=160 CTS_LANE_CELL=BUFx24_ASAP7_75t_L \
+  $(TOP_BALANCE) $(TOP_HOLD_CELLS) $(TOP_MARGINS)
 
 # global routing: the platform's 25% on every layer
 TOP_ROUTE := ROUTE_ADJUSTMENT=0.25 CLOCK_LAYERS=M6-M7 $(TOP_HOLD_CELLS) $(TOP_MARGINS)
 
-# ECO on the routed top: the west port registers' clock trimmed on extracted wires, then repair
+# ECO on the routed top: the core root delay and the west port registers' clock trimmed on extracted wires,
+# then repair
 TOP_ECO ?= 1
-TOP_ECO_SETTINGS := WEST_TRIM=1 $(TOP_BALANCE)
+TOP_ECO_SETTINGS := CORE_TRIM=1 WEST_TRIM=1 $(TOP_BALANCE) \
+  CORE_TRIM_SIZES='BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L'

@@ -35,8 +35,7 @@ revb-route: revb-groute
 # then repair
 revb-eco: revb-route
 	$(call stage,$(REVB)/stamps/eco,$(REVB)/8_route.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/eco.tcl,\
-	  $(REVB_ENV) PREVIOUS=$(REVB)/8_route.odb $(TOP_PLACE) $(TOP_HOLD_CELLS) $(TOP_MARGINS) $(TOP_ECO_SETTINGS) CORE_TRIM=1 \
-	    CORE_TRIM_SIZES='BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
+	  $(REVB_ENV) PREVIOUS=$(REVB)/8_route.odb $(TOP_PLACE) $(TOP_HOLD_CELLS) $(TOP_MARGINS) $(TOP_ECO_SETTINGS) \
 	    FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco.tcl)
 
 revb-finish: revb-eco lane-finish

@@ -21,32 +21,62 @@ foreach term $lanes { $term disconnect }
 puts "cts: [llength $lanes] lane clock pins taken off the core's tree"
 
 # core tree: every register of the top, the west and east port registers included
-clock_tree_synthesis -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) {*}[tree_skew_bound $::env(CTS_MAX_SKEW)] \
-  -apply_ndr $::env(CTS_NDR)
-set core_roots {}
-foreach term [$port_net getITerms] { lappend core_roots $term }
-
-# lane tree from a buffer beside the clock pin
-set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+# The clock pin lies on the west edge, and a tree built from it reaches the east end of the spine through some
+# twenty buffers. The tree is built from the middle of the spine instead: the pin is moved there while the tree
+# is built and then put back, and a feeder of large buffers on wide wires joins it to the tree's root. The
+# feeder is common to every register of the block, so its corner scaling cancels.
+set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set port_box [lindex [$port_pin getBoxes] 0]
+set port_layer [$port_box getTechLayer]
+set port_shape [list [$port_box xMin] [$port_box yMin] [$port_box xMax] [$port_box yMax]]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set root_master [[ord::get_db] findMaster $::env(CTS_ROOT)]
-set buffer [odb::dbInst_create $block $root_master clkbuf_lanes]
-$buffer setLocation $port_x $port_y
-$buffer setPlacementStatus PLACED
-[$buffer findITerm A] connect $port_net
-set lane_net [odb::dbNet_create $block clk_lanes]
-$lane_net setSigType CLOCK
-[$buffer findITerm Y] connect $lane_net
-foreach term $lanes { $term connect $lane_net }
+set root_x [expr {[[$block getDieArea] xMax] / 2}]
+set root_y $port_y
+set shift [expr {$root_x - $port_x}]
+odb::dbBox_destroy $port_box
+odb::dbBox_create $port_pin $port_layer [expr {[lindex $port_shape 0] + $shift}] [lindex $port_shape 1] \
+  [expr {[lindex $port_shape 2] + $shift}] [lindex $port_shape 3]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) {*}[tree_skew_bound $::env(CTS_MAX_SKEW)] \
+  -apply_ndr $::env(CTS_NDR)
+odb::dbBox_destroy [lindex [$port_pin getBoxes] 0]
+odb::dbBox_create $port_pin $port_layer {*}$port_shape
+
+# feeder
+create_ndr -name clock_feeder -width *2 -spacing *2
+set step [expr {round($::env(CTS_FEEDER_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set core_roots [lmap term [$port_net getITerms] { set term }]
+set downstream $core_roots
+set feeders [expr {int(ceil(double($root_x - $port_x) / $step)) + 1}]
+for {set index [expr {$feeders - 1}]} {$index >= 0} {incr index -1} {
+  set x [expr {$port_x + $index * ($root_x - $port_x) / ($feeders - 1)}]
+  set cell [insert_cell $::env(CTS_FEEDER_CELL) clkbuf_feeder$index $downstream $x $root_y]
+  assign_ndr -ndr clock_feeder -net [[[$cell findITerm Y] getNet] getName]
+  set downstream [list [$cell findITerm A]]
+}
+assign_ndr -ndr clock_feeder -net [$port_net getName]
+set feeder_net [[lindex $core_roots 0] getNet]
+puts "cts: $feeders feeder buffers from the clock pin to the core tree's root"
+
+# lane tree: the feeder's end drives one buffer for each half of the die, at the middle of its four lane pins
+foreach term $lanes { $term connect $feeder_net }
+foreach side {west east} {
+  set pins {}
+  set x 0
+  set y 0
+  foreach term $lanes {
+    lassign [$term getAvgXY] found pin_x pin_y
+    if {($pin_x < $root_x) == ($side eq "west")} {
+      lappend pins $term
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+  }
+  set cell [insert_cell $::env(CTS_LANE_CELL) clkbuf_lanes_$side $pins [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  assign_ndr -ndr clock_feeder -net [[[$cell findITerm Y] getNet] getName]
+}
 global_connect
 detailed_placement
-# The lane tree's wires span half the die, and wire delay changes far less from the slow corner to the fast one
-# than a cell's. Buffers every few tens of microns make the lane pins' arrival scale with the corners as the
-# core's tree does, so that one root delay serves both corners.
-clock_tree_synthesis -clk_nets clk_lanes -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) \
-  {*}[tree_skew_bound $::env(CTS_TAP_SKEW)] -apply_ndr $::env(CTS_NDR) \
-  -distance_between_buffers $::env(CTS_LANE_BUFFER_DISTANCE)
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC) {set_case_analysis}
@@ -107,7 +137,7 @@ set core_tree_inputs $core_roots
 set gaps [group_gaps $core_pins $lane_pins]
 set count 0
 while {[lindex $gaps 0] < 0 && $count < 24} {
-  set delay [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay$count $core_roots $port_x $port_y]
+  set delay [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay$count $core_roots $root_x $root_y]
   set later [group_gaps $core_pins $lane_pins]
   if {[worst_gap $later] >= [worst_gap $gaps]} {
     # one cell too many: it is taken out again
