@@ -32,7 +32,8 @@ endef
 	lane-equiv lane-early top-synth top-synth-box top-floorplan top-scan top-pdn top-gplace top-place \
 	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist \
 	lane-cts lane-groute lane-route lane-eco lane-finish lane-views top-cts top-groute top-route top-eco top-finish \
-	signoff signoff-lane signoff-top ir-top docs workload-seeds bench-probes
+	signoff signoff-lane signoff-top ir-top docs workload-seeds bench-probes rc-extract rc-lengths rc-fit rc-fit-bad \
+	rc-clock
 
 all: lane top
 
@@ -225,6 +226,61 @@ signoff:
 	done; \
 	echo "signoff steps failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# wire values fitted to sign-off's extraction
+
+RC := build/rc
+RC_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RC_SPEF = build/signoff/$(1)/parasitics/SS.spef
+RC_TOP_BLOCK := BLOCK_VIEWS=$(LANE_VIEWS)/qse_lane_%CORNER%.lib
+
+# the top's global routes are compared with an extraction of their own routing, before the ECO
+rc-extract:
+	@mkdir -p $(RC)
+	LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef' DEF=$(TOP)/8_route.def SPEF=$(RC)/qse_top_8_route.spef \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/extract_rc.tcl > $(RC)/extract.log 2>&1
+
+rc-lengths:
+	@mkdir -p $(RC)/lengths
+	DESIGN=qse_lane RESULTS=$(RC)/work PREVIOUS=$(LANE)/7_groute.odb CORNERS=slow OUT=$(RC)/lengths/qse_lane \
+	  $(PNR_RUN) scripts/rc_lengths.tcl > $(RC)/lengths/qse_lane.log 2>&1
+	DESIGN=qse_top RESULTS=$(RC)/work PREVIOUS=$(TOP)/7_groute.odb CORNERS=slow OUT=$(RC)/lengths/qse_top \
+	  $(RC_TOP_BLOCK) $(PNR_RUN) scripts/rc_lengths.tcl > $(RC)/lengths/qse_top.log 2>&1
+
+RC_FIT = python3 scripts/fit_rc.py fit --lef $(RC_LEF) --platform $(PLATFORM_DIR)/setRC.tcl \
+  --level qse_lane $(LANE)/9_final.def $(call RC_SPEF,qse_lane) --level qse_top $(TOP)/9_final.def $(call RC_SPEF,qse_top)
+
+rc-fit: rc-extract rc-lengths
+	$(RC_FIT) --groute qse_lane $(RC)/lengths/qse_lane $(call RC_SPEF,qse_lane) \
+	  --groute qse_top $(RC)/lengths/qse_top $(RC)/qse_top_8_route.spef --out flow/wire_rc.tcl --report $(RC)/fit.txt
+
+# the generator must refuse a cut-short extraction
+rc-fit-bad:
+	@mkdir -p $(RC)
+	python3 tests/cases/spef_cut.py $(call RC_SPEF,qse_lane) $(RC)/qse_lane_cut.spef
+	@if python3 scripts/fit_rc.py fit --lef $(RC_LEF) --platform $(PLATFORM_DIR)/setRC.tcl \
+	    --level qse_lane $(LANE)/9_final.def $(RC)/qse_lane_cut.spef --out $(RC)/bad.tcl --report $(RC)/bad.txt \
+	    > $(RC)/bad.log 2>&1; then echo "fit_rc passed a cut-short extraction"; exit 1; fi
+	@grep -q 'the file is cut short' $(RC)/bad.log || { cat $(RC)/bad.log; echo "fit_rc failed for another reason"; exit 1; }
+	@echo "fit_rc refused: $$(cat $(RC)/bad.log)"
+
+# mean clock arrival by group, platform and fitted estimates against extraction, one session a corner
+rc-clock:
+	@mkdir -p $(RC)/clock $(RC)/estimates/qse_lane $(RC)/estimates/qse_top
+	@for run in "qse_lane routed $(LANE)/9_final.odb $(call RC_SPEF,qse_lane) M5" \
+	    "qse_lane groute $(LANE)/7_groute.odb $(call RC_SPEF,qse_lane) M5" \
+	    "qse_top routed $(TOP)/9_final.odb $(call RC_SPEF,qse_top) M6" \
+	    "qse_top groute $(TOP)/7_groute.odb $(RC)/qse_top_8_route.spef M6"; do \
+	  set -- $$run; \
+	  for corner in slow fast; do \
+	    views=; if [ $$1 = qse_top ]; then views='$(LANE_VIEWS)/qse_lane_%CORNER%.lib'; fi; \
+	    DESIGN=$$1 RESULTS=$(RC)/work PREVIOUS=$$3 CORNERS=$$corner STAGE=$$2 SPEF=$$4 WIRE_LAYER=$$5 \
+	      SDC_FUNC=constraints/$$1.func.sdc RC_FILE=flow/wire_rc.tcl OUT=$(RC)/clock/$$1_$$2_$$corner.txt \
+	      ESTIMATES=$(RC)/estimates/$$1 BLOCK_VIEWS="$$views" $(PNR_RUN) scripts/rc_clock.tcl \
+	      > $(RC)/clock/$$1_$$2_$$corner.log 2>&1 || { tail -5 $(RC)/clock/$$1_$$2_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@python3 scripts/fit_rc.py table $(RC)/clock/*.txt
 
 # checks
 
