@@ -34,6 +34,15 @@ if {$block_lib ne ""} {
 # the flow's list (DONT_USE), and the scan flops, which the layout puts in for DFFHQN after the floorplan
 set_dont_use [concat $::env(DONT_USE) SDF*]
 
+# area build where the flow asks for one (SYNTH_AREA), with the cells that it frees (SYNTH_ALLOW)
+if {[info exists ::env(SYNTH_ALLOW)]} {
+  unset_dont_use $::env(SYNTH_ALLOW)
+}
+set build {}
+if {[info exists ::env(SYNTH_AREA)] && $::env(SYNTH_AREA)} {
+  set build {-goal area -effort max}
+}
+
 set channel [open $file_list]
 set files [string trim [read $channel]]
 close $channel
@@ -51,7 +60,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize {*}$build -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
