@@ -49,7 +49,7 @@ $(LANE)/rtl.f: $(RTL)
 
 lane-synth: $(LANE)/rtl.f
 	$(call stage,$(LANE)/stamps/synth,$(RTL) $(LANE_SDC_FUNC) tools/synth.tcl,\
-	  DONT_USE='$(DONT_USE)' $(SYNTH_RUN) qse_lane $(LANE)/synth $(LANE_SDC_FUNC) $(LANE)/rtl.f)
+	  DONT_USE='$(DONT_USE)' $(LANE_SYNTH) $(SYNTH_RUN) qse_lane $(LANE)/synth $(LANE_SDC_FUNC) $(LANE)/rtl.f)
 
 lane-floorplan: lane-synth
 	$(call stage,$(LANE)/stamps/floorplan,$(LANE)/synth/synth.v $(LANE_SDC_FUNC) flow/load.tcl flow/lane_floorplan.tcl,\

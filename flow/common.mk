@@ -1,5 +1,5 @@
 # cells kept out of synthesis and repair: weak and half-size cells crowd the pins, flops without a scan
-# twin, latches, and clock gates other than those instantiated
+# twin, latches, and clock gates other than those instantiated (the lane's synthesis frees the half-size ones)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHLx* DLLx*
 
 # platform views for the routed stages and the GDS

@@ -1,3 +1,8 @@
+# synthesis: the lane maps for area, with the half-size cells that the flow otherwise bars, so that its
+# synthesized cells fit the outline frozen at 54% (the review findings R14 and R15 added 217 um2 of cells after
+# the freeze); its critical cones are few, and it routes clean with them (runs/r11)
+LANE_SYNTH := SYNTH_AREA=1 SYNTH_ALLOW='*xp*_ASAP7*'
+
 # constraints
 LANE_SDC_FUNC := constraints/qse_lane.func.sdc
 LANE_SDC_SHIFT := constraints/qse_lane.shift.sdc
