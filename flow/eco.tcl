@@ -48,7 +48,7 @@ if {[info exists ::env(CORE_TRIM)]} {
     }
     return [$block findInst clkbuf_0_clk]
   }
-  unset_dont_touch [get_cells -quiet clkbuf_core_delay*]
+  unset_dont_touch [get_cells -quiet {clkbuf_core_delay* clkbuf_0_clk}]
   set gaps [gaps_to_lanes $top_pins $lane_pins]
   set start $gaps
   set added 0
@@ -94,15 +94,15 @@ if {[info exists ::env(CORE_TRIM)]} {
     $cell swapMaster [[ord::get_db] findMaster $chosen]
     set gaps [gaps_to_lanes $top_pins $lane_pins]
   }
-  set_dont_touch [get_cells -quiet clkbuf_core_delay*]
+  set_dont_touch [get_cells -quiet {clkbuf_core_delay* clkbuf_0_clk}]
   puts [format "eco: top registers %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f before the core root trim" \
     {*}$gaps {*}$start]
 }
 
 # west port register trim
-# The core's tree reaches the west port registers, at the pins beside the clock port, some 10 ps before its mean.
+# The west port registers sit beside the clock pin, at the far end of the core tree from its root.
 # On the extracted wires, the same pad cell goes in front of every leaf buffer that clocks them, while that
-# brings their mean arrival nearer that of the lanes' registers (pin arrival plus LANE_INSERTION_PS) at the
+# brings their mean arrival nearer that of the lanes' registers (pin arrival plus the lanes' insertion) at the
 # worse of the two corners.
 if {[info exists ::env(WEST_TRIM)]} {
   set west_pins {}

@@ -5,9 +5,6 @@ read_constraints $::env(SDC_FUNC) {set_case_analysis}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(DONT_USE)
 
-# The tree's upper levels run on M5, which has a third of the resistance that the platform assumes for clock
-# wires, so the tree is planned with M5's values.
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # memory clock pins

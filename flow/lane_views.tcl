@@ -10,6 +10,20 @@ set_propagated_clock [all_clocks]
 
 file mkdir $results
 write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
+
+# mean clock insertion from the clk pin to the registers by the pin's slew, which the top balances its own
+# registers against
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers [$inst getName]/CLK }
+}
+set channel [open $results/${design}_$corner.insertion w]
+foreach slew {0 20 40 60 80} {
+  set_input_transition $slew [get_ports clk]
+  puts $channel [format "%d %.1f" $slew [mean_arrival $registers $corner]]
+}
+close $channel
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

@@ -44,7 +44,8 @@ if {[info exists ::env(PREVIOUS)]} {
   link_design $design
 }
 
-source $platform/setRC.tcl
+# wire values fitted to the sign-off extraction
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Reads an SDC with the commands in drop left out, and stops on any name that matches nothing.
 proc read_constraints {sdc {drop {}}} {
@@ -254,10 +255,42 @@ proc mean_arrival {pins corner} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# The pins' mean arrival less that of the lanes' registers (lane pins plus LANE_INSERTION_PS), slow and fast.
+# The rising slew at a pin at one corner, midway between early and late.
+proc pin_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scene $corner $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no slew at $pin: $text" }
+  expr {($early + $late) / 2}
+}
+
+# The lanes' mean clock insertion from a pin with the given slew at one corner, interpolated in the table that
+# the lane's views stage wrote (slew and insertion a line).
+proc lane_insertion {corner slew} {
+  set channel [open [string map [list %CORNER% $corner] $::env(LANE_INSERTION)]]
+  set table [split [string trim [read $channel]] \n]
+  close $channel
+  if {[llength $table] < 2} { error "lane insertion at $corner: the table has [llength $table] lines" }
+  foreach line $table {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
+      error "lane insertion at $corner: unreadable line '$line'"
+    }
+  }
+  set index 0
+  while {$index < [llength $table] - 2 && $slew > [lindex $table $index+1 0]} { incr index }
+  lassign [lindex $table $index] low_slew low
+  lassign [lindex $table $index+1] high_slew high
+  expr {$low + ($high - $low) * ($slew - $low_slew) / ($high_slew - $low_slew)}
+}
+
+# The lanes' registers' mean arrival at one corner: each lane pin's arrival plus the insertion at its slew.
+proc lane_registers {lane_pins corner} {
+  set times [lmap pin $lane_pins { expr {[clock_arrival $pin $corner] + [lane_insertion $corner [pin_slew $pin $corner]]} }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# The pins' mean arrival less that of the lanes' registers, slow and fast.
 proc gaps_to_lanes {pins lane_pins} {
   lmap corner {slow fast} {
-    set lanes [expr {[mean_arrival $lane_pins $corner] + [dict get $::env(LANE_INSERTION_PS) $corner]}]
+    set lanes [lane_registers $lane_pins $corner]
     expr {[mean_arrival $pins $corner] - $lanes}
   }
 }

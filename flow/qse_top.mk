@@ -8,12 +8,12 @@ TOP_PLACE := TOP_LAYER=M7 PLACE_DENSITY=0.60 SCAN_CHAINS='clk {0 1 2 3 4 5 6 7 8
 
 # clock tree: a feeder on wide M6 and M7 wires from the clock pin to the middle of the spine, where the tree of
 # the top's registers (port registers included) starts and two buffers drive the lanes' clock pins, one for each
-# half of the die. LANE_INSERTION_PS is the lanes' mean clock arrival at their registers less that at their
-# pins, by corner, as the flat timing run measures it (clocks report); the core's tree is delayed at its root
-# to meet the lanes' registers.
+# half of the die. LANE_INSERTION holds the lanes' mean clock arrival at their registers less that at their
+# pins, one file a corner, which the lane's views stage measures on its extracted wires; the core's tree is
+# delayed at its root to meet the lanes' registers.
 TOP_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
 TOP_HOLD_CELLS := HOLD_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
-TOP_BALANCE := LANE_INSERTION_PS='slow 193.1 fast 114.2' \
+TOP_BALANCE := LANE_INSERTION=build/qse_lane/views/qse_lane_%CORNER%.insertion \
   CTS_PAD_CELLS='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L' CTS_DELAY_CELL=BUFx6f_ASAP7_75t_L
 TOP_CTS := CLOCK_LAYERS=M6-M7 CTS_ROOT=BUFx24_ASAP7_75t_L CTS_NDR=none \
   CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L' \

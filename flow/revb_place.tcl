@@ -7,7 +7,6 @@ free_test_inputs
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 file mkdir $results/reports

@@ -4,7 +4,6 @@ read_constraints $::env(SDC_FUNC) {set_case_analysis}
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
-set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -84,8 +83,11 @@ set_propagated_clock [all_clocks]
 free_test_inputs
 file mkdir $results/reports
 
-# Clock arrivals from here on are read on global routes: the placement estimate misjudges the lane tree's long
-# wires on M6 and M7 by some 20 ps. Each edit is routed again incrementally before the next reading.
+# Clock arrivals from here on are read on global routes, with the clock nets' own fit of the wire values: the
+# placement estimate misjudges the long wires on M6 and M7 by some 20 ps. Each edit is routed again
+# incrementally before the next reading. Repair takes the signal nets' fit again.
+set ::clock_wire_rc 1
+source [file join [file dirname [info script]] wire_rc.tcl]
 global_route
 global_route -start_incremental
 proc routed_parasitics {} {
@@ -122,7 +124,7 @@ puts "cts: $pads buffers in front of the lane pins"
 report_clock_groups $results/reports/cts_trees_built.rpt [top_clock_groups]
 
 # The lanes' registers are reached at the lane pins' mean arrival plus the lane's own insertion delay from its
-# pin, which the flat timing run measures (LANE_INSERTION_PS, by corner). Delay cells go in ahead of the core
+# pin, which the lane's views stage measures (LANE_INSERTION, by corner). Delay cells go in ahead of the core
 # tree's root, where they are common to every path between the top's registers, while they bring the core's
 # mean arrival nearer that of the lanes' registers at the worse of the slow and fast corners.
 set core_pins {}
@@ -154,6 +156,8 @@ puts [format "cts: %d delay cells at the core root, core minus lane registers %.
 
 report_clock_groups $results/reports/cts_trees_delayed.rpt [top_clock_groups]
 global_route -end_incremental
+set ::clock_wire_rc 0
+source [file join [file dirname [info script]] wire_rc.tcl]
 global_connect
 detailed_placement
 estimate_parasitics -placement

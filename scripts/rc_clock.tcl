@@ -47,7 +47,8 @@ proc estimate {mode args} {
   measure $mode
 }
 
-# platform values, clock wires as the tree stage sets them
+# platform values, clock wires as the tree stage of release 1.0 set them
+source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(WIRE_LAYER)
 estimate platform_groute -global_routing
 estimate platform_place -placement
