@@ -32,7 +32,7 @@ endef
 	lane-equiv lane-early top-synth top-synth-box top-floorplan top-scan top-pdn top-gplace top-place \
 	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist \
 	lane-cts lane-groute lane-route lane-eco lane-finish lane-views top-cts top-groute top-route top-eco top-finish \
-	signoff signoff-lane signoff-top ir-top docs workload-seeds bench-probes rc-extract rc-lengths rc-fit rc-fit-bad \
+	signoff signoff-lane signoff-top ir-top port-margins docs workload-seeds bench-probes rc-extract rc-lengths rc-fit rc-fit-bad \
 	rc-clock
 
 all: lane top
@@ -214,6 +214,22 @@ signoff-top: top-finish
 # The two levels' static drops add up: each rail is held to the 3% that the lane's 1.2% and the top's 1.8% share.
 ir-top:
 	python3 scripts/ir_total.py build/signoff/qse_lane/report.json build/signoff/qse_top/report.json
+
+# the port paths' margins by interface and the top's hold cells, on sign-off's extraction, one session a corner;
+# PORTS_LAYOUT and PORTS_SIGNOFF name another build's top and its sign-off folder
+PORTS_LAYOUT ?= $(TOP)/9_final.odb
+PORTS_SIGNOFF ?= build/signoff/qse_top
+PORTS_VIEWS ?= $(LANE_VIEWS)
+port-margins:
+	@mkdir -p build/checks/ports
+	@for corner in slow fast; do \
+	  tag=$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/'); \
+	  $(TOP_ENV) BLOCK_LEFS=$(PORTS_VIEWS)/qse_lane.lef BLOCK_VIEWS=$(PORTS_VIEWS)/qse_lane_%CORNER%.lib \
+	    RESULTS=build/checks/ports PREVIOUS=$(PORTS_LAYOUT) CORNERS=$$corner SPEF=$(PORTS_SIGNOFF)/parasitics/$$tag.spef \
+	    OUT=build/checks/ports/$$corner.txt $(PNR_RUN) scripts/port_margins.tcl > build/checks/ports/$$corner.log 2>&1 \
+	    || { tail -5 build/checks/ports/$$corner.log; exit 1; }; \
+	  cat build/checks/ports/$$corner.txt; \
+	done
 
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb \
