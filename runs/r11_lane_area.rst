@@ -302,7 +302,7 @@ Taken into the flow
 The flow takes attempt 4: the lane's synthesis maps for area with the half-size cells (``LANE_SYNTH`` in
 ``flow/qse_lane.mk``), and the hand-written arithmetic stays as written, so that the sign-off command's
 register-by-register checks and the equivalence job keep proving the multipliers as before. With the wire values
-of the correlation run (runs/r11_rc_correlation) the rebuilt lane reads, in ``make check-final``::
+of the correlation run (runs/r12_rc_correlation) the rebuilt lane reads, in ``make check-final``::
 
    vt level: 23020 cells, SL 0.0%, L 10.7%, R 89.3%
    density: final cells and macros 62.9% of the core

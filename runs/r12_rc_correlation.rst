@@ -1,5 +1,5 @@
 ==========================================
-r11: wire estimates fitted to extraction
+r12: wire estimates fitted to extraction
 ==========================================
 
 The layout stages estimate parasitics with the platform's per-layer values, while sign-off extracts the routed
