@@ -54,7 +54,9 @@ if {[info exists ::env(CORE_TRIM)]} {
   set added 0
   while {[lindex $gaps 0] + [lindex $gaps 1] < 0 && $added < 6} {
     set head [chain_head]
-    set cell [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay_eco$added [list [$head findITerm A]] {*}[$head getLocation]]
+    set index 0
+    while {[$block findInst clkbuf_core_delay_eco$index] ne "NULL"} { incr index }
+    set cell [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay_eco$index [list [$head findITerm A]] {*}[$head getLocation]]
     set later [gaps_to_lanes $top_pins $lane_pins]
     if {[worst_gap $later] >= [worst_gap $gaps]} {
       remove_cell $cell
@@ -154,6 +156,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 if {[info exists ::env(HOLD_CELLS)]} { unset_dont_use $::env(HOLD_CELLS) }
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
+buffer_ports -inputs
 detailed_placement
 
 foreach inst [$block getInsts] {
