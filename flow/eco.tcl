@@ -28,15 +28,26 @@ set touched {}
 
 # core root trim
 # The core tree's root delay is trimmed on the extracted wires: delay cells are added in front of the chain, or
-# taken out of it, and then sized, while that brings the mean arrival of the top's registers nearer that of the
-# lanes' registers at the worse of the two corners. The tree stage reads arrivals on estimated wires, and the
-# second revision moves the lanes under a built tree.
+# taken out of it, and then sized with the tree's root, while that brings the worse of the east port and core
+# registers' mean arrivals nearer that of the lanes' registers at either corner. The tree stage reads arrivals on
+# estimated wires, and the second revision moves the lanes under a built tree. The west port registers, which
+# the tree reaches some 14 ps early, are left to the west trim below.
 if {[info exists ::env(CORE_TRIM)]} {
-  set top_pins {}
+  set top_groups {}
   set lane_pins {}
   foreach {group pins} [top_clock_groups] {
-    if {$group in {west east core}} { lappend top_pins {*}$pins }
+    if {$group in {east core}} { lappend top_groups $pins }
     if {$group eq "lane_pins"} { set lane_pins $pins }
+  }
+  # each group against the lanes' registers, at both corners
+  proc trim_gaps {groups lane_pins} {
+    set gaps {}
+    foreach pins $groups { lappend gaps {*}[gaps_to_lanes $pins $lane_pins] }
+    return $gaps
+  }
+  proc gap_middle {gaps} {
+    set sorted [lsort -real $gaps]
+    expr {([lindex $sorted 0] + [lindex $sorted end]) / 2}
   }
   # the first cell of the delay chain, or the core tree's root where the chain is empty
   proc chain_head {} {
@@ -49,15 +60,15 @@ if {[info exists ::env(CORE_TRIM)]} {
     return [$block findInst clkbuf_0_clk]
   }
   unset_dont_touch [get_cells -quiet {clkbuf_core_delay* clkbuf_0_clk}]
-  set gaps [gaps_to_lanes $top_pins $lane_pins]
+  set gaps [trim_gaps $top_groups $lane_pins]
   set start $gaps
   set added 0
-  while {[lindex $gaps 0] + [lindex $gaps 1] < 0 && $added < 6} {
+  while {[gap_middle $gaps] < 0 && $added < 6} {
     set head [chain_head]
     set index 0
     while {[$block findInst clkbuf_core_delay_eco$index] ne "NULL"} { incr index }
     set cell [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay_eco$index [list [$head findITerm A]] {*}[$head getLocation]]
-    set later [gaps_to_lanes $top_pins $lane_pins]
+    set later [trim_gaps $top_groups $lane_pins]
     if {[worst_gap $later] >= [worst_gap $gaps]} {
       remove_cell $cell
       break
@@ -73,7 +84,7 @@ if {[info exists ::env(CORE_TRIM)]} {
     set location [$head getLocation]
     set downstream [lmap term [[[$head findITerm Y] getNet] getITerms] { expr {[$term getInst] eq $head ? [continue] : $term} }]
     set net [remove_cell $head]
-    set later [gaps_to_lanes $top_pins $lane_pins]
+    set later [trim_gaps $top_groups $lane_pins]
     if {[worst_gap $later] < [worst_gap $gaps]} {
       dict set touched [$net getName] $net
       set gaps $later
@@ -83,28 +94,33 @@ if {[info exists ::env(CORE_TRIM)]} {
     break
   }
 
-  # then each delay cell takes the buffer size that brings the gaps nearest, a few ps a step
-  foreach cell [$block getInsts] {
-    if {![string match clkbuf_core_delay* [$cell getName]]} continue
-    set chosen [[$cell getMaster] getName]
-    set best [worst_gap $gaps]
-    foreach master $::env(CORE_TRIM_SIZES) {
-      $cell swapMaster [[ord::get_db] findMaster $master]
-      set later [gaps_to_lanes $top_pins $lane_pins]
-      if {[worst_gap $later] < $best} { set best [worst_gap $later]; set chosen $master }
+  # then each delay cell and the tree's root take the buffer size that brings the gaps nearest, a few ps a step,
+  # in two rounds
+  for {set round 0} {$round < 2} {incr round} {
+    foreach cell [$block getInsts] {
+      if {![string match clkbuf_core_delay* [$cell getName]] && [$cell getName] ne "clkbuf_0_clk"} continue
+      set chosen [[$cell getMaster] getName]
+      set best [worst_gap $gaps]
+      foreach master $::env(CORE_TRIM_SIZES) {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        set later [trim_gaps $top_groups $lane_pins]
+        if {[worst_gap $later] < $best} { set best [worst_gap $later]; set chosen $master }
+      }
+      $cell swapMaster [[ord::get_db] findMaster $chosen]
+      set gaps [trim_gaps $top_groups $lane_pins]
     }
-    $cell swapMaster [[ord::get_db] findMaster $chosen]
-    set gaps [gaps_to_lanes $top_pins $lane_pins]
   }
   set_dont_touch [get_cells -quiet {clkbuf_core_delay* clkbuf_0_clk}]
-  puts [format "eco: top registers %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f before the core root trim" \
-    {*}$gaps {*}$start]
+  puts [format "eco: east and core registers %+.1f and %+.1f ps slow and %+.1f and %+.1f ps fast from the lanes' registers" \
+    {*}[lmap index {0 2 1 3} { lindex $gaps $index }]]
+  puts [format "eco: before the core root trim %+.1f and %+.1f ps slow and %+.1f and %+.1f ps fast" \
+    {*}[lmap index {0 2 1 3} { lindex $start $index }]]
 }
 
 # west port register trim
 # The west port registers sit beside the clock pin, at the far end of the core tree from its root.
-# On the extracted wires, the same pad cell goes in front of every leaf buffer that clocks them, while that
-# brings their mean arrival nearer that of the lanes' registers (pin arrival plus the lanes' insertion) at the
+# On the extracted wires, a pad cell goes in front of the earliest of the leaf buffers that clock them, as many
+# as bring their mean arrival nearest that of the lanes' registers (pin arrival plus the lanes' insertion) at the
 # worse of the two corners.
 if {[info exists ::env(WEST_TRIM)]} {
   set west_pins {}
@@ -123,19 +139,27 @@ if {[info exists ::env(WEST_TRIM)]} {
   foreach term $leaves { unset_dont_touch [get_cells [[$term getInst] getName]] }
   set gaps [gaps_to_lanes $west_pins $lane_pins]
   set start $gaps
+
+  # the earliest leaves first, so that a pad in front of some of them moves the mean by less than a cell
+  set leaves [lsort -real -index 1 [lmap term $leaves { list $term [clock_arrival [[$term getInst] getName]/A slow] }]]
+  set leaves [lmap item $leaves { lindex $item 0 }]
   set pads 0
   for {set step 0} {$step < 3} {incr step} {
     set choice ""
     set best [worst_gap $gaps]
     foreach master $::env(CTS_PAD_CELLS) {
-      set cells [lmap term $leaves { insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2] }]
-      set later [gaps_to_lanes $west_pins $lane_pins]
+      set cells {}
+      foreach term $leaves {
+        lappend cells [insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]]
+        set later [gaps_to_lanes $west_pins $lane_pins]
+        if {[worst_gap $later] < $best} { set best [worst_gap $later]; set choice [list $master [llength $cells]] }
+      }
       foreach cell $cells { remove_cell $cell }
-      if {[worst_gap $later] < $best} { set best [worst_gap $later]; set choice $master }
     }
     if {$choice eq ""} break
-    foreach term $leaves {
-      insert_cell $choice clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]
+    lassign $choice master count
+    foreach term [lrange $leaves 0 $count-1] {
+      insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]
       incr pads
     }
     set gaps [gaps_to_lanes $west_pins $lane_pins]

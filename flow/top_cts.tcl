@@ -127,6 +127,10 @@ report_clock_groups $results/reports/cts_trees_built.rpt [top_clock_groups]
 # pin, which the lane's views stage measures (LANE_INSERTION, by corner). Delay cells go in ahead of the core
 # tree's root, where they are common to every path between the top's registers, while they bring the core's
 # mean arrival nearer that of the lanes' registers at the worse of the slow and fast corners.
+# The lanes' branches carry some 30 ps of wire delay, which hardly changes from the slow corner to the fast one,
+# so the delay cells stand CTS_DELAY_OFFSET west of the root, on wide wires out and back, to give the core's
+# path a like share of wire.
+set delay_x [expr {$root_x - round($::env(CTS_DELAY_OFFSET) * [$block getDbUnitsPerMicron])}]
 set core_pins {}
 foreach {group pins} [top_clock_groups] {
   if {$group in {west east core}} { lappend core_pins {*}$pins }
@@ -139,7 +143,8 @@ set core_tree_inputs $core_roots
 set gaps [group_gaps $core_pins $lane_pins]
 set count 0
 while {[lindex $gaps 0] < 0 && $count < 24} {
-  set delay [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay$count $core_roots $root_x $root_y]
+  set delay [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay$count $core_roots $delay_x $root_y]
+  assign_ndr -ndr clock_feeder -net [[[$delay findITerm Y] getNet] getName]
   set later [group_gaps $core_pins $lane_pins]
   if {[worst_gap $later] >= [worst_gap $gaps]} {
     # one cell too many: it is taken out again
