@@ -308,10 +308,27 @@ of the correlation run (runs/r12_rc_correlation) the rebuilt lane reads, in ``ma
    density: final cells and macros 62.9% of the core
    utilization: synthesized cells 2856.5 um2 and macros 2907.9 um2 are 54.3% of the core
 
-Synthesis gives 18,229 cells (17,350 at 1.0) and the routed lane holds 23,020 placed cells (21,118 at 1.0). The
+The release 1.1 run (runs/r14_release) signs the lane off with these figures: setup +57.1 ps at SS (+53.7 at
+1.0), hold +8.6 ps at FF (+8.0), mutants 29 of 30 and 18 of 20, and ``make check-final`` passes. Synthesis gives
+18,229 cells (17,350 at 1.0) and the routed lane holds 23,020 placed cells (21,118 at 1.0). The
 placed density falls from 63.8% to 62.9%, while the count of cells rises by 1,902, most of them hold buffers in
 front of the faster half-size cells. The block's placed count is 210,276, against the planned 188,000 (195,823 at
 1.0); the lane count stays at eight, which the requote span target and the architecture's partitioning name.
+
+Placed additions of the release 1.1 lane, by ``scripts/lane_area.py --placed`` on its ``9_final.def``::
+
+   synthesized cells 18,229, 2,856.8 um2
+   scan swap              +6,071 cells     +444.2 um2
+   resized by repair      +2,064 cells      +17.2 um2
+   removed by repair        -100 cells       -9.2 um2
+   ties                      +37 cells       +1.6 um2
+   clock tree               +422 cells      +83.4 um2
+   hold cells             +2,946 cells     +244.8 um2
+   repair buffers         +1,118 cells      +97.6 um2
+   repair remapping         +368 cells      +34.3 um2
+   final cells 23,020, 3,770.8 um2
+
+The placed cells cover 103 um2 less than at 1.0 (3,874.2 um2); hold cells take 825 cells and 66 um2 more.
 
 Open
 ====

@@ -385,18 +385,63 @@ platform's, +18 ps with the signal fit, at the slow corner). They gave the same 
 Use
 ===
 
-``flow/wire_rc.tcl`` is meant to take the place of the platform's values where ``flow/load.tcl`` sources them.
-The tree stages (``flow/top_cts.tcl``, ``flow/lane_cts.tcl``) set ``clock_wire_rc`` before they source it. The
-other stages keep the signal fit, which leaves their repairs on global routes some 10% heavy on the top's signal
-wires rather than 18%. ``make rc-fit`` rewrites the file from a new layout and its sign-off SPEF.
+``flow/load.tcl`` sources ``flow/wire_rc.tcl`` in place of the platform's values. The top's tree stage sets
+``clock_wire_rc`` while it balances the trees on global routes and takes the signal fit again for repair; the
+fixed ``set_wire_rc -clock -layer`` lines of the tree stages and of revision B's placement are gone. ``make
+rc-fit`` rewrites the file from a new layout and its sign-off SPEF.
+
+On the release 1.1 layouts
+==========================
+
+``make rc-extract rc-clock`` on the release 1.1 build (commit 64c9fc4, its own sign-off SPEFs) compares the
+estimates of the top's global-route stage with the extraction of its routing. The tree stage balances the
+groups against each other, so the table gives each group's mean less that of the lane pins, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, corner
+     - Extraction
+     - Platform values
+     - Fitted clock values
+   * - core, SS
+     - 219.7
+     - +14.5
+     - +0.5
+   * - east, SS
+     - 223.7
+     - +17.7
+     - +1.3
+   * - west, SS
+     - 213.2
+     - +17.5
+     - -1.0
+   * - core, FF
+     - 125.6
+     - +7.4
+     - +1.0
+   * - east, FF
+     - 129.4
+     - +9.8
+     - +0.8
+   * - west, FF
+     - 128.8
+     - +9.3
+     - +0.1
+
+Every group lies within 1.3 ps of extraction with the fitted clock values. Their absolute arrivals read some
+30 ps early at both corners, alike for every group and the lane pins (lane pins 217.9 ps extracted at SS,
+187.0 estimated); that offset was not traced, and it cancels in the balance. The lane's registers read 1.7 ps
+late at SS and 1.1 ps at FF. In the tree stage of that run the core's registers stood 8.8 ps (SS) and 1.9 ps (FF)
+after the lanes' registers, and the ECO read 10.0 and 1.4 ps on extracted wires before its trim, so the trim
+mends about a ps of estimate error beside the step of one root delay cell.
 
 Unchecked
 =========
 
-No layout was rebuilt with the fitted values, so their effect on the tree stage's pad cells, its root delay and
-the ECO's trims is foreseen from these tables, not seen. Revision B was neither fitted nor checked, and its
-placement stage sets its own clock value. The values come from one layout of each level. A single signal net is
-fitted to 14% (median), and the pooled values are 5.4% light on the lane's signal nets. The scale of the clock
-block is one figure for both levels, whose clock wires lengthen by 7.1% and 4.3% on global routes. Only the worst
-slack was compared, not the spread of paths. The lane's global-route stage and routed stage give the same
-figures, because the lane has no ECO and keeps its guides.
+The values come from the release 1.0 layouts and were not fitted again on 1.1, whose feeder and lane branches run
+on double-width wires. A single signal net is fitted to 14% (median), and the pooled values are 5.4% light on the
+lane's signal nets. The scale of the clock block is one figure for both levels, whose clock wires lengthen by
+7.1% and 4.3% on global routes. Only the worst slack was compared, not the spread of paths. The lane's
+global-route stage and routed stage give the same figures, because the lane has no ECO and keeps its guides.
+Revision B was not compared.

@@ -169,3 +169,43 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - cells: lane 3,874, top 3,931
+   * - ``r11_lane_area.rst``
+     - 9166834 against 6973605; 5a78fdb
+     - lane
+     - synthesis by unit, then routing
+     - +53.4 (tree stage)
+     - 0
+     - +10.0 (tree stage)
+     - 26 edges
+     - 0
+     - synthesized 2,856.5 (54.3% of the core)
+   * - ``r12_rc_correlation.rst``
+     - 9166834 layouts; 64c9fc4
+     - lane, top
+     - wire values fitted to extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r13_clock_insertion.rst``
+     - 322cbf6 against 64c9fc4
+     - top, flat
+     - clock trees, ECO, flat timing
+     - west inputs +37.5 (was +8.6)
+     - 0
+     - west inputs +7.2 (was +8.6)
+     - 0
+     - 0
+     - block mean 412 ps at SS (was 574)
+   * - ``r14_release.rst``
+     - 64c9fc4, clean checkout
+     - lane, top, revision B
+     - release sign-off (PASS at all three)
+     - lane +57.1, top +36.0, B +13.2
+     - 0
+     - lane +8.6, top +8.2, B +12.1
+     - 0
+     - 0
+     - cells: lane 3,771

@@ -16,54 +16,73 @@ layouts (the finish stages write them as `9_final.png`). They show logic cells a
 cells, the macros with their names, the keep-outs where rows were cut, placement regions and the pins by group,
 with the signal and clock wires of M2 to M7 dimmed beneath.
 
+## Releases
+
+| Release | Commit | Record | Lane | Top, revision A | Revision B |
+|---|---|---|---|---|---|
+| 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps |
+| 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps |
+
+Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
+sign-off command. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
+and revision B's east port registers 12.0 ps from the block's mean); its commit still builds as it did.
+
 ## Status
 
-`make signoff` on a clean checkout of commit 322cbf6 (release 1.0, `runs/r10_release.rst`) gives SIGNOFF PASS
-for `qse_lane`, `qse_top` (revision A) and `qse_top_revb` (revision B). Two of the project's own checks fail and
-stand in `signoff/pending`:
+Release 1.1 signs off all three designs, and every own check passes: the scan shift through all 17 chains of the
+top and both of the lane, the four-state reset simulation, flat timing of both revisions in every mode and
+corner, the floorplan targets, revision B's pins, and the two levels' IR drops added. The pending list is empty.
+What changed from 1.0:
 
-| Open item | Figure | Cause |
-|---|---|---|
-| `check_final_lane_utilization` | 56.1% of the lane's core, band 53 to 55% | the outline froze at 54% and the locked die-area goal holds it; the RTL changes for the review findings R14 and R15 added 4% of cells afterwards |
-| `flat_timing_revb` | east port registers +12.0 ps from the block's mean at SS, limit 10 ps | revision B's squeezed spine moves the north lanes' pins earlier; the ECO's core root trim cannot move the top's registers further without the fast corner passing 10 ps |
+- The lane's synthesis maps for area with half-size cells, and its cells come to 54.3% of the frozen core
+  (runs/r11_lane_area.rst, with the breakdown by unit).
+- The wire estimates use per-layer values fitted to the sign-off extraction (runs/r12_rc_correlation.rst).
+- The top's clock runs through a feeder to the middle of the spine, and the block's mean insertion fell from
+  574 to 412 ps at SS and from 349 to 267 ps at FF (runs/r13_clock_insertion.rst).
 
-Everything else passes: flat timing of revision A in every mode and corner, the scan shift through all 17 chains
-of the top and both of the lane, the four-state reset simulation, revision B's pin and floorplan checks, and the
-two levels' IR drops added. Later commits change no RTL or constraint: the mutant test of the preempt run, CI's equivalence job, make targets,
-records, and a refactor of the clock balancing scripts that rebuilds the same layouts but for the delay nets'
-names; `runs/r10_release.rst` lists them. Every slack rests on the
-typical-only SRAM Liberty and is an estimate.
+Open, with the figures of the release run:
+
+- The lane's own tree is as deep as before (206 ps from its pin at SS); the builder gave the same depth over every
+  setting tried, and the clock gates set it.
+- The west inputs keep two or three hold cells each, and their hold slack at FF is +7.2 ps; the top holds 5,835
+  hold cells, 3,540 of them in front of scan inputs.
+- The block has 210,557 placed cells against the planned 188,000, since the area-mapped lane takes more hold
+  buffers; the lane count stays at eight.
+- Every slack rests on the typical-only SRAM Liberty and is an estimate.
+
+Later commits than 64c9fc4 change only records, documents and generated summaries.
 
 ## Targets and results
 
-Figures are from the release run r10 unless the source names another run.
+Figures are from the release run r14 unless the source names another run; the workload figures are release
+1.0's (r10), the RTL and bench being unchanged.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +53.7 ps, top +9.5 ps, revision B +11.1 ps | sign-off, r10 |
-| hold at FF with 8 ps uncertainty | met | lane +8.0 ps, top +8.7 ps, revision B +4.8 ps | sign-off, r10 |
-| flat timing across the hierarchy, every mode and corner | met | revision A: registers +43.1 ps setup SS, +9.2 ps hold FF; ports +9.9 ps setup SS, +15.5 ps hold FF | `make check-flat`, r08, r10 |
-| one balanced clock, group means within 10 ps of the block's mean | met | revision A within +6.8 / -7.8 ps; revision B +12.0 ps (east port registers, SS, open) | `make check-flat`, r08, r10 |
-| clock reference (mean insertion at `clk`) | stated | 577 ps SS, 348 ps FF | r08, doc/integration.rst |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +57.1 ps, top +36.0 ps, revision B +13.2 ps | sign-off, r14 |
+| hold at FF with 8 ps uncertainty | met | lane +8.6 ps, top +8.2 ps, revision B +12.1 ps | sign-off, r14 |
+| flat timing across the hierarchy, every mode and corner | met | revision A: registers +54.3 ps setup SS, +8.5 ps hold FF; ports +29.3 ps setup SS, +10.5 ps hold FF; revision B ports +13.3 / +11.9 ps | `make check-flat`, r14 |
+| one balanced clock, group means within 10 ps of the block's mean | met | revision A within 4.6 ps at SS and 2.7 ps at FF; revision B within 6.6 and 6.2 ps | `make check-flat`, r14 |
+| clock reference (mean insertion at `clk`) | stated | A 412 ps SS, 267 ps FF; B 417 / 270 ps | r13, r14, doc/integration.rst |
 | ring clock | 250 MHz | met | sign-off |
 | modes | func, shift at 100 MHz | both timed | sign-off |
-| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk | `make check-scan`, r10 |
+| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk | `make check-scan`, r14 |
 | SLVT share of cells | at most 35% | 0% | `make check-final` |
-| lane utilization | 54% at RTL freeze | 54.0% at the freeze, 56.1% of the frozen core now (open) | r05, `make check-final` |
+| lane utilization | 54% at RTL freeze | 54.0% at the freeze, 54.3% of the frozen core at 1.1 | r05, r11, `make check-final` |
 | lane outline | 10,740 to 10,765 um2 | 119.232 x 90.18 um, 10,752 um2 | lane sign-off goal |
 | top outline | about 2.2:1, both revisions | A 526.608 x 244.08 um, 2.16:1; B 526.608 x 234.08 um, 2.25:1 | `make check-final`, `make check-final-revb` |
 | channels and end strips | at most 10 um | 9.936 um in both revisions | `make check-final` |
 | pins of revision B | west, east and south kept, ring 10 um lower | 307 pins compared, 0 faults | `make check-pins` |
 | layers | lanes M1-M5, top M1-M7 | as required | sign-off routing |
-| static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.532%, VSS 0.670% + 0.697% | sign-off, `make ir-top` |
+| static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.533%, VSS 0.670% + 0.698% | sign-off, `make ir-top` |
 | class accumulate with forwarding | one cycle | one cycle, 48-bit saturating | bench `r1_busy` |
 | fill to first requote (compare stage) | at most 28 cycles | 26 on five seeds (monitor port) | workload, `make workload-seeds` |
 | 256-strike requote span at 8 lanes | 32.4 cycles | 32 on five seeds | workload, `make workload-seeds` |
 | first moved quote at the east pin | bound under load (specification) | 102 to 267 cycles over the workload's seeds, every quote within its bound | workload |
-| size | about 188,000 placed cells, 40 SRAMs | 195,823 placed cells (8 x 21,118 + 26,879), 40 SRAMs, `LANES` = 8 | sign-off |
+| size | about 188,000 placed cells, 40 SRAMs | 210,557 placed cells (8 x 23,020 + 26,397), 40 SRAMs, `LANES` = 8 | sign-off |
 | DRC and LVS | clean | no marker beyond a stock block's, LVS clean at all three | sign-off |
 | coverage | 90% lines and branches | top 99.8% / 98.0%, lane 99.5% / 97.6% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (CI run of c1591df), lane 29 of 30 and 18 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off |
 
 Hand-off: `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels
 and revisions into `build/views` and `build/views_revb`, and `doc/pins_timing_reva.rst` and
@@ -80,7 +99,9 @@ bad input that must be refused, and reads every document with plain docutils.
 `make signoff` rebuilds both levels and both revisions from a clean checkout to GDS, runs the sign-off command on
 the lane, the top and revision B, and runs the project's own checks (`make checks`: scan shift through every chain, a four-state reset
 simulation, flat timing, and the targets that the command does not measure). `make checks-bad` shows each own
-check failing on its bad input.
+check failing on its bad input. `make port-margins` reports the port paths' margins and the top's hold cells on
+sign-off's extraction, and `make rc-fit`, `rc-clock` and `rc-fit-bad` redo the wire values' fit, its comparison
+with extraction and its bad input (runs/r12_rc_correlation.rst).
 
 The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and the equivalence check run on the tools described in `tools/README.rst`.
