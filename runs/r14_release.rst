@@ -108,5 +108,6 @@ being unchanged; ``make workload-seeds`` was not run again.
 CI
 ==
 
-``make ci`` on a clean clone of commit 1e6a1ac, whose CI steps are those of the release (the later commits change
-the top's tree stage, its ECO and revision B's placement, which CI does not run): 10 passed, 0 failed.
+``make ci`` (``.ci/run`` with an empty environment) on a clean clone of commit cd93180, which differs from the
+release commit only in records, documents, generated summaries and the tools' notes: 10 passed, 0 failed, in
+10 minutes.
