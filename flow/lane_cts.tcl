@@ -111,11 +111,8 @@ check_design_rules
 
 file mkdir $results/reports
 estimate_parasitics -placement
-set registers {}
+set registers [register_clock_pins]
 set memories {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers [$inst getName]/CLK }
-}
 foreach {name net} $memory_buffers {
   foreach term [$net getITerms] {
     if {[[$term getInst] getName] eq $name} { lappend memories $name/[[$term getMTerm] getName] }

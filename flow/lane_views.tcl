@@ -13,10 +13,7 @@ write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $d
 
 # mean clock insertion from the clk pin to the registers by the pin's slew, which the top balances its own
 # registers against
-set registers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers [$inst getName]/CLK }
-}
+set registers [register_clock_pins]
 set channel [open $results/${design}_$corner.insertion w]
 foreach slew {0 20 40 60 80} {
   set_input_transition $slew [get_ports clk]

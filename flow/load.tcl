@@ -249,6 +249,15 @@ proc remove_cell {cell} {
   return $net
 }
 
+# The clock pins of the level's registers.
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend pins [$inst getName]/CLK }
+  }
+  return $pins
+}
+
 # Mean clock arrival over the pins at one corner.
 proc mean_arrival {pins corner} {
   set times [lmap pin $pins { clock_arrival $pin $corner }]
@@ -263,17 +272,21 @@ proc pin_slew {pin corner} {
 }
 
 # The lanes' mean clock insertion from a pin with the given slew at one corner, interpolated in the table that
-# the lane's views stage wrote (slew and insertion a line).
+# the lane's views stage wrote (slew and insertion a line), which is read once a corner.
 proc lane_insertion {corner slew} {
-  set channel [open [string map [list %CORNER% $corner] $::env(LANE_INSERTION)]]
-  set table [split [string trim [read $channel]] \n]
-  close $channel
-  if {[llength $table] < 2} { error "lane insertion at $corner: the table has [llength $table] lines" }
-  foreach line $table {
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
-      error "lane insertion at $corner: unreadable line '$line'"
+  if {![info exists ::lane_insertion_tables($corner)]} {
+    set channel [open [string map [list %CORNER% $corner] $::env(LANE_INSERTION)]]
+    set table [split [string trim [read $channel]] \n]
+    close $channel
+    if {[llength $table] < 2} { error "lane insertion at $corner: the table has [llength $table] lines" }
+    foreach line $table {
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
+        error "lane insertion at $corner: unreadable line '$line'"
+      }
     }
+    set ::lane_insertion_tables($corner) $table
   }
+  set table $::lane_insertion_tables($corner)
   set index 0
   while {$index < [llength $table] - 2 && $slew > [lindex $table $index+1 0]} { incr index }
   lassign [lindex $table $index] low_slew low

@@ -10,11 +10,7 @@ set stage $::env(STAGE)
 if {$design eq "qse_top"} {
   set groups [top_clock_groups]
 } else {
-  set registers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers [$inst getName]/CLK }
-  }
-  set groups [list registers $registers]
+  set groups [list registers [register_clock_pins]]
 }
 
 set channel [open $::env(OUT) w]

@@ -50,7 +50,9 @@ Open, with the figures of the release run:
   buffers; the lane count stays at eight.
 - Every slack rests on the typical-only SRAM Liberty and is an estimate.
 
-Later commits than 64c9fc4 change only records, documents and generated summaries.
+Later commits than 64c9fc4 change records, documents and generated summaries, and one refactor of the layout
+scripts (a shared register list, the lanes' insertion table read once a corner) that rebuilds the lane, the top
+and revision B to the same final DEFs and lane views, byte for byte, as the release run.
 
 ## Targets and results
 
