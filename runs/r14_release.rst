@@ -105,9 +105,11 @@ Every slack rests on the typical-only SRAM Liberty and is an estimate. The workl
 fill to quote 26, first east quote 116 cycles on the sign-off seed) are those of release 1.0, the RTL and bench
 being unchanged; ``make workload-seeds`` was not run again.
 
-CI
-==
+CI and later commits
+====================
 
-``make ci`` (``.ci/run`` with an empty environment) on a clean clone of commit cd93180, which differs from the
-release commit only in records, documents, generated summaries and the tools' notes: 10 passed, 0 failed, in
-10 minutes.
+``make ci`` (``.ci/run`` with an empty environment) on a clean clone of commit 79e46ce: 10 passed, 0 failed, in
+10 minutes. Between the release commit and 79e46ce lie records, documents, generated summaries, the tools' notes
+and one refactor of the layout scripts (commit 79e46ce: a shared procedure for the registers' clock pins, and the
+lanes' insertion table read once a corner). Rebuilt after it, the lane's final DEF, views, insertion tables and
+tree report, the top's and revision B's final DEFs equal this run's files byte for byte.
