@@ -33,7 +33,7 @@ endef
 	top-early check check-top check-bad picture ci ci-lane-signoff ci-top-signoff versions clean lane-netlist \
 	lane-cts lane-groute lane-route lane-eco lane-finish lane-views top-cts top-groute top-route top-eco top-finish \
 	signoff signoff-lane signoff-top ir-top port-margins docs workload-seeds bench-probes rc-extract rc-lengths rc-fit rc-fit-bad \
-	rc-clock
+	rc-clock rc-path hold-census
 
 all: lane top
 
@@ -91,7 +91,7 @@ lane-early: lane-place
 
 # clock tree, routing and finishing on the placed lane
 lane-cts: lane-place
-	$(call stage,$(LANE)/stamps/cts,$(LANE)/5_place.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/lane_cts.tcl tools/pnr_hooks.tcl,\
+	$(call stage,$(LANE)/stamps/cts,$(LANE)/5_place.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/lane_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/5_place.odb $(LANE_PLACE) $(LANE_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/lane_cts.tcl)
 
 lane-groute: lane-cts
@@ -174,7 +174,8 @@ top-place: top-gplace
 
 # clock tree, routing and finishing on the placed top
 top-cts: top-place
-	$(call stage,$(TOP)/stamps/cts,$(TOP)/5_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/top_cts.tcl tools/pnr_hooks.tcl,\
+	$(call stage,$(TOP)/stamps/cts,$(TOP)/5_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/top_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl \
+	  $(LANE)/reports/scan_chains.rpt,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb $(TOP_PLACE) $(TOP_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/top_cts.tcl)
 
 top-groute: top-cts
@@ -230,6 +231,25 @@ port-margins:
 	    || { tail -5 build/checks/ports/$$corner.log; exit 1; }; \
 	  cat build/checks/ports/$$corner.txt; \
 	done
+
+# hold cells by place, the scan chains' neighbour pairs and the clock gates' share, each level on sign-off's fast
+# extraction, and the sign-off run's power by part; CENSUS_BUILD and CENSUS_SIGNOFF name another build
+CENSUS_BUILD ?= build
+CENSUS_SIGNOFF ?= $(CENSUS_BUILD)/signoff
+CENSUS := build/checks/census
+hold-census:
+	@mkdir -p $(CENSUS)
+	@DESIGN=qse_lane SDC_FUNC=$(LANE_SDC_FUNC) RESULTS=$(CENSUS)/qse_lane PREVIOUS=$(CENSUS_BUILD)/qse_lane/9_final.odb \
+	  CORNERS=fast SPEF=$(CENSUS_SIGNOFF)/qse_lane/parasitics/FF.spef OUT=$(CENSUS)/qse_lane.txt $(LANE_MARGINS) \
+	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/qse_lane.log 2>&1 || { tail -5 $(CENSUS)/qse_lane.log; exit 1; }
+	@cat $(CENSUS)/qse_lane.txt
+	@$(TOP_ENV) BLOCK_VIEWS=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.lib RESULTS=$(CENSUS)/qse_top \
+	  LANE_CHAINS=$(CENSUS_BUILD)/qse_lane/reports/scan_chains.rpt \
+	  LANE_INSERTION=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.insertion PREVIOUS=$(CENSUS_BUILD)/qse_top/9_final.odb \
+	  CORNERS=fast SPEF=$(CENSUS_SIGNOFF)/qse_top/parasitics/FF.spef OUT=$(CENSUS)/qse_top.txt $(TOP_MARGINS) \
+	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/qse_top.log 2>&1 || { tail -5 $(CENSUS)/qse_top.log; exit 1; }
+	@cat $(CENSUS)/qse_top.txt
+	@python3 scripts/power_split.py $(CENSUS_SIGNOFF)/qse_lane $(CENSUS_SIGNOFF)/qse_top
 
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb \
@@ -298,6 +318,27 @@ rc-clock:
 	  done; \
 	done
 	@python3 scripts/fit_rc.py table $(RC)/clock/*.txt
+
+# the common clock path's arrivals arc by arc, and each net's share of the estimate's error, on the top's global
+# routes against the extraction of its routing and on the routed top against sign-off's
+RC_PATH_NETS := clk clkbuf_feeder*_net clkbuf_lanes_*_net clkbuf_core_delay*_net clknet_0_clk
+rc-path: rc-extract
+	@mkdir -p $(RC)/path/nets $(RC)/path/estimates
+	@rm -f $(RC)/path/*.txt $(RC)/path/*.steps
+	python3 scripts/spef_nets.py $(RC)/qse_top_8_route.spef $(RC)/path/nets/groute $(RC_PATH_NETS)
+	python3 scripts/spef_nets.py $(call RC_SPEF,qse_top) $(RC)/path/nets/routed $(RC_PATH_NETS)
+	@for run in "groute $(TOP)/7_groute.odb $(RC)/qse_top_8_route.spef" "routed $(TOP)/9_final.odb build/signoff/qse_top/parasitics/%TAG%.spef"; do \
+	  set -- $$run; \
+	  for corner in slow fast; do \
+	    tag=$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/'); \
+	    $(TOP_ENV) $(RC_TOP_BLOCK) RESULTS=$(RC)/path/work PREVIOUS=$$2 CORNERS=$$corner STAGE=$$1 \
+	      SPEF=$$(echo $$3 | sed "s/%TAG%/$$tag/") NET_SPEFS=$(RC)/path/nets/$$1_%NET%.spef RC_FILE=flow/wire_rc.tcl \
+	      OUT=$(RC)/path/$$1_$$corner.txt ESTIMATES=$(RC)/path/estimates $(PNR_RUN) scripts/rc_clock_path.tcl \
+	      > $(RC)/path/$$1_$$corner.log 2>&1 || { tail -5 $(RC)/path/$$1_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@python3 scripts/rc_clock_path.py $(RC)/path/groute_*.txt $(RC)/path/routed_*.txt
+	@python3 scripts/rc_clock_path.py --shares $(RC)/path/*.steps
 
 # checks
 

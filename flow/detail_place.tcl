@@ -10,8 +10,17 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 
-# electrical repair, then setup at both corners
+# port buffers
+# Repair takes a port's buffer out again where it sees no gain, and a switching input must keep one, so every
+# port buffer stays from here on.
+set unbuffered {}
+foreach inst [[ord::get_db_block] getInsts] { dict set unbuffered [$inst getName] 1 }
 buffer_ports
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $unbuffered [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
+
+# electrical repair, then setup at both corners
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -68,6 +68,7 @@ if {[info exists ::env(CORE_TRIM)]} {
     set index 0
     while {[$block findInst clkbuf_core_delay_eco$index] ne "NULL"} { incr index }
     set cell [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay_eco$index [list [$head findITerm A]] {*}[$head getLocation]]
+    assign_ndr -ndr clock_feeder -net [[[$cell findITerm Y] getNet] getName]
     set later [trim_gaps $top_groups $lane_pins]
     if {[worst_gap $later] >= [worst_gap $gaps]} {
       remove_cell $cell
@@ -176,11 +177,55 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# input port hold cells
+# Hold repair before routing sized the hold cells behind the input ports on estimated wires, and some hold more
+# than the margin on the extracted ones, at the cost of setup on the slow corner (a HB4 takes 113 ps there and
+# 45 at the fast corner). Each takes the smallest hold cell that keeps its paths' hold slack at the margin.
+if {[info exists ::env(PORT_HOLD_TRIM)]} {
+  proc through_slack {pin check corner} {
+    with_output_to_variable text [list report_checks -through [get_pins $pin] -path_delay $check -scene $corner \
+      -format end -digits 2]
+    if {![regexp -line {\s([-0-9.]+) \((MET|VIOLATED)\)\s*$} $text -> slack]} { error "no $check path through $pin" }
+    return $slack
+  }
+  set port_holds {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set cell [$term getInst]
+        set master [[$cell getMaster] getName]
+        if {$master in $::env(HOLD_CELLS)} { lappend port_holds $cell }
+        if {$master in $::env(HOLD_CELLS) || [string match BUF* $master]} { lappend nets [[$cell findITerm Y] getNet] }
+      }
+    }
+  }
+  set fast [lindex $corners end]
+  set resized 0
+  foreach cell $port_holds {
+    set pin [$cell getName]/Y
+    set chosen [[$cell getMaster] getName]
+    foreach master $::env(HOLD_CELLS) {
+      if {$master eq $chosen} break
+      set previous [[$cell getMaster] getName]
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      if {[through_slack $pin min $fast] >= $::env(HOLD_MARGIN)} { set chosen $master; break }
+      $cell swapMaster [[ord::get_db] findMaster $previous]
+    }
+    if {[[$cell getMaster] getName] ne $chosen} { $cell swapMaster [[ord::get_db] findMaster $chosen] }
+    if {$chosen ne [lindex [dict get $before [$cell getName]] 0]} { incr resized }
+  }
+  puts "eco: $resized of [llength $port_holds] hold cells behind the input ports made smaller"
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 if {[info exists ::env(HOLD_CELLS)]} { unset_dont_use $::env(HOLD_CELLS) }
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
-buffer_ports -inputs
 detailed_placement
 
 foreach inst [$block getInsts] {

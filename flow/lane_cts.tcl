@@ -92,6 +92,46 @@ set_propagated_clock [all_clocks]
 
 free_test_inputs
 
+# memory clock lead
+# A memory holds its inputs 50 ps after its clock at every corner (typical view only), while its registered
+# inputs have some 450 ps of setup to spare. Each memory's buffer therefore moves up the tree, one level at a
+# time, to the level that brings its clock nearest MEMORY_CLOCK_LEAD ahead of the registers' mean at the fast
+# corner, and its inputs need few hold cells.
+estimate_parasitics -placement
+set registers [register_clock_pins]
+set fast [lindex $corners end]
+set target [expr {[mean_arrival $registers $fast] - $::env(MEMORY_CLOCK_LEAD)}]
+dict for {name net} $memory_buffers {
+  set buffer [$block findInst clkbuf_memory_$name]
+  set input [$buffer findITerm A]
+  set pin [lindex [lmap term [$net getITerms] { expr {[$term getInst] eq $buffer ? [continue] : "$name/[[$term getMTerm] getName]"} }] 0]
+  set choice [$input getNet]
+  set best [expr {abs([clock_arrival $pin $fast] - $target)}]
+  set level 0
+  set levels 0
+  set source [$input getNet]
+  while {[$source getBTermCount] == 0 && [set driver [$source getFirstOutput]] ne "NULL"} {
+    set parent [[$driver getInst] findITerm A]
+    if {$parent eq "NULL"} break
+    set source [$parent getNet]
+    incr level
+    $input disconnect
+    $input connect $source
+    estimate_parasitics -placement
+    set gap [expr {abs([clock_arrival $pin $fast] - $target)}]
+    if {$gap < $best} { set best $gap; set choice $source; set levels $level }
+  }
+  $input disconnect
+  $input connect $choice
+  estimate_parasitics -placement
+  puts [format "cts: %s clocked %d levels up, %.1f ps at %s against a target of %.1f ps" $name $levels \
+    [clock_arrival $pin $fast] $fast $target]
+}
+
+# scan chains stitched to the tree
+estimate_parasitics -placement
+source [file dirname [info script]]/scan_order.tcl
+
 # repair at both corners: setup at slow, hold at fast
 estimate_parasitics -placement
 repair_design

@@ -14,11 +14,11 @@ LANE_FLOORPLAN := CORE_UTILIZATION=54 LANE_OUTLINE='119.232 90.18'
 # placement: routing on M2 to M5, two chains on clk
 LANE_PLACE := TOP_LAYER=M5 PLACE_DENSITY=0.68 SCAN_CHAINS='clk {0 1}'
 
-# clock tree and repair: LVT tree buffers, skew bounded for the port registers, margins for what the flat
-# timing of the top and the extraction add
+# clock tree and repair: LVT tree buffers, skew bounded for the port registers, memories clocked 30 ps ahead of
+# the registers at the fast corner, margins for what the flat timing of the top and the extraction add
 LANE_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
 LANE_CTS := CTS_ROOT=BUFx12f_ASAP7_75t_L CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
-  CTS_MAX_SKEW=30 $(LANE_MARGINS)
+  CTS_MAX_SKEW=30 MEMORY_CLOCK_LEAD=30 $(LANE_MARGINS)
 
 # global routing: the platform's 25% on every layer
 LANE_ROUTE := ROUTE_ADJUSTMENT=0.25 $(LANE_MARGINS)

@@ -6,11 +6,11 @@ TOP_SDC_SHIFT := constraints/qse_top.shift.sdc
 TOP_PLACE := TOP_LAYER=M7 PLACE_DENSITY=0.60 SCAN_CHAINS='clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} ring_clk 16' \
   SCAN_BLOCK_CHAINS='qse_lane build/qse_lane/reports/scan_chains.rpt'
 
-# clock tree: a feeder on wide M6 and M7 wires from the clock pin to the middle of the spine, where the tree of
-# the top's registers (port registers included) starts and two buffers drive the lanes' clock pins, one for each
-# half of the die. LANE_INSERTION holds the lanes' mean clock arrival at their registers less that at their
-# pins, one file a corner, which the lane's views stage measures on its extracted wires; the core's tree is
-# delayed at its root to meet the lanes' registers.
+# clock tree: a feeder on widely spaced M6 and M7 wires from the clock pin to the middle of the spine, where the
+# tree of the top's registers (port registers included) starts and two buffers drive the lanes' clock pins, one
+# for each half of the die. LANE_INSERTION holds the lanes' mean clock arrival at their registers less that at
+# their pins, one file a corner, which the lane's views stage measures on its extracted wires; the core's tree
+# is delayed at its root to meet the lanes' registers.
 TOP_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
 TOP_HOLD_CELLS := HOLD_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
 TOP_BALANCE := LANE_INSERTION=build/qse_lane/views/qse_lane_%CORNER%.insertion \
@@ -24,9 +24,9 @@ TOP_CTS := CLOCK_LAYERS=M6-M7 CTS_ROOT=BUFx24_ASAP7_75t_L CTS_NDR=none \
 # global routing: the platform's 25% on every layer
 TOP_ROUTE := ROUTE_ADJUSTMENT=0.25 CLOCK_LAYERS=M6-M7 $(TOP_HOLD_CELLS) $(TOP_MARGINS)
 
-# ECO on the routed top: the core root delay and the west port registers' clock trimmed on extracted wires,
-# then repair
+# ECO on the routed top: the core root delay and the west port registers' clock trimmed on extracted wires, the
+# input ports' hold cells made as small as their hold margin allows, then repair
 TOP_ECO ?= 1
-TOP_ECO_SETTINGS := CORE_TRIM=1 WEST_TRIM=1 $(TOP_BALANCE) \
+TOP_ECO_SETTINGS := CORE_TRIM=1 WEST_TRIM=1 PORT_HOLD_TRIM=1 $(TOP_BALANCE) \
   CORE_TRIM_SIZES='BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
     BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'

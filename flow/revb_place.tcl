@@ -32,8 +32,6 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
 
-# Repair can take an input's port buffer out (gw_ready here), and every switching input keeps one.
-buffer_ports -inputs
 detailed_placement
 global_connect
 check_placement -verbose

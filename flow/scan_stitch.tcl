@@ -1,30 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_source {term} {
-  set net [$term getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set next NULL
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL"} { set next $input; break }
-    }
-    if {$next eq "NULL"} break
-    set net [$next getNet]
-  }
-  return ""
-}
-
 proc term_center {term} {
   set box [[$term getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -22,8 +22,8 @@ puts "cts: [llength $lanes] lane clock pins taken off the core's tree"
 # core tree: every register of the top, the west and east port registers included
 # The clock pin lies on the west edge, and a tree built from it reaches the east end of the spine through some
 # twenty buffers. The tree is built from the middle of the spine instead: the pin is moved there while the tree
-# is built and then put back, and a feeder of large buffers on wide wires joins it to the tree's root. The
-# feeder is common to every register of the block, so its corner scaling cancels.
+# is built and then put back, and a feeder of large buffers on widely spaced wires joins it to the tree's root.
+# The feeder is common to every register of the block, so its corner scaling cancels.
 set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set port_box [lindex [$port_pin getBoxes] 0]
 set port_layer [$port_box getTechLayer]
@@ -42,7 +42,9 @@ odb::dbBox_destroy [lindex [$port_pin getBoxes] 0]
 odb::dbBox_create $port_pin $port_layer {*}$port_shape
 
 # feeder
-create_ndr -name clock_feeder -width *2 -spacing *2
+# The router draws a wider rule at the layer's least width (DRT-9973), while the estimate would price the
+# rule's width, so the rule asks for spacing alone.
+create_ndr -name clock_feeder -spacing *2
 set step [expr {round($::env(CTS_FEEDER_DISTANCE) * [$block getDbUnitsPerMicron])}]
 set core_roots [lmap term [$port_net getITerms] { set term }]
 set downstream $core_roots
@@ -128,7 +130,7 @@ report_clock_groups $results/reports/cts_trees_built.rpt [top_clock_groups]
 # tree's root, where they are common to every path between the top's registers, while they bring the core's
 # mean arrival nearer that of the lanes' registers at the worse of the slow and fast corners.
 # The lanes' branches carry some 30 ps of wire delay, which hardly changes from the slow corner to the fast one,
-# so the delay cells stand CTS_DELAY_OFFSET west of the root, on wide wires out and back, to give the core's
+# so the delay cells stand CTS_DELAY_OFFSET west of the root, on widely spaced wires out and back, to give the core's
 # path a like share of wire.
 set delay_x [expr {$root_x - round($::env(CTS_DELAY_OFFSET) * [$block getDbUnitsPerMicron])}]
 set core_pins {}
@@ -165,7 +167,10 @@ set ::clock_wire_rc 0
 source [file join [file dirname [info script]] wire_rc.tcl]
 global_connect
 detailed_placement
+
+# scan chains stitched to the tree
 estimate_parasitics -placement
+source [file dirname [info script]]/scan_order.tcl
 
 # repair keeps off the clock trees, which are built to their latencies
 foreach inst [$block getInsts] {
