@@ -153,8 +153,8 @@ Scan
 
 In shift mode both ``scan_en`` and ``test_mode`` are 1, and both clocks run at 100 MHz from their pins. Every flop
 of the block is a scan flop on a chain of its own clock domain. The chains are stitched by location after
-placement. In mission mode ``scan_en`` and ``test_mode`` must be
-tied to 0.
+placement and again in the order of the clock tree once it is built. In mission mode ``scan_en`` and
+``test_mode`` must be tied to 0.
 
 
 Power

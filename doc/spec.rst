@@ -216,14 +216,17 @@ Scan chains
 ===========
 
 The flow swaps every flop for its scan twin after the floorplan and stitches the chains by location after the
-first global placement, so the RTL ties every ``scan_out`` low and leaves every ``scan_in`` unused. A chain holds
-the flops of one clock domain, and no chain ends on the first stage of a synchronizer.
+first global placement, so the RTL ties every ``scan_out`` low and leaves every ``scan_in`` unused. Once the clock
+tree is built, the chains are stitched again in the order of the tree: the flops of one leaf buffer follow each
+other, the leaves below one clock gate go from the latest clocked to the earliest, and the gates' groups follow in
+a tour of nearest neighbours. Each chain keeps its flop count, so the balance of the first stitch holds. A chain
+holds the flops of one clock domain, and no chain ends on the first stage of a synchronizer.
 
-Each lane has two chains on ``clk``, cut from one west-to-east path through the lane so that they differ by at most
-one flop. The top has 16 chains on ``clk`` and one on ``ring_clk``. Every ``clk`` chain of the top enters at a west
-pin, holds exactly one lane chain and an equal share of the top's own ``clk`` flops, and leaves at an east pin. The
-stitcher weighs a lane chain by the flop count in the lane's own scan report, which it writes when it stitches the
-lane, so the top's ``clk`` chains come out within one flop of each other.
+Each lane has two chains on ``clk`` that differ by at most one flop. The top has 16 chains on ``clk`` and one on
+``ring_clk``. Every ``clk`` chain of the top enters at a west pin, holds exactly one lane chain and an equal share
+of the top's own ``clk`` flops, and leaves at an east pin. The stitcher weighs a lane chain by the flop count in
+the lane's own scan report, which it writes when it stitches the lane, so the top's ``clk`` chains come out within
+one flop of each other.
 
 .. list-table::
    :header-rows: 1
