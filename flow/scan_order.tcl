@@ -1,8 +1,7 @@
 # Chains are stitched again once the clock tree stands, so that neighbours share a leaf of the tree. A pair whose
-# clocks part below a clock gate carries the derate of both branches, which the common path's credit does not
-# take off, and needs a hold cell on its scan input (runs/r15).
+# clocks part at or above a clock gate carries the derate of both branches below that point, which the common
+# path's credit does not take off, and needs a hold cell on its scan input (runs/r15).
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set fast [lindex $corners end]
 
 proc scan_buffer {inst} {
@@ -320,7 +319,7 @@ while {$again} {
 file mkdir $results/reports
 set channel [open $results/reports/scan_order.rpt w]
 puts $channel [format "%-6s %-14s %7s %9s %11s %11s" chain clock flops elements leaf_steps gate_steps]
-puts $channel [join $report \n]
+puts $channel [join [lsort -integer -index 0 $report] \n]
 puts $channel "steps between leaves $leaf_steps, of which across clock gates $gate_steps; buffers removed $removed"
 close $channel
 puts "scan order: steps between leaves $leaf_steps, across clock gates $gate_steps, $removed buffers removed"

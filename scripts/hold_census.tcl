@@ -202,25 +202,27 @@ proc element_leaf {inst} {
 }
 
 # The hold check of a pair as the timer sees it: the capture clock's late arrival less the launch clock's early
-# one, after the common path's pessimism is taken off, and the slack that the pair would have without its hold
-# cells (required time less the arrival at the launching pin).
+# one, after the common path's credit, and the slack that the pair would have without its hold cells (its slack
+# plus the hold cells' delays on the path).
 proc plain {name} { string map {\\ {}} $name }
 proc hold_view {launch_pin capture_pin launch_clock capture_clock} {
   with_output_to_variable text [list report_checks -through [get_pins $launch_pin] -to [get_pins $capture_pin] \
     -path_delay min -scene $::corner -format full_clock_expanded -digits 2]
   set clocks {}
-  set launch ""
+  set held 0.0
+  set block [ord::get_db_block]
   foreach line [split $text \n] {
-    if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+[v^]\s+(\S+)} $line -> time pin]} {
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+)} $line -> delay time pin]} {
       if {$pin eq [plain $launch_clock] || $pin eq [plain $capture_clock]} { lappend clocks $time }
-      if {$pin eq [plain $launch_pin]} { set launch $time }
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL" && [hold_cell $inst]} { set held [expr {$held + $delay}] }
     }
   }
   if {![regexp {\n\s*([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $text -> crpr]} { set crpr 0 }
-  if {[llength $clocks] != 2 || $launch eq "" || ![regexp {([-0-9.]+)\s+data required time} $text -> required]} {
+  if {[llength $clocks] != 2 || ![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
     error "hold view of $launch_pin to $capture_pin: unreadable report"
   }
-  list [expr {[lindex $clocks 1] - [lindex $clocks 0] + $crpr}] [expr {$launch - $required}]
+  list [expr {[lindex $clocks 1] - [lindex $clocks 0] + $crpr}] [expr {$slack - $held}]
 }
 proc output_pin {inst pin} {
   if {[[$inst getMaster] getName] eq "qse_lane"} { return [$inst getName]/[dict get $::lane_chain $pin] }
