@@ -99,9 +99,9 @@ of the domain, lanes included. The block is balanced so that the top's own regis
 lane's registers share that mean within 10 ps. The chip's tree must deliver the clock edge to ``clk`` so that this
 mean meets the chip's own register mean, and the port budgets of the specification count from it.
 
-Inside the block a feeder of three large buffers on double-width wires carries ``clk`` from the west pin to the
+Inside the block a feeder of three large buffers on widely spaced wires carries ``clk`` from the west pin to the
 middle of the spine. There the top's tree starts, behind a root delay, and two buffers drive the lanes' clock pins,
-one for each half of the die. Each lane adds its own insertion of about 206 ps at SS from its pin.
+one for each half of the die. Each lane adds its own insertion of about 212 ps at SS from its pin.
 
 .. list-table::
    :header-rows: 1
@@ -112,19 +112,20 @@ one for each half of the die. Each lane adds its own insertion of about 206 ps a
      - FF
      - Measured by
    * - ``clk``, revision A
-     - 412 ps
-     - 267 ps
-     - flat timing, r14
-   * - ``clk``, revision B
-     - 417 ps
+     - 415 ps
      - 270 ps
-     - flat timing, r14
+     - flat timing, r17
+   * - ``clk``, revision B
+     - 413 ps
+     - 267 ps
+     - flat timing, r17
    * - ``ring_clk``, revision A
-     - 101 ps
-     - 60 ps
-     - flat timing, r14
+     - 100 ps
+     - 59 ps
+     - sign-off, r17
 
-Release 1.0 had 574 ps and 349 ps at ``clk`` (r10); the trees were rebuilt for release 1.1 (r13).
+Release 1.0 had 574 ps and 349 ps at ``clk`` (r10); the trees were rebuilt for release 1.1 (r13), and release
+1.1 had 412 ps and 267 ps (r14).
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released asynchronously. Each must be held for
 its minimum length and ``ring_in`` must stay idle around a reset, as BENUE-QSE Interface specifies in section

@@ -16,7 +16,7 @@ follows each one through hold cells, buffers and inverters to the pins where its
 first of these places that applies: a path from or to a port, a scan input, a memory pin, a register's data pin.
 It traces every scan chain from its scan input, and times each neighbour pair's hold check at FF:
 the capture clock's late arrival less the launch clock's early one, after the common path's credit, and the
-slack that the pair would have without its hold cells.
+slack that the pair would have without its hold cells (its slack plus their delays).
 
 Hold cells by place
 ===================
@@ -116,7 +116,7 @@ whose slack without hold cells falls short of the flow's 10 ps hold margin:
             -5..0     175          0          0            0   174/0/1
              0..5    2095          0          0            0   1530/524/41
             5..10    1686         80         80           68   0/196/1490
-           10..15    1658        751        751          742   0/36/1622
+           10..15    1658        751        751          739   0/36/1622
            15..20     407        353        355          350   0/42/365
            20..25      48         48         48           48   0/0/48
 
@@ -124,12 +124,12 @@ whose slack without hold cells falls short of the flow's 10 ps hold margin:
        -115..-100       5          0          0            0   0/0/0/5
           -10..-5      17          0          0            0   0/10/7/0
             -5..0     127          3          3            0   119/3/5/0
-             0..5    1376         21         23            8   1116/164/96/0
-            5..10     628        469        471           35   0/46/582/0
-           10..15    1460       1440       1566          981   0/23/1437/0
-           15..20    1014       1013       1793          984   0/5/1009/0
-           20..25     509        505       1087          508   0/1/508/0
-           25..30     100        100        245          100   0/0/100/0
+             0..5    1376         21         23            7   1116/164/96/0
+            5..10     628        469        471           30   0/46/582/0
+           10..15    1460       1440       1566          961   0/23/1437/0
+           15..20    1014       1013       1793          966   0/5/1009/0
+           20..25     509        505       1087          496   0/1/508/0
+           25..30     100        100        245           99   0/0/100/0
            30..35       1          1          2            1   0/0/1/0
          130..155      13          5          6            0   0/0/0/13
 
@@ -141,7 +141,7 @@ buffers on each side, 8 to 30 ps, which the flop's 35 ps clock-to-output and 5 t
 the 10 ps margin. The chains were stitched by location after global placement, before the tree, so 59% of the
 lane's pairs and 71% of the top's crossed gated branches. At the top, hold repair also ran on the tree stage's
 placement estimate, and many pairs took a cell that sign-off's extraction would not need (469 with cells in the
-5 to 10 ps bin, 35 of them short). The cause is the chain order, so the chains are stitched again after the
+5 to 10 ps bin, 30 of them short). The cause is the chain order, so the chains are stitched again after the
 tree (runs/r16). The lane's memory pins have a cause of their own, the memories' clock, which is mended in
 the same run.
 

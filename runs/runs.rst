@@ -209,3 +209,33 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - cells: lane 3,771
+   * - ``r15_hold_census.rst``
+     - 64c9fc4 release build
+     - lane, top
+     - hold cells, scan pairs and power measured
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold cells: lane 244.8, top 347.9
+   * - ``r16_scan_order.rst``
+     - 64c9fc4 against 53a3b66
+     - lane, top, revision B
+     - chains stitched to the tree, memory clock lead
+     - lane +53.3, top +28.7, B +23.1
+     - 0
+     - lane +10.6, top +5.1, B +8.2
+     - 0
+     - 0
+     - hold cells: lane 41.6, top 50.6
+   * - ``r17_release.rst``
+     - 53a3b66, clean checkout
+     - lane, top, revision B
+     - release sign-off (PASS at all three)
+     - lane +53.3, top +28.7, B +23.1
+     - 0
+     - lane +10.6, top +5.1, B +8.2
+     - 0
+     - 0
+     - cells: lane 3,532

@@ -3,51 +3,51 @@ qse_lane,bench_east_first_quote_cycles,116
 qse_lane,bench_fill_to_quote_cycles,26
 qse_lane,bench_lanes,8
 qse_lane,bench_requote_span_cycles,32
-qse_lane,cell_area_um2,3770.77
+qse_lane,cell_area_um2,3531.64
 qse_lane,core_area_um2,10623.6
 qse_lane,die_area_um2,10752.3
 qse_lane,excepted_endpoints,0
 qse_lane,exceptions,4
-qse_lane,hold_slack_ns,0.008573
+qse_lane,hold_slack_ns,0.010609
 qse_lane,period_ns,1
-qse_lane,power_mw,34.3229
-qse_lane,setup_slack_ns,0.057128
+qse_lane,power_mw,34.1485
+qse_lane,setup_slack_ns,0.053289
 qse_lane,synth_cells,18229
 qse_lane,timed_endpoints,26082
-qse_lane,wire_length_um,120587
+qse_lane,wire_length_um,123040
 qse_top,bench_east_first_quote_cycles,116
 qse_top,bench_fill_to_quote_cycles,26
 qse_top,bench_lanes,8
 qse_top,bench_requote_span_cycles,32
-qse_top,cell_area_um2,3846.87
+qse_top,cell_area_um2,3560.68
 qse_top,core_area_um2,128534
 qse_top,die_area_um2,128534
 qse_top,excepted_endpoints,232
 qse_top,exceptions,16
-qse_top,hold_slack_ns,0.00824
+qse_top,hold_slack_ns,0.005079
 qse_top,max_delays_ns,1
 qse_top,period_ns,1
-qse_top,power_mw,278.198
+qse_top,power_mw,276.714
 qse_top,requote_span_at_8_lanes,32
-qse_top,setup_slack_ns,0.035972
-qse_top,synth_cells,11688
+qse_top,setup_slack_ns,0.028654
+qse_top,synth_cells,11759
 qse_top,timed_endpoints,23090
-qse_top,wire_length_um,357844
+qse_top,wire_length_um,374891
 qse_top_revb,bench_east_first_quote_cycles,116
 qse_top_revb,bench_fill_to_quote_cycles,26
 qse_top_revb,bench_lanes,8
 qse_top_revb,bench_requote_span_cycles,32
-qse_top_revb,cell_area_um2,3908.88
+qse_top_revb,cell_area_um2,3615.29
 qse_top_revb,core_area_um2,123131
 qse_top_revb,die_area_um2,123268
 qse_top_revb,excepted_endpoints,232
 qse_top_revb,exceptions,16
-qse_top_revb,hold_slack_ns,0.012067
+qse_top_revb,hold_slack_ns,0.008225
 qse_top_revb,max_delays_ns,1
 qse_top_revb,period_ns,1
-qse_top_revb,power_mw,278.28
+qse_top_revb,power_mw,276.78
 qse_top_revb,requote_span_at_8_lanes,32
-qse_top_revb,setup_slack_ns,0.01317
-qse_top_revb,synth_cells,11688
+qse_top_revb,setup_slack_ns,0.023116
+qse_top_revb,synth_cells,11759
 qse_top_revb,timed_endpoints,23090
-qse_top_revb,wire_length_um,356588
+qse_top_revb,wire_length_um,367956

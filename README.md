@@ -20,6 +20,7 @@ with the signal and clock wires of M2 to M7 dimmed beneath.
 
 | Release | Commit | Record | Lane | Top, revision A | Revision B |
 |---|---|---|---|---|---|
+| 1.2 | 53a3b66 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +28.7 / +5.1 ps | PASS, +23.1 / +8.2 ps |
 | 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps |
 | 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps |
 
@@ -29,62 +30,62 @@ and revision B's east port registers 12.0 ps from the block's mean); its commit 
 
 ## Status
 
-Release 1.1 signs off all three designs, and every own check passes: the scan shift through all 17 chains of the
+Release 1.2 signs off all three designs, and every own check passes: the scan shift through all 17 chains of the
 top and both of the lane, the four-state reset simulation, flat timing of both revisions in every mode and
-corner, the floorplan targets, revision B's pins, and the two levels' IR drops added. The pending list is empty.
-What changed from 1.0:
+corner, the floorplan and scan-balance targets, revision B's pins, and the two levels' IR drops added. The
+pending list is empty. What changed from 1.1:
 
-- The lane's synthesis maps for area with half-size cells, and its cells come to 54.3% of the frozen core
-  (runs/r11_lane_area.rst, with the breakdown by unit).
-- The wire estimates use per-layer values fitted to the sign-off extraction (runs/r12_rc_correlation.rst).
-- The top's clock runs through a feeder to the middle of the spine, and the block's mean insertion fell from
-  574 to 412 ps at SS and from 349 to 267 ps at FF (runs/r13_clock_insertion.rst).
+- The scan chains are stitched again once the clock tree is built, so that neighbours share a leaf buffer, and the
+  lane's memories are clocked 30 ps ahead of their registers. The block's hold cells fell from 29,424 to 4,417 and
+  its placed cells from 210,557 to 182,439, against the planned 188,000 (runs/r15_hold_census.rst for the
+  causes, runs/r16_scan_order.rst for the change).
+- Port buffers are kept from placement on, the ECO's root delay cells have the feeder's wire rule, and the
+  ECO sizes the input ports' hold cells down to their margin on extracted wires.
+- The feeder's wire rule asks for double spacing only. Its double width was never drawn but was priced by the
+  estimate, which read the top's clock arrivals some 30 ps early (runs/r16_scan_order.rst).
 
 Open, with the figures of the release run:
 
-- The lane's own tree is as deep as before (206 ps from its pin at SS); the builder gave the same depth over every
-  setting tried, and the clock gates set it.
-- The west inputs keep two or three hold cells each, and their hold slack at FF is +7.2 ps; the top holds 5,835
-  hold cells, 3,540 of them in front of scan inputs.
-- The block has 210,557 placed cells against the planned 188,000, since the area-mapped lane takes more hold
-  buffers; the lane count stays at eight.
+- The lane's own tree is as deep as before (210 ps from its pin at SS); the clock gates set its depth.
+- The west inputs keep two or three hold cells each; their setup slack is +28.5 ps at SS and their hold slack
+  +5.2 ps at FF, the top's worst paths. The lane's input ports hold 355 hold cells, 116 more than at 1.1.
+- Scan steps between clock gates still take one or two hold cells (35 of the lane's 106 steps, 25 of the top's
+  56); lock-up latches were not tried.
 - Every slack rests on the typical-only SRAM Liberty and is an estimate.
-
-Later commits than 64c9fc4 change records, documents and generated summaries, and one refactor of the layout
-scripts (a shared register list, the lanes' insertion table read once a corner) that rebuilds the lane, the top
-and revision B to the same final DEFs and lane views, byte for byte, as the release run.
 
 ## Targets and results
 
-Figures are from the release run r14 unless the source names another run; the workload figures are release
+Figures are from the release run r17 unless the source names another run; the workload figures are release
 1.0's (r10), the RTL and bench being unchanged.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +57.1 ps, top +36.0 ps, revision B +13.2 ps | sign-off, r14 |
-| hold at FF with 8 ps uncertainty | met | lane +8.6 ps, top +8.2 ps, revision B +12.1 ps | sign-off, r14 |
-| flat timing across the hierarchy, every mode and corner | met | revision A: registers +54.3 ps setup SS, +8.5 ps hold FF; ports +29.3 ps setup SS, +10.5 ps hold FF; revision B ports +13.3 / +11.9 ps | `make check-flat`, r14 |
-| one balanced clock, group means within 10 ps of the block's mean | met | revision A within 4.6 ps at SS and 2.7 ps at FF; revision B within 6.6 and 6.2 ps | `make check-flat`, r14 |
-| clock reference (mean insertion at `clk`) | stated | A 412 ps SS, 267 ps FF; B 417 / 270 ps | r13, r14, doc/integration.rst |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +53.3 ps, top +28.7 ps, revision B +23.1 ps | sign-off, r17 |
+| hold at FF with 8 ps uncertainty | met | lane +10.6 ps, top +5.1 ps, revision B +8.2 ps | sign-off, r17 |
+| flat timing across the hierarchy, every mode and corner | met | revision A: registers +45.3 ps setup SS, +10.6 ps hold FF; ports +29.3 ps setup SS, +10.6 ps hold FF; revision B ports +21.5 / +12.8 ps | `make check-flat`, r17 |
+| one balanced clock, group means within 10 ps of the block's mean | met | revision A within 4.8 ps at SS and 3.8 ps at FF; revision B within 4.7 and 5.1 ps | `make check-flat`, r17 |
+| clock reference (mean insertion at `clk`) | stated | A 415 ps SS, 270 ps FF; B 413 / 267 ps | r17, doc/integration.rst |
 | ring clock | 250 MHz | met | sign-off |
 | modes | func, shift at 100 MHz | both timed | sign-off |
-| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk | `make check-scan`, r14 |
+| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk, stitched in the clock tree's order | `make check-scan`, `make check-final`, r17 |
 | SLVT share of cells | at most 35% | 0% | `make check-final` |
-| lane utilization | 54% at RTL freeze | 54.0% at the freeze, 54.3% of the frozen core at 1.1 | r05, r11, `make check-final` |
+| lane utilization | 54% at RTL freeze | 54.0% at the freeze, 54.3% of the frozen core since 1.1; placed density 60.6% (62.9% at 1.1) | r05, r11, `make check-final`, r17 |
 | lane outline | 10,740 to 10,765 um2 | 119.232 x 90.18 um, 10,752 um2 | lane sign-off goal |
 | top outline | about 2.2:1, both revisions | A 526.608 x 244.08 um, 2.16:1; B 526.608 x 234.08 um, 2.25:1 | `make check-final`, `make check-final-revb` |
 | channels and end strips | at most 10 um | 9.936 um in both revisions | `make check-final` |
 | pins of revision B | west, east and south kept, ring 10 um lower | 307 pins compared, 0 faults | `make check-pins` |
 | layers | lanes M1-M5, top M1-M7 | as required | sign-off routing |
-| static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.533%, VSS 0.670% + 0.698% | sign-off, `make ir-top` |
+| static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.530%, VSS 0.670% + 0.695% | sign-off, `make ir-top`, r17 |
 | class accumulate with forwarding | one cycle | one cycle, 48-bit saturating | bench `r1_busy` |
 | fill to first requote (compare stage) | at most 28 cycles | 26 on five seeds (monitor port) | workload, `make workload-seeds` |
 | 256-strike requote span at 8 lanes | 32.4 cycles | 32 on five seeds | workload, `make workload-seeds` |
 | first moved quote at the east pin | bound under load (specification) | 102 to 267 cycles over the workload's seeds, every quote within its bound | workload |
-| size | about 188,000 placed cells, 40 SRAMs | 210,557 placed cells (8 x 23,020 + 26,397), 40 SRAMs, `LANES` = 8 | sign-off |
+| size | about 188,000 placed cells, 40 SRAMs | 182,439 placed cells (8 x 20,098 + 21,655), 40 SRAMs, `LANES` = 8 | sign-off, r17 |
+| hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 801 (5,856); scan-input hold cells lane 39, top 34 | `make hold-census`, r16 |
+| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.15 mW, top 276.71 mW, estimates on the typical memory models | sign-off, r17 |
 | DRC and LVS | clean | no marker beyond a stock block's, LVS clean at all three | sign-off |
-| coverage | 90% lines and branches | top 99.8% / 98.0%, lane 99.5% / 97.6% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off |
+| coverage | 90% lines and branches | top 99.8% / 98.0%, lane 99.5% / 97.6% | sign-off, r17 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off, r17 |
 
 Hand-off: `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels
 and revisions into `build/views` and `build/views_revb`, and `doc/pins_timing_reva.rst` and
@@ -103,7 +104,10 @@ the lane, the top and revision B, and runs the project's own checks (`make check
 simulation, flat timing, and the targets that the command does not measure). `make checks-bad` shows each own
 check failing on its bad input. `make port-margins` reports the port paths' margins and the top's hold cells on
 sign-off's extraction, and `make rc-fit`, `rc-clock` and `rc-fit-bad` redo the wire values' fit, its comparison
-with extraction and its bad input (runs/r12_rc_correlation.rst).
+with extraction and its bad input (runs/r12_rc_correlation.rst). `make hold-census` counts the hold cells of both
+levels by place, times every scan neighbour pair and splits the sign-off run's power by part
+(runs/r15_hold_census.rst), and `make rc-path` times the common clock path on estimates and extraction, net by
+net (runs/r16_scan_order.rst).
 
 The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and the equivalence check run on the tools described in `tools/README.rst`.
