@@ -1,6 +1,6 @@
-===========================================
+============================================
 r15: where the hold cells of release 1.1 sit
-===========================================
+============================================
 
 Release 1.1 placed 210,557 cells against the plan's 188,000, and about 29,000 of them were hold cells: 2,946 in
 each lane and 5,856 at the top. This run counts them by place and cause before anything was changed. It was
