@@ -133,6 +133,20 @@ whose slack without hold cells falls short of the flow's 10 ps hold margin:
            30..35       1          1          2            1   0/0/1/0
          130..155      13          5          6            0   0/0/0/13
 
+The pairs' plain clock arrival difference at FF (capture less launch, each midway between its early and late
+arrival) is small, and hold cells sit on pairs with either sign of it:
+
+::
+
+   difference ps    lane pairs  with hold    top pairs  with hold
+   -17.5..-10.0              1          0          54         23
+   -10.0..-5.0              71         14         376        260
+    -5.0..0.0             2919        313        2134       1362
+     0.0..5.0             3013        841        2253       1493
+     5.0..17.5              65         64         415        414
+
+(The top's 18 pairs with a lane chain on one side are left out.)
+
 The mean clock arrivals of a pair differ by a few ps at most. What the hold check sees is the derate: the
 constraints derate cells and wires by 5% early and late, and the common path's credit covers only the part of
 the tree that both flops share. A pair below one leaf buffer shares all of it (skew 0 to 5 ps, no hold cell in
