@@ -12,12 +12,19 @@ estimate_parasitics -placement
 
 # port buffers
 # Repair takes a port's buffer out again where it sees no gain, and a switching input must keep one, so every
-# port buffer stays from here on.
-set unbuffered {}
-foreach inst [[ord::get_db_block] getInsts] { dict set unbuffered [$inst getName] 1 }
+# port buffer stays from here on. buffer_ports passes by a port that already drives or is driven by a lone
+# buffer (one of timing-driven placement's, as gw_ready's was), and that buffer is kept as well.
 buffer_ports
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $unbuffered [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set cells {}
+  foreach term [$net getITerms] {
+    if {([$port getIoType] eq "INPUT") != [$term isOutputSignal]} { lappend cells [$term getInst] }
+  }
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    set_dont_touch [get_cells [[lindex $cells 0] getName]]
+  }
 }
 
 # electrical repair, then setup at both corners

@@ -141,6 +141,13 @@ if {[info exists ::env(WEST_TRIM)]} {
   set gaps [gaps_to_lanes $west_pins $lane_pins]
   set start $gaps
 
+  # Revision B's ECO runs on revision A's pads, so each pad takes the first name that is free.
+  proc free_name {prefix} {
+    set index 0
+    while {[[ord::get_db_block] findInst $prefix$index] ne "NULL"} { incr index }
+    return $prefix$index
+  }
+
   # the earliest leaves first, so that a pad in front of some of them moves the mean by less than a cell
   set leaves [lsort -real -index 1 [lmap term $leaves { list $term [clock_arrival [[$term getInst] getName]/A slow] }]]
   set leaves [lmap item $leaves { lindex $item 0 }]
@@ -151,7 +158,7 @@ if {[info exists ::env(WEST_TRIM)]} {
     foreach master $::env(CTS_PAD_CELLS) {
       set cells {}
       foreach term $leaves {
-        lappend cells [insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]]
+        lappend cells [insert_cell $master [free_name clkbuf_west_pad${step}_] [list $term] {*}[lrange [$term getAvgXY] 1 2]]
         set later [gaps_to_lanes $west_pins $lane_pins]
         if {[worst_gap $later] < $best} { set best [worst_gap $later]; set choice [list $master [llength $cells]] }
       }
@@ -160,7 +167,7 @@ if {[info exists ::env(WEST_TRIM)]} {
     if {$choice eq ""} break
     lassign $choice master count
     foreach term [lrange $leaves 0 $count-1] {
-      insert_cell $master clkbuf_west_pad${step}_[incr index] [list $term] {*}[lrange [$term getAvgXY] 1 2]
+      insert_cell $master [free_name clkbuf_west_pad${step}_] [list $term] {*}[lrange [$term getAvgXY] 1 2]
       incr pads
     }
     set gaps [gaps_to_lanes $west_pins $lane_pins]
