@@ -112,16 +112,16 @@ one for each half of the die. Each lane adds its own insertion of about 212 ps a
      - FF
      - Measured by
    * - ``clk``, revision A
-     - 415 ps
+     - 416 ps
      - 270 ps
      - flat timing, r17
    * - ``clk``, revision B
-     - 413 ps
-     - 267 ps
+     - 415 ps
+     - 269 ps
      - flat timing, r17
    * - ``ring_clk``, revision A
-     - 100 ps
-     - 59 ps
+     - 97 ps
+     - 57 ps
      - sign-off, r17
 
 Release 1.0 had 574 ps and 349 ps at ``clk`` (r10); the trees were rebuilt for release 1.1 (r13), and release

@@ -2,13 +2,18 @@
 r17: release 1.2 sign-off
 =========================
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 53a3b66, with a fresh build folder and the
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit e897670, with a fresh build folder and the
 flow's defaults (8 threads). It rebuilt the lane, the top and revision B to GDS, ran the sign-off command on
-``qse_lane``, ``qse_top`` and ``qse_top_revb``, and then the own checks on both revisions. It took 51 minutes.
+``qse_lane``, ``qse_top`` and ``qse_top_revb``, and then the own checks on both revisions. It took 59 minutes.
 The figures it recorded are in ``runs/signoff.csv``. ``make views summary`` on the same build wrote the hand-off
 views and ``doc/pins_timing_reva.rst`` and ``doc/pins_timing_revb.rst``, and the pictures in ``doc/images`` are
-the run's ``9_final.png``. ``make hold-census`` and ``make rc-path`` on the same build gave the figures of
-runs/r16.
+the run's ``9_final.png``. ``make hold-census``, ``make port-margins`` and ``make rc-path`` on the same build
+gave the figures of runs/r16.
+
+A first release run, of commit 53a3b66, passed at all three designs and every own check. Its top kept no buffer
+at ``gw_ready`` that repair could not remove, and revision B's ECO stopped on a taken pad name when the top was
+rebuilt with that mended. Commit e897670 mends both (runs/r16). The lane of both runs is the same, byte for
+byte.
 
 Verdicts
 ========
@@ -48,9 +53,9 @@ Own checks
    check_floorplan: build/qse_top_revb/9_final.def: PASS, 0 faults
    check-flat: 0 of 2 x 2 sessions failed
 
-The flat runs, with sign-off's extraction of the lane, put every group within 4.8 ps of the block's mean at SS
-and 3.8 ps at FF in revision A (port paths +29.3 ps setup at SS, +10.6 ps hold at FF), and within 4.7 and 5.1 ps
-in revision B (+21.5 and +12.8 ps).
+The flat runs, with sign-off's extraction of the lane, put every group within 6.0 ps of the block's mean at SS
+and 1.8 ps at FF in revision A (port paths +48.6 ps setup at SS, +10.5 ps hold at FF), and within 4.9 and 2.0 ps
+in revision B (+33.8 and +15.3 ps).
 
 Figures
 =======
@@ -64,20 +69,20 @@ Figures
      - Revision B
    * - setup slack, SS
      - +53.3 ps (+57.1 at 1.1)
-     - +28.7 ps (+36.0)
-     - +23.1 ps (+13.2)
+     - +47.2 ps (+36.0)
+     - +25.0 ps (+13.2)
    * - hold slack, FF
      - +10.6 ps (+8.6)
-     - +5.1 ps (+8.2)
-     - +8.2 ps (+12.1)
+     - +8.3 ps (+8.2)
+     - +12.6 ps (+12.1)
    * - static IR drop, VDD / VSS
      - 0.642% / 0.670%
      - 0.530% / 0.695%
      - 0.695% on the worse rail
    * - power, workload
      - 34.15 mW (34.32)
-     - 276.71 mW (278.20)
-     - 276.78 mW (278.28)
+     - 276.64 mW (278.20)
+     - 276.72 mW (278.28)
    * - mutants caught, all / control
      - 29 of 30 / 18 of 20
      - 27 of 30 / 19 of 20
@@ -88,19 +93,19 @@ Figures
      - 99.8% / 98.0%
    * - placed cells
      - 20,098 (23,020)
-     - 21,655, 182,439 with the lanes (210,557)
-     - 22,591 (27,384)
+     - 21,834, 182,618 with the lanes (210,557)
+     - 22,684 (27,384)
    * - hold cells, FF census
      - 452 (2,946)
-     - 801 (5,856)
+     - 906 (5,856)
      - not counted
    * - clock latency, mean over the level's registers
      - 210 ps (205)
-     - 427 ps (429)
-     - 428 ps (432)
+     - 428 ps (429)
+     - 429 ps (432)
 
-Every slack rests on the typical-only SRAM Liberty and is an estimate. The top's hold slack fell by 3.1 ps and
-its setup slack by 7.3 ps, both at the west inputs, whose hold cells the ECO now sizes to their margin; revision
-B's hold slack fell by 3.9 ps. No sign-off slack fell by more than 10 ps. The workload figures (requote span 32,
+Every slack rests on the typical-only SRAM Liberty and is an estimate. The lane's setup slack fell by 3.8 ps; no
+sign-off slack fell by more than 10 ps. The top's setup slack rose by 11.2 ps and revision B's by 11.8 ps, at the
+west inputs, whose hold cells the ECO now sizes to their margin. The workload figures (requote span 32,
 fill to quote 26, first east quote 116 cycles on the sign-off seed) are unchanged, the RTL and bench being
 unchanged; ``make workload-seeds`` was not run again.

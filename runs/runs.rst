@@ -220,22 +220,22 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - n/a
      - hold cells: lane 244.8, top 347.9
    * - ``r16_scan_order.rst``
-     - 64c9fc4 against 53a3b66
+     - 64c9fc4 against e897670
      - lane, top, revision B
      - chains stitched to the tree, memory clock lead
-     - lane +53.3, top +28.7, B +23.1
+     - lane +53.3, top +47.2, B +25.0
      - 0
-     - lane +10.6, top +5.1, B +8.2
+     - lane +10.6, top +8.3, B +12.6
      - 0
      - 0
-     - hold cells: lane 41.6, top 50.6
+     - hold cells: lane 41.6, top 56.5
    * - ``r17_release.rst``
-     - 53a3b66, clean checkout
+     - e897670, clean checkout
      - lane, top, revision B
      - release sign-off (PASS at all three)
-     - lane +53.3, top +28.7, B +23.1
+     - lane +53.3, top +47.2, B +25.0
      - 0
-     - lane +10.6, top +5.1, B +8.2
+     - lane +10.6, top +8.3, B +12.6
      - 0
      - 0
      - cells: lane 3,532

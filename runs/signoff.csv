@@ -19,35 +19,35 @@ qse_top,bench_east_first_quote_cycles,116
 qse_top,bench_fill_to_quote_cycles,26
 qse_top,bench_lanes,8
 qse_top,bench_requote_span_cycles,32
-qse_top,cell_area_um2,3560.68
+qse_top,cell_area_um2,3573.32
 qse_top,core_area_um2,128534
 qse_top,die_area_um2,128534
 qse_top,excepted_endpoints,232
 qse_top,exceptions,16
-qse_top,hold_slack_ns,0.005079
+qse_top,hold_slack_ns,0.008274
 qse_top,max_delays_ns,1
 qse_top,period_ns,1
-qse_top,power_mw,276.714
+qse_top,power_mw,276.644
 qse_top,requote_span_at_8_lanes,32
-qse_top,setup_slack_ns,0.028654
+qse_top,setup_slack_ns,0.04719
 qse_top,synth_cells,11759
 qse_top,timed_endpoints,23090
-qse_top,wire_length_um,374891
+qse_top,wire_length_um,377181
 qse_top_revb,bench_east_first_quote_cycles,116
 qse_top_revb,bench_fill_to_quote_cycles,26
 qse_top_revb,bench_lanes,8
 qse_top_revb,bench_requote_span_cycles,32
-qse_top_revb,cell_area_um2,3615.29
+qse_top_revb,cell_area_um2,3630.92
 qse_top_revb,core_area_um2,123131
 qse_top_revb,die_area_um2,123268
 qse_top_revb,excepted_endpoints,232
 qse_top_revb,exceptions,16
-qse_top_revb,hold_slack_ns,0.008225
+qse_top_revb,hold_slack_ns,0.012557
 qse_top_revb,max_delays_ns,1
 qse_top_revb,period_ns,1
-qse_top_revb,power_mw,276.78
+qse_top_revb,power_mw,276.716
 qse_top_revb,requote_span_at_8_lanes,32
-qse_top_revb,setup_slack_ns,0.023116
+qse_top_revb,setup_slack_ns,0.024987
 qse_top_revb,synth_cells,11759
 qse_top_revb,timed_endpoints,23090
-qse_top_revb,wire_length_um,367956
+qse_top_revb,wire_length_um,367821

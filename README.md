@@ -20,14 +20,12 @@ with the signal and clock wires of M2 to M7 dimmed beneath.
 
 | Release | Commit | Record | Lane | Top, revision A | Revision B |
 |---|---|---|---|---|---|
-| 1.2 | 53a3b66 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +28.7 / +5.1 ps | PASS, +23.1 / +8.2 ps |
+| 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps |
 | 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps |
 | 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps |
 
 Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
-sign-off command. Commits after 53a3b66 change records, documents, the census script's count of short pairs, and a
-comment and the report order of the scan stitch stage; rebuilt after them, the lane's, the top's and revision B's
-final DEFs and the lane's views equal the release 1.2 run's byte for byte. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
+sign-off command. Commits after e897670 change records, documents and generated summaries only. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
 and revision B's east port registers 12.0 ps from the block's mean); its commit still builds as it did.
 
 ## Status
@@ -38,21 +36,23 @@ corner, the floorplan and scan-balance targets, revision B's pins, and the two l
 pending list is empty. What changed from 1.1:
 
 - The scan chains are stitched again once the clock tree is built, so that neighbours share a leaf buffer, and the
-  lane's memories are clocked 30 ps ahead of their registers. The block's hold cells fell from 29,424 to 4,417 and
-  its placed cells from 210,557 to 182,439, against the planned 188,000 (runs/r15_hold_census.rst for the
+  lane's memories are clocked 30 ps ahead of their registers. The block's hold cells fell from 29,424 to 4,522 and
+  its placed cells from 210,557 to 182,618, against the planned 188,000 (runs/r15_hold_census.rst for the
   causes, runs/r16_scan_order.rst for the change).
-- Port buffers are kept from placement on, the ECO's root delay cells have the feeder's wire rule, and the
-  ECO sizes the input ports' hold cells down to their margin on extracted wires.
+- The lone buffer at every port is kept from placement on, the ECO's root delay cells have the feeder's wire
+  rule, and the ECO sizes the input ports' hold cells down to their margin on extracted wires.
 - The feeder's wire rule asks for double spacing only. Its double width was never drawn but was priced by the
   estimate, which read the top's clock arrivals some 30 ps early (runs/r16_scan_order.rst).
 
 Open, with the figures of the release run:
 
 - The lane's own tree is as deep as before (210 ps from its pin at SS); the clock gates set its depth.
-- The west inputs keep two or three hold cells each; their setup slack is +28.5 ps at SS and their hold slack
-  +5.2 ps at FF, the top's worst paths. The lane's input ports hold 355 hold cells, 116 more than at 1.1.
-- Scan steps between clock gates still take one or two hold cells (35 of the lane's 106 steps, 25 of the top's
+- The west inputs keep two or three hold cells each; their setup slack is +47.2 ps at SS and their hold slack
+  +8.2 ps at FF, the top's worst paths. The lane's input ports hold 355 hold cells, 116 more than at 1.1, and
+  the top's register data pins 614, 145 more.
+- Scan steps between clock gates still take one to three hold cells (35 of the lane's 106 steps, 25 of the top's
   56); lock-up latches were not tried.
+- The clock estimates still read the top's common path 7.5 ps early at SS (4.1 at FF), down from about 30 ps.
 - Every slack rests on the typical-only SRAM Liberty and is an estimate.
 
 ## Targets and results
@@ -62,11 +62,11 @@ Figures are from the release run r17 unless the source names another run; the wo
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +53.3 ps, top +28.7 ps, revision B +23.1 ps | sign-off, r17 |
-| hold at FF with 8 ps uncertainty | met | lane +10.6 ps, top +5.1 ps, revision B +8.2 ps | sign-off, r17 |
-| flat timing across the hierarchy, every mode and corner | met | revision A: registers +45.3 ps setup SS, +10.6 ps hold FF; ports +29.3 ps setup SS, +10.6 ps hold FF; revision B ports +21.5 / +12.8 ps | `make check-flat`, r17 |
-| one balanced clock, group means within 10 ps of the block's mean | met | revision A within 4.8 ps at SS and 3.8 ps at FF; revision B within 4.7 and 5.1 ps | `make check-flat`, r17 |
-| clock reference (mean insertion at `clk`) | stated | A 415 ps SS, 270 ps FF; B 413 / 267 ps | r17, doc/integration.rst |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +53.3 ps, top +47.2 ps, revision B +25.0 ps | sign-off, r17 |
+| hold at FF with 8 ps uncertainty | met | lane +10.6 ps, top +8.3 ps, revision B +12.6 ps | sign-off, r17 |
+| flat timing across the hierarchy, every mode and corner | met | revision A: registers +46.1 ps setup SS, +10.6 ps hold FF; ports +48.6 ps setup SS, +10.5 ps hold FF; revision B ports +33.8 / +15.3 ps | `make check-flat`, r17 |
+| one balanced clock, group means within 10 ps of the block's mean | met | revision A within 6.0 ps at SS and 1.8 ps at FF; revision B within 4.9 and 2.0 ps | `make check-flat`, r17 |
+| clock reference (mean insertion at `clk`) | stated | A 416 ps SS, 270 ps FF; B 415 / 269 ps | r17, doc/integration.rst |
 | ring clock | 250 MHz | met | sign-off |
 | modes | func, shift at 100 MHz | both timed | sign-off |
 | scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk, stitched in the clock tree's order | `make check-scan`, `make check-final`, r17 |
@@ -82,9 +82,9 @@ Figures are from the release run r17 unless the source names another run; the wo
 | fill to first requote (compare stage) | at most 28 cycles | 26 on five seeds (monitor port) | workload, `make workload-seeds` |
 | 256-strike requote span at 8 lanes | 32.4 cycles | 32 on five seeds | workload, `make workload-seeds` |
 | first moved quote at the east pin | bound under load (specification) | 102 to 267 cycles over the workload's seeds, every quote within its bound | workload |
-| size | about 188,000 placed cells, 40 SRAMs | 182,439 placed cells (8 x 20,098 + 21,655), 40 SRAMs, `LANES` = 8 | sign-off, r17 |
-| hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 801 (5,856); scan-input hold cells lane 39, top 34 | `make hold-census`, r16 |
-| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.15 mW, top 276.71 mW, estimates on the typical memory models | sign-off, r17 |
+| size | about 188,000 placed cells, 40 SRAMs | 182,618 placed cells (8 x 20,098 + 21,834), 40 SRAMs, `LANES` = 8 | sign-off, r17 |
+| hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 906 (5,856); scan-input hold cells lane 39 (1,232), top 48 (5,187) | `make hold-census`, r16 |
+| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.15 mW, top 276.64 mW, estimates on the typical memory models | sign-off, r17 |
 | DRC and LVS | clean | no marker beyond a stock block's, LVS clean at all three | sign-off |
 | coverage | 90% lines and branches | top 99.8% / 98.0%, lane 99.5% / 97.6% | sign-off, r17 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off, r17 |
