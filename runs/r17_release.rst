@@ -109,3 +109,10 @@ sign-off slack fell by more than 10 ps. The top's setup slack rose by 11.2 ps an
 west inputs, whose hold cells the ECO now sizes to their margin. The workload figures (requote span 32,
 fill to quote 26, first east quote 116 cycles on the sign-off seed) are unchanged, the RTL and bench being
 unchanged; ``make workload-seeds`` was not run again.
+
+CI
+==
+
+``make ci`` (``.ci/run`` with an empty environment) on a clean clone of commit 9465c80, the records of this
+release: 10 passed, 0 failed, in 13 minutes. Between e897670 and 9465c80 lie records, documents and generated
+summaries only.
