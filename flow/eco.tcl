@@ -26,6 +26,13 @@ report_worst_slack -min >> $results/reports/eco_before.rpt
 set block [ord::get_db_block]
 set touched {}
 
+# Revision B's ECO runs on revision A's cells, so each new cell takes the first name that is free.
+proc free_name {prefix} {
+  set index 0
+  while {[[ord::get_db_block] findInst $prefix$index] ne "NULL"} { incr index }
+  return $prefix$index
+}
+
 # core root trim
 # The core tree's root delay is trimmed on the extracted wires: delay cells are added in front of the chain, or
 # taken out of it, and then sized with the tree's root, while that brings the worse of the east port and core
@@ -65,9 +72,7 @@ if {[info exists ::env(CORE_TRIM)]} {
   set added 0
   while {[gap_middle $gaps] < 0 && $added < 6} {
     set head [chain_head]
-    set index 0
-    while {[$block findInst clkbuf_core_delay_eco$index] ne "NULL"} { incr index }
-    set cell [insert_cell $::env(CTS_DELAY_CELL) clkbuf_core_delay_eco$index [list [$head findITerm A]] {*}[$head getLocation]]
+    set cell [insert_cell $::env(CTS_DELAY_CELL) [free_name clkbuf_core_delay_eco] [list [$head findITerm A]] {*}[$head getLocation]]
     assign_ndr -ndr clock_feeder -net [[[$cell findITerm Y] getNet] getName]
     set later [trim_gaps $top_groups $lane_pins]
     if {[worst_gap $later] >= [worst_gap $gaps]} {
@@ -140,13 +145,6 @@ if {[info exists ::env(WEST_TRIM)]} {
   foreach term $leaves { unset_dont_touch [get_cells [[$term getInst] getName]] }
   set gaps [gaps_to_lanes $west_pins $lane_pins]
   set start $gaps
-
-  # Revision B's ECO runs on revision A's pads, so each pad takes the first name that is free.
-  proc free_name {prefix} {
-    set index 0
-    while {[[ord::get_db_block] findInst $prefix$index] ne "NULL"} { incr index }
-    return $prefix$index
-  }
 
   # the earliest leaves first, so that a pad in front of some of them moves the mean by less than a cell
   set leaves [lsort -real -index 1 [lmap term $leaves { list $term [clock_arrival [[$term getInst] getName]/A slow] }]]

@@ -129,7 +129,6 @@ dict for {name net} $memory_buffers {
 }
 
 # scan chains stitched to the tree
-estimate_parasitics -placement
 source [file dirname [info script]]/scan_order.tcl
 
 # repair at both corners: setup at slow, hold at fast

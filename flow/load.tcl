@@ -333,3 +333,30 @@ proc clock_source {term} {
   }
   return ""
 }
+
+# The net that a cell drives.
+proc driven_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { return [$term getNet] }
+  }
+  return NULL
+}
+
+# The chains of hardened blocks: SCAN_BLOCK_CHAINS gives each block master its scan report, whose lines name a
+# chain's input pin, output pin and flop count; returns {master {in_pin {out_pin flops} ...} ...}.
+proc read_block_chains {} {
+  set chains {}
+  if {![info exists ::env(SCAN_BLOCK_CHAINS)]} { return $chains }
+  dict for {master report} $::env(SCAN_BLOCK_CHAINS) {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] >= 5 && [string is integer -strict [lindex $line 0]]} {
+        lassign $line chain clock in_pin out_pin length
+        dict set chains $master $in_pin [list $out_pin $length]
+      }
+    }
+    close $channel
+    if {![dict exists $chains $master]} { error "scan: $report lists no chain of $master" }
+  }
+  return $chains
+}

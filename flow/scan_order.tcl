@@ -8,26 +8,10 @@ proc scan_buffer {inst} {
   set master [[$inst getMaster] getName]
   expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
 }
-proc driven_net {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} { return [$term getNet] }
-  }
-  return NULL
-}
 
 # lane chains: input pin, output pin and flops, from the lane's scan report
-set block_chains {}
-if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
-  dict for {master report} $::env(SCAN_BLOCK_CHAINS) {
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-      if {[llength $line] >= 5 && [string is integer -strict [lindex $line 0]]} {
-        dict set block_chains $master [lindex $line 2] [list [lindex $line 3] [lindex $line 4]]
-      }
-    }
-    close $channel
-  }
-}
+set block_chains [read_block_chains]
+proc lane_element {inst} { dict exists $::block_chains [[$inst getMaster] getName] }
 
 # The next element from a net, through buffers: {inst in_pin} of a scan flop or a lane chain, or {port name} of
 # a scan output.
@@ -44,7 +28,7 @@ proc next_element {net} {
       set load [$term getInst]
       set master [[$load getMaster] getName]
       set pin [[$term getMTerm] getName]
-      if {([string match SDFH* $master] && $pin eq "SI") || ([dict exists $::block_chains $master] && [dict exists $::block_chains $master $pin])} {
+      if {([string match SDFH* $master] && $pin eq "SI") || [dict exists $::block_chains $master $pin]} {
         lappend found [list $load $pin]
       } elseif {[scan_buffer $load]} {
         lappend nets [driven_net $load]
@@ -55,13 +39,11 @@ proc next_element {net} {
   lindex $found 0
 }
 proc element_output {inst pin} {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $::block_chains $master]} { return [$inst findITerm [lindex [dict get $::block_chains $master $pin] 0]] }
+  if {[lane_element $inst]} { return [$inst findITerm [lindex [dict get $::block_chains [[$inst getMaster] getName] $pin] 0]] }
   $inst findITerm QN
 }
 proc element_flops {inst pin} {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $::block_chains $master]} { return [lindex [dict get $::block_chains $master $pin] 1] }
+  if {[lane_element $inst]} { return [lindex [dict get $::block_chains [[$inst getMaster] getName] $pin] 1] }
   return 1
 }
 
@@ -96,8 +78,7 @@ foreach bterm [$block getBTerms] {
 
 # clock leaf, clock gate and clock arrival of an element
 proc clock_place {inst} {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $::block_chains $master]} {
+  if {[lane_element $inst]} {
     return [list [$inst getName] block 0.0]
   }
   set term [$inst findITerm CLK]
@@ -131,7 +112,7 @@ dict for {chain entry} $chains {
   lassign $entry head elements
   foreach element $elements {
     lassign $element inst pin
-    if {[dict exists $block_chains [[$inst getMaster] getName]]} continue
+    if {[lane_element $inst]} continue
     set root [clock_source [$inst findITerm CLK]]
     dict lappend clocks $root $chain
     dict set chain_clock $chain $root
@@ -145,7 +126,7 @@ dict for {root chain_list} $clocks {
   foreach chain $chain_list {
     foreach element [lindex [dict get $chains $chain] 1] {
       lassign $element inst pin
-      if {[dict exists $block_chains [[$inst getMaster] getName]]} {
+      if {[lane_element $inst]} {
         lappend blocks $element
       } else {
         lappend flops $element
@@ -216,7 +197,7 @@ dict for {root chain_list} $clocks {
     set block_lengths {}
     set count_flops 0
     foreach element $elements {
-      if {[dict exists $block_chains [[[lindex $element 0] getMaster] getName]]} {
+      if {[lane_element [lindex $element 0]]} {
         lappend block_lengths [element_flops {*}$element]
       } else {
         incr count_flops

@@ -6,24 +6,8 @@ proc term_center {term} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# hardened blocks: SCAN_BLOCK_CHAINS gives each block master its own scan report, whose lines name a chain's
-# input pin, output pin and flop count
-set block_chains {}
-if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
-  dict for {master report} $::env(SCAN_BLOCK_CHAINS) {
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-      if {[llength $line] >= 5 && [string is integer -strict [lindex $line 0]]} {
-        lassign $line chain clock in_pin out_pin length
-        dict lappend block_chains $master $in_pin $out_pin $length
-      }
-    }
-    close $channel
-    if {![dict exists $block_chains $master]} {
-      error "scan: $report lists no chain of $master"
-    }
-  }
-}
+# hardened blocks' chains from their scan reports
+set block_chains [read_block_chains]
 
 # chain elements, {domain x y inst in_pin out_pin flops}: scan flops, and the chains of hardened blocks
 set elements {}
@@ -36,7 +20,8 @@ foreach inst [$block getInsts] {
     lappend elements [list $domain $x $y $inst SI QN 1]
   } elseif {[dict exists $block_chains $master_name]} {
     set domain [clock_source [$inst findITerm clk]]
-    foreach {in_pin out_pin length} [dict get $block_chains $master_name] {
+    dict for {in_pin entry} [dict get $block_chains $master_name] {
+      lassign $entry out_pin length
       lassign [[$inst findITerm $in_pin] getAvgXY] found x y
       lappend elements [list $domain $x $y $inst $in_pin $out_pin $length]
     }

@@ -25,12 +25,6 @@ proc cell_area {inst} {
   set master [$inst getMaster]
   expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}
 }
-proc output_net {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} { return [$term getNet] }
-  }
-  return NULL
-}
 
 # input ports behind a net, through buffers
 proc from_input_port {net} {
@@ -49,7 +43,7 @@ proc from_input_port {net} {
 # the pins that a hold cell's chain ends on: everything it reaches through hold cells, buffers and inverters
 proc hold_sinks {inst} {
   set sinks {}
-  set nets [list [output_net $inst]]
+  set nets [list [driven_net $inst]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     if {$net eq "NULL"} continue
@@ -57,7 +51,7 @@ proc hold_sinks {inst} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} continue
       set load [$term getInst]
-      if {[buffer_cell $load]} { lappend nets [output_net $load]; continue }
+      if {[buffer_cell $load]} { lappend nets [driven_net $load]; continue }
       lappend sinks [list [[$load getMaster] getName] [[$term getMTerm] getName]]
     }
   }
@@ -178,7 +172,7 @@ proc next_element {net} {
         lappend found [list $load $pin $holds]
       } elseif {[buffer_cell $load]} {
         if {[hold_cell $load]} { incr holds }
-        lappend nets [output_net $load]
+        lappend nets [driven_net $load]
       }
     }
   }

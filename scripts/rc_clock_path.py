@@ -3,9 +3,8 @@ import argparse
 import sys
 
 
-def read_rows(paths):
-    # (stage, corner, mode) to pin to (kind, cell, arrival, slew, wire capacitance)
-    table = {}
+def rows_of(paths, width):
+    # the words of every line of the files, each line exactly width words
     for path in paths:
         try:
             lines = open(path).read().split("\n")
@@ -13,11 +12,18 @@ def read_rows(paths):
             sys.exit(f"rc_clock_path: {error}")
         for line in filter(None, lines):
             words = line.split()
-            if len(words) != 11:
+            if len(words) != width:
                 sys.exit(f"rc_clock_path: {path}: line not understood: {line}")
-            stage, corner, mode, kind, name, pin, arrival, slew, _, wire, _ = words
-            table.setdefault((stage, corner, mode), {})[pin.replace("\\", "")] = \
-                (kind, name, float(arrival), float(slew), wire)
+            yield words
+
+
+def read_rows(paths):
+    # (stage, corner, mode) to pin to (kind, cell, arrival, slew, wire capacitance)
+    table = {}
+    for words in rows_of(paths, 11):
+        stage, corner, mode, kind, name, pin, arrival, slew, _, wire, _ = words
+        table.setdefault((stage, corner, mode), {})[pin.replace("\\", "")] = \
+            (kind, name, float(arrival), float(slew), wire)
     if not table:
         sys.exit("rc_clock_path: no rows")
     return table
@@ -41,17 +47,9 @@ def arcs(rows):
 def shares(paths):
     # each net's step in the lane pins' mean and the core root's arrival as its extraction replaces the estimate
     runs = {}
-    for path in paths:
-        try:
-            lines = open(path).read().split("\n")
-        except OSError as error:
-            sys.exit(f"rc_clock_path: {error}")
-        for line in filter(None, lines):
-            words = line.split()
-            if len(words) != 6:
-                sys.exit(f"rc_clock_path: {path}: line not understood: {line}")
-            stage, corner, mode, net, lanes, root = words
-            runs.setdefault((stage, corner, mode), []).append((net, float(lanes), float(root)))
+    for words in rows_of(paths, 6):
+        stage, corner, mode, net, lanes, root = words
+        runs.setdefault((stage, corner, mode), []).append((net, float(lanes), float(root)))
     order = sorted(runs, key=lambda key: (key[0], key[1] != "slow", key[2]))
     for stage, corner, mode in order:
         steps = runs[(stage, corner, mode)]
