@@ -244,7 +244,7 @@ hold-census:
 	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/qse_lane.log 2>&1 || { tail -5 $(CENSUS)/qse_lane.log; exit 1; }
 	@cat $(CENSUS)/qse_lane.txt
 	@$(TOP_ENV) BLOCK_VIEWS=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.lib RESULTS=$(CENSUS)/qse_top \
-	  LANE_CHAINS=$(CENSUS_BUILD)/qse_lane/reports/scan_chains.rpt \
+	  SCAN_BLOCK_CHAINS='qse_lane $(CENSUS_BUILD)/qse_lane/reports/scan_chains.rpt' \
 	  LANE_INSERTION=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.insertion PREVIOUS=$(CENSUS_BUILD)/qse_top/9_final.odb \
 	  CORNERS=fast SPEF=$(CENSUS_SIGNOFF)/qse_top/parasitics/FF.spef OUT=$(CENSUS)/qse_top.txt $(TOP_MARGINS) \
 	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/qse_top.log 2>&1 || { tail -5 $(CENSUS)/qse_top.log; exit 1; }

@@ -360,3 +360,53 @@ proc read_block_chains {} {
   }
   return $chains
 }
+
+# The next element of a scan chain from a net, through buffers and inverters: {inst in_pin hold_cells} of a scan
+# flop or of a block's chain (blocks as read_block_chains gives them), or {port name hold_cells} of a scan output.
+# Hold cells are those that hold repair names or HB cells.
+proc next_scan_element {net blocks} {
+  set holds 0
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $holds] }
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set load [$term getInst]
+      set master [[$load getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {([string match SDFH* $master] && $pin eq "SI") || [dict exists $blocks $master $pin]} {
+        lappend found [list $load $pin $holds]
+      } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
+        if {[string match hold* [$load getName]] || [string match HB* $master]} { incr holds }
+        lappend nets [driven_net $load]
+      }
+    }
+  }
+  if {[llength $found] != 1} { error "scan chain: [llength $found] next elements from [$net getName]" }
+  lindex $found 0
+}
+
+# The clock path of a clock pin: the cells from its leaf up to the port, and the clock gates among them
+proc clock_path {term} {
+  set cells {}
+  set gates {}
+  set net [$term getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && [$net getBTermCount] == 0} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend cells [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+    set next NULL
+    foreach pin {CLK A} {
+      if {[set input [$inst findITerm $pin]] ne "NULL"} { set next $input; break }
+    }
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  list $cells $gates
+}

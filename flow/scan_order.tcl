@@ -13,31 +13,6 @@ proc scan_buffer {inst} {
 set block_chains [read_block_chains]
 proc lane_element {inst} { dict exists $::block_chains [[$inst getMaster] getName] }
 
-# The next element from a net, through buffers: {inst in_pin} of a scan flop or a lane chain, or {port name} of
-# a scan output.
-proc next_element {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-    }
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set load [$term getInst]
-      set master [[$load getMaster] getName]
-      set pin [[$term getMTerm] getName]
-      if {([string match SDFH* $master] && $pin eq "SI") || [dict exists $::block_chains $master $pin]} {
-        lappend found [list $load $pin]
-      } elseif {[scan_buffer $load]} {
-        lappend nets [driven_net $load]
-      }
-    }
-  }
-  if {[llength $found] != 1} { error "scan order: [llength $found] next elements from [$net getName]" }
-  lindex $found 0
-}
 proc element_output {inst pin} {
   if {[lane_element $inst]} { return [$inst findITerm [lindex [dict get $::block_chains [[$inst getMaster] getName] $pin] 0]] }
   $inst findITerm QN
@@ -56,7 +31,7 @@ foreach bterm [$block getBTerms] {
   set elements {}
   set head ""
   while {1} {
-    lassign [next_element $net] inst pin
+    lassign [next_scan_element $net $block_chains] inst pin
     if {$inst eq "port"} break
     if {$head eq ""} { set head [[$inst findITerm $pin] getNet] }
     lappend elements [list $inst $pin]
@@ -81,20 +56,8 @@ proc clock_place {inst} {
   if {[lane_element $inst]} {
     return [list [$inst getName] block 0.0]
   }
-  set term [$inst findITerm CLK]
-  set leaf [[[$term getNet] getFirstOutput] getInst]
-  set gate free
-  set net [$term getNet]
-  for {set depth 0} {$depth < 64 && [$net getBTermCount] == 0} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} { set gate [$cell getName]; break }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  list [$leaf getName] $gate [clock_arrival [$inst getName]/CLK $::fast]
+  lassign [clock_path [$inst findITerm CLK]] cells gates
+  list [lindex $cells 0] [expr {[llength $gates] ? [lindex $gates 0] : "free"}] [clock_arrival [$inst getName]/CLK $::fast]
 }
 proc element_xy {inst pin} {
   lrange [[$inst findITerm $pin] getAvgXY] 1 2

@@ -105,27 +105,6 @@ foreach {place entry} [lsort -stride 2 -index 1 -decreasing -integer -command {a
 }
 puts $channel [format "%-28s %7d %10.2f" total $hold_total $area_total]
 
-# clock path of a clock pin: the cells from its leaf up to the port, and the clock gates among them
-proc clock_path {term} {
-  set cells {}
-  set gates {}
-  set net [$term getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL" && [$net getBTermCount] == 0} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    lappend cells [$inst getName]
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
-    set next NULL
-    foreach pin {CLK A} {
-      if {[set input [$inst findITerm $pin]] ne "NULL"} { set next $input; break }
-    }
-    if {$next eq "NULL"} break
-    set net [$next getNet]
-  }
-  list $cells $gates
-}
-
 # registers behind a clock gate
 set registers 0
 set gated 0
@@ -143,42 +122,8 @@ dict for {gate count} $gate_loads { puts $gate_file "$gate $count" }
 close $gate_file
 
 # scan chains: from each scan input port through buffers to the next scan input, then on from that element's
-# output; lane elements continue at the lane's scan output of the same chain (LANE_CHAINS, the lane's scan report)
-set lane_chain {}
-if {[info exists ::env(LANE_CHAINS)]} {
-  set report [open $::env(LANE_CHAINS)]
-  foreach line [split [read $report] \n] {
-    if {[llength $line] >= 5 && [string is integer -strict [lindex $line 0]]} { dict set lane_chain [lindex $line 2] [lindex $line 3] }
-  }
-  close $report
-}
-proc next_element {net} {
-  set holds 0
-  set nets [list $net]
-  set found {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $holds] }
-    }
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set load [$term getInst]
-      set pin [[$term getMTerm] getName]
-      set master [[$load getMaster] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        lappend found [list $load $pin $holds]
-      } elseif {$master eq "qse_lane" && [string match scan_in* $pin]} {
-        lappend found [list $load $pin $holds]
-      } elseif {[buffer_cell $load]} {
-        if {[hold_cell $load]} { incr holds }
-        lappend nets [driven_net $load]
-      }
-    }
-  }
-  if {[llength $found] != 1} { error "scan trace: [llength $found] next elements from [$net getName]" }
-  lindex $found 0
-}
+# output; lane elements continue at the lane's scan output of the same chain (SCAN_BLOCK_CHAINS, the lane's scan report)
+set block_chains [read_block_chains]
 
 # a lane element's clock is its pin's arrival plus the lane's insertion at the pin's slew
 proc element_clock {inst} {
@@ -219,7 +164,7 @@ proc hold_view {launch_pin capture_pin launch_clock capture_clock} {
   list [expr {[lindex $clocks 1] - [lindex $clocks 0] + $crpr}] [expr {$slack - $held}]
 }
 proc output_pin {inst pin} {
-  if {[[$inst getMaster] getName] eq "qse_lane"} { return [$inst getName]/[dict get $::lane_chain $pin] }
+  if {[[$inst getMaster] getName] eq "qse_lane"} { return [$inst getName]/[lindex [dict get $::block_chains qse_lane $pin] 0] }
   return [$inst getName]/QN
 }
 proc clock_pin {inst} {
@@ -237,7 +182,7 @@ foreach bterm [$block getBTerms] {
   set previous ""
   set net [$bterm getNet]
   for {set count 0} {$count < 100000} {incr count} {
-    lassign [next_element $net] inst pin holds
+    lassign [next_scan_element $net $block_chains] inst pin holds
     if {$inst eq "port"} break
     set master [[$inst getMaster] getName]
     if {$previous ne ""} {
@@ -275,8 +220,7 @@ foreach bterm [$block getBTerms] {
     set previous $inst
     set previous_pin $pin
     if {$master eq "qse_lane"} {
-      if {![dict exists $lane_chain $pin]} { error "scan trace: no lane chain starts at $pin" }
-      set net [[$inst findITerm [dict get $lane_chain $pin]] getNet]
+      set net [[$inst findITerm [lindex [dict get $block_chains qse_lane $pin] 0]] getNet]
     } else {
       set net [[$inst findITerm QN] getNet]
     }
