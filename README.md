@@ -25,7 +25,10 @@ with the signal and clock wires of M2 to M7 dimmed beneath.
 | 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps |
 
 Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
-sign-off command. Commits after e897670 change records, documents and generated summaries only. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
+sign-off command. Commits after e897670 change records, documents and generated summaries, and two refactors
+that share code between the scan stitch stages, the ECO and the census scripts (49c72b0, 40a74e6); rebuilt after
+them, the lane's, the top's and revision B's final DEFs and the lane's views equal the release 1.2 run's byte for
+byte. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
 and revision B's east port registers 12.0 ps from the block's mean); its commit still builds as it did.
 
 ## Status
