@@ -116,3 +116,6 @@ CI
 ``make ci`` (``.ci/run`` with an empty environment) on a clean clone of commit 9465c80, the records of this
 release: 10 passed, 0 failed, in 13 minutes. Between e897670 and 9465c80 lie records, documents and generated
 summaries only.
+
+After the two refactors that follow the release (49c72b0, 40a74e6), whose rebuild equals this run's layouts and
+views byte for byte, ``make ci`` on a clean clone of c3203cc: 10 passed, 0 failed, in 12 minutes.
