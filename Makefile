@@ -417,3 +417,4 @@ clean:
 include flow/checks.mk
 include flow/revb.mk
 include flow/views.mk
+include flow/eco1.mk
