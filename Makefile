@@ -52,28 +52,28 @@ lane-synth: $(LANE)/rtl.f
 	  DONT_USE='$(DONT_USE)' $(LANE_SYNTH) $(SYNTH_RUN) qse_lane $(LANE)/synth $(LANE_SDC_FUNC) $(LANE)/rtl.f)
 
 lane-floorplan: lane-synth
-	$(call stage,$(LANE)/stamps/floorplan,$(LANE)/synth/synth.v $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/lane_floorplan.tcl,\
+	$(call stage,$(LANE)/stamps/floorplan,$(LANE)/synth/synth.v $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_floorplan.tcl,\
 	  $(LANE_ENV) NETLIST=$(LANE)/synth/synth.v $(LANE_FLOORPLAN) $(PNR_RUN) flow/lane_floorplan.tcl)
 
 lane-scan: lane-floorplan
-	$(call stage,$(LANE)/stamps/scan,$(LANE)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl flow/scan_swap.tcl,\
+	$(call stage,$(LANE)/stamps/scan,$(LANE)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/scan_swap.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/1_floorplan.odb $(PNR_RUN) flow/scan_swap.tcl)
 
 lane-pdn: lane-scan
-	$(call stage,$(LANE)/stamps/pdn,$(LANE)/2_scan.odb flow/load.tcl flow/wire_rc.tcl flow/lane_pdn.tcl,\
+	$(call stage,$(LANE)/stamps/pdn,$(LANE)/2_scan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_pdn.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/2_scan.odb $(PNR_RUN) flow/lane_pdn.tcl)
 
 lane-gplace: lane-pdn
-	$(call stage,$(LANE)/stamps/gplace,$(LANE)/3_pdn.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/global_place.tcl flow/scan_stitch.tcl,\
+	$(call stage,$(LANE)/stamps/gplace,$(LANE)/3_pdn.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/global_place.tcl flow/scan_stitch.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/3_pdn.odb $(LANE_PLACE) $(PNR_RUN) flow/global_place.tcl)
 
 lane-place: lane-gplace
-	$(call stage,$(LANE)/stamps/place,$(LANE)/4_gplace.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/detail_place.tcl,\
+	$(call stage,$(LANE)/stamps/place,$(LANE)/4_gplace.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/detail_place.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/4_gplace.odb $(LANE_PLACE) $(PNR_RUN) flow/detail_place.tcl)
 
 # one session a corner, so that each view has its own corner's clock-to-output
 lane-abstract: lane-place
-	$(call stage,$(LANE)/stamps/abstract,$(LANE)/5_place.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/lane_abstract.tcl,\
+	$(call stage,$(LANE)/stamps/abstract,$(LANE)/5_place.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_abstract.tcl,\
 	  for corner in slow typical fast; do \
 	    $(LANE_ENV) RESULTS=$(LANE)/5_place PREVIOUS=$(LANE)/5_place.odb CORNERS=$$corner $(PNR_RUN) flow/lane_abstract.tcl || exit 1; \
 	  done)
@@ -91,21 +91,21 @@ lane-early: lane-place
 
 # clock tree, routing and finishing on the placed lane
 lane-cts: lane-place
-	$(call stage,$(LANE)/stamps/cts,$(LANE)/5_place.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/lane_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl,\
+	$(call stage,$(LANE)/stamps/cts,$(LANE)/5_place.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/5_place.odb $(LANE_PLACE) $(LANE_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/lane_cts.tcl)
 
 lane-groute: lane-cts
-	$(call stage,$(LANE)/stamps/groute,$(LANE)/6_cts.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/global_route.tcl,\
+	$(call stage,$(LANE)/stamps/groute,$(LANE)/6_cts.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/global_route.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/6_cts.odb $(LANE_PLACE) $(LANE_ROUTE) $(PNR_RUN) flow/global_route.tcl)
 
 lane-route: lane-groute
-	$(call stage,$(LANE)/stamps/route,$(LANE)/7_groute.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/detail_route.tcl,\
+	$(call stage,$(LANE)/stamps/route,$(LANE)/7_groute.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/detail_route.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/7_groute.odb $(LANE_PLACE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/detail_route.tcl)
 
 # ECO on the routed lane, used only with LANE_ECO=1: repair on extracted wires, then the touched nets are routed
 # again (ECO_SPEF=build/signoff/qse_lane/parasitics/%CORNER%.spef takes sign-off's extraction instead)
 lane-eco: lane-route
-	$(call stage,$(LANE)/stamps/eco,$(LANE)/8_route.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/eco.tcl,\
+	$(call stage,$(LANE)/stamps/eco,$(LANE)/8_route.odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/eco.tcl,\
 	  $(LANE_ENV) PREVIOUS=$(LANE)/8_route.odb $(LANE_PLACE) $(LANE_MARGINS) FILL_CELLS='$(FILL_CELLS)' \
 	    $(if $(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)) $(PNR_RUN) flow/eco.tcl)
 
@@ -113,7 +113,7 @@ LANE_FINAL := $(LANE)/9_final
 LANE_ROUTED := $(if $(LANE_ECO),$(LANE)/8_eco,$(LANE)/8_route)
 
 lane-finish: $(if $(LANE_ECO),lane-eco,lane-route)
-	$(call stage,$(LANE)/stamps/finish,$(LANE_ROUTED).odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(LANE)/stamps/finish,$(LANE_ROUTED).odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
 	  $(LANE_ENV) PREVIOUS=$(LANE_ROUTED).odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(LANE_FINAL).def -rd out=$(LANE)/qse_lane.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='$(GDS_EMPTY)' && \
@@ -121,7 +121,7 @@ lane-finish: $(if $(LANE_ECO),lane-eco,lane-route)
 
 # hand-off views of the routed lane, one session a corner
 lane-views: lane-finish
-	$(call stage,$(LANE)/stamps/views,$(LANE_FINAL).odb $(LANE_FINAL).spef $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/lane_views.tcl,\
+	$(call stage,$(LANE)/stamps/views,$(LANE_FINAL).odb $(LANE_FINAL).spef $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_views.tcl,\
 	  for corner in slow typical fast; do \
 	    $(LANE_ENV) RESULTS=$(LANE_VIEWS) PREVIOUS=$(LANE_FINAL).odb SPEF=$(LANE_FINAL).spef CORNERS=$$corner \
 	      $(PNR_RUN) flow/lane_views.tcl || exit 1; \
@@ -152,43 +152,43 @@ TOP_BLOCK_FILES = $(LANE_VIEWS)/qse_lane.lef $(LANE_VIEWS)/qse_lane_slow.lib $(L
   $(LANE_VIEWS)/qse_lane_slow.insertion $(LANE_VIEWS)/qse_lane_fast.insertion
 
 top-floorplan: top-synth
-	$(call stage,$(TOP)/stamps/floorplan,$(TOP)/synth/synth.v $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/top_floorplan.tcl,\
+	$(call stage,$(TOP)/stamps/floorplan,$(TOP)/synth/synth.v $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_floorplan.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) NETLIST=$(TOP)/synth/synth.v $(PNR_RUN) flow/top_floorplan.tcl)
 
 top-scan: top-floorplan
-	$(call stage,$(TOP)/stamps/scan,$(TOP)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl flow/scan_swap.tcl,\
+	$(call stage,$(TOP)/stamps/scan,$(TOP)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/scan_swap.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/1_floorplan.odb $(PNR_RUN) flow/scan_swap.tcl)
 
 top-pdn: top-scan
-	$(call stage,$(TOP)/stamps/pdn,$(TOP)/2_scan.odb flow/load.tcl flow/wire_rc.tcl flow/top_pdn.tcl,\
+	$(call stage,$(TOP)/stamps/pdn,$(TOP)/2_scan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_pdn.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/2_scan.odb $(PNR_RUN) flow/top_pdn.tcl)
 
 top-gplace: top-pdn
-	$(call stage,$(TOP)/stamps/gplace,$(TOP)/3_pdn.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+	$(call stage,$(TOP)/stamps/gplace,$(TOP)/3_pdn.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/global_place.tcl flow/scan_stitch.tcl \
 	  $(LANE)/reports/scan_chains.rpt,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/3_pdn.odb $(TOP_PLACE) $(PNR_RUN) flow/global_place.tcl)
 
 top-place: top-gplace
-	$(call stage,$(TOP)/stamps/place,$(TOP)/4_gplace.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/detail_place.tcl,\
+	$(call stage,$(TOP)/stamps/place,$(TOP)/4_gplace.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/detail_place.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/4_gplace.odb $(TOP_PLACE) $(PNR_RUN) flow/detail_place.tcl)
 
 # clock tree, routing and finishing on the placed top
 top-cts: top-place
-	$(call stage,$(TOP)/stamps/cts,$(TOP)/5_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/top_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl \
+	$(call stage,$(TOP)/stamps/cts,$(TOP)/5_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl \
 	  $(LANE)/reports/scan_chains.rpt,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb $(TOP_PLACE) $(TOP_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/top_cts.tcl)
 
 top-groute: top-cts
-	$(call stage,$(TOP)/stamps/groute,$(TOP)/6_cts.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/global_route.tcl,\
+	$(call stage,$(TOP)/stamps/groute,$(TOP)/6_cts.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/global_route.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/6_cts.odb $(TOP_PLACE) $(TOP_ROUTE) $(PNR_RUN) flow/global_route.tcl)
 
 top-route: top-groute
-	$(call stage,$(TOP)/stamps/route,$(TOP)/7_groute.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/detail_route.tcl,\
+	$(call stage,$(TOP)/stamps/route,$(TOP)/7_groute.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/detail_route.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/7_groute.odb $(TOP_PLACE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/detail_route.tcl)
 
 # ECO on the routed top, on by default (TOP_ECO in flow/qse_top.mk): the west tap trimmed, then repair
 top-eco: top-route
-	$(call stage,$(TOP)/stamps/eco,$(TOP)/8_route.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/eco.tcl,\
+	$(call stage,$(TOP)/stamps/eco,$(TOP)/8_route.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/eco.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/8_route.odb $(TOP_PLACE) $(TOP_HOLD_CELLS) $(TOP_MARGINS) $(TOP_ECO_SETTINGS) \
 	    FILL_CELLS='$(FILL_CELLS)' $(if $(ECO_SPEF),ECO_SPEF=$(ECO_SPEF)) $(PNR_RUN) flow/eco.tcl)
 
@@ -196,7 +196,7 @@ TOP_FINAL := $(TOP)/9_final
 TOP_ROUTED := $(if $(TOP_ECO),$(TOP)/8_eco,$(TOP)/8_route)
 
 top-finish: $(if $(TOP_ECO),top-eco,top-route) lane-finish
-	$(call stage,$(TOP)/stamps/finish,$(TOP_ROUTED).odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(TOP)/stamps/finish,$(TOP_ROUTED).odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP_ROUTED).odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(TOP_FINAL).def -rd out=$(TOP)/qse_top.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
@@ -396,7 +396,7 @@ bench-probes:
 
 # every document read with plain docutils, and a Sphinx role refused
 docs:
-	python3 scripts/check_docs.py doc/*.rst runs/*.rst tools/README.rst
+	python3 scripts/check_docs.py doc/*.rst runs/*.rst tools/README.rst tools/log_excerpts.rst
 	@if python3 scripts/check_docs.py tests/cases/doc_sphinx_role.rst > /dev/null; then \
 	  echo "check_docs passed a document with a Sphinx role"; exit 1; fi
 	@echo "check_docs refused a document with a Sphinx role"

@@ -16,7 +16,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 CHECK_TARGETS := check-scan check-xprop check-flat check-final
-BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-flat-setup bad-flat-port bad-flat-clock bad-final-top bad-final-lane bad-ir bad-missing check-pins-bad
+BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-sdc bad-unconstrained bad-flat-setup bad-flat-port bad-flat-clock bad-flat-link \
+  bad-final-top bad-final-lane bad-ir bad-missing check-pins-bad
 SIGNOFF_CHECKS := $(CHECK_TARGETS)
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)
@@ -111,6 +112,20 @@ bad-xprop:
 	patch -s -p1 -d $(BAD)/xprop_rtl < tests/cases/xprop_ready_unreset.patch
 	$(call refuse,bad-xprop,$(XPROP_RUN) $(BAD)/xprop $(BAD)/xprop_rtl/rtl,XPROP FAIL cycle [0-9]+: prc_ready is x)
 
+# the lane's constraints with a delay on a port that it lacks
+bad-sdc:
+	@mkdir -p $(BAD)/sdc
+	cat $(LANE_SDC_FUNC) tests/cases/sdc_unknown_port.sdc > $(BAD)/qse_lane_unknown_port.sdc
+	$(call refuse,bad-sdc,DESIGN=qse_lane RESULTS=$(BAD)/sdc PREVIOUS=$(CHECK_LANE)/5_place.odb \
+	  SDC=$(BAD)/qse_lane_unknown_port.sdc VIEWS=$(BAD)/sdc MODE=func $(PNR_RUN) flow/views_sdc.tcl,a constraint matches nothing .*lane_ready)
+
+# the same with the ring outputs left without a delay, on the routed lane
+bad-unconstrained:
+	@mkdir -p $(BAD)/unconstrained
+	cat $(LANE_SDC_FUNC) tests/cases/sdc_output_free.sdc > $(BAD)/qse_lane_output_free.sdc
+	$(call refuse,bad-unconstrained,DESIGN=qse_lane RESULTS=$(BAD)/unconstrained PREVIOUS=$(CHECK_LANE)/8_route.odb \
+	  SDC_FUNC=$(BAD)/qse_lane_output_free.sdc $(PNR_RUN) flow/finish.tcl,constraints are incomplete: unconstrained endpoint rn_out)
+
 # 300 ps more setup uncertainty on clk, and clk 40 ps late at its pin
 bad-flat-setup:
 	$(call refuse,bad-flat-setup,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
@@ -123,6 +138,15 @@ bad-flat-port:
 bad-flat-clock:
 	$(call refuse,bad-flat-clock,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_EXTRA_SDC=tests/cases/flat_lane_clock.sdc CHECKS_DIR=$(BAD),FAIL clock: g_lane_3__u_lane mean)
+
+# a lane netlist with a port renamed, which the top's lane instances no longer fit
+bad-flat-link:
+	@rm -rf $(BAD)/link && mkdir -p $(BAD)/link/qse_lane $(BAD)/link/qse_top
+	python3 tests/cases/lane_port_renamed.py $(FLAT_BUILD)/qse_lane/9_final.v $(BAD)/link/qse_lane/9_final.v
+	ln -s $(abspath $(FLAT_BUILD))/qse_lane/9_final.spef $(BAD)/link/qse_lane/
+	ln -s $(abspath $(FLAT_BUILD))/qse_top/9_final.v $(abspath $(FLAT_BUILD))/qse_top/9_final.spef $(BAD)/link/qse_top/
+	$(call refuse,bad-flat-link,$(MAKE) --no-print-directory check-flat FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARASITICS=flow \
+	  FLAT_BUILD=$(BAD)/link CHECKS_DIR=$(BAD)/link_flat,the top.s netlist does not match the lane.s .*g_lane_0__u_lane)
 
 # a top report whose VSS drop takes the sum of the two levels past 3%
 bad-ir:

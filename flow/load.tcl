@@ -47,6 +47,9 @@ if {[info exists ::env(PREVIOUS)]} {
 # wire values fitted to the sign-off extraction
 source [file join [file dirname [info script]] wire_rc.tcl]
 
+# the layout tool's messages that the checks below stop on
+source [file join [file dirname [info script]] .. tools messages.tcl]
+
 # Reads an SDC with the commands in drop left out, and stops on any name that matches nothing.
 proc read_constraints {sdc {drop {}}} {
   set lines {}
@@ -62,7 +65,7 @@ proc read_constraints {sdc {drop {}}} {
   utl::teeStringBegin
   read_sdc $copy
   set log [utl::teeStringEnd]
-  if {[regexp -line {^.*STA-0366.*$|^.*not found.*$} $log missed]} {
+  if {[regexp -line $::messages(unmatched_name) $log missed]} {
     error "$sdc: a constraint matches nothing ($missed)"
   }
 }
@@ -96,11 +99,11 @@ proc check_design_rules {} {
   set kept {}
   set skipping 0
   foreach line [split $log \n] {
-    if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} {
+    if {[regexp $::messages(unconstrained_list) $line]} {
       set skipping 1
       continue
     }
-    if {$skipping && [regexp {^  (\S+)$} $line -> name]} {
+    if {$skipping && [regexp $::messages(unconstrained_item) $line -> name]} {
       if {![dict exists $unread $name]} { lappend kept "unconstrained endpoint $name" }
       continue
     }
@@ -108,7 +111,7 @@ proc check_design_rules {} {
     lappend kept $line
   }
   set log [join $kept \n]
-  if {[regexp -line {^Warning: There (are|is) \d+ .*$|^.*generated clock.*$|^unconstrained endpoint .*$} $log fault]} {
+  if {[regexp -line [join [list $::messages(setup_finding) {^unconstrained endpoint .*$}] |] $log fault]} {
     error "constraints are incomplete: $fault"
   }
 }

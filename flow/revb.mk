@@ -12,34 +12,34 @@ REVB_ENV = DESIGN=qse_top RESULTS=$(REVB) SDC_FUNC=$(TOP_SDC_FUNC) DONT_USE='$(D
 revb: revb-finish check-pins check-final-revb
 
 revb-floorplan: top-finish
-	$(call stage,$(REVB)/stamps/floorplan,$(TOP_FINAL).odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/revb_floorplan.tcl,\
+	$(call stage,$(REVB)/stamps/floorplan,$(TOP_FINAL).odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/revb_floorplan.tcl,\
 	  $(REVB_ENV) PREVIOUS=$(TOP_FINAL).odb REVB_CEDED_UM=$(REVB_CEDED_UM) $(PNR_RUN) flow/revb_floorplan.tcl)
 
 revb-pdn: revb-floorplan
-	$(call stage,$(REVB)/stamps/pdn,$(REVB)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl flow/top_pdn.tcl,\
+	$(call stage,$(REVB)/stamps/pdn,$(REVB)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_pdn.tcl,\
 	  $(REVB_ENV) PREVIOUS=$(REVB)/1_floorplan.odb $(PNR_RUN) flow/top_pdn.tcl)
 
 revb-place: revb-pdn
-	$(call stage,$(REVB)/stamps/place,$(REVB)/3_pdn.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/revb_repair.tcl flow/revb_place.tcl,\
+	$(call stage,$(REVB)/stamps/place,$(REVB)/3_pdn.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/revb_repair.tcl flow/revb_place.tcl,\
 	  $(REVB_ENV) PREVIOUS=$(REVB)/3_pdn.odb $(TOP_PLACE) $(TOP_CTS) $(PNR_RUN) flow/revb_place.tcl)
 
 revb-groute: revb-place
-	$(call stage,$(REVB)/stamps/groute,$(REVB)/6_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/revb_repair.tcl flow/global_route.tcl flow/revb_groute.tcl,\
+	$(call stage,$(REVB)/stamps/groute,$(REVB)/6_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/revb_repair.tcl flow/global_route.tcl flow/revb_groute.tcl,\
 	  $(REVB_ENV) PREVIOUS=$(REVB)/6_place.odb $(TOP_PLACE) $(TOP_ROUTE) $(PNR_RUN) flow/revb_groute.tcl)
 
 revb-route: revb-groute
-	$(call stage,$(REVB)/stamps/route,$(REVB)/7_groute.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/detail_route.tcl,\
+	$(call stage,$(REVB)/stamps/route,$(REVB)/7_groute.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/detail_route.tcl,\
 	  $(REVB_ENV) PREVIOUS=$(REVB)/7_groute.odb $(TOP_PLACE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/detail_route.tcl)
 
 # ECO on the routed revision B: the core's root delay and the west port registers trimmed on extracted wires,
 # then repair
 revb-eco: revb-route
-	$(call stage,$(REVB)/stamps/eco,$(REVB)/8_route.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/eco.tcl,\
+	$(call stage,$(REVB)/stamps/eco,$(REVB)/8_route.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/eco.tcl,\
 	  $(REVB_ENV) PREVIOUS=$(REVB)/8_route.odb $(TOP_PLACE) $(TOP_HOLD_CELLS) $(TOP_MARGINS) $(TOP_ECO_SETTINGS) \
 	    FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco.tcl)
 
 revb-finish: revb-eco lane-finish
-	$(call stage,$(REVB)/stamps/finish,$(REVB)/8_eco.odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(REVB)/stamps/finish,$(REVB)/8_eco.odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
 	  $(REVB_ENV) PREVIOUS=$(REVB)/8_eco.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(REVB_FINAL).def -rd out=$(REVB)/qse_top.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \

@@ -42,8 +42,8 @@ odb::dbBox_destroy [lindex [$port_pin getBoxes] 0]
 odb::dbBox_create $port_pin $port_layer {*}$port_shape
 
 # feeder
-# The router draws a wider rule at the layer's least width (DRT-9973), while the estimate would price the
-# rule's width, so the rule asks for spacing alone.
+# The router draws a wider rule at the layer's least width (log excerpts in tools/), while the estimate would
+# price the rule's width, so the rule asks for spacing alone.
 create_ndr -name clock_feeder -spacing *2
 set step [expr {round($::env(CTS_FEEDER_DISTANCE) * [$block getDbUnitsPerMicron])}]
 set core_roots [lmap term [$port_net getITerms] { set term }]

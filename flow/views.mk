@@ -21,7 +21,7 @@ define level_views
 	done
 endef
 
-VIEW_INPUTS = flow/load.tcl flow/wire_rc.tcl flow/views.tcl flow/views_sdc.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(LANE_SDC_FUNC) \
+VIEW_INPUTS = flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/views.tcl flow/views_sdc.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(LANE_SDC_FUNC) \
   $(LANE_SDC_SHIFT)
 
 # revision A: the lane, then the top timed with the lane's own views

@@ -21,10 +21,9 @@ Hold into the memories dominates the hold repair: every memory input asks 50 ps,
 buffers (+2.0% of cell area). The scan enable already had a buffer tree from placement (one inverter pair
 fanning out to 16 inverters and then to the flops), and it kept it.
 
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 208.8 - 221.9 ps, skew 13.1 ps, largest slew at a register 42.6 ps, wire 12112 um
-   [INFO RSZ-0032] Inserted 1393 hold buffers.
+The tree builder reported a latency of 208.8 to 221.9 ps at the registers, 13.1 ps of skew, a largest slew of
+42.6 ps at a register and 12,112 um of clock wire. Its log lines, and the repair's count of hold buffers, are
+quoted in the log excerpts in ``tools/`` (section Lane clock tree and hold repair).
 
 Routing
 -------

@@ -331,7 +331,8 @@ on extraction, and swaps in one net's extraction at a time for its share (``make
 
 The fault was not in the fit. The feeder's rule asked for double width and double spacing, and the estimate
 priced the double width, with half the wire resistance and 1.2 times the capacitance. The router cannot draw
-those widths, and wrote all 1,071 um of the seven rule nets at each layer's least width (DRT-9973, DRT-9922), so
+those widths. It warned that it kept each layer's least width for the rule's wires on M2 to M7, and wrote all
+1,071 um of the seven rule nets as taper at that width (log excerpts in ``tools/``, section Top feeder rule), so
 extraction saw 1.75 times the estimated resistance (``clkbuf_feeder0_net``: 1,719 ohm extracted, 978 estimated).
 The capacitance happened to land near extraction, which hid the fault in the fit's totals. The ports, the vias,
 coupling and the input slew each account for under 0.3 ps. A per-layer value cannot mend it, since the clock

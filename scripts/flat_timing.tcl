@@ -10,6 +10,7 @@ set build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "build"}
 set top_level [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "qse_top"}]
 set memories {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_64x28}
 file mkdir $reports
+source [file join [file dirname [info script]] .. tools messages.tcl]
 
 proc same_file {first second} {
   if {![file exists $first] || ![file exists $second] || [file size $first] != [file size $second]} { return 0 }
@@ -99,7 +100,7 @@ read_verilog $lane_netlist
 read_verilog $reports/qse_top.v
 link_design -hier qse_top
 set log [utl::teeStringEnd]
-if {[regexp -line {^.*(STA-0200|STA-0201|not found|is not a port).*$} $log mismatch]} {
+if {[regexp -line $::messages(link_mismatch) $log mismatch]} {
   error "flat timing: the top's netlist does not match the lane's ($mismatch)"
 }
 set lanes [dict values $renames]
