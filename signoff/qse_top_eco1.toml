@@ -1,4 +1,5 @@
 include = "signoff/qse_top.limits.toml"
+name = "qse_top_eco1"
 design = "build/eco1/design.json"
 
 [[mode]]
@@ -94,6 +95,24 @@ reason = "ring FIFO pointers, Gray coded, into qse_sync"
 scheme = "qualified"
 from = ["u_ring_head.u_inbound_fifo.storage*", "u_ring_head.u_return_fifo.storage*"]
 reason = "ring FIFO words, read only once the synchronized write pointer has passed them"
+
+# revision A's final layout, which ECO 1 changes by added cells, their clocks, scan and routing only
+[frozen]
+start = "build/qse_top/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 1 adds its cells in free sites and moves no start cell; the fill and decap cells, which the check leaves out, are taken out of the rows and put back around the new cells"
+
+# the ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 [files]
 synth = "build/eco1/synth/synth.v"
