@@ -445,8 +445,10 @@ tables of a class before its traffic, or follows a change with an update of the 
 Registers
 ---------
 
-The top registers are node 8, target 3. Node 8 serves registers 0x00 to 0x02 and 0x80 to 0xFF. Frames to its
-registers 0x03 to 0x7F and to its targets 0 to 2 return unchanged.
+The top registers are node 8, target 3. In the base part node 8 serves registers 0x00 to 0x02 and 0x80 to 0xFF.
+With ECO 1 it also serves the reconciliation counts, registers 0x03 to 0x05. Frames to the registers that the part
+does not serve (0x03 to 0x7F in the base part, 0x06 to 0x7F with ECO 1) and to targets 0 to 2 of node 8 return
+unchanged. Register 0 tells the two parts apart by its version field.
 
 .. list-table::
    :header-rows: 1
@@ -457,13 +459,22 @@ registers 0x03 to 0x7F and to its targets 0 to 2 return unchanged.
      - Content
    * - 0x00
      - read
-     - {8'd0, ``LANES``\ [7:0], 16'h0001 (version)}
+     - {8'd0, ``LANES``\ [7:0], version}, where version is 16'h0001 in the base part and 16'h0002 with ECO 1
    * - 0x01
      - read, write clears
      - {16'd0, refused count}
    * - 0x02
      - read
      - {31'd0, ready}, where ready is 1 once the walker has finished in every lane
+   * - 0x03
+     - read, write clears
+     - fill count, 32 bits (ECO 1)
+   * - 0x04
+     - read, write clears
+     - theo update count, 32 bits (ECO 1)
+   * - 0x05
+     - read, write clears
+     - quote count, 32 bits (ECO 1)
    * - 0x80 + 4c
      - read
      - D[c][47:16] of the snapshot that the read takes
@@ -479,7 +490,7 @@ registers 0x03 to 0x7F and to its targets 0 to 2 return unchanged.
 
 The refused count saturates at 16'hFFFF. A read returns the count as it stands when the frame's address byte
 returns to the master. A write with any data clears it when the frame's last data byte returns to the master, and
-the clear wins over a refusal in the same cycle.
+the clear wins over a refusal in the same cycle. The exact cycles are given in section Counts.
 
 The snapshot is one pair of registers (D_snap and V_snap) shared by all classes and cleared by ``rst_n``. A read of
 0x80 + 4c copies D[c] and V[c] into it in the first cycle after the frame's address byte returns to the master in
@@ -499,6 +510,69 @@ Each lane has targets 0, 1 and 2 for read and write, and one status register.
    * - 0x00
      - read
      - {29'd0, ``lane_id``}
+
+Counts
+------
+
+The counts let the risk gate reconcile its own records with what the engine did. The fill count (0x03) counts the
+west transactions with op 1 that are not refused, and the theo update count (0x04) those with op 0 that are not
+refused. Every other accepted transaction is refused and counted in 0x01. The quote count (0x05) counts the quotes
+transferred at the east port. The refused count has 16 bits and saturates at 16'hFFFF, and the three others have
+32 bits and saturate at 32'hFFFFFFFF. A saturated count holds until it is cleared. A read returns the count as it
+stands when the frame's address byte returns to the master, and its four data bytes carry that one value. A write
+with any data clears the register written when the frame's last data byte returns to the master.
+
+Every transaction accepted at the west port adds one to exactly one of 0x01, 0x03 and 0x04, unless that count is
+saturated or is cleared at the edge that would count it. The steering takes a transaction from its head in the
+cycle before its spine cycle, so a transaction accepted in cycle *h* leaves the head by cycle *h* + 7, since its
+spine cycle is at most *h* + 8 (section West transactions). The quote count sees every transfer at the east port.
+
+The table gives the cycles, all in ``clk``. *S* is the spine cycle of a transaction (section West transactions,
+including the spine cycle that a refused transaction takes), and *Q* the cycle of a transfer at the east port.
+*A* is the cycle in which the master's return register holds a frame's address byte, and *L* the cycle in which it
+holds the frame's last data byte. A read returns the value that the count held in cycle *A*. A write clears the
+count at the edge that ends *L* + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 18 16 18 18
+
+   * - Register
+     - Event
+     - Counted at the edge that ends
+     - In a read with
+     - Lost by a clear with
+     - Counted after a clear with
+   * - 0x01
+     - refused transaction
+     - *S* - 1
+     - *A* >= *S*
+     - *S* = *L* + 2
+     - *S* >= *L* + 3
+   * - 0x03, 0x04
+     - fill, theo update
+     - *S*
+     - *A* >= *S* + 1
+     - *S* = *L* + 1
+     - *S* >= *L* + 2
+   * - 0x05
+     - quote transferred in *Q*
+     - *Q* + 1
+     - *A* >= *Q* + 2
+     - *Q* = *L*
+     - *Q* >= *L* + 1
+
+With *S* between *h* + 2 and *h* + 8, a transaction accepted in cycle *h* is in every read of 0x01 with
+*A* >= *h* + 8 and in no read with *A* <= *h* + 1, and in every read of 0x03 or 0x04 with *A* >= *h* + 9 and in
+no read with *A* <= *h* + 2. An event that is lost by a clear is counted in no register. The two kinds of count
+are taken from different points of the steering (the head for 0x01, the spine register for 0x03 and 0x04), so a
+clear at one edge drops events of different spine cycles from the two kinds.
+
+``rst_n`` clears all four counts. They are 0 from the second cycle after a rising edge that finds ``rst_n`` low,
+the cycle from which ``prc_ready`` is low, and the events of transfers made before that cycle are lost with them.
+From that cycle neither port transfers until after the reset, so the counts stay 0 until the first transfer that
+follows it. ``ring_rst_n`` alone leaves the counts and their counting as they are, and only stops clears while the
+ring head is in reset.
 
 Inside the block
 ----------------
@@ -769,6 +843,19 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
        added before that cycle.
    * - refused transaction in the cycle in which a ring write clears the refused count
      - The clear wins, and the count is 0 afterwards.
+   * - fill or theo update with spine cycle *L* + 1, or a quote transferred in cycle *L*, where *L* is the cycle
+       in which a ring write clearing its count returns its last data byte to the master
+     - The clear wins, and the count is 0 afterwards. The event is counted in no register.
+   * - event counted at the edge that ends cycle *A*, in which a read of its count returns its address byte to the
+       master
+     - The read returns the count without the event, and the next read includes it.
+   * - read and clear of the counts in one cycle
+     - Cannot happen. Frames return in order, and the address byte of a frame returns at least 8 cycles after the
+       last data byte of the frame before it, while a clear takes effect one cycle after that byte.
+   * - refused transaction, fill or theo update and quote transfer counted at one edge
+     - The counts are independent, and each counts its own event.
+   * - event at a count that holds its largest value
+     - The count stays saturated and the event is lost. A clear at the same edge wins and gives 0.
    * - walker and ring accesses
      - They are independent, because the walker does not use the curve, fee or class range tables.
    * - ``gw_ready`` low while a quote is offered
@@ -850,17 +937,17 @@ after the later of the two ends. A header in any later cycle starts a frame. A f
 accepted, and its later bytes can be taken as a new frame. An echo that a reset cuts on ``ring_out`` is followed
 by idle bytes, and the risk gate discards every frame on ``ring_out`` during which it asserted a reset.
 
-After ``rst_n`` every flop with a reset holds its reset value, and the walker clears the theo rows and positions
-and invalidates the last quotes. The class exposure, the lane class exposure tables, the refused count, the
-snapshot and the sequence number are 0. No class is pending, no pass runs, every lane has 32 FIFO credits and nine
-priority slots, and the
-round-robin pointers of the schedulers and of the merge start at class 0 and lane 0. The class range entries read
-back 0, so no strike is requoted until the risk gate writes the class ranges again. The curve and fee rows keep their
-contents. A frame in the lane ring is lost and returns no echo.
+After ``rst_n`` every flop with a reset holds its reset value, and the walker clears the theo rows and positions and
+invalidates the last quotes. The class exposure, the lane class exposure tables, the refused count, the reconciliation
+counts, the snapshot and the sequence number are 0. No class is pending, no pass runs, every lane has 32 FIFO credits
+and nine priority slots, and the round-robin pointers of the schedulers and of the merge start at class 0 and lane 0.
+The class range entries read back 0, so no strike is requoted until the risk gate writes the class ranges again. The
+curve and fee rows keep their contents. A frame in the lane ring is lost and returns no echo.
 
 ``ring_rst_n`` alone does not disturb the west and east ports or the requotes, and the lane tables and top
 registers keep their contents. A frame cut by a ring reset returns no echo. It may still have taken effect if all
-its bytes had reached its node, so the risk gate resends it. Every ring access can be repeated without harm.
+its bytes had reached its node, so the risk gate resends it. Every ring access can be repeated without harm,
+except that a repeated clear of a count also drops the events counted since the first.
 
 
 Figures

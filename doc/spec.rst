@@ -755,3 +755,201 @@ same rules.
    * - SRAM power
      - 40 macros at 2 mW
      - 80 mW
+
+
+ECO 1, reconciliation counts
+============================
+
+ECO 1 adds three counts to the top registers so that the risk gate can reconcile its fill records and the gateway's
+quote records with what the engine accepted and sent. Register 0x03 counts the fills that the engine accepted, 0x04
+the theo updates and 0x05 the quotes transferred at the east port, and the version in register 0 becomes 16'h0002.
+Their rules and cycles are given in BENUE-QSE Interface, section Counts. No port, lane, other register or latency
+changes. The ECO is made on the routed database of each revision, whose RTL, scripts and layout stay frozen, and the
+patched RTL is built only as a copy.
+
+Registers and placement
+-----------------------
+
+The counts are held in ``qse_recon_counts`` (instance ``u_recon_counts``) and read through the ring master. Each count
+takes its events from registers that already exist beside it, so no new logic is placed on a port net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Registers
+     - Flops
+     - Source
+     - Placed
+   * - fill and theo update counts
+     - 64
+     - the steering's spine registers, ``spine_valid`` (the registered issue of the steering head) and ``upd_theo``
+     - beside the steering at the west end of the spine
+   * - ``valid_seen``
+     - 1
+     - ``gw_valid`` at the output of the merge's ``gw_valid`` register
+     - beside the quote merge's output register at the east end
+   * - ``ready_seen``
+     - 1
+     - ``gw_ready`` at the output of its port buffer
+     - beside the ``gw_ready`` port buffer at the east end
+   * - quote count
+     - 32
+     - ``valid_seen`` and ``ready_seen``, both high
+     - between the two registers above, at the east end
+   * - ``count_clear[2:0]``
+     - 3
+     - the ring master's frame decode, as for ``refused_clear``
+     - beside the ring master in the centre of the spine, below the ring head
+   * - read selection
+     -
+     - the three counts, selected by the returning address byte
+     - beside the ring master, in front of its ``word`` register
+
+Read path
+---------
+
+The 96 count bits run from both ends of the spine to the read selection in front of the ``word`` register. The
+floorplan makes the die 526.61 um wide, with a spine of 47.52 um in revision A and 37.52 um in revision B, and puts
+the ring master at its centre. A count bit therefore runs at most half the die's width and the spine's height, 311 um.
+In the release 1.2 layout the steering's spine registers lie 150 to 175 um west of the ``word`` register and the
+``gw_ready`` port buffer 175 to 200 um east of it, so the bound holds with room. The wire is taken at the signal nets'
+fitted resistance and capacitance (0.0228 kohm and 0.161 fF per um), with a repeater every 80 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Part of the path, slow corner
+     - Delay
+   * - clock to output of the count flop (``SDFHx1``, from the release 1.2 timing report)
+     - 106 ps
+   * - 311 um of wire in four segments, each a ``BUFx4`` of about 45 ps and 12 ps of wire delay
+     - 225 ps
+   * - register selection and the new select in front of the ``word`` D pin, two levels
+     - 100 ps
+   * - setup of the ``word`` flop
+     - 37 ps
+   * - uncertainty
+     - 30 ps
+   * - skew between the count's clock group and the ring master's, each mean within 10 ps of the block's
+     - 30 ps
+   * - total, against a cycle of 1,000 ps
+     - 528 ps, 472 ps of slack
+
+``count_clear`` runs the same distance the other way, into the clock gate enables and the count's reset logic. With an
+OR of three inputs (45 ps), the gate's enable setup and its clock pin ahead of the flops' (about 120 ps together) it
+takes about 560 ps. The same wire unbuffered would add about 150 ps and break the slew limit, so both paths take the
+repeaters that the repair inserts. The 99 new wires add at most 99 to the 800 that cross the densest cut of the spine,
+which stays within 66% of the M4 and M6 tracks in revision B.
+
+Hazards
+-------
+
+* Pricing skips a register, so ``prc_*`` arrives 650 ps into the cycle, and ``gw_ready`` arrives at 450 ps. No logic
+  is put on a ``prc_*`` or ``gw_ready`` net ahead of its first register. The one addition is the D pin of
+  ``ready_seen`` on the output net of the ``gw_ready`` port buffer. The fill and theo update counts take the
+  steering's spine registers instead of the west port.
+* ``gw_valid`` leaves 140 ps for clock to output and the wire to the pin (section Sizes and margins). ``valid_seen``
+  is therefore connected at the register's own output, not on the wire toward the pin.
+* ``upd_theo`` is loaded in every cycle and fans out to every lane. The new load is one gate input beside the
+  steering.
+
+Clocks
+------
+
+Each count sits behind its own ``qse_clock_gate``, enabled by its event, its clear or the core reset, so a count is
+clocked only in the cycles that can change it. Each new clock pin takes the clock of the register beside which its
+logic sits: the gates of the fill and theo update counts that of ``spine_valid``, the quote count's gate,
+``valid_seen`` and ``ready_seen`` that of the merge's ``gw_valid`` register, and ``count_clear`` that of
+``refused_clear``. The five ungated flops join that register's leaf net. A gate adds its own insertion (some 60 ps
+at the slow corner), so it joins a net higher up the same clock path, from the leaf up to four levels above it, and
+drives its 32 flops through a clock buffer or directly. Of those taps, gate sizes and buffers, the ECO takes the one
+that brings the mean arrival of the gate's flops nearest that of the partner register at the worse of the two
+corners, with a slew of at most 60 ps at its flops at the slow corner, as the tree's leaves have. The mean arrival of
+each new group then stays within 10 ps of the block's mean. ``ready_seen`` is a port register of ``gw_ready`` and is
+clocked with the east port registers, so the port's skew and budget checks cover it as they cover the merge's
+registers.
+
+Scan
+----
+
+The 101 new flops (96 count bits, ``valid_seen``, ``ready_seen`` and three ``count_clear`` bits) are scan flops on
+``clk``. They join the 16 ``clk`` chains of the top in segments of 6 or 7 flops: the flops of the fill and theo update
+counts in five segments each, and the quote count's with ``valid_seen``, ``ready_seen`` and ``count_clear`` in six.
+Within a segment the flops run from the latest clocked to the earliest. Each segment goes into a chain of its own, at
+the step between two top flops whose first flop is clocked no earlier than the segment and whose second no later
+(within 2 ps), so that each step of the chain keeps the tree's order as the stitch does. Among those steps the ECO
+takes the nearest, and deals the chains out to the segments so that the scan wire is shortest in total. Few chains
+pass the west end of the spine, so some segments of the fill and theo update counts join their chains some 270 um
+away, which costs scan wire but no timing, since the shift runs at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Chains
+     - Release 1.2
+     - ECO 1
+   * - top 0 to 15, flops per chain
+     - 3,355
+     - 3,361 (11 chains) and 3,362 (5 chains)
+   * - flops on the top's ``clk`` chains
+     - 53,680
+     - 53,781
+   * - pattern load at 100 MHz
+     - 33.6 us
+     - 33.6 us
+
+Resets
+------
+
+The counts and ``valid_seen`` and ``ready_seen`` are reset by ``rst_n`` through the core reset synchronizer
+(``core_reset``). ``count_clear`` is reset with the ring master (``head_reset``, a ring or core reset), so a ring
+reset stops clears but never changes a count. The minimum reset lengths are unchanged.
+
+Netlist change
+--------------
+
+The change is written as one module against the frozen layout (``qse_eco1_change``). It holds
+``qse_recon_counts`` as the patched RTL gives it, the ``count_clear`` registers and the read selection, and its
+inputs are the inverted outputs (QN) of the existing registers that it reads, the two reset synchronizers, the test
+enable and the net behind the ``gw_ready`` port buffer. The ring master's ``word``, ``serve`` and ``word_valid``
+registers keep their old input logic. Each gets a select in front of its D pin that takes the new value when the
+master takes the address byte of a read of register 0x03, 0x04 or 0x05, and, for the two low bits of ``word``, of a
+register whose version field the base part returns (``value[7]`` and ``value[1:0]`` 0, other than 0x04). The select
+follows from the difference between the old and the new ``register_value`` and ``known_register``. Every old cell
+stays in use, so no cell is removed. The module is synthesized for 500 ps, because on the first layouts the counts'
+saturating increment, synthesized for the 1,000 ps clock, missed setup on the routed wires. The new registers take
+the names that the synthesis of the patched RTL gives them, and the final netlist is proved equal to that synthesis
+and to the patched RTL.
+
+The module maps to about 680 cells (101 flops), and the repair adds some 150 buffers, so the ECO adds about 850
+logic cells to each revision, within the 2,000 that it may add.
+
+Rules and targets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule or target
+     - Value
+   * - placed cells of the base
+     - none moves. Fill and decap cells give way to new cells and are put back around them
+   * - routing
+     - incremental, within M1 to M7 on the layers that the base routes (M2 to M7, M1 for pin access), keeping every
+       routed net that the ECO does not touch
+   * - timing and electrical repair
+     - buffering and sizing only
+   * - logic cells added
+     - at most 2,000 in each revision
+   * - cells moved
+     - 0
+   * - signal nets of the base kept as routed
+     - at least 90%
+   * - pins against each base
+     - 0 faults
+   * - sign-off
+     - ``qse_top_eco1`` on revision A and ``qse_top_revb_eco1`` on revision B, each with the limits of its base
