@@ -5,8 +5,8 @@ BENUE-QSE Design Review
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R11 are the faults found then. A second review of the revised
 plan found the faults in rows S1 to S5. The first full pass through sign-off showed the faults in rows R10a to
-R16, which correct the plan's clocking, figures, power limits and outline. Every fix is part of BENUE-QSE
-Specification and BENUE-QSE Interface.
+R16, which correct the plan's clocking, figures, power limits and outline. Rows E1 to E12 are the review of ECO 1.
+Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +211,112 @@ Corrections after the first full pass
      - Revision A is 244.08 um high (spine 47.52 um), 2.16:1, so that revision B is 2.25:1.
      - the floorplan check on both revisions (``check-final``)
 
+
+ECO 1
+=====
+
+The plan of ECO 1 (BENUE-QSE Specification, section ECO 1, reconciliation counts, and BENUE-QSE Interface, section
+Counts) was reviewed from the requirements, the requested change and the plan alone. The review found no fault of
+the counting function. It checked as sound the register map and the version select, the cycles of a fill, a theo
+update and a quote from the port to a read, the impossibility of a read and a clear in one cycle, a count at
+32'hFFFFFFFE with two events and a clear, a core reset in mid-traffic, the first access after each reset, the
+clear path's budget, the scan arithmetic and balance, the ``prc_*`` hazard and the ECO's targets. Rows E1 to E12
+are the faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan puts ``ready_seen`` on the ``gw_ready`` net without showing that no existing register holds
+       ``gw_ready``, and says both that no logic is added to a port net and that this D pin is.
+     - medium
+     - The plan states why a new register is needed: ``gw_ready`` reaches the merge's registers only through the
+       output gate's enable and the next-state logic of ``gw_valid``, ``read_pointer`` and ``entry_valid``, so none
+       holds it alone. ``ready_seen`` is the one register input that the change allows, and the contradicting
+       sentence is gone.
+     - sign-off slack and port budgets on both ECO revisions; the bench's quote count checks
+   * - E2
+     - ``valid_seen`` loads the net of the ``gw_valid`` register, whose output path is the east port's, and the
+       plan gives no figure for the cost.
+     - medium
+     - ``valid_seen`` takes the register's own output, and the ECO's run record gives the ``gw_valid`` output
+       path's slack before and after.
+     - sign-off slack at the slow corner; the ECO run record
+   * - E3
+     - A gate's tap is chosen against its partner register's arrival, which proves nothing about the block's mean.
+       Tapping a net higher in the tree loads every sink below it. The plan checks slew at the new flops only,
+       gates the quote count whose event can come every cycle, and sizes a gate that the RTL rules fix at
+       ``ICGx1_ASAP7_75t_R``.
+     - medium
+     - The ECO reports each new group's mean against the mean over the top's registers, and the clock and flat
+       timing checks judge every group, on the layout with the added loads, against the block's mean. Slew at
+       every pin is judged at the slow corner by the electrical check. The gate keeps ``ICGx1_ASAP7_75t_R``, and a
+       clock buffer behind it drives the flops. The quote count stays gated, since quotes leave in a share of the
+       cycles that the workload gives, and the gate then saves its 32 flops' clock in every other cycle.
+     - ``make eco1``'s log; sign-off clocks and electrical checks; ``check-flat-eco1-a`` and ``-b``
+   * - E4
+     - Section Sizes and margins and section Revision B gave a spine of 41 um and a die 526.93 um wide, while the
+       ECO section and the frozen layout give 47.52 um and 526.608 um, so the share of spine tracks read 79.5%
+       against the claimed 66%.
+     - medium
+     - Both sections and the integration notes take their figures from the frozen scripts and layouts: 526.608 x
+       244.08 um (234.08 in revision B), spine 47.52 um (37.52), spine tracks 46% (59%).
+     - the floorplan check on all four layouts (``check-final``, ``check-final-eco1-a`` and ``-b``)
+   * - E5
+     - No run reaches 32'hFFFFFFFF (2^32 events), and the plan named no test for the new registers.
+     - medium
+     - The patched testbench checks every count and its cycles, and an own test outside the sign-off command
+       loads a count near its top and checks saturation, the held value and the clear.
+     - the patched bench (``signoff run`` on ``qse_top_eco1``); the saturation test
+   * - E6
+     - The 32-bit saturating increments break the rule of no adder wider than 24 bits, and the 500 ps synthesis of
+       the change was not explained.
+     - medium
+     - The specification states the exception: an increment is a 32-bit AND prefix, an XOR and the saturating
+       select, about eight gate levels. The run record gives the path that missed setup when the change was
+       synthesized for 1,000 ps, and the SLVT share of each ECO revision.
+     - sign-off slack on both ECO revisions; ``check-final-eco1-a`` and ``-b`` (threshold shares)
+   * - E7
+     - "The registered issue of the steering head" could be read to include refused transactions, which take the
+       head too, and a refused op 2 would then count in 0x01 and in 0x03.
+     - low
+     - The plan defines the source as high only in the spine cycle of a transaction that entered the spine
+       register, which a refused transaction never does.
+     - ``refuse`` with the counts read
+   * - E8
+     - The repair estimate of some 150 buffers was too low for 96 count bits that cross half the spine.
+     - low
+     - The plan gives the cells that the ECO added at each revision.
+     - the ECO run record
+   * - E9
+     - The read path's budget left out the 5% derates and the skew between single flops.
+     - low
+     - The budget adds them, and the routed slack is given.
+     - sign-off slack at the slow corner
+   * - E10
+     - "Few chains pass the west end of the spine" contradicts the 16 chains that all enter at west pins.
+     - low
+     - The plan gives the reason: near the steering, few steps between two top flops keep the tree's order around
+       the new segments' clock.
+     - the ECO's log; ``check-scan-eco1-a`` and ``-b``
+   * - E11
+     - A clear whose last data byte returns in cycle *L*, with the ring head's reset from *L* + 1, still clears its
+       count at the edge that ends *L* + 1, although the interface said that a ring reset stops clears.
+     - low
+     - The interface states that cycle, and that the resent frame's second clear drops the events since the first.
+     - ``ring_reset`` with the counts read
+   * - E12
+     - The sentence that every accepted transaction is counted in exactly one of 0x01, 0x03 and 0x04 left out a
+       core reset before the counting edge.
+     - low
+     - The sentence names the reset.
+     - ``core_reset`` with the counts read
 
 The runs named in the last column exist in the testbench ``tb/qse_tb.sv`` and are selected with ``+test=NAME``.
 The runs ``smoke``, ``random`` and ``ring_access`` cover ordinary traffic and the ring. The ``LANES`` = 6 and 7

@@ -4,8 +4,8 @@ BENUE-QSE Integration Notes
 
 BENUE-QSE is delivered as one hard block, ``qse_top``, which contains eight ``qse_lane`` partitions and 40 SRAM
 macros. It uses the ASAP7 metals M1 to M7 and the supply nets ``VDD`` and ``VSS``. Two revisions ship. Revision A is
-about 527 x 237 um, and revision B is the same block with 10 um ceded along the north edge, about 527 x 227 um.
-Both outlines are estimates until RTL freeze (BENUE-QSE Specification, section Sizes and margins).
+526.608 x 244.08 um, and revision B is the same block with 10 um ceded along the north edge, 526.608 x 234.08 um
+(BENUE-QSE Specification, section Sizes and margins).
 Both revisions have the same RTL, netlist function and lane database.
 
 

@@ -523,7 +523,9 @@ stands when the frame's address byte returns to the master, and its four data by
 with any data clears the register written when the frame's last data byte returns to the master.
 
 Every transaction accepted at the west port adds one to exactly one of 0x01, 0x03 and 0x04, unless that count is
-saturated or is cleared at the edge that would count it. The steering takes a transaction from its head in the
+saturated, is cleared at the edge that would count it, or is reset by ``rst_n`` before that edge. A refused
+transaction never enters the spine register, so it counts in 0x01 alone, and a transaction that enters it counts in
+0x03 or 0x04 alone. The steering takes a transaction from its head in the
 cycle before its spine cycle, so a transaction accepted in cycle *h* leaves the head by cycle *h* + 7, since its
 spine cycle is at most *h* + 8 (section West transactions). The quote count sees every transfer at the east port.
 
@@ -571,8 +573,10 @@ clear at one edge drops events of different spine cycles from the two kinds.
 ``rst_n`` clears all four counts. They are 0 from the second cycle after a rising edge that finds ``rst_n`` low,
 the cycle from which ``prc_ready`` is low, and the events of transfers made before that cycle are lost with them.
 From that cycle neither port transfers until after the reset, so the counts stay 0 until the first transfer that
-follows it. ``ring_rst_n`` alone leaves the counts and their counting as they are, and only stops clears while the
-ring head is in reset.
+follows it. ``ring_rst_n`` alone leaves the counts and their counting as they are. It stops every clear whose last data byte
+returns while the ring head is in reset. A clear whose last data byte returned in the cycle before the ring head's
+reset began still clears its count, at the edge that ends the reset's first cycle. The echo of that frame is cut,
+so the risk gate resends it, and the second clear also drops the events counted since the first.
 
 Inside the block
 ----------------

@@ -167,7 +167,9 @@ Implementation rules
   ``qse_reset_sync``.
 * Every macro sits behind its wrapper, whose flops drive the macro's address, data and control pins directly.
 * Every stage fits 1.0 GHz at the slow corner, which allows roughly 14 to 18 gate levels and no adder wider than
-  24 bits plus a multiplexer. The accumulator's 48-bit add is the one exception.
+  24 bits plus a multiplexer. The accumulator's 48-bit add is the one exception, and ECO 1's 32-bit saturating
+  increments are the other: an increment is an AND prefix over 32 bits (five levels), an XOR and the saturating
+  select, some eight gate levels.
 * Lane inputs are registered at the lane boundary unless a fixed latency in this specification needs otherwise,
   and every lane output comes from a flop.
 
@@ -627,8 +629,8 @@ the lane's west side is mirrored (MY).
 
 The spine holds all the top's logic: the west input and steering at its west end, the accumulators and the
 broadcast at its center, the merge and east output at its east end, and the ring head near the ring pins. Every
-channel between lanes and both end strips (east and west) are at most 10 um wide. The north and south strips are
-8 um. The lanes route on M1 to M5 and the top on M1 to M7, crossing the lanes on M6 and M7. Every lane port is
+channel between lanes and both end strips (east and west) are 9.936 um wide, and the north and south strips are
+8.1 um. The lanes route on M1 to M5 and the top on M1 to M7, crossing the lanes on M6 and M7. Every lane port is
 registered on both sides, so the lane port budgets follow from the placement of the spine registers.
 
 .. list-table::
@@ -649,10 +651,20 @@ registered on both sides, so the lane port budgets follow from the placement of 
 
 No west, east or clock pin lies within 12 um of the north edge.
 
-The clock enters at the west edge. The top's clock tree gives the west port flops a short tap of at most 150 ps at
-the slow corner, balances the spine, and drives each lane's ``clk`` pin early by the lane's own insertion delay,
-taken from its timing model. The east port flops see less than 380 ps of clock latency. The paths from the early
-west port flops into the steering then need a hold budget at the fast corner.
+The clock enters at the west edge. A feeder on widely spaced M6 and M7 wires carries it to the middle of the
+spine, where the tree of the top's registers, the port registers among them, starts behind a root delay, and two
+buffers drive the lanes' ``clk`` pins, one for each half of the die. A lane's pin is reached early by the lane's
+own insertion delay, measured on its extracted wires (about 212 ps at the slow corner), so that the lanes' registers
+and the top's share one mean arrival. That mean over every register of the domain is the block's clock reference,
+and the port budgets count from it (BENUE-QSE Integration Notes, section Clocks and resets). The west port, east
+port and core registers of the top and the registers of each lane are kept within 10 ps of it at both corners.
+
+In the release 1.2 layouts the reference is 416.1 ps in revision A and 414.6 ps in revision B at the slow corner
+(270.3 ps and 268.6 ps at the fast corner). The east port flops see 412.6 to 424.1 ps of clock latency in revision
+A and 409.4 to 418.1 ps in revision B, so the bound of 380 ps given for them earlier does not hold. The east
+budget no longer rests on it, because it counts from the reference, which those flops follow within 8 ps. The west
+port flops sit at the reference as well, not on a short tap, so their paths into the steering need no hold budget
+of their own.
 
 The static IR drop of 3% is shared out as 1.2% inside the lane and 1.8% in the top, since the two drops add. The top
 grid on M6 and M7 lands on the lane's M5 supply pins. Each SRAM is taken at 2 mW.
@@ -661,9 +673,10 @@ Revision B
 ----------
 
 The risk gate takes a 10 um strip along the full north edge. The RTL and the lane database are frozen. The top
-moves the north row of lanes 10 um south, so the spine shrinks from 41 to 31 um, and re-places and re-routes its
-own cells with buffering and sizing only. The ring pins move 10 um south at unchanged x, and the west, east and
-south pins keep their coordinates. No lane moves east or west, so the channels and end strips stay at most 10 um.
+moves the north row of lanes 10 um south, so the spine shrinks from 47.52 to 37.52 um, and re-places and re-routes
+its own cells with buffering and sizing only. The ring pins move 10 um south at unchanged x, and the west, east and
+south pins keep their coordinates. No lane moves east or west, so the channels and end strips stay 9.936 um, within
+the 10 um limit, and the north and south strips stay 8.1 um.
 Revision B has its own sign-off configuration with the same limits, a frozen table and its own targets, and a
 script compares its pins with those of revision A.
 
@@ -671,9 +684,9 @@ script compares its pins with those of revision A.
 Sizes and margins
 =================
 
-The figures below are derived from the first synthesis (section Levels and units). They stay estimates until RTL
-freeze, because scan flops and timing repair add area. The lane outline and the die are then derived again by the
-same rules.
+The lane figures below are derived from the first synthesis (section Levels and units) and were derived again at
+RTL freeze by the same rules, which gave the same outline. The die, spine and margins are those of the frozen
+floorplan and the release 1.2 layouts of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -694,42 +707,61 @@ same rules.
    * - lane outline (estimate)
      - The height of about 90 um is chosen so that the die comes out near 2.2:1 and rounded to an even number of
        rows (334 of 0.27 um). The width is 10,631 / 90.18 um rounded up to a step of 1.728 um, which stays on the
-       site, M5 and M7 grids. Utilization is 53.4%.
-     - 119.23 x 90.18 um
+       site, M5 and M7 grids. Utilization is 53.4%. At freeze, 2,827.7 um\ :sup:`2` of synthesized cells and
+       2,907.9 um\ :sup:`2` of macros at 54% of the core (89.1 um high, inside two free rows north and south)
+       gave the same width.
+     - 119.232 x 90.18 um
    * - lane pin pitch
-     - 119.23 um of spine edge for 284 pins
+     - 119.232 um of spine edge for 284 pins
      - 0.42 um
+   * - channels and end strips
+     - 23 steps of 0.432 um, which stay on the site and M5 grids, below the 10 um limit of revision B
+     - 9.936 um
+   * - north and south strips
+     - 30 rows of 0.27 um
+     - 8.1 um
    * - die width
-     - 4 x 119.23 (lanes) + 3 x 10 (channels) + 2 x 10 (end strips)
-     - 526.93 um
-   * - spine height (estimate)
-     - The densest cut, beside the accumulators, carries about 800 wires (exposure of four lanes 408, quotes of
-       four lanes 196, update bus 70, broadcast 102, ring, reset and scan 30). M4 and M6 give 36.5 horizontal
-       tracks per um, so revision B's 31 um spine uses about 70% of them and revision A about 53%.
-     - 41 um
+     - 4 x 119.232 (lanes) + 3 x 9.936 (channels) + 2 x 9.936 (end strips)
+     - 526.608 um
+   * - spine height
+     - 176 rows of 0.27 um, so that with the 10 um that revision B cedes the two outlines lie either side of
+       2.2:1, within the floorplan check's band of 2.1:1 to 2.3:1. The densest cut, beside the accumulators, was
+       estimated at about 800 wires (exposure of four lanes 408, quotes of four lanes 196, update bus 70,
+       broadcast 102, ring, reset and scan 30). M4 and M6 give 36.5 horizontal tracks per um (pitches of 48 and
+       64 nm), 1,732 tracks across this spine and 1,367 across revision B's 37.52 um, so the estimate takes 46% of
+       them in revision A and 59% in revision B. Of the cuts every 10 um along the spine of the release 1.2
+       layouts, the densest (300 um from the west edge) is crossed by 571 nets in revision A and 559 in
+       revision B.
+     - 47.52 um
    * - die height, revision A
-     - 8 (south strip) + 90.18 (south row) + 41 (spine) + 90.18 (north row) + 8 (north strip)
-     - 237.36 um
+     - 8.1 (south strip) + 90.18 (south row) + 47.52 (spine) + 90.18 (north row) + 8.1 (north strip)
+     - 244.08 um
    * - aspect ratio, revision A
-     - 526.93 / 237.36
-     - 2.22:1
+     - 526.608 / 244.08
+     - 2.16:1
    * - die height, revision B
-     - 237.36 - 10
-     - 227.36 um
+     - 244.08 - 10, with a spine of 37.52 um
+     - 234.08 um
    * - aspect ratio, revision B
-     - 526.93 / 227.36
-     - 2.32:1
+     - 526.608 / 234.08
+     - 2.25:1
    * - six or seven lanes (estimate)
-     - At six lanes each row holds three lanes, and the same die ratio needs a lane of about 141 x 76 um. At seven
-       the rows hold four and three lanes, and the eight-lane outline is kept.
+     - At six lanes each row holds three lanes, and revision A's ratio with the same channels, strips and spine
+       needs a lane of about 142 x 76 um. At seven the rows hold four and three lanes, and the eight-lane outline
+       is kept.
      -
    * - west margin
-     - ``prc_ready`` leaves the block 1,000 - 650 (output delay) - 30 (uncertainty) ps after the clock edge at the
-       source. The tap takes at most 150 ps, which leaves 170 ps for clock-to-output and the wire to the pin.
+     - ``prc_ready`` leaves the block 1,000 - 650 (output delay) - 30 (uncertainty) ps after the clock reference.
+       The west port flops are clocked at most 9 ps after the reference, which leaves about 310 ps, less on-chip
+       variation, for clock-to-output and the wire to the pin. The release 1.2 layouts keep 114.1 ps (revision A)
+       and 107.3 ps (revision B) of setup slack on ``prc_ready`` at the slow corner.
      - 320 ps
    * - east margin
-     - 1,000 - 450 - 30 ps, of which the east port flops' clock latency takes at most 380 ps, leaving 140 ps for
-       clock-to-output and the wire
+     - 1,000 - 450 - 30 ps after the clock reference. The east port flops see more than 380 ps of clock latency
+       (section Floorplan and clocking), but they are clocked at most 8 ps after the reference, which leaves about
+       510 ps, less on-chip variation, for clock-to-output and the wire, not the 140 ps that a latency of 380 ps
+       from the clock pin would leave. The release 1.2 layouts keep at least 160.3 ps (revision A) and 116.8 ps
+       (revision B) of setup slack on ``gw_valid`` and ``gw_data`` at the slow corner.
      - 520 ps
    * - ring margin
      - 4,000 - 2,000 - 30 ps
@@ -771,7 +803,10 @@ Registers and placement
 -----------------------
 
 The counts are held in ``qse_recon_counts`` (instance ``u_recon_counts``) and read through the ring master. Each count
-takes its events from registers that already exist beside it, so no new logic is placed on a port net.
+takes its events from registers that already exist beside it. The one exception is ``gw_ready``: it reaches the
+merge's registers only through the output gate's enable and the next-state logic of ``gw_valid``, ``read_pointer``
+and ``entry_valid``, so no register holds it alone, and ``ready_seen`` is added as the one register input on its
+net that the change allows.
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +818,8 @@ takes its events from registers that already exist beside it, so no new logic is
      - Placed
    * - fill and theo update counts
      - 64
-     - the steering's spine registers, ``spine_valid`` (the registered issue of the steering head) and ``upd_theo``
+     - the steering's spine registers: ``spine_valid``, high only in the spine cycle of a transaction that
+       entered the spine register, which a refused transaction never does, and ``upd_theo``
      - beside the steering at the west end of the spine
    * - ``valid_seen``
      - 1
@@ -832,10 +868,13 @@ fitted resistance and capacitance (0.0228 kohm and 0.161 fF per um), with a repe
      - 37 ps
    * - uncertainty
      - 30 ps
-   * - skew between the count's clock group and the ring master's, each mean within 10 ps of the block's
+   * - skew between the count's clock group and the ring master's, each mean within 10 ps of the block's, and the
+       spread of single flops about their group's mean
      - 30 ps
+   * - 5% late derate on the data path, and on the clocks' paths below their common point
+     - 57 ps
    * - total, against a cycle of 1,000 ps
-     - 528 ps, 472 ps of slack
+     - 585 ps, 415 ps of slack
 
 ``count_clear`` runs the same distance the other way, into the clock gate enables and the count's reset logic. With an
 OR of three inputs (45 ps), the gate's enable setup and its clock pin ahead of the flops' (about 120 ps together) it
@@ -850,8 +889,9 @@ Hazards
   is put on a ``prc_*`` or ``gw_ready`` net ahead of its first register. The one addition is the D pin of
   ``ready_seen`` on the output net of the ``gw_ready`` port buffer. The fill and theo update counts take the
   steering's spine registers instead of the west port.
-* ``gw_valid`` leaves 140 ps for clock to output and the wire to the pin (section Sizes and margins). ``valid_seen``
-  is therefore connected at the register's own output, not on the wire toward the pin.
+* ``valid_seen`` adds one D pin to the net of the merge's ``gw_valid`` register, whose output path keeps some
+  160 ps of slack at the slow corner in release 1.2 (section Sizes and margins). It is connected at the register's
+  own output (QN), not on the wire toward the pin, and the ECO's run record gives that path's slack before and after.
 * ``upd_theo`` is loaded in every cycle and fans out to every lane. The new load is one gate input beside the
   steering.
 
@@ -862,14 +902,19 @@ Each count sits behind its own ``qse_clock_gate``, enabled by its event, its cle
 clocked only in the cycles that can change it. Each new clock pin takes the clock of the register beside which its
 logic sits: the gates of the fill and theo update counts that of ``spine_valid``, the quote count's gate,
 ``valid_seen`` and ``ready_seen`` that of the merge's ``gw_valid`` register, and ``count_clear`` that of
-``refused_clear``. The five ungated flops join that register's leaf net. A gate adds its own insertion (some 60 ps
-at the slow corner), so it joins a net higher up the same clock path, from the leaf up to four levels above it, and
-drives its 32 flops through a clock buffer or directly. Of those taps, gate sizes and buffers, the ECO takes the one
-that brings the mean arrival of the gate's flops nearest that of the partner register at the worse of the two
-corners, with a slew of at most 60 ps at its flops at the slow corner, as the tree's leaves have. The mean arrival of
-each new group then stays within 10 ps of the block's mean. ``ready_seen`` is a port register of ``gw_ready`` and is
-clocked with the east port registers, so the port's skew and budget checks cover it as they cover the merge's
-registers.
+``refused_clear``. The five ungated flops join that register's leaf net. A gate adds its own insertion, some 60 ps
+at the slow corner unloaded and up to 150 ps with 32 flops on it, so it joins a net higher up the same clock path,
+from the leaf up to four levels above it, and drives its 32 flops through a clock buffer or directly. The gate keeps
+the RTL's cell. Of those taps and buffers, the ECO takes the one that brings the mean arrival of the gate's flops
+nearest that of the partner register at the worse of the two corners, with a slew of at most 60 ps at its flops at
+the slow corner, as the tree's leaves have. The ECO then reports each new group's mean against the mean over the
+top's registers. Whether every group of the block stays within 10 ps of the block's mean, with the loads that the
+taps add to the existing nets, is judged by sign-off's clock check and by the flat timing check, and the slew at
+every pin of the tree by the electrical check. ``ready_seen`` is a port register of ``gw_ready`` and is clocked with
+the east port registers, so the port's skew and budget checks cover it as they cover the merge's registers.
+
+The quote count is gated as well, although its event can come in every cycle of a burst: quotes leave in a share of
+the cycles only, and in the others the gate stops the clock of 32 flops.
 
 Scan
 ----
