@@ -233,8 +233,10 @@ port-margins:
 	done
 
 # hold cells by place, the scan chains' neighbour pairs and the clock gates' share, each level on sign-off's fast
-# extraction, and the sign-off run's power by part; CENSUS_BUILD and CENSUS_SIGNOFF name another build
+# extraction, and the sign-off run's power by part; CENSUS_BUILD and CENSUS_SIGNOFF name another build, and
+# CENSUS_TOPS the top layouts (qse_top_revb, qse_top_eco1, qse_top_revb_eco1 too)
 CENSUS_BUILD ?= build
+CENSUS_TOPS ?= qse_top
 CENSUS_SIGNOFF ?= $(CENSUS_BUILD)/signoff
 CENSUS := build/checks/census
 hold-census:
@@ -243,17 +245,19 @@ hold-census:
 	  CORNERS=fast SPEF=$(CENSUS_SIGNOFF)/qse_lane/parasitics/FF.spef OUT=$(CENSUS)/qse_lane.txt $(LANE_MARGINS) \
 	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/qse_lane.log 2>&1 || { tail -5 $(CENSUS)/qse_lane.log; exit 1; }
 	@cat $(CENSUS)/qse_lane.txt
-	@$(TOP_ENV) BLOCK_VIEWS=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.lib RESULTS=$(CENSUS)/qse_top \
-	  SCAN_BLOCK_CHAINS='qse_lane $(CENSUS_BUILD)/qse_lane/reports/scan_chains.rpt' \
-	  LANE_INSERTION=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.insertion PREVIOUS=$(CENSUS_BUILD)/qse_top/9_final.odb \
-	  CORNERS=fast SPEF=$(CENSUS_SIGNOFF)/qse_top/parasitics/FF.spef OUT=$(CENSUS)/qse_top.txt $(TOP_MARGINS) \
-	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/qse_top.log 2>&1 || { tail -5 $(CENSUS)/qse_top.log; exit 1; }
-	@cat $(CENSUS)/qse_top.txt
-	@python3 scripts/power_split.py $(CENSUS_SIGNOFF)/qse_lane $(CENSUS_SIGNOFF)/qse_top
+	@for top in $(CENSUS_TOPS); do \
+	  $(TOP_ENV) BLOCK_VIEWS=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.lib RESULTS=$(CENSUS)/$$top \
+	    SCAN_BLOCK_CHAINS='qse_lane $(CENSUS_BUILD)/qse_lane/reports/scan_chains.rpt' \
+	    LANE_INSERTION=$(CENSUS_BUILD)/qse_lane/views/qse_lane_%CORNER%.insertion PREVIOUS=$(CENSUS_BUILD)/$$top/9_final.odb \
+	    CORNERS=fast SPEF=$(CENSUS_SIGNOFF)/$$top/parasitics/FF.spef OUT=$(CENSUS)/$$top.txt $(TOP_MARGINS) \
+	    $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/$$top.log 2>&1 || { tail -5 $(CENSUS)/$$top.log; exit 1; }; \
+	  echo "== $$top"; cat $(CENSUS)/$$top.txt; \
+	done
+	@python3 scripts/power_split.py $(CENSUS_SIGNOFF)/qse_lane $(addprefix $(CENSUS_SIGNOFF)/,$(CENSUS_TOPS))
 
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb \
-  check-scan-revb
+  check-scan-revb $(ECO1_SIGNOFF_STEPS)
 
 signoff:
 	@failed=""; \
@@ -374,7 +378,7 @@ versions:
 
 # continuous integration
 
-CI_STEPS := ci-lane-signoff ci-top-signoff bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
+CI_STEPS := ci-lane-signoff ci-top-signoff ci-eco1-signoff eco1-counts bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
 
 ci:
 	@passed=0; failed=0; \
@@ -418,3 +422,4 @@ include flow/checks.mk
 include flow/revb.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/eco1_tests.mk

@@ -932,13 +932,14 @@ pointers pass the synchronizers before either side moves.
      - 0x00 until the next echo
    * - ``ring_in``
      - 0x00, ignored
-     - 0x00 for four ``ring_clk`` cycles
+     - 0x00 up to the first ``ring_clk`` edge
      - 0x00, ignored
-     - 0x00 for four ``ring_clk`` cycles
+     - 0x00 up to the first ``ring_clk`` edge
 
-The sender must keep ``ring_in`` at 0x00 while either reset is asserted and for the first four ``ring_clk`` cycles
-after the later of the two ends. A header in any later cycle starts a frame. A frame that starts earlier is not
-accepted, and its later bytes can be taken as a new frame. An echo that a reset cuts on ``ring_out`` is followed
+The sender must keep ``ring_in`` at 0x00 while either reset is asserted and up to the first ``ring_clk`` edge
+after the later of the two ends. A header sampled at the second edge or later starts a frame, so the first access
+can follow a reset at once. A frame that starts earlier is not accepted, and its later bytes can be taken as a new
+frame. An echo that a reset cuts on ``ring_out`` is followed
 by idle bytes, and the risk gate discards every frame on ``ring_out`` during which it asserted a reset.
 
 After ``rst_n`` every flop with a reset holds its reset value, and the walker clears the theo rows and positions and

@@ -34,7 +34,7 @@ ECO1_INPUTS = $(ECO1)/change/change.tcl $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/
 define eco1_layout
 	$(call stage,$(1)/stamps/eco,$(2).odb $(ECO1_INPUTS),\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(2).odb ECO_CHANGE=$(ECO1)/change/change.tcl $(TOP_PLACE) \
-	    $(TOP_HOLD_CELLS) $(ECO1_MARGINS) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco1.tcl)
+	    $(TOP_HOLD_CELLS) $(ECO1_MARGINS) $(TOP_BALANCE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco1.tcl)
 	$(call stage,$(1)/stamps/finish,$(1)/8_eco.odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(1)/8_eco.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(1)/9_final.def -rd out=$(1)/qse_top.gds \
@@ -130,4 +130,36 @@ check-routes-bad:
 
 ECO1_SIGNOFF_STEPS := signoff-eco1-a signoff-eco1-b check-xprop-eco1 check-scan-eco1-a check-scan-eco1-b \
   check-flat-eco1-a check-flat-eco1-b check-final-eco1-a check-final-eco1-b check-pins-eco1-a check-pins-eco1-b \
-  ir-eco1-a ir-eco1-b check-routes-eco1-a check-routes-eco1-b check-routes-bad
+  ir-eco1-a ir-eco1-b check-routes-eco1-a check-routes-eco1-b check-routes-bad eco1-counts eco1-counts-bad
+
+# hand-off views of both ECO revisions: the release lane's, and each ECO top's own
+VIEWS_ECO1_A := build/views_eco1
+VIEWS_ECO1_B := build/views_revb_eco1
+
+.PHONY: views-eco1 views-eco1-a views-eco1-b summary-eco1 ci-eco1-signoff
+
+views-eco1: views-eco1-a views-eco1-b
+
+views-eco1-a: eco1-a views-reva
+	$(call stage,$(VIEWS_ECO1_A)/stamps/top,$(ECO1_A)/9_final.odb $(ECO1_A)/qse_top.gds $(TOP_BLOCK_FILES) $(VIEW_INPUTS),\
+	  $(call level_views,$(VIEWS_ECO1_A),qse_top,$(ECO1_A)/9_final.odb,$(TOP_BLOCKS),$(TOP_SDC_FUNC),constraints/qse_top) && \
+	  cp $(ECO1_A)/qse_top.gds $(VIEWS_ECO1_A)/qse_top.gds)
+	cp $(VIEWS)/qse_lane* $(VIEWS_ECO1_A)/
+	rm -rf $(VIEWS_ECO1_A)/work
+
+views-eco1-b: eco1-b views-reva
+	$(call stage,$(VIEWS_ECO1_B)/stamps/top,$(ECO1_B)/9_final.odb $(ECO1_B)/qse_top.gds $(TOP_BLOCK_FILES) $(VIEW_INPUTS),\
+	  $(call level_views,$(VIEWS_ECO1_B),qse_top,$(ECO1_B)/9_final.odb,$(TOP_BLOCKS),$(TOP_SDC_FUNC),constraints/qse_top) && \
+	  cp $(ECO1_B)/qse_top.gds $(VIEWS_ECO1_B)/qse_top.gds)
+	cp $(VIEWS)/qse_lane* $(VIEWS_ECO1_B)/
+	rm -rf $(VIEWS_ECO1_B)/work
+
+summary-eco1:
+	python3 scripts/summary.py --def $(ECO1_A)/9_final.def --signoff build/signoff/qse_top_eco1 \
+	  --title "revision A with ECO 1" --out doc/pins_timing_reva_eco1.rst
+	python3 scripts/summary.py --def $(ECO1_B)/9_final.def --signoff build/signoff/qse_top_revb_eco1 \
+	  --title "revision B with ECO 1" --out doc/pins_timing_revb_eco1.rst
+
+# the patched bench on the patched RTL, so that the patches must apply to the frozen files
+ci-eco1-signoff: eco1-src
+	signoff run signoff/qse_top_eco1.toml --only lock,design,bench -j $(THREADS)

@@ -214,11 +214,16 @@ detailed_placement
 estimate_parasitics -placement
 
 # clock gate taps and sizes
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qse_lane"} { lappend lane_pins [$inst getName]/clk }
+}
 # A gate adds its own insertion (some 60 ps at SS unloaded) ahead of its registers, so it takes its clock from
 # higher up its partner's clock path: from the partner's leaf, or from one of the four nets above it, with a
 # clock buffer behind it or none. The gate keeps the RTL's cell. Each gate takes the tap and the buffer that bring
-# its registers' mean arrival nearest that of the partner, at the worse of the two corners, with a slew at its
-# registers of at most 60 ps at SS, as the tree's leaves have.
+# its registers' mean arrival nearest the block's mean, which the lanes' registers set (their pins' arrival plus
+# the lanes' insertion), at the worse of the two corners, with a slew at its registers of at most 60 ps at SS, as
+# the tree's leaves have.
 foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? [$term getInst] : [continue]} }] {
   set name [$gate getName]
   set partner [dict get $clock_partners $name]
@@ -234,7 +239,6 @@ foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst
     if {[[$input getNet] getBTermCount] || ![string match clkbuf_* [[$driver getInst] getName]]} break
     lappend taps [$input getNet]
   }
-  set reference [lmap corner $corners { clock_arrival [[dict get $registers $partner] getName]/CLK $corner }]
   set clock_term [$gate findITerm CLK]
   lassign [cell_center $gate] x y
   set best ""
@@ -245,7 +249,7 @@ foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst
       $clock_term disconnect
       $clock_term connect $tap
       foreach master [list [[$gate getMaster] getName]] {
-        set gaps [lmap corner $corners time $reference { expr {[mean_arrival $pins $corner] - $time} }]
+        set gaps [gaps_to_lanes $pins $lane_pins]
         set worst [worst_gap $gaps]
         set slew [tcl::mathfunc::max {*}[lmap pin $pins { pin_slew $pin [lindex $corners 0] }]]
         if {$slew > 60.0} { set worst [expr {$worst + 1000.0}] }
@@ -263,18 +267,19 @@ foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst
   }
   $clock_term disconnect
   $clock_term connect $tap
-  puts [format "eco1: %s takes %s on %s with %s behind it, its registers %+.1f ps slow and %+.1f ps fast from %s, slew %.1f ps" \
-    $name $master [$tap getName] $buffer {*}$gaps $partner $slew]
+  puts [format "eco1: %s takes %s on %s with %s behind it, its registers %+.1f ps slow and %+.1f ps fast from the lanes' registers, slew %.1f ps" \
+    $name $master [$tap getName] $buffer {*}$gaps $slew]
 }
 
-# the new groups against the mean over every register of the top
+# the new groups and the top's registers against the lanes' registers
 set top_pins [lmap pin [register_clock_pins] { expr {[string match u_recon_counts* $pin] || [string match {u_ring_master.count_clear*} $pin] ? [continue] : $pin} }]
-set top_means [lmap corner $corners { mean_arrival $top_pins $corner }]
+puts [format "eco1: the top's other registers' mean clock %+.1f ps slow and %+.1f ps fast from the lanes' registers" \
+  {*}[gaps_to_lanes $top_pins $lane_pins]]
 foreach {group pattern} {fill u_recon_counts.fill_count* theo u_recon_counts.theo_count* quote u_recon_counts.quote_count* \
     handshake u_recon_counts.*_seen* clear u_ring_master.count_clear*} {
   set pins [lmap inst $added { expr {[string match $pattern [$inst getName]] ? "[$inst getName]/CLK" : [continue]} }]
-  puts [format "eco1: %s registers' mean clock %+.1f ps slow and %+.1f ps fast from the top's registers' mean" $group \
-    {*}[lmap corner $corners mean $top_means { expr {[mean_arrival $pins $corner] - $mean} }]]
+  puts [format "eco1: %s registers' mean clock %+.1f ps slow and %+.1f ps fast from the lanes' registers" $group \
+    {*}[gaps_to_lanes $pins $lane_pins]]
 }
 
 # scan

@@ -9,6 +9,7 @@ from pathlib import Path
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw"]
 KINDS = [
+    ("ECO 1 change", lambda name, cell: name.startswith(("u_recon_counts", "u_ring_master.count_clear", "eco1_"))),
     ("hold cells", lambda name, cell: name.startswith("hold") or cell.startswith("HB")),
     ("clock tree", lambda name, cell: name.startswith("clkbuf") or cell.startswith("ICG")),
     ("registers", lambda name, cell: cell.startswith("SDFH")),
@@ -68,6 +69,8 @@ def split(folder):
             raise SystemExit(f"power_split: {activity}:{number}: unreadable line")
         if match.group(1).endswith("u_icg.ENA"):
             gates.append((float(match.group(2)), float(match.group(3))))
+            if match.group(1).startswith("u_recon_counts"):
+                print(f"{folder.name}: {match.group(1)} high {float(match.group(3)):.4f} of the time")
     if not gates:
         raise SystemExit(f"power_split: {activity} sets no clock gate's enable")
     print(f"{folder.name}: {len(gates)} clock gate enables in the workload, mean probability high "
