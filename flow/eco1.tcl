@@ -214,6 +214,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # clock gate taps and sizes
+set top_pins [lmap pin [register_clock_pins] { expr {[string match u_recon_counts* $pin] || [string match {u_ring_master.count_clear*} $pin] ? [continue] : $pin} }]
+set top_means [lmap corner $corners { mean_arrival $top_pins $corner }]
 set lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "qse_lane"} { lappend lane_pins [$inst getName]/clk }
@@ -221,9 +223,10 @@ foreach inst [$block getInsts] {
 # A gate adds its own insertion (some 60 ps at SS unloaded) ahead of its registers, so it takes its clock from
 # higher up its partner's clock path: from the partner's leaf, or from one of the four nets above it, with a
 # clock buffer behind it or none. The gate keeps the RTL's cell. Each gate takes the tap and the buffer that bring
-# its registers' mean arrival nearest the block's mean, which the lanes' registers set (their pins' arrival plus
-# the lanes' insertion), at the worse of the two corners, with a slew at its registers of at most 60 ps at SS, as
-# the tree's leaves have.
+# its registers' mean arrival nearest the mean over the top's other registers, at the worse of the two corners,
+# with a slew at its registers of at most 60 ps at SS, as the tree's leaves have. On extracted wires that mean lies
+# within a few ps of the lanes' registers (flat timing); the estimate here reads the lanes some 17 ps later, since
+# their insertion comes from their extracted views, so the top's own registers are the fairer reference.
 foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? [$term getInst] : [continue]} }] {
   set name [$gate getName]
   set partner [dict get $clock_partners $name]
@@ -249,7 +252,7 @@ foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst
       $clock_term disconnect
       $clock_term connect $tap
       foreach master [list [[$gate getMaster] getName]] {
-        set gaps [gaps_to_lanes $pins $lane_pins]
+        set gaps [lmap corner $corners mean $top_means { expr {[mean_arrival $pins $corner] - $mean} }]
         set worst [worst_gap $gaps]
         set slew [tcl::mathfunc::max {*}[lmap pin $pins { pin_slew $pin [lindex $corners 0] }]]
         if {$slew > 60.0} { set worst [expr {$worst + 1000.0}] }
@@ -267,19 +270,18 @@ foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst
   }
   $clock_term disconnect
   $clock_term connect $tap
-  puts [format "eco1: %s takes %s on %s with %s behind it, its registers %+.1f ps slow and %+.1f ps fast from the lanes' registers, slew %.1f ps" \
+  puts [format "eco1: %s takes %s on %s with %s behind it, its registers %+.1f ps slow and %+.1f ps fast from the top's registers, slew %.1f ps" \
     $name $master [$tap getName] $buffer {*}$gaps $slew]
 }
 
 # the new groups and the top's registers against the lanes' registers
-set top_pins [lmap pin [register_clock_pins] { expr {[string match u_recon_counts* $pin] || [string match {u_ring_master.count_clear*} $pin] ? [continue] : $pin} }]
 puts [format "eco1: the top's other registers' mean clock %+.1f ps slow and %+.1f ps fast from the lanes' registers" \
   {*}[gaps_to_lanes $top_pins $lane_pins]]
 foreach {group pattern} {fill u_recon_counts.fill_count* theo u_recon_counts.theo_count* quote u_recon_counts.quote_count* \
     handshake u_recon_counts.*_seen* clear u_ring_master.count_clear*} {
   set pins [lmap inst $added { expr {[string match $pattern [$inst getName]] ? "[$inst getName]/CLK" : [continue]} }]
-  puts [format "eco1: %s registers' mean clock %+.1f ps slow and %+.1f ps fast from the lanes' registers" $group \
-    {*}[gaps_to_lanes $pins $lane_pins]]
+  puts [format "eco1: %s registers' mean clock %+.1f ps slow and %+.1f ps fast from the lanes' registers, %+.1f and %+.1f from the top's" \
+    $group {*}[gaps_to_lanes $pins $lane_pins] {*}[lmap corner $corners mean $top_means { expr {[mean_arrival $pins $corner] - $mean} }]]
 }
 
 # scan
@@ -400,42 +402,46 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # repair
-# Only the change is repaired: every start cell, and every net that touches no new cell, is kept as it is.
-proc hold_start {} {
-  set ::held_cells {}
-  set ::held_nets {}
-  set touched {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::base_cells [$inst getName]]} {
-      if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend ::held_cells $inst }
-      continue
-    }
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-    }
+# Only the change is repaired: every start cell, and every net that touches no new cell, is held from here to the
+# end. The hold is set once, since the repair reads it when it first runs.
+set held_cells {}
+set held_nets {}
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend held_cells $inst }
+    continue
   }
-  foreach net [$::block getNets] {
-    if {![dict exists $touched [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend ::held_nets $net
-    }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
   }
 }
-proc release_start {} {
-  foreach inst $::held_cells { $inst setDoNotTouch 0 }
-  foreach net $::held_nets { $net setDoNotTouch 0 }
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
 }
+
 # The new registers' outputs run to the ring master at the spine's middle; their wires are buffered at half the
-# slew limit, since a weak flop output on 100 um of wire comes near the limit and costs 200 ps.
-proc repair {{design 1}} {
-  hold_start
-  if {$design} { repair_design -slew_margin 50 -cap_margin 20 }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# slew limit and every 80 um, since a weak flop output on 100 um of wire costs 200 ps. The second round, on the
+# extracted wires, repairs only what fails (no margin): with a margin the repair also reached start cells on the
+# start's own paths, whatever their hold. A start cell that it resized anyway takes its own master back.
+proc repair {setup_margin hold_margin {design 1}} {
+  if {$design} { repair_design -slew_margin 50 -cap_margin 20 -max_wire_length 80 }
+  repair_timing -setup -setup_margin $setup_margin
   if {[info exists ::env(HOLD_CELLS)]} { unset_dont_use $::env(HOLD_CELLS) }
-  repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
   set_dont_use $::env(DONT_USE)
-  release_start
+  set restored 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::base_cells $name]} continue
+    set master [lindex [dict get $::base_cells $name] 0]
+    if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [$::db findMaster $master]; incr restored }
+  }
+  if {$restored} { puts "eco1: $restored start cells that the repair resized take their own masters back" }
   foreach inst $::locked { $inst setPlacementStatus LOCKED }
   detailed_placement
   foreach inst $::locked { $inst setPlacementStatus PLACED }
@@ -486,7 +492,7 @@ proc routed_slacks {} {
   list $setup $hold
 }
 
-repair
+repair $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 check_start
 set rerouted [route_change]
 set logic 0
@@ -501,7 +507,7 @@ lassign [routed_slacks] setup hold
 puts "eco1: routed, worst setup $setup ps and hold $hold ps"
 if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
-  repair 0
+  repair 0 0 0
   check_start
   set rerouted [route_change]
   lassign [routed_slacks] setup hold
@@ -512,6 +518,8 @@ if {$setup < 0 || $hold < 0} {
   puts "eco1: after a second repair, worst setup $setup ps and hold $hold ps; $logic logic cells added, $rerouted nets routed again"
 }
 
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
