@@ -34,7 +34,7 @@ ECO1_INPUTS = $(ECO1)/change/change.tcl $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/
 define eco1_layout
 	$(call stage,$(1)/stamps/eco,$(2).odb $(ECO1_INPUTS),\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(2).odb ECO_CHANGE=$(ECO1)/change/change.tcl $(TOP_PLACE) \
-	    $(TOP_HOLD_CELLS) $(ECO1_MARGINS) $(TOP_BALANCE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco1.tcl)
+	    $(TOP_ROUTE) $(ECO1_MARGINS) $(TOP_BALANCE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco1.tcl)
 	$(call stage,$(1)/stamps/finish,$(1)/8_eco.odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(1)/8_eco.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(1)/9_final.def -rd out=$(1)/qse_top.gds \

@@ -199,6 +199,9 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# the routing layers of the start: clock nets that the change touches are routed again on the clock layers
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
 remove_fillers
 global_route -start_incremental
 
@@ -221,12 +224,20 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "qse_lane"} { lappend lane_pins [$inst getName]/clk }
 }
 # A gate adds its own insertion (some 60 ps at SS unloaded) ahead of its registers, so it takes its clock from
-# higher up its partner's clock path: from the partner's leaf, or from one of the four nets above it, with a
-# clock buffer behind it or none. The gate keeps the RTL's cell. Each gate takes the tap and the buffer that bring
-# its registers' mean arrival nearest the mean over the top's other registers, at the worse of the two corners,
-# with a slew at its registers of at most 60 ps at SS, as the tree's leaves have. On extracted wires that mean lies
-# within a few ps of the lanes' registers (flat timing); the estimate here reads the lanes some 17 ps later, since
-# their insertion comes from their extracted views, so the top's own registers are the fairer reference.
+# higher up its partner's clock path: from the partner's leaf, or from one of the four nets above it, through a new
+# tap buffer beside that net's driver, so that the net carries one more input pin and no long wire (on the first
+# layouts a gate's wire on a branch that a BUFx4 drives made a quarter of the tree 15 to 20 ps later). Behind the
+# gate a clock buffer drives its flops, or none. The gate keeps the RTL's cell. Each gate takes the tap and the
+# buffer that bring its registers' mean arrival nearest the mean over the top's other registers, at the worse of the
+# two corners, with a slew at its registers of at most 60 ps at SS, as the tree's leaves have; a tap that moves the
+# port registers' or the partner's clock by more than 1 ps counts 3 ps for each ps more. On extracted wires the top's
+# mean lies within a few ps of the lanes' registers (flat timing); the estimate here reads the lanes some 17 ps
+# later, since their insertion comes from their extracted views, so the top's own registers are the fairer
+# reference.
+set watched {}
+foreach inst [concat [port_registers {prc_valid prc_data*} prc_ready] [port_registers gw_ready {gw_valid gw_data*}]] {
+  lappend watched [$inst getName]/CLK
+}
 foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? [$term getInst] : [continue]} }] {
   set name [$gate getName]
   set partner [dict get $clock_partners $name]
@@ -244,34 +255,44 @@ foreach gate [lmap term $clock_sinks { expr {[string match ICG* [[[$term getInst
   }
   set clock_term [$gate findITerm CLK]
   lassign [cell_center $gate] x y
+  $clock_term disconnect
+  set watch [concat [list [[dict get $registers $partner] getName]/CLK] $watched]
+  set watch_times [lmap corner $corners { lmap pin $watch { clock_arrival $pin $corner } }]
+  set tap_name [new_name clkbuf_tap_[string map {. _} $name]]
   set best ""
   foreach buffer {none BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
     set cell ""
     if {$buffer ne "none"} { set cell [insert_cell $buffer [new_name clkbuf_[string map {. _} $name]] $sinks $x $y] }
     foreach tap $taps {
-      $clock_term disconnect
       $clock_term connect $tap
-      foreach master [list [[$gate getMaster] getName]] {
-        set gaps [lmap corner $corners mean $top_means { expr {[mean_arrival $pins $corner] - $mean} }]
-        set worst [worst_gap $gaps]
-        set slew [tcl::mathfunc::max {*}[lmap pin $pins { pin_slew $pin [lindex $corners 0] }]]
-        if {$slew > 60.0} { set worst [expr {$worst + 1000.0}] }
-        if {$best eq "" || $worst < [lindex $best 0]} { set best [list $worst $buffer $tap $master $gaps $slew] }
+      set tap_cell [insert_cell BUFx4_ASAP7_75t_L $tap_name [list $clock_term] {*}[[[$tap getFirstOutput] getInst] getLocation]]
+      set gaps [lmap corner $corners mean $top_means { expr {[mean_arrival $pins $corner] - $mean} }]
+      set worst [worst_gap $gaps]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins { pin_slew $pin [lindex $corners 0] }]]
+      set shift 0.0
+      foreach corner $corners times $watch_times {
+        foreach pin $watch time $times { set shift [expr {max($shift, abs([clock_arrival $pin $corner] - $time))}] }
       }
+      set cost [expr {$worst + 3.0 * max(0.0, $shift - 1.0) + ($slew > 60.0 ? 1000.0 : 0.0)}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $buffer $tap $gaps $slew $shift] }
+      remove_cell $tap_cell
+      $clock_term disconnect
     }
     if {$cell ne ""} { remove_cell $cell }
   }
-  lassign $best worst buffer tap master gaps slew
-  if {$slew > 60.0} { error "eco1: no tap and size give $name a slew within 60 ps" }
+  lassign $best cost buffer tap gaps slew shift
+  if {$cost >= 1000.0} { error "eco1: no tap gives $name a slew within 60 ps" }
   if {$buffer ne "none"} {
     set cell [insert_cell $buffer [new_name clkbuf_[string map {. _} $name]] $sinks $x $y]
     lappend added $cell
     dict set places $cell [list $x $y]
   }
-  $clock_term disconnect
   $clock_term connect $tap
-  puts [format "eco1: %s takes %s on %s with %s behind it, its registers %+.1f ps slow and %+.1f ps fast from the top's registers, slew %.1f ps" \
-    $name $master [$tap getName] $buffer {*}$gaps $slew]
+  set tap_cell [insert_cell BUFx4_ASAP7_75t_L $tap_name [list $clock_term] {*}[[[$tap getFirstOutput] getInst] getLocation]]
+  lappend added $tap_cell
+  dict set places $tap_cell [cell_center $tap_cell]
+  puts [format "eco1: %s on %s through %s, with %s behind it: its registers %+.1f ps slow and %+.1f ps fast from the top's registers, slew %.1f ps; the port registers' and partner's clocks move up to %.1f ps" \
+    $name [$tap getName] $tap_name $buffer {*}$gaps $slew $shift]
 }
 
 # the new groups and the top's registers against the lanes' registers
@@ -337,7 +358,20 @@ proc distance {first second} {
   lassign [cell_center $second] x2 y2
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
-# the best step of every chain for every segment, then the chains dealt out, and improved by swaps
+# the best step of every chain for every segment, then the chains dealt out, and improved by swaps; a step whose
+# scan net also drives a port, directly or through buffers and inverters, is left alone, since a scan input there
+# loads a port path (on the first layouts it cost prc_ready 16 ps of setup)
+set port_nets {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "OUTPUT"} continue
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    dict set port_nets $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
 proc best_step {segment elements} {
   set first [lindex $segment 0]
   set last [lindex $segment end]
@@ -347,7 +381,7 @@ proc best_step {segment elements} {
   for {set index 0} {$index < [llength $elements] - 1} {incr index} {
     lassign [lindex $elements $index] before before_pin
     lassign [lindex $elements $index+1] after after_pin
-    if {$before_pin ne "SI" || $after_pin ne "SI"} continue
+    if {$before_pin ne "SI" || $after_pin ne "SI" || [dict exists $::port_nets [[$after findITerm SI] getNet]]} continue
     set cost [expr {[distance $before $first] + [distance $after $last]}]
     if {$best ne "" && $cost >= [lindex $best 0]} continue
     set order [expr {max(0.0, $late - [arrival_of $before]) + max(0.0, [arrival_of $after] - $early)}]
