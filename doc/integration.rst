@@ -8,11 +8,18 @@ macros. It uses the ASAP7 metals M1 to M7 and the supply nets ``VDD`` and ``VSS`
 (BENUE-QSE Specification, section Sizes and margins).
 Both revisions have the same RTL, netlist function and lane database.
 
+Each revision also ships with ECO 1 (``qse_top_eco1`` on revision A, ``qse_top_revb_eco1`` on revision B), which
+adds the reconciliation counts at top registers 0x03 to 0x05 and reads version 16'h0002 at register 0x00
+(BENUE-QSE Interface, section Counts). An ECO 1 part has the same outline, pins, ports, lane database and clock
+reference as its base, within the 10 ps that the block's groups are held to, and differs from the base only in the
+top's own cells and wires. Its views are built as the base's, into ``build/views_eco1`` and
+``build/views_revb_eco1``, with ``doc/pins_timing_reva_eco1.rst`` and ``doc/pins_timing_revb_eco1.rst``.
+
 
 Hand-off views
 ==============
 
-Each revision is handed off with the views below.
+Each revision, and each with ECO 1, is handed off with the views below.
 
 .. list-table::
    :header-rows: 1

@@ -903,18 +903,21 @@ clocked only in the cycles that can change it. Each new clock pin takes the cloc
 logic sits: the gates of the fill and theo update counts that of ``spine_valid``, the quote count's gate,
 ``valid_seen`` and ``ready_seen`` that of the merge's ``gw_valid`` register, and ``count_clear`` that of
 ``refused_clear``. The five ungated flops join that register's leaf net. A gate adds its own insertion, some 60 ps
-at the slow corner unloaded and up to 150 ps with 32 flops on it, so it joins a net higher up the same clock path,
-from the leaf up to four levels above it, and drives its 32 flops through a clock buffer or directly. The gate keeps
-the RTL's cell. Of those taps and buffers, the ECO takes the one that brings the mean arrival of the gate's flops
-nearest that of the partner register at the worse of the two corners, with a slew of at most 60 ps at its flops at
-the slow corner, as the tree's leaves have. The ECO then reports each new group's mean against the mean over the
-top's registers. Whether every group of the block stays within 10 ps of the block's mean, with the loads that the
-taps add to the existing nets, is judged by sign-off's clock check and by the flat timing check, and the slew at
-every pin of the tree by the electrical check. ``ready_seen`` is a port register of ``gw_ready`` and is clocked with
-the east port registers, so the port's skew and budget checks cover it as they cover the merge's registers.
+at the slow corner unloaded and up to 150 ps with 32 flops on it, so it takes its clock from higher up the same
+clock path, from the leaf up to four levels above it, through a new tap buffer beside the tapped net's driver, so
+that the tapped net carries one more input pin and no long wire. A clock buffer behind the gate drives its 32 flops,
+or none. The gate keeps the RTL's cell. Of those taps and buffers, the ECO takes the one that brings the mean arrival
+of the gate's flops nearest the mean over the top's other registers at the worse of the two corners, with a slew of
+at most 60 ps at its flops at the slow corner, as the tree's leaves have, and with a cost for every ps beyond 1 ps by
+which the tap moves the port registers' or the partner's clock. The ECO reports each new group's mean. Whether
+every group of the block stays within 10 ps of the block's mean, with the loads that the taps add, is judged by
+sign-off's clock check and by the flat timing check, and the slew at every pin of the tree by the electrical check.
+``ready_seen`` is a port register of ``gw_ready`` and is clocked with the east port registers, so the port's skew
+and budget checks cover it as they cover the merge's registers.
 
-The quote count is gated as well, although its event can come in every cycle of a burst: quotes leave in a share of
-the cycles only, and in the others the gate stops the clock of 32 flops.
+The quote count is gated as well, although its event can come in every cycle of a burst: in the workload its gate
+is enabled in 61% of the cycles, against 2.1% for the fill count's and 3.2% for the theo update count's, and in the
+others the gate stops the clock of 32 flops.
 
 Scan
 ----
@@ -923,11 +926,13 @@ The 101 new flops (96 count bits, ``valid_seen``, ``ready_seen`` and three ``cou
 ``clk``. They join the 16 ``clk`` chains of the top in segments of 6 or 7 flops: the flops of the fill and theo update
 counts in five segments each, and the quote count's with ``valid_seen``, ``ready_seen`` and ``count_clear`` in six.
 Within a segment the flops run from the latest clocked to the earliest. Each segment goes into a chain of its own, at
-the step between two top flops whose first flop is clocked no earlier than the segment and whose second no later
-(within 2 ps), so that each step of the chain keeps the tree's order as the stitch does. Among those steps the ECO
-takes the nearest, and deals the chains out to the segments so that the scan wire is shortest in total. Few chains
-pass the west end of the spine, so some segments of the fill and theo update counts join their chains some 270 um
-away, which costs scan wire but no timing, since the shift runs at 100 MHz.
+the nearest step between two top flops whose first flop is clocked no earlier than the segment and whose second no
+later (within 2 ps), so that the step keeps the tree's order as the stitch does; a step out of that order counts
+5 um further for every ps, and the chains are dealt out to the segments so that this cost is least in total. No step
+is taken whose scan net also drives an output port. The counts are clocked a few ps before their neighbours, so
+most steps near them do not keep the order: in the release layouts 4 of the 16 steps keep it within 2 ps and the
+others miss it by up to 21 ps, which hold repair covers, and five segments of the fill and theo update counts join
+their chains some 270 um from the steering. The scan wire costs no timing, since the shift runs at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -969,8 +974,8 @@ saturating increment, synthesized for the 1,000 ps clock, missed setup on the ro
 the names that the synthesis of the patched RTL gives them, and the final netlist is proved equal to that synthesis
 and to the patched RTL.
 
-The module maps to about 680 cells (101 flops), and the repair adds some 150 buffers, so the ECO adds about 850
-logic cells to each revision, within the 2,000 that it may add.
+The module maps to 684 cells (101 flops), and the clock buffers and the repair add about 200 more: the ECO added
+902 logic cells to revision A and 884 to revision B, within the 2,000 that it may add.
 
 Rules and targets
 -----------------

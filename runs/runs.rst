@@ -239,3 +239,33 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - cells: lane 3,532
+   * - ``r18_eco1_review.rst``
+     - bf02774, the plan of ECO 1
+     - ECO 1 plan
+     - review (12 faults, none high)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r19_eco1_layout.rst``
+     - 533a24f to 54e4073, work build
+     - ECO 1 on revisions A and B
+     - six ECO runs, sign-off of run 5 (A) and run 6 (B)
+     - A +48.7, B +28.7
+     - 0
+     - A +6.9, B +12.0
+     - 0
+     - 0
+     - cells added: A 897 to 902, B 884
+   * - ``r20_release.rst``
+     - 54e4073, clean checkout
+     - lane, top, revision B, both ECO revisions
+     - release sign-off (PASS at all five)
+     - lane +53.3, top +47.2, B +25.0, A with ECO 1 +49.8, B with ECO 1 +28.7
+     - 0
+     - lane +10.6, top +8.3, B +12.6, A with ECO 1 +6.0, B with ECO 1 +12.0
+     - 0
+     - 0
+     - cells added: A 902, B 884

@@ -33,6 +33,24 @@ qse_top,setup_slack_ns,0.04719
 qse_top,synth_cells,11759
 qse_top,timed_endpoints,23090
 qse_top,wire_length_um,377181
+qse_top_eco1,bench_east_first_quote_cycles,116
+qse_top_eco1,bench_fill_to_quote_cycles,26
+qse_top_eco1,bench_lanes,8
+qse_top_eco1,bench_requote_span_cycles,32
+qse_top_eco1,cell_area_um2,3682.35
+qse_top_eco1,core_area_um2,128534
+qse_top_eco1,die_area_um2,128534
+qse_top_eco1,excepted_endpoints,232
+qse_top_eco1,exceptions,16
+qse_top_eco1,hold_slack_ns,0.006049
+qse_top_eco1,max_delays_ns,1
+qse_top_eco1,period_ns,1
+qse_top_eco1,power_mw,276.754
+qse_top_eco1,requote_span_at_8_lanes,32
+qse_top_eco1,setup_slack_ns,0.049847
+qse_top_eco1,synth_cells,12642
+qse_top_eco1,timed_endpoints,23500
+qse_top_eco1,wire_length_um,401333
 qse_top_revb,bench_east_first_quote_cycles,116
 qse_top_revb,bench_fill_to_quote_cycles,26
 qse_top_revb,bench_lanes,8
@@ -51,3 +69,21 @@ qse_top_revb,setup_slack_ns,0.024987
 qse_top_revb,synth_cells,11759
 qse_top_revb,timed_endpoints,23090
 qse_top_revb,wire_length_um,367821
+qse_top_revb_eco1,bench_east_first_quote_cycles,116
+qse_top_revb_eco1,bench_fill_to_quote_cycles,26
+qse_top_revb_eco1,bench_lanes,8
+qse_top_revb_eco1,bench_requote_span_cycles,32
+qse_top_revb_eco1,cell_area_um2,3738.71
+qse_top_revb_eco1,core_area_um2,123131
+qse_top_revb_eco1,die_area_um2,123268
+qse_top_revb_eco1,excepted_endpoints,232
+qse_top_revb_eco1,exceptions,16
+qse_top_revb_eco1,hold_slack_ns,0.011958
+qse_top_revb_eco1,max_delays_ns,1
+qse_top_revb_eco1,period_ns,1
+qse_top_revb_eco1,power_mw,276.826
+qse_top_revb_eco1,requote_span_at_8_lanes,32
+qse_top_revb_eco1,setup_slack_ns,0.028725
+qse_top_revb_eco1,synth_cells,12642
+qse_top_revb_eco1,timed_endpoints,23500
+qse_top_revb_eco1,wire_length_um,391914

@@ -16,69 +16,92 @@ layouts (the finish stages write them as `9_final.png`). They show logic cells a
 cells, the macros with their names, the keep-outs where rows were cut, placement regions and the pins by group,
 with the signal and clock wires of M2 to M7 dimmed beneath.
 
+## ECO 1
+
+ECO 1 adds three reconciliation counts to the top registers (node 8, target 3): fills accepted (0x03), theo updates
+accepted (0x04) and quotes transferred at the east port (0x05), 32 bits each, saturating, cleared by a write; the
+version in register 0x00 reads 16'h0002 (BENUE-QSE Interface, section Counts). It is made as a late functional
+change on the routed databases of both revisions, with the frozen design left as it is: `make` still builds
+release 1.2 byte for byte, and the ECO's RTL, model and bench changes are patches in `eco/eco1/` that
+`make eco1-src` applies to a copy under `build/`. `flow/eco1.tcl` adds the change by query to revision A's final
+layout (`qse_top_eco1`) and revision B's (`qse_top_revb_eco1`): 902 and 884 logic cells, no start cell moved, the
+101 new scan flops in the 16 `clk` chains in the tree's order, incremental routing. Both ECO revisions carry the
+same lane. The plan, its review and the runs are in BENUE-QSE Specification (section ECO 1), BENUE-QSE Design
+Review (rows E1 to E12), runs/r18, runs/r19 and runs/r20.
+
 ## Releases
 
-| Release | Commit | Record | Lane | Top, revision A | Revision B |
-|---|---|---|---|---|---|
-| 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps |
-| 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps |
-| 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps |
+| Release | Commit | Record | Lane | Top, revision A | Revision B | Revision A with ECO 1 | Revision B with ECO 1 |
+|---|---|---|---|---|---|---|---|
+| 1.3 | 54e4073 | `runs/r20_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps |
+| 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | | |
+| 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps | | |
+| 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps | | |
 
 Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
-sign-off command. Commits after e897670 change records, documents and generated summaries, and two refactors
-that share code between the scan stitch stages, the ECO and the census scripts (49c72b0, 40a74e6); rebuilt after
-them, the lane's, the top's and revision B's final DEFs and the lane's views equal the release 1.2 run's byte for
-byte. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
+sign-off command. Release 1.3 rebuilds the lane, both revisions and both ECO revisions; its lane, top and
+revision B equal release 1.2's byte for byte. Commits after 54e4073 change records, documents and generated
+summaries only. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
 and revision B's east port registers 12.0 ps from the block's mean); its commit still builds as it did.
 
 ## Status
 
-Release 1.2 signs off all three designs, and every own check passes: the scan shift through all 17 chains of the
-top and both of the lane, the four-state reset simulation, flat timing of both revisions in every mode and
-corner, the floorplan and scan-balance targets, revision B's pins, and the two levels' IR drops added. The
-pending list is empty. What changed from 1.1:
+Release 1.3 signs off all five designs, and every own check passes on each: the scan shift through all 17 chains
+of every top and both of the lane, the four-state reset simulation (on the frozen and on the patched RTL), flat
+timing of all four tops in every mode and corner, the floorplan and scan-balance targets, the pins of revision B
+against A and of each ECO revision against its base, the two levels' IR drops added, the base's nets kept as
+routed, and the counts' saturation test. The pending list is empty. ECO 1 against its bases:
 
-- The scan chains are stitched again once the clock tree is built, so that neighbours share a leaf buffer, and the
-  lane's memories are clocked 30 ps ahead of their registers. The block's hold cells fell from 29,424 to 4,522 and
-  its placed cells from 210,557 to 182,618, against the planned 188,000 (runs/r15_hold_census.rst for the
-  causes, runs/r16_scan_order.rst for the change).
-- The lone buffer at every port is kept from placement on, the ECO's root delay cells have the feeder's wire
-  rule, and the ECO sizes the input ports' hold cells down to their margin on extracted wires.
-- The feeder's wire rule asks for double spacing only. Its double width was never drawn but was priced by the
-  estimate, which read the top's clock arrivals some 30 ps early (runs/r16_scan_order.rst).
+- Cells added 902 (A) and 884 (B) of 2,000, none moved, resized or removed; the base's signal and clock nets kept
+  as routed 98.4% and 96.8%.
+- Setup at SS +49.8 ps (A, was +47.2) and +28.7 ps (B, was +25.0); hold at FF +6.0 ps (A, was +8.3) and
+  +12.0 ps (B, was +12.6).
+- Workload power 276.75 mW (A, was 276.64) and 276.83 mW (B, was 276.72); the change's 690 named cells take
+  0.077 mW, 2.2% of the top's own cells' power (the memories' 273.2 mW aside).
+- The chains hold 3,361 and 3,362 flops (3,355 before).
 
 Open, with the figures of the release run:
 
+- Hold at FF fell 2.3 ps at revision A (0.6 ps at B); the worst hold paths are the new scan inputs and the counts' short paths,
+  at the margin that the ECO's repair keeps.
+- Five scan segments of the fill and theo counts join their chains some 270 um from the steering, where the steps
+  nearer keep no tree order around them (runs/r19).
+- The quote count stays gated although its event can come every cycle (review row E3).
+- The counts' saturation is reached only by the own test, since no bench run can count to 2^32; the one surviving
+  mutant of the new logic is a bit of that compare.
 - The lane's own tree is as deep as before (210 ps from its pin at SS); the clock gates set its depth.
-- The west inputs keep two or three hold cells each; their setup slack is +47.2 ps at SS and their hold slack
-  +8.2 ps at FF, the top's worst paths. The lane's input ports hold 355 hold cells, 116 more than at 1.1, and
-  the top's register data pins 614, 145 more.
-- Scan steps between clock gates still take one to three hold cells (35 of the lane's 106 steps, 25 of the top's
-  56); lock-up latches were not tried.
-- The clock estimates still read the top's common path 7.5 ps early at SS (4.1 at FF), down from about 30 ps.
-- Every slack rests on the typical-only SRAM Liberty and is an estimate.
+- The west inputs keep two or three hold cells each; the lane's input ports hold 355 hold cells and the top's
+  register data pins 614.
+- Scan steps between clock gates still take one to three hold cells; lock-up latches were not tried.
+- The clock estimates still read the top's common path 7.5 ps early at SS (4.1 at FF).
+- Every slack and power figure rests on the typical-only SRAM Liberty and is an estimate.
 
 ## Targets and results
 
-Figures are from the release run r17 unless the source names another run; the workload figures are release
+Figures are from the release run r20 (whose lane, top and revision B equal r17's) unless the source names
+another run; the workload figures are release
 1.0's (r10), the RTL and bench being unchanged.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +53.3 ps, top +47.2 ps, revision B +25.0 ps | sign-off, r17 |
-| hold at FF with 8 ps uncertainty | met | lane +10.6 ps, top +8.3 ps, revision B +12.6 ps | sign-off, r17 |
-| flat timing across the hierarchy, every mode and corner | met | revision A: registers +46.1 ps setup SS, +10.6 ps hold FF; ports +48.6 ps setup SS, +10.5 ps hold FF; revision B ports +33.8 / +15.3 ps | `make check-flat`, r17 |
-| one balanced clock, group means within 10 ps of the block's mean | met | revision A within 6.0 ps at SS and 1.8 ps at FF; revision B within 4.9 and 2.0 ps | `make check-flat`, r17 |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +53.3 ps, top +47.2 ps, revision B +25.0 ps; with ECO 1 A +49.8 ps, B +28.7 ps | sign-off, r20 |
+| hold at FF with 8 ps uncertainty | met | lane +10.6 ps, top +8.3 ps, revision B +12.6 ps; with ECO 1 A +6.0 ps, B +12.0 ps | sign-off, r20 |
+| flat timing across the hierarchy, every mode and corner | met | revision A: registers +46.1 ps setup SS, +10.6 ps hold FF; ports +48.6 ps setup SS, +10.5 ps hold FF; revision B ports +33.8 / +15.3 ps; with ECO 1 A registers +24.1 / +10.6 ps, ports +52.4 / +9.7 ps, B ports +33.1 / +13.5 ps | `make check-flat`, `check-flat-eco1-*`, r20 |
+| one balanced clock, group means within 10 ps of the block's mean | met | revision A within 6.0 ps at SS and 1.8 ps at FF; revision B within 4.9 and 2.0 ps; with ECO 1 A 7.0 and 1.5 ps, B 6.9 and 2.9 ps | `make check-flat`, `check-flat-eco1-*`, r20 |
 | clock reference (mean insertion at `clk`) | stated | A 416 ps SS, 270 ps FF; B 415 / 269 ps | r17, doc/integration.rst |
 | ring clock | 250 MHz | met | sign-off |
 | modes | func, shift at 100 MHz | both timed | sign-off |
-| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk, stitched in the clock tree's order | `make check-scan`, `make check-final`, r17 |
+| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk, stitched in the clock tree's order; with ECO 1 3,361 and 3,362 | `make check-scan`, `make check-final`, `check-*-eco1-*`, r20 |
 | SLVT share of cells | at most 35% | 0% | `make check-final` |
 | lane utilization | 54% at RTL freeze | 54.0% at the freeze, 54.3% of the frozen core since 1.1; placed density 60.6% (62.9% at 1.1) | r05, r11, `make check-final`, r17 |
 | lane outline | 10,740 to 10,765 um2 | 119.232 x 90.18 um, 10,752 um2 | lane sign-off goal |
 | top outline | about 2.2:1, both revisions | A 526.608 x 244.08 um, 2.16:1; B 526.608 x 234.08 um, 2.25:1 | `make check-final`, `make check-final-revb` |
 | channels and end strips | at most 10 um | 9.936 um in both revisions | `make check-final` |
 | pins of revision B | west, east and south kept, ring 10 um lower | 307 pins compared, 0 faults | `make check-pins` |
+| ECO 1: logic cells added | at most 2,000 at each revision | A 902, B 884 | sign-off `cells_added`, `check-routes-eco1-*`, r20 |
+| ECO 1: start cells moved | 0 | 0 at both, and none resized or removed | sign-off `frozen`, r20 |
+| ECO 1: base's signal nets kept as routed | at least 90% | A 98.35%, B 96.78% (nets routed again: 1,285 and 1,663) | `check-routes-eco1-*`, sign-off `nets_rerouted`, r20 |
+| ECO 1: pins against each base | 0 faults | 307 pins, 0 faults at both | `check-pins-eco1-*` |
 | layers | lanes M1-M5, top M1-M7 | as required | sign-off routing |
 | static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.530%, VSS 0.670% + 0.695% | sign-off, `make ir-top`, r17 |
 | class accumulate with forwarding | one cycle | one cycle, 48-bit saturating | bench `r1_busy` |
@@ -86,26 +109,29 @@ Figures are from the release run r17 unless the source names another run; the wo
 | 256-strike requote span at 8 lanes | 32.4 cycles | 32 on five seeds | workload, `make workload-seeds` |
 | first moved quote at the east pin | bound under load (specification) | 102 to 267 cycles over the workload's seeds, every quote within its bound | workload |
 | size | about 188,000 placed cells, 40 SRAMs | 182,618 placed cells (8 x 20,098 + 21,834), 40 SRAMs, `LANES` = 8 | sign-off, r17 |
-| hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 906 (5,856); scan-input hold cells lane 39 (1,232), top 48 (5,187) | `make hold-census`, r16 |
-| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.15 mW, top 276.64 mW, estimates on the typical memory models | sign-off, r17 |
+| hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 906 (5,856); scan-input hold cells lane 39 (1,232), top 48 (5,187); revision B 1,185, with ECO 1 A 912, B 1,190 | `make hold-census`, r16, r20 |
+| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.15 mW, top 276.64 mW; with ECO 1 A 276.75, B 276.83 mW; estimates on the typical memory models | sign-off, r20 |
 | DRC and LVS | clean | no marker beyond a stock block's, LVS clean at all three | sign-off |
 | coverage | 90% lines and branches | top 99.8% / 98.0%, lane 99.5% / 97.6% | sign-off, r17 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off, r17 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20; patched top 26 of 30 and 19 of 20 | sign-off, r20 |
 
 Hand-off: `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels
-and revisions into `build/views` and `build/views_revb`, and `doc/pins_timing_reva.rst` and
-`doc/pins_timing_revb.rst` give each revision's pins and timing by interface (generated by `make summary`).
+and of all four tops into `build/views`, `build/views_revb`, `build/views_eco1` and `build/views_revb_eco1`, and
+`doc/pins_timing_reva.rst`, `doc/pins_timing_revb.rst`, `doc/pins_timing_reva_eco1.rst` and
+`doc/pins_timing_revb_eco1.rst` give each top's pins and timing by interface (generated by `make summary`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on both levels for the lock,
-the design description, the bench, coverage and (at the top) mutants, runs short benches at 6 and 7 lanes, takes
+the design description, the bench, coverage and (at the top) mutants, and on `qse_top_eco1` for the lock, the
+patched design description and the patched bench (so that the patches must apply to the frozen files), runs the
+counts' saturation test, runs short benches at 6 and 7 lanes, takes
 the lane through global and detailed placement, proves the placed netlist equal to the RTL, runs
 `signoff run --early` on both levels, checks the placed lane against the floorplan and scan targets, including one
 bad input that must be refused, and reads every document with plain docutils.
 
-`make signoff` rebuilds both levels and both revisions from a clean checkout to GDS, runs the sign-off command on
-the lane, the top and revision B, and runs the project's own checks (`make checks`: scan shift through every chain, a four-state reset
+`make signoff` rebuilds both levels and both revisions from a clean checkout to GDS, makes ECO 1 on both
+(`make eco1`), runs the sign-off command on the lane, the top, revision B and both ECO revisions, and runs the project's own checks (`make checks`: scan shift through every chain, a four-state reset
 simulation, flat timing, and the targets that the command does not measure). `make checks-bad` shows each own
 check failing on its bad input. `make port-margins` reports the port paths' margins and the top's hold cells on
 sign-off's extraction, and `make rc-fit`, `rc-clock` and `rc-fit-bad` redo the wire values' fit, its comparison
@@ -129,6 +155,7 @@ Outputs go under `build/`.
 | `flow/` | one Tcl script per layout stage and the settings of each level |
 | `scripts/` | pictures, GDS merge, the floorplan, scan and flat-timing checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | ECO 1's netlist change and its patches of the frozen RTL, model and bench |
 | `doc/` | the specification, the interface, the review table and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
