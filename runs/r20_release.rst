@@ -126,8 +126,9 @@ Figures
 No slack fell by more than 10 ps except flat setup at revision A, whose worst path is now one of the change's
 own: ``quote_count[9]`` to ``quote_count[28]`` at +24.1 ps, a weak ``AO32x1`` driving the flop's D pin over some
 80 um. The worst path of the base there, into ``u_class_acc.g_class[6].vega_total[44]``, went from +46.1 to +40.0
-ps, since the taps made the core's clock 2 to 3 ps later. Hold at FF fell 2.3 ps at revision A; its worst paths are
-at the margin that the repair keeps. Revision B's flat port paths are those of its west inputs, +33.1 ps against
+ps, since the taps made the core's clock 2 to 3 ps later. Hold at FF fell 2.3 ps at revision A: the worst hold path
+is still the west input into ``u_west_input.port_quantity[2]``, whose register the taps on the west trunk now clock
+some 2 ps later. Revision B's flat port paths are those of its west inputs, +33.1 ps against
 +33.8 in release 1.2.
 
 The change's own cells (690 named ``u_recon_counts``, ``count_clear`` or ``eco1_``, the repair's buffers aside)

@@ -25,7 +25,7 @@ change on the routed databases of both revisions, with the frozen design left as
 release 1.2 byte for byte, and the ECO's RTL, model and bench changes are patches in `eco/eco1/` that
 `make eco1-src` applies to a copy under `build/`. `flow/eco1.tcl` adds the change by query to revision A's final
 layout (`qse_top_eco1`) and revision B's (`qse_top_revb_eco1`): 902 and 884 logic cells, no start cell moved, the
-101 new scan flops in the 16 `clk` chains in the tree's order, incremental routing. Both ECO revisions carry the
+101 new scan flops in the 16 `clk` chains, incremental routing. Both ECO revisions carry the
 same lane. The plan, its review and the runs are in BENUE-QSE Specification (section ECO 1), BENUE-QSE Design
 Review (rows E1 to E12), runs/r18, runs/r19 and runs/r20.
 
@@ -62,11 +62,15 @@ routed, and the counts' saturation test. The pending list is empty. ECO 1 agains
 
 Open, with the figures of the release run:
 
-- Hold at FF fell 2.3 ps at revision A (0.6 ps at B); the worst hold paths are the new scan inputs and the counts' short paths,
-  at the margin that the ECO's repair keeps.
+- Hold at FF fell 2.3 ps at revision A (0.6 ps at B). The worst hold path is still the west input into
+  `u_west_input.port_quantity[2]`, whose register the gates' taps on the west trunk now clock some 2 ps later.
+- Flat setup at revision A is +24.1 ps, on the change's own quote count (`quote_count[9]` to `quote_count[28]`);
+  the base's worst register path there went from +46.1 to +40.0 ps.
+- 12 of the 16 scan steps of the new flops miss the tree's order by more than 2 ps (up to 21 ps); hold repair
+  covers them (runs/r19).
 - Five scan segments of the fill and theo counts join their chains some 270 um from the steering, where the steps
   nearer keep no tree order around them (runs/r19).
-- The quote count stays gated although its event can come every cycle (review row E3).
+- The quote count stays gated although its gate is enabled in 61% of the workload's cycles (review row E3).
 - The counts' saturation is reached only by the own test, since no bench run can count to 2^32; the one surviving
   mutant of the new logic is a bit of that compare.
 - The lane's own tree is as deep as before (210 ps from its pin at SS); the clock gates set its depth.
