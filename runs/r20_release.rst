@@ -144,3 +144,10 @@ Not run or open
   ran its twelve runs on the patched RTL, on the synthesized netlist and on both ECO revisions' final netlists
   (sign-off's bench and gate-level runs).
 - Every slack and power figure rests on the typical-only SRAM models and is an estimate.
+
+CI
+==
+
+``.ci/run`` with an empty environment on a clean clone of 266704d passed (12 passed, 0 failed, 13.5 minutes),
+the patched bench on the patched RTL and the counts' saturation test included. Later commits change the README
+and the records only.
