@@ -19,9 +19,13 @@ set base_nets {}
 foreach net [$block getNets] { dict set base_nets [$net getName] 1 }
 
 # registers by their RTL names, without the suffix that synthesis adds
+proc rtl_name {inst} {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {} name
+  return $name
+}
 set registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] -> name]} { dict set registers $name $inst }
+  if {[regexp {\$_[A-Z0-9_]+_$} [$inst getName]]} { dict set registers [rtl_name $inst] $inst }
 }
 proc register_net {name pin} {
   if {![dict exists $::registers $name]} { error "eco1: no register $name in the layout" }
@@ -97,8 +101,6 @@ foreach cell $change_cells {
       lappend clock_sinks $term
     } elseif {[dict exists $inputs $net]} {
       $term connect [dict get $inputs $net]
-    } elseif {[dict exists $outputs $net]} {
-      $term connect [new_net $net]
     } else {
       $term connect [new_net $net]
     }
@@ -113,8 +115,8 @@ puts "eco1: [llength $added] cells of the change added, [llength $clock_sinks] c
 # clocks
 # Each new clock pin takes the leaf of the register beside which its logic sits: the gates of the fill and
 # theo counts that of u_steering.spine_valid, the quote count's gate and the two handshake registers that of
-# u_quote_merge.gw_valid, the clear registers that of u_ring_master.refused_clear. A gate may move up to the
-# branch that feeds the leaf buffer (below, with its size).
+# u_quote_merge.gw_valid, the clear registers that of u_ring_master.refused_clear. A gate moves up the same
+# clock path below.
 set clock_partners {
   u_recon_counts.u_fill_gate.u_icg u_steering.spine_valid
   u_recon_counts.u_theo_gate.u_icg u_steering.spine_valid
@@ -124,10 +126,8 @@ set clock_partners {
   u_ring_master.count_clear u_ring_master.refused_clear
 }
 foreach term $clock_sinks {
-  set name [string map {\\ {}} [[$term getInst] getName]]
-  regsub {\$_[A-Z0-9_]+_$} $name {} rtl_name
-  regsub {\[[0-9]+\]$} $rtl_name {} rtl_name
-  if {![dict exists $clock_partners $rtl_name]} { error "eco1: no clock for $name" }
+  regsub {\[[0-9]+\]$} [rtl_name [$term getInst]] {} rtl_name
+  if {![dict exists $clock_partners $rtl_name]} { error "eco1: no clock for [[$term getInst] getName]" }
   set partner [lindex [dict get $clock_partners $rtl_name] 0]
   lassign [clock_path [register_term $partner CLK]] path gates
   if {[llength $gates]} { error "eco1: $partner is behind a clock gate" }
@@ -150,9 +150,7 @@ set places {}
 set anchored {}
 foreach inst $added {
   dict set places $inst {}
-  set name [string map {\\ {}} [$inst getName]]
-  regsub {\$_[A-Z0-9_]+_$} $name {} rtl_name
-  regsub {\[[0-9]+\]$} $rtl_name {} rtl_name
+  regsub {\[[0-9]+\]$} [rtl_name $inst] {} rtl_name
   if {[regexp {^u_recon_counts\.(fill|theo|quote)_count$} $rtl_name -> kind]} {
     set rtl_name u_recon_counts.u_${kind}_gate.u_icg
   }
@@ -216,7 +214,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
-# clock gate taps and sizes
+# clock gate taps
 set top_pins [lmap pin [register_clock_pins] { expr {[string match u_recon_counts* $pin] || [string match {u_ring_master.count_clear*} $pin] ? [continue] : $pin} }]
 set top_means [lmap corner $corners { mean_arrival $top_pins $corner }]
 set lane_pins {}
@@ -435,22 +433,30 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $chain [llength $segment] [[lindex $segment 0] getName] [$before getName] [$after getName] [expr {$cost / 1000.0}] $order]
 }
 
+# the cells that the change added so far, and the nets that they touch, by name
+proc new_cells {} {
+  lmap inst [$::block getInsts] { expr {[dict exists $::base_cells [$inst getName]] ? [continue] : $inst} }
+}
+proc change_nets {} {
+  set nets {}
+  foreach inst [new_cells] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  return $nets
+}
+
 # repair
 # Only the change is repaired: every start cell, and every net that touches no new cell, is held from here to the
 # end. The hold is set once, since the repair reads it when it first runs.
 set held_cells {}
 set held_nets {}
-set touched {}
 foreach inst [$block getInsts] {
-  if {[dict exists $base_cells [$inst getName]]} {
-    if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend held_cells $inst }
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
+  if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend held_cells $inst }
 }
+set touched [change_nets]
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
@@ -496,14 +502,7 @@ proc check_start {} {
 
 # the nets of every new cell, and those whose pins changed, routed again; the rest keep their wires
 proc route_change {} {
-  set touched {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::base_cells [$inst getName]]} continue
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-  }
+  set touched [change_nets]
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -529,11 +528,7 @@ proc routed_slacks {} {
 repair $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 check_start
 set rerouted [route_change]
-set logic 0
-foreach inst [$block getInsts] {
-  if {![dict exists $base_cells [$inst getName]]} { incr logic }
-}
-puts "eco1: $logic logic cells added, $inserted flops in the chains, $rerouted nets routed again"
+puts "eco1: [llength [new_cells]] logic cells added, $inserted flops in the chains, $rerouted nets routed again"
 
 # a second round on the extracted wires, where the estimate missed, by timing repair alone: the design repair on
 # extracted wires also reaches the start's nets into the lanes
@@ -545,11 +540,7 @@ if {$setup < 0 || $hold < 0} {
   check_start
   set rerouted [route_change]
   lassign [routed_slacks] setup hold
-  set logic 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $base_cells [$inst getName]]} { incr logic }
-  }
-  puts "eco1: after a second repair, worst setup $setup ps and hold $hold ps; $logic logic cells added, $rerouted nets routed again"
+  puts "eco1: after a second repair, worst setup $setup ps and hold $hold ps; [llength [new_cells]] logic cells added, $rerouted nets routed again"
 }
 
 foreach inst $held_cells { $inst setDoNotTouch 0 }
