@@ -41,7 +41,8 @@ Review (rows E1 to E12), runs/r18, runs/r19 and runs/r20.
 Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
 sign-off command. Release 1.3 rebuilds the lane, both revisions and both ECO revisions; its lane, top and
 revision B equal release 1.2's byte for byte. Commits after 54e4073 change records, documents and generated
-summaries only. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
+summaries, and one refactor of `flow/eco1.tcl` (shared helpers), after which both ECO revisions rebuild to the
+release run's final DEFs byte for byte. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
 and revision B's east port registers 12.0 ps from the block's mean); its commit still builds as it did.
 
 ## Status
