@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
 RTL := $(sort $(wildcard rtl/*.v))
+TOP_RTL = $(RTL)
 LANE := build/qse_lane
 TOP := build/qse_top
 LANE_VIEWS := $(LANE)/views
@@ -42,18 +43,18 @@ top: top-finish check-top
 
 # lane
 
-LANE_ENV = DESIGN=qse_lane RESULTS=$(LANE) SDC_FUNC=$(LANE_SDC_FUNC) DONT_USE='$(DONT_USE)'
+LANE_ENV = DESIGN=qse_lane RESULTS=$(LANE) SDC_FUNC=$(LANE_SDC_FUNC) DONT_USE='$(DONT_USE)' VT_LIST='$(VT_LIST)'
 
 $(LANE)/rtl.f: $(RTL)
 	$(shell mkdir -p $(LANE))$(file >$@,$(RTL))
 
 lane-synth: $(LANE)/rtl.f
 	$(call stage,$(LANE)/stamps/synth,$(RTL) $(LANE_SDC_FUNC) tools/synth.tcl,\
-	  DONT_USE='$(DONT_USE)' $(LANE_SYNTH) $(SYNTH_RUN) qse_lane $(LANE)/synth $(LANE_SDC_FUNC) $(LANE)/rtl.f)
+	  DONT_USE='$(DONT_USE)'$(if $(SYNTH_SLVT), SYNTH_SLVT=1) $(LANE_SYNTH) $(SYNTH_RUN) qse_lane $(LANE)/synth $(LANE_SDC_FUNC) $(LANE)/rtl.f)
 
 lane-floorplan: lane-synth
-	$(call stage,$(LANE)/stamps/floorplan,$(LANE)/synth/synth.v $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_floorplan.tcl,\
-	  $(LANE_ENV) NETLIST=$(LANE)/synth/synth.v $(LANE_FLOORPLAN) $(PNR_RUN) flow/lane_floorplan.tcl)
+	$(call stage,$(LANE)/stamps/floorplan,$(LANE)/synth/synth.v $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_floorplan.tcl flow/pins_from.tcl $(LANE_PIN_SOURCE),\
+	  $(LANE_ENV) NETLIST=$(LANE)/synth/synth.v $(LANE_FLOORPLAN)$(if $(LANE_PIN_SOURCE), PIN_SOURCE=$(LANE_PIN_SOURCE)) $(PNR_RUN) flow/lane_floorplan.tcl)
 
 lane-scan: lane-floorplan
 	$(call stage,$(LANE)/stamps/scan,$(LANE)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/scan_swap.tcl,\
@@ -129,19 +130,19 @@ lane-views: lane-finish
 
 # top
 
-TOP_ENV = DESIGN=qse_top RESULTS=$(TOP) SDC_FUNC=$(TOP_SDC_FUNC) DONT_USE='$(DONT_USE)'
+TOP_ENV = DESIGN=qse_top RESULTS=$(TOP) SDC_FUNC=$(TOP_SDC_FUNC) DONT_USE='$(DONT_USE)' VT_LIST='$(VT_LIST)'
 
-$(TOP)/rtl.f: $(RTL)
-	$(shell mkdir -p $(TOP))$(file >$@,$(RTL))
+$(TOP)/rtl.f: $(TOP_RTL)
+	$(shell mkdir -p $(TOP))$(file >$@,$(TOP_RTL))
 
 # the lanes as black boxes timed by the routed lane's slow view
 top-synth: $(TOP)/rtl.f lane-views
-	$(call stage,$(TOP)/stamps/synth,$(RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(LANE_VIEWS)/qse_lane_slow.lib,\
-	  DONT_USE='$(DONT_USE)' $(SYNTH_RUN) qse_top $(TOP)/synth $(TOP_SDC_FUNC) $(TOP)/rtl.f qse_lane $(LANE_VIEWS)/qse_lane_slow.lib)
+	$(call stage,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(LANE_VIEWS)/qse_lane_slow.lib,\
+	  DONT_USE='$(DONT_USE)'$(if $(SYNTH_SLVT), SYNTH_SLVT=1) $(SYNTH_RUN) qse_top $(TOP)/synth $(TOP_SDC_FUNC) $(TOP)/rtl.f qse_lane $(LANE_VIEWS)/qse_lane_slow.lib)
 
 # the same without the lane's view, for a check of the constraints before the lane is placed
 top-synth-box: $(TOP)/rtl.f
-	$(call stage,$(TOP)/stamps/synth_box,$(RTL) $(TOP_SDC_FUNC) tools/synth.tcl,\
+	$(call stage,$(TOP)/stamps/synth_box,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,\
 	  DONT_USE='$(DONT_USE)' $(SYNTH_RUN) qse_top $(TOP)/synth_box $(TOP_SDC_FUNC) $(TOP)/rtl.f qse_lane)
 
 top-early: top-synth-box
@@ -152,8 +153,8 @@ TOP_BLOCK_FILES = $(LANE_VIEWS)/qse_lane.lef $(LANE_VIEWS)/qse_lane_slow.lib $(L
   $(LANE_VIEWS)/qse_lane_slow.insertion $(LANE_VIEWS)/qse_lane_fast.insertion
 
 top-floorplan: top-synth
-	$(call stage,$(TOP)/stamps/floorplan,$(TOP)/synth/synth.v $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_floorplan.tcl,\
-	  $(TOP_ENV) $(TOP_BLOCKS) NETLIST=$(TOP)/synth/synth.v $(PNR_RUN) flow/top_floorplan.tcl)
+	$(call stage,$(TOP)/stamps/floorplan,$(TOP)/synth/synth.v $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_floorplan.tcl flow/pins_from.tcl $(TOP_PIN_SOURCE),\
+	  $(TOP_ENV) $(TOP_BLOCKS) NETLIST=$(TOP)/synth/synth.v$(if $(TOP_PIN_SOURCE), PIN_SOURCE=$(TOP_PIN_SOURCE)) $(PNR_RUN) flow/top_floorplan.tcl)
 
 top-scan: top-floorplan
 	$(call stage,$(TOP)/stamps/scan,$(TOP)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/scan_swap.tcl,\
@@ -257,7 +258,7 @@ hold-census:
 
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb \
-  check-scan-revb $(ECO1_SIGNOFF_STEPS)
+  check-scan-revb $(ECO1_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS)
 
 signoff:
 	@failed=""; \
@@ -423,3 +424,4 @@ include flow/revb.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/eco1_tests.mk
+include flow/grade1100.mk

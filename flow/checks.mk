@@ -14,6 +14,7 @@ FLAT_PARASITICS ?= auto
 FLAT_BUILD ?= build
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
+FLAT_FUNC_SDC ?= constraints/qse_top.func.sdc
 
 CHECK_TARGETS := check-scan check-xprop check-flat check-final
 BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-sdc bad-unconstrained bad-flat-setup bad-flat-port bad-flat-clock bad-flat-link \
@@ -43,7 +44,8 @@ check-flat:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/qse_top.$$mode.sdc FLAT_PARASITICS=$(FLAT_PARASITICS) \
+	    sdc=constraints/qse_top.$$mode.sdc; [ $$mode = func ] && sdc=$(FLAT_FUNC_SDC); \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	      FLAT_REPORTS=$(CHECKS_DIR)/flat/reports FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) FLAT_BUILD=$(FLAT_BUILD) \
 	      timeout 1200 $(FLAT_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
 	    grep -E '^(flat |FAIL|clock:|port reference|Error)' $$log || { tail -n 3 $$log; failed=$$((failed + 1)); }; \
@@ -54,10 +56,11 @@ check-flat:
 	test $$failed -eq 0
 
 # floorplan targets on the final layouts: thresholds, utilization, outline, channels, pins
+FINAL_LEVELS ?= qse_lane qse_top
 check-final:
 	@mkdir -p $(CHECKS_DIR)/final
 	@status=0; \
-	for level in qse_lane qse_top; do \
+	for level in $(FINAL_LEVELS); do \
 	  log=$(CHECKS_DIR)/final/$$level.log; \
 	  openroad -python -exit scripts/check_floorplan.py flow/$$level.final.json build/$$level/9_final.def > $$log 2>&1 || status=1; \
 	  grep -E '^(FAIL|check_floorplan|outline|aspect|channels|pins|vt|density|utilization)' $$log | head -50; \

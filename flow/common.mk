@@ -2,6 +2,9 @@
 # twin, latches, and clock gates other than those instantiated (the lane's synthesis frees the half-size ones)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHLx* DLLx*
 
+# threshold voltages that placement and repair may choose from, the first giving the flops and tree buffers
+VT_LIST ?= LVT RVT
+
 # platform views for the routed stages and the GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MEMORIES := fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_64x28

@@ -83,14 +83,20 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Every signal pin is on the north edge, which faces the spine. The ring node and the static inputs sit above
 # the curve memory, the class broadcast, the quote port and the monitor in the middle, and the update port and
 # exposure output above the theo memory and positions, so that each group is near the logic it feeds.
-set ring_end [expr {0.3 * $width}]
-set requote_end [expr {0.6 * $width}]
-set_io_pin_constraint -region top:0-$ring_end \
-  -pin_names [get_ports {rn_in* rn_out* lane_id* rst_n scan_en test_mode scan_in* scan_out* lane_rdy}]
-set_io_pin_constraint -region top:$ring_end-$requote_end -pin_names [get_ports {clk cls_* qt_* mon_*}]
-set_io_pin_constraint -region top:$requote_end-$width -pin_names [get_ports {upd_* exp_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude bottom:*
+# PIN_SOURCE takes every pin from another layout of the lane, as a second speed grade keeps them.
+if {[info exists ::env(PIN_SOURCE)]} {
+  source [file dirname [info script]]/pins_from.tcl
+  place_pins_from $::env(PIN_SOURCE)
+} else {
+  set ring_end [expr {0.3 * $width}]
+  set requote_end [expr {0.6 * $width}]
+  set_io_pin_constraint -region top:0-$ring_end \
+    -pin_names [get_ports {rn_in* rn_out* lane_id* rst_n scan_en test_mode scan_in* scan_out* lane_rdy}]
+  set_io_pin_constraint -region top:$ring_end-$requote_end -pin_names [get_ports {clk cls_* qt_* mon_*}]
+  set_io_pin_constraint -region top:$requote_end-$width -pin_names [get_ports {upd_* exp_*}]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+    -exclude left:* -exclude right:* -exclude bottom:*
+}
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -32,7 +32,7 @@ if {[info exists ::env(PREVIOUS)]} {
 } else {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vts {
-    read_lef $platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
   }
   foreach memory $memories {
     read_lef $platform/lef/$memory.lef

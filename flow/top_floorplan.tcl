@@ -81,14 +81,20 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # steering. East: gateway, monitor and scan outputs across the spine next to the merge. Both groups stay within
 # the part of the spine that the second revision keeps, so that they keep their coordinates there. North: the
 # ring, above the middle channel where the ring head sits. None goes south.
-set spine_low [expr {$strip + $lane_height}]
-set spine_high [expr {$spine_low + $spine - $ceded}]
-set middle [expr {$width / 2}]
-set_io_pin_constraint -region left:$spine_low-$spine_high \
-  -pin_names [get_ports {clk rst_n prc_* scan_en test_mode scan_in*}]
-set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [get_ports {gw_* mon_* scan_out*}]
-set_io_pin_constraint -region top:[expr {$middle - 30}]-[expr {$middle + 30}] -pin_names [get_ports {ring_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -exclude bottom:*
+# PIN_SOURCE takes every pin from another layout of the top, as a second speed grade keeps them.
+if {[info exists ::env(PIN_SOURCE)]} {
+  source [file dirname [info script]]/pins_from.tcl
+  place_pins_from $::env(PIN_SOURCE)
+} else {
+  set spine_low [expr {$strip + $lane_height}]
+  set spine_high [expr {$spine_low + $spine - $ceded}]
+  set middle [expr {$width / 2}]
+  set_io_pin_constraint -region left:$spine_low-$spine_high \
+    -pin_names [get_ports {clk rst_n prc_* scan_en test_mode scan_in*}]
+  set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [get_ports {gw_* mon_* scan_out*}]
+  set_io_pin_constraint -region top:[expr {$middle - 30}]-[expr {$middle + 30}] -pin_names [get_ports {ring_*}]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -exclude bottom:*
+}
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -1,4 +1,4 @@
-# env: FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORTS [FLAT_BUILD] [FLAT_TOP] [FLAT_PARASITICS auto|signoff|flow] [FLAT_EXTRA_SDC]
+# env: FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORTS [FLAT_BUILD] [FLAT_TOP] [FLAT_LANE] [FLAT_PARASITICS auto|signoff|flow] [FLAT_EXTRA_SDC]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -8,6 +8,7 @@ set source [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS)
 set build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "build"}]
 # top folder and sign-off run
 set top_level [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "qse_top"}]
+set lane_level [expr {[info exists ::env(FLAT_LANE)] ? $::env(FLAT_LANE) : "qse_lane"}]
 set memories {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_64x28}
 file mkdir $reports
 source [file join [file dirname [info script]] .. tools messages.tcl]
@@ -44,7 +45,7 @@ proc level_views {level} {
   return [list $build/$level/9_final.v $build/$level/9_final.spef flow]
 }
 lassign [level_views $top_level] top_netlist top_spef top_source
-lassign [level_views qse_lane] lane_netlist lane_spef lane_source
+lassign [level_views $lane_level] lane_netlist lane_spef lane_source
 puts "flat timing $mode $corner: top $top_netlist $top_spef ($top_source), lane $lane_netlist $lane_spef ($lane_source)"
 
 # libraries
