@@ -25,7 +25,7 @@ eco1-change: eco1-src
 
 # $(call eco1_layout,OUT,BASE_FINAL)
 # The change on a routed revision, then the final layout, its GDS and picture as the top's finishing stage makes
-# them.
+# them, with the added cells drawn in a colour of their own.
 # The repair before routing keeps 30 ps of setup in hand: on the first layouts, the estimate put the new
 # select in front of the word register 25 ps better than the extraction did.
 ECO1_MARGINS := SETUP_MARGIN=30 HOLD_MARGIN=10
@@ -35,13 +35,13 @@ define eco1_layout
 	$(call stage,$(1)/stamps/eco,$(2).odb $(ECO1_INPUTS),\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(2).odb ECO_CHANGE=$(ECO1)/change/change.tcl $(TOP_PLACE) \
 	    $(TOP_ROUTE) $(ECO1_MARGINS) $(TOP_BALANCE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco1.tcl)
-	$(call stage,$(1)/stamps/finish,$(1)/8_eco.odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(1)/stamps/finish,$(1)/8_eco.odb $(2).def $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(1)/8_eco.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(1)/9_final.def -rd out=$(1)/qse_top.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
 	    -rd empty='$(GDS_EMPTY)' && \
 	  klayout -zz -r scripts/picture.py -rd def=$(1)/9_final.def -rd image=$(1)/9_final.png \
-	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef))
+	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef) -rd base=$(2).def)
 endef
 
 ECO1_A := build/qse_top_eco1

@@ -1,4 +1,5 @@
 # klayout -zz -r scripts/picture.py -rd def=FILE -rd image=FILE.png [-rd blocks="A.lef B.lef"] [-rd width=PIXELS]
+#   [-rd base=BASE.def]   logic cells that BASE.def lacks drawn as added
 import os
 import re
 import struct
@@ -8,7 +9,8 @@ import pya
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
 files = [platform + "/asap7_tech_1x_201209.lef",
         platform + "/asap7sc7p5t_28_R_1x_220121a.lef",
-        platform + "/asap7sc7p5t_28_L_1x_220121a.lef"]
+        platform + "/asap7sc7p5t_28_L_1x_220121a.lef",
+        platform + "/asap7sc7p5t_28_SL_1x_220121a.lef"]
 files += [platform + "/" + name + ".lef"
          for name in ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256", "fakeram7_64x28")]
 files += globals().get("blocks", "").split()
@@ -79,8 +81,27 @@ with open(def_file) as def_text:
             row_height = site.height()
 rows.merge()
 
+# cells of the base layout, for an ECO's picture
+base_names = set()
+if globals().get("base"):
+    with open(globals()["base"]) as base_text:
+        inside = False
+        for line in base_text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (\S+) ", line)
+                if match:
+                    base_names.add(match.group(1).replace("\\", ""))
+    if not base_names:
+        raise SystemExit("picture: no cells in the base layout " + globals()["base"])
+
 # cells and macros
 logic = pya.Region()
+slvt = pya.Region()
+added = pya.Region()
 filler = pya.Region()
 macros = []
 for inst in top.each_inst():
@@ -92,12 +113,18 @@ for inst in top.each_inst():
         macros.append((box, str(inst.property("name") or master), master))
     elif re.match(r"(FILLER|DECAP|TAPCELL)", master):
         filler.insert(box)
+    elif base_names and str(inst.property("name") or "").replace("\\", "") not in base_names:
+        added.insert(box)
+    elif master.endswith("_SL"):
+        slvt.insert(box)
     else:
         logic.insert(box)
 logic.merge()
+slvt.merge()
+added.merge()
 filler.merge()
 macro_region = pya.Region([box for box, _, _ in macros])
-empty = rows - logic - filler - macro_region
+empty = rows - logic - slvt - added - filler - macro_region
 keepout = ((pya.Region(die) - rows - macro_region) + blockages).merged()
 
 # signal and clock wires
@@ -204,6 +231,8 @@ wire_color = 0x3a3a3a
 legend = [("empty rows", 0xf2f2f2, 0xf2f2f2, 0, 1, empty),
           ("fill, decap and tap cells", 0xd9cfb0, 0xd9cfb0, 0, 1, filler),
           ("logic cells", 0x2456a4, 0x2456a4, 0, 1, logic),
+          ("SLVT logic cells", 0xe8a317, 0xe8a317, 0, 1, slvt),
+          ("cells added by the ECO", 0xd0021b, 0xd0021b, 0, 1, added),
           ("macros", 0xeef3ea, 0x2f4f2f, 0, 2, macro_region),
           ("signal and clock wires, M2 to M7", wire_color, wire_color, 0, 0, wires),
           ("keep-out, no rows", 0xe07b39, 0xe07b39, 5, 1, keepout),
