@@ -24,25 +24,28 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # spine interface
-# Each lane pin is driven by, or read by, a spine register placed beside the lane's pin edge. The farthest such
-# register is half a lane width along the spine and half the spine across (60 + 20 um). At the slow corner its
-# clock-to-output (about 50 ps), 80 um of M4/M5 with one repeater (about 90 ps) and 30 ps of skew between the
-# spine and lane trees come to 170 ps, or less with a setup time of 25 ps in place of the clock-to-output on
-# outputs. The spine gets 250 ps on both sides, and the lane registers every such pin at its boundary.
+# Each budget lies between the top's side of the path, as the grade's top measures it (make lane-budgets-1100),
+# and the cycle less the setup uncertainty and the lane's own side, near the middle where the two leave room.
 set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 650 [get_ports {upd_* cls_*}]
+set_input_delay {*}$outside -max 600 [get_ports {rst_n lane_id*}]
+set_input_delay {*}$outside -max 300 [get_ports qt_ready]
 set spine_inputs [get_ports {rst_n lane_id* upd_* cls_* qt_ready}]
-set_input_delay {*}$outside -max 250 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 715 [get_ports exp_*]
+set_output_delay {*}$outside -max 600 [get_ports {qt_valid qt_first qt_urgent qt_index* qt_class* qt_bid* qt_ask*}]
+set_output_delay {*}$outside -max 700 [get_ports mon_*]
+set_output_delay {*}$outside -max 625 [get_ports lane_rdy]
 set spine_outputs [get_ports {exp_* qt_valid qt_first qt_urgent qt_index* qt_class* qt_bid* qt_ask* mon_* lane_rdy}]
-set_output_delay {*}$outside -max 250 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # lane ring
-# rn_out of one lane feeds rn_in of the next, at most a lane pitch or the spine away, with registers at both
-# ends, so the cycle is split evenly between the two lanes and the wire between them.
-set_input_delay {*}$outside -max 454 [get_ports rn_in*]
+# rn_out of one lane feeds rn_in of the next, at most a lane pitch or the spine away. The receiving lane decodes
+# the control bits before its register, so its side is the longer one, and the output budget holds that side and
+# the wire between the two lanes' pins.
+set_input_delay {*}$outside -max 475 [get_ports rn_in*]
 set_input_delay {*}$outside -min 0 [get_ports rn_in*]
-set_output_delay {*}$outside -max 454 [get_ports rn_out*]
+set_output_delay {*}$outside -max 625 [get_ports rn_out*]
 set_output_delay {*}$outside -min 0 [get_ports rn_out*]
 
 # test ports

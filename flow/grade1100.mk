@@ -13,10 +13,19 @@ GRADE = LANE=$(GRADE_LANE) TOP=$(GRADE_TOP) LANE_SDC_FUNC=constraints/qse_lane_1
   CELL_LEFS='$(GRADE_CELL_LEFS)' CELL_GDS='$(GRADE_CELL_GDS)' $(GRADE_SETTINGS)
 GRADE_SETTINGS ?=
 
-.PHONY: grade1100 grade1100-lane grade1100-top signoff-1000 signoff-1100 signoff-lane-1100 signoff-top-1100 \
+.PHONY: views-1100 summary-1100 ci-1100-signoff grade1100 grade1100-lane grade1100-top grade1100-designs signoff-1000 signoff-1100 signoff-lane-1100 signoff-top-1100 \
 	check-scan-1100 check-xprop-1100 check-flat-1100 check-final-1100 check-pins-1100 ir-1100 views-1100 summary-1100
 
-grade1100: grade1100-top
+grade1100: grade1100-top grade1100-designs
+
+# the design descriptions that the grade's sign-off reads: the lane's and the patched top's, with the grade's clock
+GRADE_DESIGNS := build/grade1100
+grade1100-designs: eco1-src
+	@mkdir -p $(GRADE_DESIGNS)
+	python3 scripts/grade_design.py designs/qse_lane.json $(GRADE_DESIGNS)/qse_lane_1100.json --period 0.909 \
+	  --sdc constraints/qse_lane_1100.func.sdc
+	python3 scripts/grade_design.py $(ECO1)/design.json $(GRADE_DESIGNS)/qse_top_1100.json --period 0.909 \
+	  --sdc constraints/qse_top_1100.func.sdc
 
 grade1100-lane: lane-finish
 	$(MAKE) --no-print-directory $(GRADE) lane-views
@@ -25,10 +34,10 @@ grade1100-top: eco1-src top-finish
 	$(MAKE) --no-print-directory $(GRADE) top-finish
 
 # sign-off of both designs of the grade
-signoff-lane-1100: grade1100-lane
+signoff-lane-1100: grade1100-lane grade1100-designs
 	signoff run signoff/qse_lane_1100.toml $(SIGNOFF_FLAGS)
 
-signoff-top-1100: grade1100-top
+signoff-top-1100: grade1100-top grade1100-designs
 	signoff run signoff/qse_top_1100.toml $(SIGNOFF_FLAGS)
 
 # own checks of the grade: scan shift, four states on the patched RTL, flat timing, floorplan, scan and Vt targets,
@@ -54,8 +63,45 @@ check-pins-1100:
 ir-1100:
 	python3 scripts/ir_total.py build/signoff/qse_lane_1100/report.json build/signoff/qse_top_1100/report.json
 
+# the top's side of every lane pin against the lane's budgets, and the worst slack by pair of units, on sign-off's
+# extraction where it exists
+GRADE_SPEF = $(firstword $(wildcard build/signoff/$(1)/parasitics/SS.spef) $(2)/9_final.spef)
+GRADE_TIMING = RESULTS=$(GRADE_CHECKS)/work CORNERS=slow VT_LIST='LVT RVT SLVT' PATH_COUNT=200000
+GRADE_TOP_TIMING = DESIGN=qse_top PREVIOUS=$(GRADE_TOP)/9_final.odb SPEF=$(call GRADE_SPEF,qse_top_1100,$(GRADE_TOP)) \
+  SDC_FUNC=constraints/qse_top_1100.func.sdc BLOCK_VIEWS=$(GRADE_LANE)/views/qse_lane_%CORNER%.lib $(GRADE_TIMING)
+GRADE_LANE_TIMING = DESIGN=qse_lane PREVIOUS=$(GRADE_LANE)/9_final.odb SPEF=$(call GRADE_SPEF,qse_lane_1100,$(GRADE_LANE)) \
+  SDC_FUNC=constraints/qse_lane_1100.func.sdc $(GRADE_TIMING)
+
+.PHONY: lane-budgets-1100 bad-lane-budgets-1100 path-classes-1100 bad-vt-list-1100
+
+lane-budgets-1100:
+	@mkdir -p $(GRADE_CHECKS)/budgets
+	$(GRADE_TOP_TIMING) OUT=$(GRADE_CHECKS)/budgets/top_side.txt $(PNR_RUN) scripts/lane_budgets.tcl \
+	  > $(GRADE_CHECKS)/budgets/top_side.log 2>&1 || { tail -5 $(GRADE_CHECKS)/budgets/top_side.log; exit 1; }
+	python3 scripts/check_lane_budgets.py $(GRADE_CHECKS)/budgets/top_side.txt signoff/qse_lane_1100.toml
+
+# the lane's quote outputs given 300 ps in place of 600
+bad-lane-budgets-1100:
+	@mkdir -p $(BAD)
+	sed 's/^output_ns = \[0.0, 0.6\]/output_ns = [0.0, 0.3]/' signoff/qse_lane_1100.toml > $(BAD)/qse_lane_1100_tight.toml
+	$(call refuse,bad-lane-budgets-1100,python3 scripts/check_lane_budgets.py $(GRADE_CHECKS)/budgets/top_side.txt \
+	  $(BAD)/qse_lane_1100_tight.toml,FAIL output qt_.*over the lane.s budget of 300 ps)
+
+path-classes-1100:
+	@mkdir -p $(GRADE_CHECKS)/classes
+	$(GRADE_LANE_TIMING) OUT=$(GRADE_CHECKS)/classes/qse_lane_1100.txt $(PNR_RUN) scripts/path_classes.tcl \
+	  > $(GRADE_CHECKS)/classes/qse_lane_1100.log 2>&1 || { tail -5 $(GRADE_CHECKS)/classes/qse_lane_1100.log; exit 1; }
+	$(GRADE_TOP_TIMING) OUT=$(GRADE_CHECKS)/classes/qse_top_1100.txt $(PNR_RUN) scripts/path_classes.tcl \
+	  > $(GRADE_CHECKS)/classes/qse_top_1100.log 2>&1 || { tail -5 $(GRADE_CHECKS)/classes/qse_top_1100.log; exit 1; }
+	@for level in qse_lane_1100 qse_top_1100; do echo "== $$level"; sort -k3 -g $(GRADE_CHECKS)/classes/$$level.txt | head -16; done
+
+# the grade's lane loaded without its SLVT views must be refused, not timed with holes
+bad-vt-list-1100:
+	$(call refuse,bad-vt-list-1100,$(GRADE_LANE_TIMING) VT_LIST='LVT RVT' OUT=$(BAD)/classes.txt $(PNR_RUN) scripts/path_classes.tcl,\
+	  cell masters have no timing view)
+
 GRADE_SIGNOFF_STEPS := signoff-lane-1100 signoff-top-1100 check-scan-1100 check-xprop-1100 check-flat-1100 \
-  check-final-1100 check-pins-1100 ir-1100
+  check-final-1100 check-pins-1100 ir-1100 lane-budgets-1100 bad-lane-budgets-1100 bad-vt-list-1100
 
 # each grade on its own, for a release run that is split in two
 signoff-1000:
@@ -63,3 +109,38 @@ signoff-1000:
 
 signoff-1100:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS='$(GRADE_SIGNOFF_STEPS)'
+
+# hand-off views of the grade: the lane, then the top timed with the grade lane's views
+VIEWS_1100 := build/views_1100
+GRADE_VIEW_INPUTS = $(VIEW_INPUTS) constraints/qse_lane_1100.func.sdc constraints/qse_top_1100.func.sdc
+
+# $(call grade_views,OUT,LEVEL,DATABASE,SETTINGS,FUNC_SDC,SHIFT_SDC)
+define grade_views
+	for corner in $(VIEW_CORNERS); do \
+	  DESIGN=$(2) RESULTS=$(1)/work VIEWS=$(1) PREVIOUS=$(3) SDC_FUNC=$(5) CORNERS=$$corner VT_LIST='LVT RVT SLVT' $(4) \
+	    $(PNR_RUN) flow/views.tcl || exit 1; \
+	done; \
+	DESIGN=$(2) RESULTS=$(1)/work VIEWS=$(1) PREVIOUS=$(3) SDC=$(5) MODE=func CORNERS=slow VT_LIST='LVT RVT SLVT' $(4) \
+	  $(PNR_RUN) flow/views_sdc.tcl && \
+	DESIGN=$(2) RESULTS=$(1)/work VIEWS=$(1) PREVIOUS=$(3) SDC=$(6) MODE=shift CORNERS=slow VT_LIST='LVT RVT SLVT' $(4) \
+	  $(PNR_RUN) flow/views_sdc.tcl
+endef
+
+GRADE_BLOCKS = BLOCK_LEFS=$(GRADE_LANE)/views/qse_lane.lef BLOCK_VIEWS=$(GRADE_LANE)/views/qse_lane_%CORNER%.lib
+
+views-1100: grade1100
+	$(call stage,$(VIEWS_1100)/stamps/lane,$(GRADE_LANE)/9_final.odb $(GRADE_LANE)/qse_lane.gds $(GRADE_VIEW_INPUTS),\
+	  $(call grade_views,$(VIEWS_1100),qse_lane,$(GRADE_LANE)/9_final.odb,,constraints/qse_lane_1100.func.sdc,$(LANE_SDC_SHIFT)) && \
+	  cp $(GRADE_LANE)/qse_lane.gds $(VIEWS_1100)/qse_lane.gds)
+	$(call stage,$(VIEWS_1100)/stamps/top,$(GRADE_TOP)/9_final.odb $(GRADE_TOP)/qse_top.gds $(GRADE_LANE)/views/qse_lane.lef $(GRADE_VIEW_INPUTS),\
+	  $(call grade_views,$(VIEWS_1100),qse_top,$(GRADE_TOP)/9_final.odb,$(GRADE_BLOCKS),constraints/qse_top_1100.func.sdc,$(TOP_SDC_SHIFT)) && \
+	  cp $(GRADE_TOP)/qse_top.gds $(VIEWS_1100)/qse_top.gds)
+	rm -rf $(VIEWS_1100)/work
+
+summary-1100:
+	python3 scripts/summary.py --def $(GRADE_TOP)/9_final.def --signoff build/signoff/qse_top_1100 \
+	  --title "the 1,100 MHz grade" --out doc/pins_timing_1100.rst
+
+# the grade's limits, design and bench on the patched RTL
+ci-1100-signoff: eco1-src grade1100-designs
+	signoff run signoff/qse_top_1100.toml --only lock,design -j $(THREADS)

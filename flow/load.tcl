@@ -44,6 +44,16 @@ if {[info exists ::env(PREVIOUS)]} {
   link_design $design
 }
 
+# A cell of a threshold that VT_LIST leaves out has no timing, and every path through it would go untimed.
+set untimed {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] || [[[ord::get_db] findMaster $master] isBlock]} continue
+  if {![llength [get_lib_cells -quiet */$master]]} { lappend untimed $master }
+}
+if {[llength $untimed]} {
+  error "[llength $untimed] cell masters have no timing view, such as [lrange $untimed 0 4] (VT_LIST is $vts)"
+}
+
 # wire values fitted to the sign-off extraction
 source [file join [file dirname [info script]] wire_rc.tcl]
 

@@ -5,7 +5,7 @@ VIEW_MODES := func shift
 
 .PHONY: views views-reva views-revb
 
-views: views-reva views-revb views-eco1
+views: views-reva views-revb views-eco1 views-1100
 
 # $(call level_views,OUT,LEVEL,DATABASE,SETTINGS,FUNC_SDC,SDC_PREFIX)
 # Liberty and parasitics one session a corner, so that each model has its own corner's clock-to-output, then the
@@ -50,3 +50,4 @@ summary:
 	python3 scripts/summary.py --def $(REVB_FINAL).def --signoff build/signoff/qse_top_revb --title "revision B" \
 	  --out doc/pins_timing_revb.rst
 	$(MAKE) --no-print-directory summary-eco1
+	$(MAKE) --no-print-directory summary-1100

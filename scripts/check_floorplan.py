@@ -368,8 +368,9 @@ def check_scan(config, block, failures):
                             f"over {group['within_pct']}%")
 
 
-def master_counts(path):
-    """{master: count} of the logic cells of a netlist or a DEF, read as text."""
+def master_counts(path, physical=False):
+    """{master: count} of the logic cells of a netlist or a DEF, read as text, with fill, decap and tap cells too
+    where physical is set."""
     counts = {}
     with open(path) as handle:
         text = handle.read()
@@ -379,7 +380,7 @@ def master_counts(path):
     else:
         masters = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, flags=re.M)
     for master in masters:
-        if master not in ("module", "input", "output", "wire") and not PHYSICAL.match(master):
+        if master not in ("module", "input", "output", "wire") and (physical or not PHYSICAL.match(master)):
             counts[master] = counts.get(master, 0) + 1
     return counts
 
@@ -394,25 +395,31 @@ def vt_shares(counts):
 
 
 def check_vt(config, block, failures):
-    """The share of each threshold among the logic cells, at this level and with its blocks' cells."""
+    """The share of each threshold among the logic cells, and among all cells with fill, decap and tap cells, at
+    this level and with its blocks' cells."""
     limits = config.get("vt_max_pct")
     if not limits:
         return
     own = {}
+    every = {}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if not PHYSICAL.match(master) and not inst.getMaster().isBlock():
+        if inst.getMaster().isBlock():
+            continue
+        every[master] = every.get(master, 0) + 1
+        if not PHYSICAL.match(master):
             own[master] = own.get(master, 0) + 1
-    levels = {"level": own}
-    total = dict(own)
+    levels = {"level": own, "level, all cells": every}
     for master, path in config.get("vt_blocks", {}).items():
         if not os.path.exists(path):
             failures.append(f"vt: the block layout {path} is missing")
             return
         copies = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == master)
-        for cell, count in master_counts(path).items():
-            total[cell] = total.get(cell, 0) + copies * count
-        levels["with blocks"] = total
+        for label, counts, physical in (("with blocks", own, False), ("with blocks, all cells", every, True)):
+            total = dict(counts)
+            for cell, count in master_counts(path, physical).items():
+                total[cell] = total.get(cell, 0) + copies * count
+            levels[label] = total
     for label, counts in levels.items():
         shares = vt_shares(counts)
         cells = sum(shares.values())

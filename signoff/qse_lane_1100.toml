@@ -1,5 +1,9 @@
 include = "signoff/qse_lane_1100.limits.toml"
-design = "designs/qse_lane.json"
+design = "build/grade1100/qse_lane_1100.json"
+
+# the workload at the grade's clock, with the ring clock kept at 4.0 ns (4 x 0.909 ns x 1.10011)
+[power]
+workload = "test=workload +period_ns=0.909 +ring_offset_ppm=100110"
 
 [[mode]]
 name = "func"
@@ -9,61 +13,61 @@ sdc = ["constraints/qse_lane_1100.func.sdc"]
 name = "shift"
 sdc = ["constraints/qse_lane.shift.sdc"]
 
-# port budgets, as derived in the functional constraints
+# port budgets, as derived in the functional constraints from the grade top's paths
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "lane_id*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "upd_*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "cls_*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "qt_ready"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "exp_*"
 modes = ["func"]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.715]
 
 [[timing.port]]
 name = "qt_*"
 modes = ["func"]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "mon_*"
 modes = ["func"]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "lane_rdy"
 modes = ["func"]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = "rn_in*"
 modes = ["func"]
-input_ns = [0.0, 0.454]
+input_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = "rn_out*"
 modes = ["func"]
-output_ns = [0.0, 0.454]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = "scan_en"

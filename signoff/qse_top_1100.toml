@@ -1,5 +1,9 @@
 include = "signoff/qse_top_1100.limits.toml"
-design = "build/eco1/design.json"
+design = "build/grade1100/qse_top_1100.json"
+
+# the workload at the grade's clock, with the ring clock kept at 4.0 ns (4 x 0.909 ns x 1.10011)
+[power]
+workload = "test=workload +period_ns=0.909 +ring_offset_ppm=100110"
 
 [[mode]]
 name = "func"
