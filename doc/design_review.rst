@@ -5,7 +5,8 @@ BENUE-QSE Design Review
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R11 are the faults found then. A second review of the revised
 plan found the faults in rows S1 to S5. The first full pass through sign-off showed the faults in rows R10a to
-R16, which correct the plan's clocking, figures, power limits and outline. Rows E1 to E12 are the review of ECO 1.
+R16, which correct the plan's clocking, figures, power limits and outline. Rows E1 to E12 are the review of ECO 1,
+and rows G1 to G9 the review of the 1,100 MHz grade.
 Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
 
 .. list-table::
@@ -317,6 +318,68 @@ are the faults that it showed.
      - low
      - The sentence names the reset.
      - ``core_reset`` with the counts read
+   * - G1
+     - The lane's spine ports keep 250 ps as the top's side of each path, but the merge at the east end reaches
+       the farthest lane's ``qt_ready`` over some 350 um, and the lanes at the ends send ``exp_*`` 134 to 253 um to
+       the accumulator. A top's side of 250 ps can't give the slack the plan lists for those paths, so the lane
+       would be signed off against arrivals that the top does not keep.
+     - high
+     - Each lane budget is derived from the grade's top: the top's side measured at every lane pin and the lane's
+       own side, with the budget between them (300 to 715 ps by port). The grade's lane is signed off with them,
+       and a check holds every pin of the routed top to its budget. The frozen 1,000 MHz lane keeps its figures.
+     - ``lane-budgets-1100`` and ``bad-lane-budgets-1100``; flat timing
+   * - G2
+     - The plan said that LVT, named first, gives the flops, while only 14.6% of the chip's cells are LVT and 29%
+       are flops. The change's "every cell is LVT" doesn't hold either (the RTL's gates and the hold cells are
+       RVT).
+     - medium
+     - The mix was measured on the release 1.3 layouts by kind and unit: the flops are 98% RVT from the scan swap,
+       the tree 79 to 87% LVT, the hold cells RVT. The plan states it.
+     - ``scripts/vt_mix.py`` on the release and grade layouts
+   * - G3
+     - The quote count's figure (-36.5 ps) was timed on ECO 1's 500 ps netlist, while the grade synthesizes the
+       increment at 909 ps, which already missed at 1,000 MHz.
+     - medium
+     - The grade synthesizes with SLVT, and the plan gives the grade layout's slack of the class (+125.3 ps by the
+       flow).
+     - sign-off of ``qse_top_1100``; the path class table of the grade run
+   * - G4
+     - The ring's half-period split leaves 29 ps for the wire and the skew between the two lanes' pins, 9 ps once
+       two group means sit 10 ps apart.
+     - medium
+     - The ring budgets are derived as the spine's are: 475 ps in and 625 ps out, since the receiving lane decodes
+       before its register.
+     - ``lane-budgets-1100``; flat timing of the ring paths
+   * - G5
+     - ``prc_ready`` kept +114.1 ps at release 1.2, so losing 32 ps gives +82 ps, not the +51.6 ps listed. An east
+       path loses 51 ps, not 50, and ``gw_valid`` and ``gw_data`` were missing.
+     - low
+     - The plan says that the re-timing by the flow's timer reads up to some 25 ps below sign-off on port paths
+       (+110.3 ps by sign-off at release 1.3), corrects the east figure and lists the east outputs.
+     - sign-off of ``qse_top_1100``
+   * - G6
+     - The plan cuts the top's test ports from 400 to 364 ps, which the change does not list among its changes.
+     - low
+     - None. The locked ports table bounds every other port at 40% of the period in both modes, so 400 ps would
+       break the limit at 909 ps, and 364 ps is the 1,000 MHz rule unchanged.
+     - sign-off's port budget check
+   * - G7
+     - The SLVT share counts logic cells only. SLVT fill and decap cells, which the fill rule puts beside SLVT
+       cells, could take the share over 35% of all cells.
+     - low
+     - The check counts both shares, logic cells and all cells, and fails either over 35%.
+     - ``check-final-1100``; ``bad-final-lane``
+   * - G8
+     - The plan gives no IR drop for the grade, though its current rises by at least 10%.
+     - low
+     - The plan gives the 1,000 MHz sum (1.2% and 1.4%) against 3%.
+     - ``ir-1100``
+   * - G9
+     - The accumulate loop's 1,000 MHz estimate predicts about +33 ps at 909 ps, against the -36.6 ps re-timed,
+       and the plan did not say what SLVT must gain there.
+     - low
+     - The plan gives the gain needed (some 47 ps with the 10 ps margin) and the grade layout's slack.
+     - sign-off of ``qse_top_1100``
 
 The runs named in the last column exist in the testbench ``tb/qse_tb.sv`` and are selected with ``+test=NAME``.
 The runs ``smoke``, ``random`` and ``ring_access`` cover ordinary traffic and the ring. The ``LANES`` = 6 and 7

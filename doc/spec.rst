@@ -1003,3 +1003,279 @@ Rules and targets
      - 0 faults
    * - sign-off
      - ``qse_top_eco1`` on revision A and ``qse_top_revb_eco1`` on revision B, each with the limits of its base
+
+
+1,100 MHz grade
+===============
+
+The grade is the same function on the same floorplans with the core clock at 909 ps, for 10% more throughput in
+time. It consists of two designs, ``qse_lane_1100`` (the lane) and ``qse_top_1100`` (revision A with ECO 1, whose
+RTL is the frozen RTL with ECO 1's patches). Both are implemented again from synthesis at their own clock, while the
+1,000 MHz designs stay as they are. The RTL, the cycle counts and the latencies are unchanged, so the bench goals in
+cycles stand and every time in ns shrinks by 9.1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1,000 MHz
+     - 1,100 MHz
+     - Rule
+   * - core period
+     - 1,000 ps
+     - 909 ps
+     - 30 ps setup and 8 ps hold uncertainty, 5% OCV
+   * - west input and ``prc_ready`` budget
+     - 650 ps
+     - 591 ps
+     - 65% of the period
+   * - east budgets
+     - 450 ps
+     - 410 ps
+     - 45% of the period
+   * - monitor outputs and test ports, top and lane
+     - 400 ps
+     - 364 ps
+     - 40% of the period, the limit that the locked ports table sets for every other port
+   * - lane spine and ring ports
+     - 250 ps and 500 ps
+     - 300 to 715 ps
+     - derived from the grade's top (section Lane budgets)
+   * - resets and the ring crossing
+     - 1,000 ps
+     - 909 ps
+     - one core period
+   * - ring and shift
+     - 2.0 ns at 4.0 ns, 10 ns
+     - unchanged
+     -
+   * - memory power
+     - 2.0 mW
+     - 2.2 mW
+     - in proportion to the clock
+
+The grade's constraints are copies of the 1,000 MHz files that differ only in these figures and the comments that
+derive them (``constraints/qse_lane_1100.func.sdc`` and ``constraints/qse_top_1100.func.sdc``). Scan shift keeps the
+1,000 MHz constraints.
+
+Period budget
+-------------
+
+The first column below re-times the release 1.3 layouts (lane and revision A with ECO 1) against the grade's
+constraints, with the worst path of each class, by the flow's timer on sign-off's extraction at the slow corner. A
+register path loses 91 ps, a west port path 32 ps and an east port path 51 ps, so the classes that limit the grade
+are those that were closest at 1,000 MHz. On port paths this re-timing reads up to some 25 ps below sign-off
+(``prc_ready`` has +110.3 ps by sign-off at 1,000 MHz, so +78 ps would be expected, and the re-timing gives
++51.6 ps). The second column is the first complete grade layout (flow extraction, slow corner). Every figure rests
+on the typical-only SRAM models and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Class (worst path)
+     - Release 1.3 at 909 ps
+     - Grade layout
+     - What it needs
+   * - lane, theo RAM read into the exposure operands (``u_theo_ram`` to ``op_vega``)
+     - -37.8 ps
+     - met
+     - The macro's 10% derate and its clock lead fix the start. The operand's mux and the wire from the RAM's
+       pins take repair, and SLVT on the few cells between.
+   * - lane, curve RAM read into the segment select (``u_curve_ram`` to ``offset3``)
+     - -31.7 ps
+     - met
+     - As above, on a 256-bit read whose compare tree has some six levels.
+   * - lane, exposure multipliers (``op_vega`` to ``u_mul_vega.sum_q``)
+     - -22.7 ps
+     - met
+     - The Booth recoding and the first carry-save levels. SLVT on the recoder and the tree's first rows; the
+       two-stage split of the RTL stays.
+   * - lane, requote scheduler (``pending`` to ``pass_active``) and its RAM address
+     - -22.6 ps, -21.8 ps
+     - met
+     - The 32-class priority pick. Repair and SLVT.
+   * - lane, ring node and requote pipe
+     - -15.6 ps, -11.0 ps
+     - met
+     - Repair.
+   * - top, class accumulate loop (``delta_select`` to ``delta_total``)
+     - -36.6 ps
+     - +28.3 ps
+     - One cycle, which can't be pipelined: the 32:1 read mux, the 48-bit add and the write decode. It needs some
+       47 ps beyond release 1.3 (36.6 ps and the flow's 10 ps margin), from SLVT on the adder's carry path and the
+       mux.
+   * - top, ECO 1's quote count (``quote_count`` to ``quote_count``)
+     - -36.5 ps
+     - +125.3 ps
+     - The 32-bit saturating increment. The first column times ECO 1's own netlist, synthesized for 500 ps. The
+       grade synthesizes it from the patched RTL at 909 ps with SLVT, the case that missed at 1,000 MHz without
+       SLVT, and repair takes it on like any other path.
+   * - top, quote merge (skid to ``entry0`` and ``entry1``)
+     - -34.0 ps
+     - +36.6 ps
+     - Repair and SLVT.
+   * - top, lane exposure into the accumulator (``exp_vega`` to ``acc_vega``)
+     - +24.2 ps
+     - +12.7 ps
+     - The path crosses half the die from lanes 0, 3, 4 and 7. It is shared with the lane budget below.
+   * - top, merge into a lane's ``qt_ready``
+     - -0.5 ps
+     - +71.7 ps
+     - The farthest lane. Repair of the spine's wire.
+   * - top, west inputs (``prc_data`` to the port registers)
+     - +17.6 ps
+     - +12.1 ps
+     - Held, as at 1,000 MHz, by the port registers clocked at the reference.
+   * - top, ``prc_ready`` and ``gw_ready``
+     - +51.6 ps, +58.1 ps
+     - +26.7 ps, +22.4 ps
+     - Nothing more.
+   * - top, ``gw_valid`` and ``gw_data``
+     - above +118 ps
+     - +74.9 ps
+     - Nothing more.
+
+Lane budgets
+------------
+
+A lane port's budget splits the cycle, less the setup uncertainty, between the top's side of the path and the
+lane's own. At 1,000 MHz the spine ports took 250 ps, which the top's side exceeds for the far lanes: the spine
+register's clock-to-output and up to 350 um of spine wire with repeaters. The grade derives each budget from the
+grade's layouts. The top's side is measured at every lane pin of the routed top with the lane's views (make
+lane-budgets-1100): for an input, the latest arrival at the pin after the clock reference; for an output, the time
+that the top's path needs after the pin. The lane's side comes from the lane's own timing at the same port. Each
+budget is set between the two, where both sides keep room, and a check holds every pin of the top to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Lane ports
+     - Top's side
+     - Lane's side
+     - Budget
+     - Note
+   * - ``upd_*``, ``cls_*`` (in)
+     - 622 ps
+     - 205 ps
+     - 650 ps
+     - registered at the lane boundary
+   * - ``rst_n``, ``lane_id`` (in)
+     - 534 ps
+     - 208 ps
+     - 600 ps
+     - ``lane_id`` is tied in the top
+   * - ``qt_ready`` (in)
+     - 277 ps
+     - 552 ps
+     - 300 ps
+     - reaches the FIFO's pop logic before a register
+   * - ``exp_*`` (out)
+     - 671 ps
+     - 199 ps
+     - 675 ps
+     - the accumulator's input, the block's closest split
+   * - ``qt_*`` (out)
+     - 534 ps
+     - 209 ps
+     - 600 ps
+     -
+   * - ``mon_*`` (out)
+     - 680 ps
+     - 161 ps
+     - 700 ps
+     -
+   * - ``lane_rdy`` (out)
+     - 579 ps
+     - 223 ps
+     - 625 ps
+     -
+   * - ``rn_in`` (in)
+     - 464 ps
+     - 386 ps
+     - 475 ps
+     - the receiving lane decodes the control bits before its register
+   * - ``rn_out`` (out)
+     - 562 ps
+     - 196 ps
+     - 625 ps
+     -
+   * - ``scan_*``, ``test_mode``, ``scan_en``
+     - 
+     - 
+     - 364 ps
+     - 40% of the period; in functional mode no flop captures a scan input, and shift times their use
+
+The top's side and the lane's side of a class can sum to more than 879 ps only by the difference between the lane's
+views at the top and the lane timed alone (the input slew of its port driver, some 10 to 20 ps); the flat timing
+check judges the real path. The 1,000 MHz lane keeps its 250 ps budgets, since its design is frozen, and its flat
+timing covers the same paths.
+
+The lane's pins stay where the 1,000 MHz lane has them, and the top's where revision A has them: each floorplan
+places its pins as the 1,000 MHz layout of its level does, so that revision A's floorplan, channels and routing
+serve the grade's top, and the own pin check compares each level with its 1,000 MHz counterpart.
+
+Threshold voltages
+------------------
+
+At 1,000 MHz the block holds no SLVT. Over the chip 85.4% of the cells are RVT and 14.6% LVT (release 1.3,
+183,520 logic cells with ECO 1, fill, decap and tap cells left out). The scan swap puts RVT scan flops in place of
+the synthesized ones (98% of the lane's flops are RVT), the clock tree is 79% LVT in the lane and 87% in the top
+with the RTL's RVT gates, and the hold cells are RVT. ``scripts/vt_mix.py`` counts every level by kind and by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Threshold voltages
+   * - synthesis
+     - LVT, RVT and SLVT. Mapped at 909 ps with LVT and RVT alone, the lane's cells came to 3,028 um\ :sup:`2`,
+       7% over the 1,000 MHz synthesis, and 55.9% of the frozen core against the 53 to 55% that sized it. With SLVT
+       it maps to 2,840 um\ :sup:`2` (54.1%), 5.6% of its cells SLVT, since a faster cell costs no area
+   * - placement and repair
+     - LVT, RVT and SLVT. Setup repair changes a cell's threshold only on a path that misses
+   * - clock tree
+     - LVT buffers as at 1,000 MHz and the RTL's RVT gates, so that the tree's insertion and its spread between
+       corners stay those that the top's balance was built for
+   * - scan flops
+     - RVT, as the scan swap maps them at 1,000 MHz
+   * - hold repair
+     - the top's RVT delay cells (``HB1xp67`` to ``HB4xp67``) and the lane's buffers
+   * - fill
+     - fill and decap cells of each threshold, because a filler must match the implant of the cells beside it
+
+No cell with slack to spare is moved to RVT. The design is 79 to 85% RVT, leakage was 1.9% of the lane's power at
+1,000 MHz, and a recovery pass would change the delay of every path it touches and need another round of hold
+repair. The SLVT share is held at 35% at each level and over the chip (eight lanes and the top) by the floorplan
+check on the final layouts, which refuses a layout over it. The check counts the logic cells and, separately, every
+cell with fill, decap and tap cells included, and both shares must stay within the bar. Nothing caps the share
+during repair, but only the final share counts, and the first grade layouts come to 7.5% in the lane, 18.0% in the
+top and 8.8% over the chip.
+
+The faster cells cost hold only where they sit, and SLVT sits on long paths that have hold to spare. The short
+paths that take hold cells (port inputs, the memories' inputs, scan steps) keep their cells, so the hold cell count
+was expected near release 1.3's, 452 in the lane and 912 in the top with ECO 1. The first grade layouts have 355 in
+the lane and 1,270 in the top: the top's hold repair at 909 ps has less setup room on the paths that take both.
+
+The static IR drop grows with the clock: at 1,000 MHz the two levels sum to 1.2% (VDD) and 1.4% (VSS) of the
+3% allowed, so 10% more switching current and the SLVT cells' leakage leave room.
+
+Clock tree, scan and clock gating
+---------------------------------
+
+Each level builds its tree as at 1,000 MHz: the lane's LVT tree with its memories clocked 30 ps ahead of the
+registers at the fast corner, and the top's feeder, core root delay and lane drivers, balanced against the grade
+lane's own insertion, measured on its extracted wires. The block's clock reference is the mean arrival over every
+register of the domain at SS and FF, and every group mean must stay within 10 ps of it. The reference of each
+release figure is in BENUE-QSE Integration Notes, section Clocks and resets.
+
+Scan chains are stitched after the tree in the tree's order, as in revision A. ECO 1's 101 flops are ordinary flops
+of the top here and join the chains like the rest, so the grade's chains have no ECO segments.
+
+Clock gating follows the rule of the whole design: a register bank that loads on an enable sits behind its own
+``qse_clock_gate``, whatever share of the cycles the enable is high. The quote count therefore stays gated. Its gate
+is open in 61% of the workload's cycles, as at 1,000 MHz, and stops 32 flops in the rest. The gates are part of the
+RTL, so the grade changes none.
