@@ -13,7 +13,8 @@ GRADE = LANE=$(GRADE_LANE) TOP=$(GRADE_TOP) LANE_SDC_FUNC=constraints/qse_lane_1
   CELL_LEFS='$(GRADE_CELL_LEFS)' CELL_GDS='$(GRADE_CELL_GDS)' $(GRADE_SETTINGS)
 GRADE_SETTINGS ?=
 
-.PHONY: views-1100 summary-1100 ci-1100-signoff grade1100 grade1100-lane grade1100-top grade1100-designs signoff-1000 signoff-1100 signoff-lane-1100 signoff-top-1100 \
+.PHONY: views-1100 summary-1100 ci-1100-signoff grade1100 grade1100-lane grade1100-top grade1100-designs \
+	signoff-1000 signoff-1100 signoff-lane-1100 signoff-top-1100 \
 	check-scan-1100 check-xprop-1100 check-flat-1100 check-final-1100 check-pins-1100 ir-1100 views-1100 summary-1100
 
 grade1100: grade1100-top grade1100-designs
@@ -72,7 +73,7 @@ GRADE_TOP_TIMING = DESIGN=qse_top PREVIOUS=$(GRADE_TOP)/9_final.odb SPEF=$(call 
 GRADE_LANE_TIMING = DESIGN=qse_lane PREVIOUS=$(GRADE_LANE)/9_final.odb SPEF=$(call GRADE_SPEF,qse_lane_1100,$(GRADE_LANE)) \
   SDC_FUNC=constraints/qse_lane_1100.func.sdc $(GRADE_TIMING)
 
-.PHONY: lane-budgets-1100 bad-lane-budgets-1100 path-classes-1100 bad-vt-list-1100
+.PHONY: lane-budgets-1100 bad-lane-budgets-1100 path-classes-1100 bad-vt-list-1100 bad-final-1100
 
 lane-budgets-1100:
 	@mkdir -p $(GRADE_CHECKS)/budgets
@@ -101,7 +102,7 @@ bad-vt-list-1100:
 	  cell masters have no timing view)
 
 GRADE_SIGNOFF_STEPS := signoff-lane-1100 signoff-top-1100 check-scan-1100 check-xprop-1100 check-flat-1100 \
-  check-final-1100 check-pins-1100 ir-1100 lane-budgets-1100 bad-lane-budgets-1100 bad-vt-list-1100
+  check-final-1100 check-pins-1100 ir-1100 lane-budgets-1100 bad-lane-budgets-1100 bad-vt-list-1100 bad-final-1100
 
 # each grade on its own, for a release run that is split in two
 signoff-1000:
@@ -144,3 +145,16 @@ summary-1100:
 # the grade's limits, design and bench on the patched RTL
 ci-1100-signoff: eco1-src grade1100-designs
 	signoff run signoff/qse_top_1100.toml --only lock,design -j $(THREADS)
+
+# the Vt check must refuse a grade lane with every other RVT cell made SLVT, and a grade top whose fill and decap
+# cells are all SLVT while its logic cells keep their share
+bad-final-1100:
+	@mkdir -p $(BAD)
+	python3 tests/cases/lane_slvt.py $(GRADE_LANE)/9_final.def $(BAD)/qse_lane_1100_slvt.def
+	$(call refuse,bad-final-lane-1100,openroad -python -exit scripts/check_floorplan.py flow/qse_lane_1100.final.json \
+	  $(BAD)/qse_lane_1100_slvt.def,FAIL vt: SL cells are .* of the level.s logic cells)
+	python3 tests/cases/fill_slvt.py $(GRADE_TOP)/9_final.def $(BAD)/qse_top_1100_fill_slvt.def
+	$(call refuse,bad-final-top-1100,openroad -python -exit scripts/check_floorplan.py flow/qse_top_1100.final.json \
+	  $(BAD)/qse_top_1100_fill_slvt.def,FAIL vt: SL cells are .* of all the level.s cells)
+	@if grep -q 'FAIL vt: SL cells are .* logic cells' $(BAD)/bad-final-top-1100.log; then \
+	  echo "bad-final-top-1100: the logic cells' share failed as well"; exit 1; fi

@@ -420,6 +420,8 @@ def check_vt(config, block, failures):
             for cell, count in master_counts(path, physical).items():
                 total[cell] = total.get(cell, 0) + copies * count
             levels[label] = total
+    phrases = {"level": "the level's logic cells", "level, all cells": "all the level's cells",
+               "with blocks": "the logic cells with the blocks'", "with blocks, all cells": "all cells with the blocks'"}
     for label, counts in levels.items():
         shares = vt_shares(counts)
         cells = sum(shares.values())
@@ -427,7 +429,7 @@ def check_vt(config, block, failures):
         for vt, limit in limits.items():
             percent = 100.0 * shares.get(vt, 0) / cells
             if percent > limit:
-                failures.append(f"vt: {vt} cells are {percent:.1f}% of the {label} cells, over {limit}%")
+                failures.append(f"vt: {vt} cells are {percent:.1f}% of {phrases[label]}, over {limit}%")
 
 
 def check_density(config, block, failures):
