@@ -15,6 +15,10 @@ reference as its base, within the 10 ps that the block's groups are held to, and
 top's own cells and wires. Its views are built as the base's, into ``build/views_eco1`` and
 ``build/views_revb_eco1``, with ``doc/pins_timing_reva_eco1.rst`` and ``doc/pins_timing_revb_eco1.rst``.
 
+The 1,100 MHz grade (``qse_top_1100`` with its lane ``qse_lane_1100``) is revision A with ECO 1 implemented again
+with its core clock at 909 ps. It has revision A's outline, pins, ports and function, and its own lane database with
+the 1,000 MHz lane's outline and pins. Its views are built into ``build/views_1100``, with
+``doc/pins_timing_1100.rst`` (section The 1,100 MHz grade below).
 
 Hand-off views
 ==============
