@@ -1056,8 +1056,9 @@ cycles stand and every time in ns shrinks by 9.1%.
      - in proportion to the clock
 
 The grade's constraints are copies of the 1,000 MHz files that differ only in these figures and the comments that
-derive them (``constraints/qse_lane_1100.func.sdc`` and ``constraints/qse_top_1100.func.sdc``). Scan shift keeps the
-1,000 MHz constraints.
+derive them (``constraints/qse_lane_1100.func.sdc``, ``constraints/qse_top_1100.func.sdc`` and
+``constraints/qse_top_1100.shift.sdc``, whose only change is the one-period bound of the resets and the ring
+crossing). The lane's shift constraints are the 1,000 MHz file.
 
 Period budget
 -------------

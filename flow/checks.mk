@@ -15,6 +15,7 @@ FLAT_BUILD ?= build
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_FUNC_SDC ?= constraints/qse_top.func.sdc
+FLAT_SHIFT_SDC ?= constraints/qse_top.shift.sdc
 
 CHECK_TARGETS := check-scan check-xprop check-flat check-final
 BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-sdc bad-unconstrained bad-flat-setup bad-flat-port bad-flat-clock bad-flat-link \
@@ -44,7 +45,7 @@ check-flat:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
-	    sdc=constraints/qse_top.$$mode.sdc; [ $$mode = func ] && sdc=$(FLAT_FUNC_SDC); \
+	    sdc=$(FLAT_SHIFT_SDC); [ $$mode = func ] && sdc=$(FLAT_FUNC_SDC); \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	      FLAT_REPORTS=$(CHECKS_DIR)/flat/reports FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) FLAT_BUILD=$(FLAT_BUILD) \
 	      timeout 1200 $(FLAT_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \

@@ -52,7 +52,7 @@ check-xprop-1100: eco1-src
 
 check-flat-1100:
 	FLAT_TOP=qse_top_1100 FLAT_LANE=qse_lane_1100 $(MAKE) --no-print-directory check-flat CHECKS_DIR=$(GRADE_CHECKS) \
-	  FLAT_FUNC_SDC=constraints/qse_top_1100.func.sdc
+	  FLAT_FUNC_SDC=constraints/qse_top_1100.func.sdc FLAT_SHIFT_SDC=constraints/qse_top_1100.shift.sdc
 
 check-final-1100:
 	$(MAKE) --no-print-directory check-final FINAL_LEVELS='qse_lane_1100 qse_top_1100' CHECKS_DIR=$(GRADE_CHECKS)
@@ -73,7 +73,7 @@ GRADE_TOP_TIMING = DESIGN=qse_top PREVIOUS=$(GRADE_TOP)/9_final.odb SPEF=$(call 
 GRADE_LANE_TIMING = DESIGN=qse_lane PREVIOUS=$(GRADE_LANE)/9_final.odb SPEF=$(call GRADE_SPEF,qse_lane_1100,$(GRADE_LANE)) \
   SDC_FUNC=constraints/qse_lane_1100.func.sdc $(GRADE_TIMING)
 
-.PHONY: lane-budgets-1100 bad-lane-budgets-1100 path-classes-1100 bad-vt-list-1100 bad-final-1100
+.PHONY: lane-budgets-1100 bad-lane-budgets-1100 path-classes-1100 bad-vt-list-1100 bad-final-1100 census-1100
 
 lane-budgets-1100:
 	@mkdir -p $(GRADE_CHECKS)/budgets
@@ -113,7 +113,8 @@ signoff-1100:
 
 # hand-off views of the grade: the lane, then the top timed with the grade lane's views
 VIEWS_1100 := build/views_1100
-GRADE_VIEW_INPUTS = $(VIEW_INPUTS) constraints/qse_lane_1100.func.sdc constraints/qse_top_1100.func.sdc
+GRADE_VIEW_INPUTS = $(VIEW_INPUTS) constraints/qse_lane_1100.func.sdc constraints/qse_top_1100.func.sdc \
+  constraints/qse_top_1100.shift.sdc
 
 # $(call grade_views,OUT,LEVEL,DATABASE,SETTINGS,FUNC_SDC,SHIFT_SDC)
 define grade_views
@@ -134,7 +135,7 @@ views-1100: grade1100
 	  $(call grade_views,$(VIEWS_1100),qse_lane,$(GRADE_LANE)/9_final.odb,,constraints/qse_lane_1100.func.sdc,$(LANE_SDC_SHIFT)) && \
 	  cp $(GRADE_LANE)/qse_lane.gds $(VIEWS_1100)/qse_lane.gds)
 	$(call stage,$(VIEWS_1100)/stamps/top,$(GRADE_TOP)/9_final.odb $(GRADE_TOP)/qse_top.gds $(GRADE_LANE)/views/qse_lane.lef $(GRADE_VIEW_INPUTS),\
-	  $(call grade_views,$(VIEWS_1100),qse_top,$(GRADE_TOP)/9_final.odb,$(GRADE_BLOCKS),constraints/qse_top_1100.func.sdc,$(TOP_SDC_SHIFT)) && \
+	  $(call grade_views,$(VIEWS_1100),qse_top,$(GRADE_TOP)/9_final.odb,$(GRADE_BLOCKS),constraints/qse_top_1100.func.sdc,constraints/qse_top_1100.shift.sdc) && \
 	  cp $(GRADE_TOP)/qse_top.gds $(VIEWS_1100)/qse_top.gds)
 	rm -rf $(VIEWS_1100)/work
 
@@ -158,3 +159,22 @@ bad-final-1100:
 	  $(BAD)/qse_top_1100_fill_slvt.def,FAIL vt: SL cells are .* of all the level.s cells)
 	@if grep -q 'FAIL vt: SL cells are .* logic cells' $(BAD)/bad-final-top-1100.log; then \
 	  echo "bad-final-top-1100: the logic cells' share failed as well"; exit 1; fi
+
+# the grade's hold cells by place, its scan neighbour pairs against the tree's order, and its power by part and by
+# threshold, on sign-off's fast extraction and power run
+CENSUS_1100 := $(GRADE_CHECKS)/census
+census-1100:
+	@mkdir -p $(CENSUS_1100)
+	@DESIGN=qse_lane SDC_FUNC=constraints/qse_lane_1100.func.sdc RESULTS=$(CENSUS_1100)/qse_lane_1100 \
+	  PREVIOUS=$(GRADE_LANE)/9_final.odb CORNERS=fast SPEF=build/signoff/qse_lane_1100/parasitics/FF.spef \
+	  OUT=$(CENSUS_1100)/qse_lane_1100.txt VT_LIST='LVT RVT SLVT' $(LANE_MARGINS) \
+	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS_1100)/qse_lane_1100.log 2>&1 || { tail -5 $(CENSUS_1100)/qse_lane_1100.log; exit 1; }
+	@cat $(CENSUS_1100)/qse_lane_1100.txt
+	@DESIGN=qse_top SDC_FUNC=constraints/qse_top_1100.func.sdc RESULTS=$(CENSUS_1100)/qse_top_1100 $(GRADE_BLOCKS) \
+	  SCAN_BLOCK_CHAINS='qse_lane $(GRADE_LANE)/reports/scan_chains.rpt' \
+	  LANE_INSERTION=$(GRADE_LANE)/views/qse_lane_%CORNER%.insertion PREVIOUS=$(GRADE_TOP)/9_final.odb \
+	  CORNERS=fast SPEF=build/signoff/qse_top_1100/parasitics/FF.spef OUT=$(CENSUS_1100)/qse_top_1100.txt \
+	  VT_LIST='LVT RVT SLVT' $(TOP_MARGINS) \
+	  $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS_1100)/qse_top_1100.log 2>&1 || { tail -5 $(CENSUS_1100)/qse_top_1100.log; exit 1; }
+	@cat $(CENSUS_1100)/qse_top_1100.txt
+	@python3 scripts/power_split.py build/signoff/qse_lane_1100 build/signoff/qse_top_1100

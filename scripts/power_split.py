@@ -37,12 +37,18 @@ def split(folder):
     if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
         raise SystemExit(f"power_split: {table} has an unknown header")
     sums = {kind: [0, 0.0, 0.0, 0.0, 0.0] for kind, _ in KINDS}
+    thresholds = {vt: [0, 0.0, 0.0] for vt in ("SLVT", "LVT", "RVT", "none")}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != 6:
             raise SystemExit(f"power_split: {table}:{number}: unreadable line")
         name, cell = fields[0], fields[1]
         values = [float(value) for value in fields[2:]]
+        suffix = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+        vt = {"SL": "SLVT", "L": "LVT", "R": "RVT"}[suffix.group(1)] if suffix else "none"
+        thresholds[vt][0] += 1
+        thresholds[vt][1] += values[2] * 1e3
+        thresholds[vt][2] += values[3] * 1e3
         for kind, test in KINDS:
             if test(name, cell):
                 entry = sums[kind]
@@ -58,6 +64,12 @@ def split(folder):
         count, internal, switching, leakage, whole = sums[kind]
         print(f"  {kind:<20} {count:7d} {internal:9.4f} {switching:9.4f} {leakage:9.4f} {whole:9.4f} "
               f"{100 * whole / total if total else 0:5.2f}%")
+
+    leakage = sum(entry[1] for entry in thresholds.values())
+    print(f"{folder.name}: leakage and total by threshold voltage, mW (macros and blocks under none)")
+    for vt, (count, leak, whole) in thresholds.items():
+        print(f"  {vt:<6} {count:7d} cells, leakage {leak:8.4f} ({100 * leak / leakage if leakage else 0:5.1f}%), "
+              f"total {whole:9.4f}")
 
     activity = folder / "activity" / "activity.tcl"
     gates = []

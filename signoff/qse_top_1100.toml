@@ -11,7 +11,7 @@ sdc = ["constraints/qse_top_1100.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/qse_top.shift.sdc"]
+sdc = ["constraints/qse_top_1100.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
