@@ -1,9 +1,9 @@
 include = "signoff/qse_top_1100.limits.toml"
 design = "build/grade1100/qse_top_1100.json"
 
-# the workload at the grade's clock, with the ring clock kept at 4.0 ns (4 x 0.909 ns x 1.10011)
+# the bench's workload run, with its ring clock offset, at the grade's clock
 [power]
-workload = "test=workload +period_ns=0.909 +ring_offset_ppm=100110"
+workload = "test=workload,ring_offset_ppm=100110 +period_ns=0.909"
 
 [[mode]]
 name = "func"
