@@ -290,6 +290,59 @@ and order of every pin must be unchanged.
      - ``build/qse_top_revb``, ``build/views_revb``
 
 
+The 1,100 MHz grade
+===================
+
+``qse_top_1100`` is revision A with ECO 1 built again at 1,100 MHz, with eight ``qse_lane_1100`` lanes. Its outline,
+pins, layers, supplies, scan ports and ring are those of revision A, and the pin check finds its pins and the
+lane's equal to the 1,000 MHz layouts'. Only the figures below differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1,000 MHz (revision A with ECO 1)
+     - 1,100 MHz
+   * - ``clk`` period
+     - 1.0 ns
+     - 0.909 ns
+   * - west input and ``prc_ready`` budget
+     - 650 ps
+     - 591 ps
+   * - east budget
+     - 450 ps
+     - 410 ps
+   * - monitor and test ports
+     - 400 ps
+     - 364 ps
+   * - ring ports
+     - 2.0 ns at 250 MHz
+     - 2.0 ns at 250 MHz
+   * - clock reference at ``clk``, SS and FF
+     - 416 ps and 270 ps
+     - 415 ps and 270 ps
+   * - lane insertion from its pin, SS
+     - about 212 ps
+     - 199 to 215 ps by the pin's slew (0 to 80 ps)
+   * - SLVT cells, top and lane
+     - none
+     - 17.9% and 6.5% of the logic cells, 7.8% over the chip
+   * - workload power, top with its lanes
+     - 276.75 mW
+     - 304.45 mW
+   * - static IR drop, lane and top added
+     - VDD 1.17%, VSS 1.36%
+     - VDD 1.29%, VSS 1.50%
+
+The clock reference is the mean insertion over every register of the domain, as for revision A, and every group of
+the grade sits within 4.7 ps of it at SS and 4.5 ps at FF (flat timing of the release run, runs/r23). The ports'
+budgets count from it. Inside the block, the lane's own port budgets are derived again for the grade (BENUE-QSE
+Specification, section Lane budgets); they concern only the lane's hand-off views. Each SRAM is taken at 2.2 mW at
+1,100 MHz. The power is the workload's at 909 ps, with the
+memories at that figure, and rests on their typical-only Liberty, so it is an estimate. The grade's views are in
+``build/views_1100`` (``make views-1100``), with the pin and timing summary in ``doc/pins_timing_1100.rst``.
+
 Rebuilding the views
 ====================
 
@@ -310,7 +363,10 @@ case analysis, so that the clock port's driver is not counted into every arc and
    * - ``make revb``
      - revision B's layout and GDS in ``build/qse_top_revb``, then its pin and floorplan checks
    * - ``make views``
-     - the views of both revisions in ``build/views`` and ``build/views_revb``
+     - the views of both revisions in ``build/views`` and ``build/views_revb``, of both ECO revisions, and of the
+       1,100 MHz grade in ``build/views_1100``
+   * - ``make grade1100``
+     - the grade's lane and top in ``build/qse_lane_1100`` and ``build/qse_top_1100``
    * - ``make signoff-top``, ``make signoff-revb``
      - the sign-off run of each revision
    * - ``make check-pins``

@@ -1068,8 +1068,8 @@ constraints, with the worst path of each class, by the flow's timer on sign-off'
 register path loses 91 ps, a west port path 32 ps and an east port path 51 ps, so the classes that limit the grade
 are those that were closest at 1,000 MHz. On port paths this re-timing reads up to some 25 ps below sign-off
 (``prc_ready`` has +110.3 ps by sign-off at 1,000 MHz, so +78 ps would be expected, and the re-timing gives
-+51.6 ps). The second column is the first complete grade layout (flow extraction, slow corner). Every figure rests
-on the typical-only SRAM models and is an estimate.
++51.6 ps). The second column is an early grade layout (the second run of the top in runs/r22, by the flow's
+extraction at the slow corner). Every figure rests on the typical-only SRAM models and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1141,13 +1141,14 @@ on the typical-only SRAM models and is an estimate.
 Lane budgets
 ------------
 
-A lane port's budget splits the cycle, less the setup uncertainty, between the top's side of the path and the
-lane's own. At 1,000 MHz the spine ports took 250 ps, which the top's side exceeds for the far lanes: the spine
-register's clock-to-output and up to 350 um of spine wire with repeaters. The grade derives each budget from the
-grade's layouts. The top's side is measured at every lane pin of the routed top with the lane's views (make
-lane-budgets-1100): for an input, the latest arrival at the pin after the clock reference; for an output, the time
-that the top's path needs after the pin. The lane's side comes from the lane's own timing at the same port. Each
-budget is set between the two, where both sides keep room, and a check holds every pin of the top to it.
+A lane port's budget splits the cycle, less the setup uncertainty, between the top's side of the path and the lane's
+own. At 1,000 MHz the spine ports took 250 ps, which the top's side exceeds for the far lanes: the spine register's
+clock-to-output and up to 350 um of spine wire with repeaters. The grade derives each budget from the grade's
+layouts (runs/r22: the top's side from its second run, and from its third for ``exp_*``). The top's side is measured
+at every lane pin of the routed top with the lane's views (make lane-budgets-1100): for an input, the latest arrival
+at the pin after the clock reference; for an output, the time that the top's path needs after the pin. The lane's
+side comes from the lane's own timing at the same port. Each budget is set between the two, where both sides keep
+room, and a check holds every pin of the top to it.
 
 .. list-table::
    :header-rows: 1
@@ -1174,9 +1175,9 @@ budget is set between the two, where both sides keep room, and a check holds eve
      - 300 ps
      - reaches the FIFO's pop logic before a register
    * - ``exp_*`` (out)
-     - 671 ps
-     - 199 ps
-     - 675 ps
+     - 701 ps
+     - 148 ps
+     - 715 ps
      - the accumulator's input, the block's closest split
    * - ``qt_*`` (out)
      - 534 ps
@@ -1253,13 +1254,13 @@ No cell with slack to spare is moved to RVT. The design is 79 to 85% RVT, leakag
 repair. The SLVT share is held at 35% at each level and over the chip (eight lanes and the top) by the floorplan
 check on the final layouts, which refuses a layout over it. The check counts the logic cells and, separately, every
 cell with fill, decap and tap cells included, and both shares must stay within the bar. Nothing caps the share
-during repair, but only the final share counts, and the first grade layouts come to 7.5% in the lane, 18.0% in the
-top and 8.8% over the chip.
+during repair, but only the final share counts, and the release 1.4 layouts come to 6.5% in the lane, 17.9% in the
+top and 7.8% over the chip.
 
 The faster cells cost hold only where they sit, and SLVT sits on long paths that have hold to spare. The short
 paths that take hold cells (port inputs, the memories' inputs, scan steps) keep their cells, so the hold cell count
-was expected near release 1.3's, 452 in the lane and 912 in the top with ECO 1. The first grade layouts have 355 in
-the lane and 1,270 in the top: the top's hold repair at 909 ps has less setup room on the paths that take both.
+was expected near release 1.3's, 452 in the lane and 912 in the top with ECO 1. The release 1.4 layouts have 516 in
+the lane and 1,234 in the top: the repair at 909 ps has less setup room on the paths that take both.
 
 The static IR drop grows with the clock: at 1,000 MHz the two levels sum to 1.2% (VDD) and 1.4% (VSS) of the
 3% allowed, so 10% more switching current and the SLVT cells' leakage leave room.

@@ -71,8 +71,9 @@ Run 6, lane and top, in the work build:
    flat func slow: setup registers WNS 38.6 ps, setup ports WNS 14.1 ps, hold registers WNS 24.9 ps
    flat func fast: hold registers WNS 10.3 ps, hold ports WNS 10.4 ps
 
-Slack by class at the slow corner on sign-off's extraction (``make path-classes-1100``), against release 1.3 re-timed
-at 909 ps (BENUE-QSE Specification, section Period budget):
+Slack by class at the slow corner on the trial sign-off's extraction (``make path-classes-1100``), against release
+1.3 re-timed at 909 ps (BENUE-QSE Specification, section Period budget). A first reading of the top's classes
+while the trial ran gave 12 to 13 ps less on its register classes; it was taken again on the finished extraction:
 
 .. list-table::
    :header-rows: 1
@@ -95,16 +96,16 @@ at 909 ps (BENUE-QSE Specification, section Period budget):
      - +50.1 ps
    * - top, class accumulate loop
      - -36.6 ps
-     - +43.0 ps
+     - +55.7 ps
    * - top, ECO 1's quote count
      - -36.5 ps
-     - +82.4 ps
+     - +89.1 ps
    * - top, quote merge
      - -34.0 ps
-     - +82.7 ps
+     - +88.0 ps
    * - top, west inputs
      - +17.6 ps
-     - +14.4 ps
+     - +21.6 ps
 
 The lane's worst classes are now its ports (``exp_delta`` out +20.9 ps, ``upd_data`` in +30.0 ps), which the
 budgets made tight on purpose. Cells by kind (``scripts/vt_mix.py``): the lane holds 21,110 cells (20,098 at

@@ -269,3 +269,23 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - cells added: A 902, B 884
+   * - ``r21_grade_review.rst``
+     - 79a9ce0, the plan of the 1,100 MHz grade
+     - grade plan
+     - review (9 faults, 1 high)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r22_grade_layout.rst``
+     - 89b4210 to 4953860, work build
+     - the grade's lane and top at 909 ps
+     - six lane and four top runs, trial sign-off of run 6
+     - lane +29.6 (sign-off), top +8.0 (flow)
+     - 0
+     - lane +10.3 (sign-off), top +10.8 (flow)
+     - top 3 tracks at global route, then 0
+     - 0
+     - lane 21,110 cells, top 22,927 cells

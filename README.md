@@ -1,6 +1,7 @@
 # BENUE-QSE
 
-BENUE-QSE is the quote width and skew engine of an options market-making ASIC, in ASAP7 at 1.0 GHz. Pricing
+BENUE-QSE is the quote width and skew engine of an options market-making ASIC, in ASAP7 at 1.0 GHz, with a
+1,100 MHz speed grade (section 1,100 MHz grade). Pricing
 sends theo updates and fills at the west edge; the engine keeps the delta and vega exposure of 32 option classes,
 requotes every strike of a class whenever its exposure changes, and sends moved quotes to the exchange gateway at
 the east edge. The risk gate loads skew curves, fees and class ranges and reads the exposures over a byte-wide
@@ -15,6 +16,24 @@ The pictures of the top (`doc/images/qse_top.png`), the lane (`doc/images/qse_la
 layouts (the finish stages write them as `9_final.png`). They show logic cells apart from fill, decap and tap
 cells, the macros with their names, the keep-outs where rows were cut, placement regions and the pins by group,
 with the signal and clock wires of M2 to M7 dimmed beneath.
+
+## 1,100 MHz grade
+
+The grade is the same function on the same floorplans with the core clock at 909 ps, for 10% more throughput in
+time: `qse_lane_1100` (the lane) and `qse_top_1100` (revision A with ECO 1, version 16'h0002, eight
+`qse_lane_1100` macros). Both are implemented again from synthesis at 909 ps (`make grade1100`), with the RTL, the
+cycle counts and the latencies unchanged, the 1,000 MHz pins and outlines, and SLVT cells free from synthesis on
+(the clock tree keeps its LVT buffers). The 1,000 MHz designs stay as they are and build byte for byte. The lane's
+port budgets are derived again from the grade's top, and a check holds every lane pin of the routed top to them.
+The plan, its review and the runs are in BENUE-QSE Specification (section 1,100 MHz grade), BENUE-QSE Design Review
+(rows G1 to G9), runs/r21, runs/r22 and runs/r23.
+
+![qse_top_1100 after routing: SLVT cells in a colour of their own](doc/images/qse_top_1100.png)
+
+| Bench goal | Cycles | 1,000 MHz | 1,100 MHz |
+|---|---|---|---|
+| 256-strike requote span at 8 lanes (at most 32.4 cycles) | 32 | 32.0 ns | 29.1 ns |
+| fill to first requote of its class (at most 28 cycles) | 26 | 26.0 ns | 23.6 ns |
 
 ## ECO 1
 
@@ -31,15 +50,18 @@ Review (rows E1 to E12), runs/r18, runs/r19 and runs/r20.
 
 ## Releases
 
-| Release | Commit | Record | Lane | Top, revision A | Revision B | Revision A with ECO 1 | Revision B with ECO 1 |
-|---|---|---|---|---|---|---|---|
-| 1.3 | 54e4073 | `runs/r20_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps |
-| 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | | |
-| 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps | | |
-| 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps | | |
+| Release | Commit | Record | Lane | Top, revision A | Revision B | Revision A with ECO 1 | Revision B with ECO 1 | Lane, 1,100 MHz | Top, 1,100 MHz |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.4 | f1015b3 | `runs/r23_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | PASS, +29.6 / +10.3 ps | PASS, +21.1 / +1.8 ps |
+| 1.3 | 54e4073 | `runs/r20_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | | |
+| 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | | | | |
+| 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps | | | | |
+| 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps | | | | |
 
 Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
-sign-off command. Release 1.3 rebuilds the lane, both revisions and both ECO revisions; its lane, top and
+sign-off command. Release 1.4 is `make signoff-1000` and `make signoff-1100` on two clean checkouts of its commit,
+run side by side, which together run every step of `make signoff`; its five 1,000 MHz designs equal release 1.3's
+byte for byte (runs/r23). Release 1.3 rebuilds the lane, both revisions and both ECO revisions; its lane, top and
 revision B equal release 1.2's byte for byte. Commits after 54e4073 change records, documents and generated
 summaries, and one refactor of `flow/eco1.tcl` (shared helpers), after which both ECO revisions rebuild to the
 release run's final DEFs byte for byte. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
@@ -47,21 +69,38 @@ and revision B's east port registers 12.0 ps from the block's mean); its commit 
 
 ## Status
 
-Release 1.3 signs off all five designs, and every own check passes on each: the scan shift through all 17 chains
-of every top and both of the lane, the four-state reset simulation (on the frozen and on the patched RTL), flat
-timing of all four tops in every mode and corner, the floorplan and scan-balance targets, the pins of revision B
-against A and of each ECO revision against its base, the two levels' IR drops added, the base's nets kept as
-routed, and the counts' saturation test. The pending list is empty. ECO 1 against its bases:
+Release 1.4 signs off all seven designs, and every own check passes on each top: the scan shift through every
+chain, the four-state reset simulation (on the frozen and on the patched RTL), flat timing of all five tops in every
+mode and corner, the floorplan, scan-balance and Vt targets, the pins of revision B against A, of each ECO revision
+against its base and of the grade's lane and top against the 1,000 MHz lane and revision A, the two levels' IR drops
+added, the base's nets kept as routed, the counts' saturation test and the grade's lane budgets. The pending list
+is empty. The five 1,000 MHz designs equal release 1.3's byte for byte. The grade against revision A with ECO 1:
 
-- Cells added 902 (A) and 884 (B) of 2,000, none moved, resized or removed; the base's signal and clock nets kept
-  as routed 98.4% and 96.8%.
-- Setup at SS +49.8 ps (A, was +47.2) and +28.7 ps (B, was +25.0); hold at FF +6.0 ps (A, was +8.3) and
-  +12.0 ps (B, was +12.6).
-- Workload power 276.75 mW (A, was 276.64) and 276.83 mW (B, was 276.72); the change's 690 named cells take
-  0.077 mW, 2.2% of the top's own cells' power (the memories' 273.2 mW aside).
-- The chains hold 3,361 and 3,362 flops (3,355 before).
+- Setup at SS +21.1 ps (top) and +29.6 ps (lane) at 909 ps, against +49.8 and +53.3 ps at 1.0 ns; hold at FF +1.8
+  and +10.3 ps (+6.0 and +10.6). Flat timing +38.6 ps on registers and +14.1 ps on ports at SS, +10.3 and +10.4 ps
+  hold at FF, every group mean within 4.7 ps of the block's.
+- SLVT 17.9% of the top's logic cells, 6.5% of the lane's and 7.8% over the chip (35% allowed); 7.9%, 5.2% and
+  6.0% with fill, decap and tap cells counted.
+- 191,807 placed cells over the chip (183,520 with ECO 1 at 1.0 GHz); hold cells 1,234 in the top (912) and 516 in
+  the lane (452).
+- Workload power 304.45 mW (276.75 mW), the memories at 2.2 mW each; the SLVT cells carry 90% of the top's cell
+  leakage.
 
-Open, with the figures of the release run:
+Open, with the figures of the release runs:
+
+- The grade's top meets hold at FF by +1.8 ps at sign-off, where the flow's own extraction read +10.8 ps.
+- The grade's hold cells rose by 35% in the top and 14% in the lane, where the plan expected at most some 10%.
+- The lane budgets of the exposure and monitor outputs leave 47 and 30 ps to spare on the top's side; they were
+  derived from the grade's own layouts (runs/r22), so a re-layout of the top may move them. The 1,000 MHz lane
+  keeps its 250 ps spine budgets, which understate the top's side of the far lanes; flat timing covers those paths.
+- No cell with slack was moved back to RVT; the SLVT cells carry 90% of the top's cell leakage (0.071 of
+  0.079 mW at TT, sign-off's power corner).
+- The re-timing of the release 1.3 layouts by the flow's timer read port paths up to some 25 ps below sign-off.
+- Flat timing reads the grade's top on the flow's extraction, since sign-off's export lists the ring head's fence
+  group in another order than the final DEF.
+- Release 1.4 is two runs side by side, not one `make signoff`.
+
+From ECO 1 (release 1.3), unchanged:
 
 - Hold at FF fell 2.3 ps at revision A (0.6 ps at B). The worst hold path is still the west input into
   `u_west_input.port_quantity[2]`, whose register the gates' taps on the west trunk now clock some 2 ps later.
@@ -83,9 +122,9 @@ Open, with the figures of the release run:
 
 ## Targets and results
 
-Figures are from the release run r20 (whose lane, top and revision B equal r17's) unless the source names
-another run; the workload figures are release
-1.0's (r10), the RTL and bench being unchanged.
+Figures of the 1,000 MHz designs are from the release run r20 (whose lane, top and revision B equal r17's, and
+which r23 rebuilt byte for byte) unless the source names another run; the workload figures are release 1.0's (r10),
+the RTL and bench being unchanged. The grade's figures are from r23.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -94,10 +133,21 @@ another run; the workload figures are release
 | flat timing across the hierarchy, every mode and corner | met | revision A: registers +46.1 ps setup SS, +10.6 ps hold FF; ports +48.6 ps setup SS, +10.5 ps hold FF; revision B ports +33.8 / +15.3 ps; with ECO 1 A registers +24.1 / +10.6 ps, ports +52.4 / +9.7 ps, B ports +33.1 / +13.5 ps | `make check-flat`, `check-flat-eco1-*`, r20 |
 | one balanced clock, group means within 10 ps of the block's mean | met | revision A within 6.0 ps at SS and 1.8 ps at FF; revision B within 4.9 and 2.0 ps; with ECO 1 A 7.0 and 1.5 ps, B 6.9 and 2.9 ps | `make check-flat`, `check-flat-eco1-*`, r20 |
 | clock reference (mean insertion at `clk`) | stated | A 416 ps SS, 270 ps FF; B 415 / 269 ps | r17, doc/integration.rst |
+| 1,100 MHz grade: core clock, setup at SS with 5% OCV and 30 ps uncertainty | 0.909 ns | lane +29.6 ps, top +21.1 ps | sign-off, r23 |
+| 1,100 MHz grade: hold at FF | met | lane +10.3 ps, top +1.8 ps | sign-off, r23 |
+| 1,100 MHz grade: flat timing, every mode and corner | met | registers +38.6 ps setup SS, +10.3 ps hold FF; ports +14.1 / +10.4 ps | `make check-flat-1100`, r23 |
+| 1,100 MHz grade: group means within 10 ps of the block's | met | within 4.7 ps at SS and 4.5 ps at FF; reference 415.1 ps SS, 270.2 ps FF | `make check-flat-1100`, r23 |
+| 1,100 MHz grade: SLVT share of cells, each level and the chip | at most 35% | lane 6.5%, top 17.9%, chip 7.8% (with fill, decap and taps 5.2%, 7.9%, 6.0%) | `make check-final-1100`, r23 |
+| 1,100 MHz grade: static IR drop per rail, levels added | 3% | VDD 0.704% + 0.583%, VSS 0.734% + 0.764% | `make ir-1100`, r23 |
+| 1,100 MHz grade: pins against the 1,000 MHz lane and revision A | 0 faults | 287 and 307 pins, 0 faults | `make check-pins-1100` |
+| 1,100 MHz grade: lane budgets held by the top | every lane pin | 219 ports, least margin 29.8 ps (`mon_*`) | `make lane-budgets-1100`, r23 |
+| 1,100 MHz grade: cells, density, hold cells | against 182,618 | 191,807 placed cells; lane density 62.1% (60.9%); hold cells lane 516, top 1,234 | sign-off, `make census-1100`, r23 |
+| 1,100 MHz grade: workload power | estimate | lane 37.56 mW, top 304.45 mW (276.75 mW at 1.0 GHz with ECO 1); leakage top 0.079 mW, 90% in SLVT cells | sign-off, `make census-1100`, r23 |
+| 1,100 MHz grade: bench goals | 32.4 and 28 cycles | 32 and 26 cycles: 29.1 ns and 23.6 ns (32.0 and 26.0 ns at 1.0 GHz) | sign-off bench, r23 |
 | ring clock | 250 MHz | met | sign-off |
 | modes | func, shift at 100 MHz | both timed | sign-off |
 | scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk, stitched in the clock tree's order; with ECO 1 3,361 and 3,362 | `make check-scan`, `make check-final`, `check-*-eco1-*`, r20 |
-| SLVT share of cells | at most 35% | 0% | `make check-final` |
+| SLVT share of cells | at most 35% | 0% at 1.0 GHz | `make check-final` |
 | lane utilization | 54% at RTL freeze | 54.0% at the freeze, 54.3% of the frozen core since 1.1; placed density 60.6% (62.9% at 1.1) | r05, r11, `make check-final`, r17 |
 | lane outline | 10,740 to 10,765 um2 | 119.232 x 90.18 um, 10,752 um2 | lane sign-off goal |
 | top outline | about 2.2:1, both revisions | A 526.608 x 244.08 um, 2.16:1; B 526.608 x 234.08 um, 2.25:1 | `make check-final`, `make check-final-revb` |
@@ -121,24 +171,27 @@ another run; the workload figures are release
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20; patched top 26 of 30 and 19 of 20 | sign-off, r20 |
 
 Hand-off: `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels
-and of all four tops into `build/views`, `build/views_revb`, `build/views_eco1` and `build/views_revb_eco1`, and
-`doc/pins_timing_reva.rst`, `doc/pins_timing_revb.rst`, `doc/pins_timing_reva_eco1.rst` and
-`doc/pins_timing_revb_eco1.rst` give each top's pins and timing by interface (generated by `make summary`).
+and of all five tops into `build/views`, `build/views_revb`, `build/views_eco1`, `build/views_revb_eco1` and
+`build/views_1100`, and `doc/pins_timing_reva.rst`, `doc/pins_timing_revb.rst`, `doc/pins_timing_reva_eco1.rst`,
+`doc/pins_timing_revb_eco1.rst` and `doc/pins_timing_1100.rst` give each top's pins and timing by interface
+(generated by `make summary`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on both levels for the lock,
 the design description, the bench, coverage and (at the top) mutants, and on `qse_top_eco1` for the lock, the
-patched design description and the patched bench (so that the patches must apply to the frozen files), runs the
-counts' saturation test, runs short benches at 6 and 7 lanes, takes
+patched design description and the patched bench (so that the patches must apply to the frozen files), and on
+`qse_top_1100` for the lock and the grade's design description, runs the counts' saturation test, runs short benches at 6 and 7 lanes, takes
 the lane through global and detailed placement, proves the placed netlist equal to the RTL, runs
 `signoff run --early` on both levels, checks the placed lane against the floorplan and scan targets, including one
 bad input that must be refused, and reads every document with plain docutils.
 
 `make signoff` rebuilds both levels and both revisions from a clean checkout to GDS, makes ECO 1 on both
-(`make eco1`), runs the sign-off command on the lane, the top, revision B and both ECO revisions, and runs the project's own checks (`make checks`: scan shift through every chain, a four-state reset
-simulation, flat timing, and the targets that the command does not measure). `make checks-bad` shows each own
-check failing on its bad input. `make port-margins` reports the port paths' margins and the top's hold cells on
+(`make eco1`), builds the 1,100 MHz grade (`make grade1100`), runs the sign-off command on all seven designs, and runs the project's own checks (`make checks`: scan shift through every chain, a four-state reset
+simulation, flat timing, and the targets that the command does not measure, and the grade's lane budgets and Vt
+shares with their bad inputs). `make signoff-1000` and `make signoff-1100` run the same steps split by grade.
+`make checks-bad` shows each own check failing on its bad input. `make census-1100` and `make path-classes-1100`
+give the grade's hold cells, scan order, power by threshold and slack by class. `make port-margins` reports the port paths' margins and the top's hold cells on
 sign-off's extraction, and `make rc-fit`, `rc-clock` and `rc-fit-bad` redo the wire values' fit, its comparison
 with extraction and its bad input (runs/r12_rc_correlation.rst). `make hold-census` counts the hold cells of both
 levels by place, times every scan neighbour pair and splits the sign-off run's power by part
