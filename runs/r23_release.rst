@@ -14,6 +14,20 @@ the bench's runs. f1015b3 names the run as it stands.
 Verdicts
 ========
 
+The 1,000 MHz designs (``make signoff-1000``, 145 minutes)::
+
+   SIGNOFF PASS qse_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qse_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qse_top_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS qse_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS qse_top_revb_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   signoff steps failed: none
+
+Their final DEFs, netlists and GDS equal release 1.3's (runs/r20) byte for byte, and so their figures and own checks
+are r20's; the recorded figures in ``runs/signoff.csv`` did not change. The only new lines are the Vt shares over
+all cells, which read 0.0% SLVT at every level. The ECO revisions' pictures now draw the cells that ECO 1 added in a
+colour of their own.
+
 The grade (``make signoff-1100``, 66 minutes)::
 
    SIGNOFF PASS qse_lane_1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

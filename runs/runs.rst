@@ -289,3 +289,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - top 3 tracks at global route, then 0
      - 0
      - lane 21,110 cells, top 22,927 cells
+   * - ``r23_release.rst``
+     - f1015b3, two clean checkouts
+     - all seven designs
+     - release sign-off (PASS at all seven)
+     - 1,000 MHz as r20; lane 1,100 +29.6, top 1,100 +21.1
+     - 0
+     - 1,000 MHz as r20; lane 1,100 +10.3, top 1,100 +1.8
+     - 0
+     - 0
+     - grade: 191,807 placed cells over the chip

@@ -15,6 +15,22 @@ qse_lane,setup_slack_ns,0.053289
 qse_lane,synth_cells,18229
 qse_lane,timed_endpoints,26082
 qse_lane,wire_length_um,123040
+qse_lane_1100,bench_east_first_quote_cycles,116
+qse_lane_1100,bench_fill_to_quote_cycles,26
+qse_lane_1100,bench_lanes,8
+qse_lane_1100,bench_requote_span_cycles,32
+qse_lane_1100,cell_area_um2,3661.65
+qse_lane_1100,core_area_um2,10623.6
+qse_lane_1100,die_area_um2,10752.3
+qse_lane_1100,excepted_endpoints,0
+qse_lane_1100,exceptions,4
+qse_lane_1100,hold_slack_ns,0.010329
+qse_lane_1100,period_ns,0.909
+qse_lane_1100,power_mw,37.556
+qse_lane_1100,setup_slack_ns,0.029574
+qse_lane_1100,synth_cells,18968
+qse_lane_1100,timed_endpoints,26082
+qse_lane_1100,wire_length_um,130569
 qse_top,bench_east_first_quote_cycles,116
 qse_top,bench_fill_to_quote_cycles,26
 qse_top,bench_lanes,8
@@ -33,6 +49,24 @@ qse_top,setup_slack_ns,0.04719
 qse_top,synth_cells,11759
 qse_top,timed_endpoints,23090
 qse_top,wire_length_um,377181
+qse_top_1100,bench_east_first_quote_cycles,116
+qse_top_1100,bench_fill_to_quote_cycles,26
+qse_top_1100,bench_lanes,8
+qse_top_1100,bench_requote_span_cycles,32
+qse_top_1100,cell_area_um2,3688.43
+qse_top_1100,core_area_um2,128534
+qse_top_1100,die_area_um2,128534
+qse_top_1100,excepted_endpoints,232
+qse_top_1100,exceptions,16
+qse_top_1100,hold_slack_ns,0.001799
+qse_top_1100,max_delays_ns,0.909
+qse_top_1100,period_ns,0.909
+qse_top_1100,power_mw,304.449
+qse_top_1100,requote_span_at_8_lanes,32
+qse_top_1100,setup_slack_ns,0.021072
+qse_top_1100,synth_cells,12176
+qse_top_1100,timed_endpoints,23500
+qse_top_1100,wire_length_um,378372
 qse_top_eco1,bench_east_first_quote_cycles,116
 qse_top_eco1,bench_fill_to_quote_cycles,26
 qse_top_eco1,bench_lanes,8
