@@ -2,7 +2,7 @@
 # twin, latches, and clock gates other than those instantiated (the lane's synthesis frees the half-size ones)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHLx* DLLx*
 
-# threshold voltages that placement and repair may choose from, the first giving the flops and tree buffers
+# threshold voltages whose views placement, repair and the timing scripts load
 VT_LIST ?= LVT RVT
 
 # platform views for the routed stages and the GDS
