@@ -12,10 +12,7 @@ if {[info exists ::env(ECO_SPEF)]} {
     read_spef -corner $corner $results/8_eco_input.spef
   }
 }
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC) {set_case_analysis}
-set_propagated_clock [all_clocks]
-free_test_inputs
+tree_timing
 set_dont_use $::env(DONT_USE)
 
 file mkdir $results/reports
@@ -188,11 +185,11 @@ global_route -start_incremental
 # than the margin on the extracted ones, at the cost of setup on the slow corner (a HB4 takes 113 ps there and
 # 45 at the fast corner). Each takes the smallest hold cell that keeps its paths' hold slack at the margin.
 if {[info exists ::env(PORT_HOLD_TRIM)]} {
+  # the least slack of the paths through a pin, in ps
   proc through_slack {pin check corner} {
-    with_output_to_variable text [list report_checks -through [get_pins $pin] -path_delay $check -scene $corner \
-      -format end -digits 2]
-    if {![regexp -line {\s([-0-9.]+) \((MET|VIOLATED)\)\s*$} $text -> slack]} { error "no $check path through $pin" }
-    return $slack
+    set ends [find_timing_paths -through [get_pins $pin] -path_delay $check -scenes $corner -sort_by_slack]
+    if {![llength $ends]} { error "no $check path through $pin" }
+    get_property [lindex $ends 0] slack
   }
   set port_holds {}
   foreach port [$block getBTerms] {

@@ -1,8 +1,5 @@
 source [file dirname [info script]]/load.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC) {set_case_analysis}
-set_propagated_clock [all_clocks]
-free_test_inputs
+tree_timing
 
 global_connect
 check_placement -verbose

@@ -86,11 +86,7 @@ detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree stands, so the constraints are read
 # again with the tree built.
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC) {set_case_analysis}
-set_propagated_clock [all_clocks]
-
-free_test_inputs
+tree_timing
 
 # memory clock lead
 # A memory holds its inputs 50 ps after its clock at every corner (typical view only), while its registered

@@ -232,6 +232,15 @@ proc free_test_inputs {} {
   }
 }
 
+# The usual start of a timing session once the clock tree stands: the function mode's constraints without case
+# analysis, propagated clocks, and the test inputs free, so that shift paths are timed and repaired too.
+proc tree_timing {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FUNC) {set_case_analysis}
+  set_propagated_clock [all_clocks]
+  free_test_inputs
+}
+
 # Puts a cell of the given master in front of the pins, on a net of its own; returns the cell.
 proc insert_cell {master name pins x y} {
   set block [ord::get_db_block]
@@ -374,9 +383,18 @@ proc read_block_chains {} {
   return $chains
 }
 
+# A cell that passes a scan or data bit on unchanged or inverted: a buffer, an inverter or a hold (HB) cell. The
+# scan order, the chains' tracing and the hold census read cells by these two tests.
+proc buffer_master {master} {
+  expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
+}
+# A hold cell: one that hold repair named, or an HB cell.
+proc hold_cell {inst} {
+  expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
+}
+
 # The next element of a scan chain from a net, through buffers and inverters: {inst in_pin hold_cells} of a scan
 # flop or of a block's chain (blocks as read_block_chains gives them), or {port name hold_cells} of a scan output.
-# Hold cells are those that hold repair names or HB cells.
 proc next_scan_element {net blocks} {
   set holds 0
   set found {}
@@ -393,8 +411,8 @@ proc next_scan_element {net blocks} {
       set pin [[$term getMTerm] getName]
       if {([string match SDFH* $master] && $pin eq "SI") || [dict exists $blocks $master $pin]} {
         lappend found [list $load $pin $holds]
-      } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
-        if {[string match hold* [$load getName]] || [string match HB* $master]} { incr holds }
+      } elseif {[buffer_master $master]} {
+        if {[hold_cell $load]} { incr holds }
         lappend nets [driven_net $load]
       }
     }

@@ -1,9 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/revb_repair.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC) {set_case_analysis}
-set_propagated_clock [all_clocks]
-free_test_inputs
+tree_timing
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)

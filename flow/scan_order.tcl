@@ -4,11 +4,6 @@
 set block [ord::get_db_block]
 set fast [lindex $corners end]
 
-proc scan_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
-}
-
 # lane chains: input pin, output pin and flops, from the lane's scan report
 set block_chains [read_block_chains]
 proc lane_element {inst} { dict exists $::block_chains [[$inst getMaster] getName] }
@@ -43,7 +38,7 @@ foreach bterm [$block getBTerms] {
   set tail_net [$tail getNet]
   set tail_term ""
   set driver [$tail_net getFirstOutput]
-  if {$driver ne "NULL" && [scan_buffer [$driver getInst]]} {
+  if {$driver ne "NULL" && [buffer_master [[[$driver getInst] getMaster] getName]]} {
     foreach term [[$driver getInst] getITerms] {
       if {[$term isInputSignal]} { set tail_term $term }
     }
@@ -250,7 +245,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![scan_buffer $inst] || [$inst isDoNotTouch]} continue
+    if {![buffer_master [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [driven_net $inst]
     if {$net eq "NULL" || [$net getBTermCount] > 0 || [llength [$net getITerms]] > 1} continue
     odb::dbNet_destroy $net

@@ -79,10 +79,7 @@ foreach side {west east} {
 global_connect
 detailed_placement
 
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC) {set_case_analysis}
-set_propagated_clock [all_clocks]
-free_test_inputs
+tree_timing
 file mkdir $results/reports
 
 # Clock arrivals from here on are read on global routes, with the clock nets' own fit of the wire values: the
@@ -129,9 +126,9 @@ report_clock_groups $results/reports/cts_trees_built.rpt [top_clock_groups]
 # pin, which the lane's views stage measures (LANE_INSERTION, by corner). Delay cells go in ahead of the core
 # tree's root, where they are common to every path between the top's registers, while they bring the core's
 # mean arrival nearer that of the lanes' registers at the worse of the slow and fast corners.
-# The lanes' branches carry some 30 ps of wire delay, which hardly changes from the slow corner to the fast one,
-# so the delay cells stand CTS_DELAY_OFFSET west of the root, on widely spaced wires out and back, to give the core's
-# path a like share of wire.
+# The lanes' branches carry some 30 ps of wire delay, which hardly changes from the slow corner to the fast
+# one, so the delay cells stand CTS_DELAY_OFFSET west of the root, on widely spaced wires out and back, to give
+# the core's path a like share of wire.
 set delay_x [expr {$root_x - round($::env(CTS_DELAY_OFFSET) * [$block getDbUnitsPerMicron])}]
 set core_pins {}
 foreach {group pins} [top_clock_groups] {

@@ -14,13 +14,8 @@ if {$::env(SPEF) ne ""} {
 set block [ord::get_db_block]
 set out $::env(OUT)
 
-proc hold_cell {inst} {
-  expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
-}
-proc buffer_cell {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[hold_cell $inst] || [string match BUF* $master] || [string match INV* $master]}
-}
+# hold_cell and buffer_master are the flow's (flow/load.tcl), which the scan order reads too
+proc buffer_cell {inst} { expr {[hold_cell $inst] || [buffer_master [[$inst getMaster] getName]]} }
 proc cell_area {inst} {
   set master [$inst getMaster]
   expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}
