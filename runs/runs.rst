@@ -299,3 +299,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - grade: 191,807 placed cells over the chip
+   * - ``r24_release.rst``
+     - bab3534, clean checkout
+     - all seven designs
+     - release sign-off in one run (PASS at all seven)
+     - as r23
+     - 0
+     - as r23
+     - 0
+     - 0
+     - as r23; every final DEF equal to a641b5f's build

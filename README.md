@@ -54,20 +54,24 @@ Review (rows E1 to E12), runs/r18, runs/r19 and runs/r20.
 
 | Release | Commit | Record | Lane | Top, revision A | Revision B | Revision A with ECO 1 | Revision B with ECO 1 | Lane, 1,100 MHz | Top, 1,100 MHz |
 |---|---|---|---|---|---|---|---|---|---|
-| 1.4 | f1015b3 | `runs/r23_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | PASS, +29.6 / +10.3 ps | PASS, +21.1 / +1.8 ps |
+| 1.4 | bab3534 | `runs/r24_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | PASS, +29.6 / +10.3 ps | PASS, +21.1 / +1.8 ps |
 | 1.3 | 54e4073 | `runs/r20_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | | |
 | 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | | | | |
 | 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps | | | | |
 | 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps | | | | |
 
 Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
-sign-off command. Release 1.4 is `make signoff-1000` and `make signoff-1100` on two clean checkouts of its commit,
-run side by side, which together run every step of `make signoff`; its five 1,000 MHz designs equal release 1.3's
-byte for byte (runs/r23). Release 1.3 rebuilds the lane, both revisions and both ECO revisions; its lane, top and
-revision B equal release 1.2's byte for byte. Commits after 54e4073 change records, documents and generated
-summaries, and one refactor of `flow/eco1.tcl` (shared helpers), after which both ECO revisions rebuild to the
-release run's final DEFs byte for byte. Release 1.0 left two own checks open (the lane's synthesized cells at 56.1% of its frozen core,
-and revision B's east port registers 12.0 ps from the block's mean); its commit still builds as it did.
+sign-off command. Release 1.4 is one `make signoff` of all seven designs on bab3534 (runs/r24, 136 minutes), with
+the lock check applied. Its verdicts and recorded figures equal those of the first release 1.4 run: `make
+signoff-1000` and `make signoff-1100` on two clean checkouts of f1015b3, side by side (runs/r23). Its five 1,000 MHz
+designs equal release 1.3's byte for byte. bab3534 puts the flow's buffer and hold-cell tests and the start of its
+timing sessions in one place, and reads the port hold trim's slack from the timer's paths. Its rebuild of all seven
+designs equals that of a641b5f byte for byte. Release 1.3 rebuilds the lane, both revisions and both ECO revisions;
+its lane, top and revision B equal release 1.2's byte for byte. Commits after 54e4073 change records, documents and
+generated summaries, and one refactor of `flow/eco1.tcl` (shared helpers), after which both ECO revisions rebuild to
+the release run's final DEFs byte for byte. Release 1.0 left two own checks open (the lane's synthesized cells at
+56.1% of its frozen core, and revision B's east port registers 12.0 ps from the block's mean); its commit still
+builds as it did.
 
 ## Status
 
@@ -100,7 +104,10 @@ Open, with the figures of the release runs:
 - The re-timing of the release 1.3 layouts by the flow's timer read port paths up to some 25 ps below sign-off.
 - Flat timing reads the grade's top on the flow's extraction, since sign-off's export lists the ring head's fence
   group in another order than the final DEF.
-- Release 1.4 is two runs side by side, not one `make signoff`.
+- The port hold trim (`PORT_HOLD_TRIM`) still shrinks the hold cells behind the input ports after the fact. The
+  deeper fix, in the tree stage's hold repair, was not made: it would change the 1,000 MHz layouts, which build
+  byte for byte.
+- The hold census's `hold_view` still parses the text of `report_checks`.
 
 From ECO 1 (release 1.3), unchanged:
 
@@ -126,7 +133,7 @@ From ECO 1 (release 1.3), unchanged:
 
 Figures of the 1,000 MHz designs are from the release run r20 (whose lane, top and revision B equal r17's, and
 which r23 rebuilt byte for byte) unless the source names another run; the workload figures are release 1.0's (r10),
-the RTL and bench being unchanged. The grade's figures are from r23.
+the RTL and bench being unchanged. The grade's figures are from r23, and r24 gave the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
