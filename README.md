@@ -132,7 +132,7 @@ From ECO 1 (release 1.3), unchanged:
 ## Targets and results
 
 Figures of the 1,000 MHz designs are from the release run r20 (whose lane, top and revision B equal r17's, and
-which r23 rebuilt byte for byte) unless the source names another run; the workload figures are release 1.0's (r10),
+which r23 and r24 rebuilt byte for byte) unless the source names another run; the workload figures are release 1.0's (r10),
 the RTL and bench being unchanged. The grade's figures are from r23, and r24 gave the same.
 
 | Target | Limit | Measured | Source |
