@@ -118,7 +118,7 @@ lane-finish: $(if $(LANE_ECO),lane-eco,lane-route)
 	  $(LANE_ENV) PREVIOUS=$(LANE_ROUTED).odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(LANE_FINAL).def -rd out=$(LANE)/qse_lane.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='$(GDS_EMPTY)' && \
-	  klayout -zz -r scripts/picture.py -rd def=$(LANE_FINAL).def -rd image=$(LANE_FINAL).png)
+	  klayout -zz -r scripts/picture.py -rd def=$(LANE_FINAL).def -rd image=$(LANE_FINAL).png -rd title=$(notdir $(LANE)))
 
 # hand-off views of the routed lane, one session a corner
 lane-views: lane-finish
@@ -203,7 +203,7 @@ top-finish: $(if $(TOP_ECO),top-eco,top-route) lane-finish
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
 	    -rd empty='$(GDS_EMPTY)' && \
 	  klayout -zz -r scripts/picture.py -rd def=$(TOP_FINAL).def -rd image=$(TOP_FINAL).png \
-	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef))
+	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef) -rd title=$(notdir $(TOP)) -rd block_label=$(notdir $(LANE)))
 
 # sign-off, one level at a time: each run is memory-bound, and the top's needs the lane's
 # SIGNOFF_FLAGS=--record writes a release run's figures to runs/signoff.csv
@@ -370,9 +370,9 @@ check-bad: lane-place
 	@echo "check_floorplan refused the lane with its pins on the south edge"
 
 picture: lane-place top-place
-	klayout -zz -r scripts/picture.py -rd def=$(LANE)/5_place.def -rd image=$(LANE)/5_place.png
+	klayout -zz -r scripts/picture.py -rd def=$(LANE)/5_place.def -rd image=$(LANE)/5_place.png -rd title=$(notdir $(LANE))
 	klayout -zz -r scripts/picture.py -rd def=$(TOP)/5_place.def -rd image=$(TOP)/5_place.png \
-	  -rd blocks=$(LANE_VIEWS)/qse_lane.lef
+	  -rd blocks=$(LANE_VIEWS)/qse_lane.lef -rd title=$(notdir $(TOP)) -rd block_label=$(notdir $(LANE))
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -343,6 +343,15 @@ Specification, section Lane budgets); they concern only the lane's hand-off view
 memories at that figure, and rests on their typical-only Liberty, so it is an estimate. The grade's views are in
 ``build/views_1100`` (``make views-1100``), with the pin and timing summary in ``doc/pins_timing_1100.rst``.
 
+The grade's views keep the names of the 1,000 MHz views. Its lane is the cell ``qse_lane`` and its top the cell
+``qse_top`` in every view (LEF macro, Liberty cell, netlist module and GDS structure). The grade is built from the
+same RTL, and a lane of another name would change the netlist, DEF and sign-off of its top. The 1,000 MHz lane is in
+``build/views``, ``build/views_revb``, ``build/views_eco1`` and ``build/views_revb_eco1``, and inside each
+``qse_top.gds`` there. The grade's lane is in ``build/views_1100`` and inside its ``qse_top.gds``. The views of the
+two grades must not be read into one library or merged into one GDS stream. Two cells of one name with different
+layouts and timing would collide there, and the one read later silently replaces the other, so a top could be timed
+or streamed with the wrong lane.
+
 Rebuilding the views
 ====================
 

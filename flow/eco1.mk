@@ -41,7 +41,8 @@ define eco1_layout
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
 	    -rd empty='$(GDS_EMPTY)' && \
 	  klayout -zz -r scripts/picture.py -rd def=$(1)/9_final.def -rd image=$(1)/9_final.png \
-	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef) -rd base=$(2).def)
+	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef) -rd base=$(2).def -rd title=$(notdir $(1)) \
+	    -rd block_label=$(notdir $(LANE)))
 endef
 
 ECO1_A := build/qse_top_eco1

@@ -45,7 +45,7 @@ revb-finish: revb-eco lane-finish
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
 	    -rd empty='$(GDS_EMPTY)' && \
 	  klayout -zz -r scripts/picture.py -rd def=$(REVB_FINAL).def -rd image=$(REVB_FINAL).png \
-	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef))
+	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef) -rd title=$(notdir $(REVB)) -rd block_label=$(notdir $(LANE)))
 
 signoff-revb: revb-finish
 	signoff run signoff/qse_top_revb.toml $(SIGNOFF_FLAGS)

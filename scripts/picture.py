@@ -1,5 +1,8 @@
 # klayout -zz -r scripts/picture.py -rd def=FILE -rd image=FILE.png [-rd blocks="A.lef B.lef"] [-rd width=PIXELS]
 #   [-rd base=BASE.def]   logic cells that BASE.def lacks drawn as added
+#   [-rd title=NAME]   caption, the DEF's design by default
+#   [-rd block_label=NAME]   label of the macros that the blocks LEFs define, their master by default
+#   [-rd used=FILE]   spare cells named in FILE drawn as used by the ECO
 import os
 import re
 import struct
@@ -13,9 +16,12 @@ files = [platform + "/asap7_tech_1x_201209.lef",
         platform + "/asap7sc7p5t_28_SL_1x_220121a.lef"]
 files += [platform + "/" + name + ".lef"
          for name in ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256", "fakeram7_64x28")]
-files += globals().get("blocks", "").split()
+block_files = globals().get("blocks", "").split()
+files += block_files
 def_file = globals()["def"]
 image_width = int(globals().get("width", "1200"))
+design_name = globals().get("title")
+block_label = globals().get("block_label")
 
 # read
 options = pya.LoadLayoutOptions()
@@ -53,6 +59,7 @@ blockages = layer_region(3, 0)
 
 # cell and site sizes
 sizes = {}
+block_masters = set()
 for file in files:
     master = None
     with open(file) as lef:
@@ -60,6 +67,8 @@ for file in files:
             words = line.split()
             if words[:1] in (["MACRO"], ["SITE"]):
                 master = words[1]
+                if file in block_files and words[0] == "MACRO":
+                    block_masters.add(master)
             elif master and words[:1] == ["SIZE"]:
                 sizes[master] = pya.Box(0, 0, round(float(words[1]) / dbu), round(float(words[3]) / dbu))
                 master = None
@@ -102,6 +111,12 @@ if globals().get("base"):
 logic = pya.Region()
 slvt = pya.Region()
 added = pya.Region()
+used_names = set()
+if globals().get("used"):
+    with open(globals()["used"]) as used_text:
+        used_names = set(used_text.read().split())
+spare = pya.Region()
+spare_used = pya.Region()
 filler = pya.Region()
 macros = []
 for inst in top.each_inst():
@@ -113,6 +128,8 @@ for inst in top.each_inst():
         macros.append((box, str(inst.property("name") or master), master))
     elif re.match(r"(FILLER|DECAP|TAPCELL)", master):
         filler.insert(box)
+    elif str(inst.property("name") or "").startswith("spare_"):
+        (spare_used if str(inst.property("name")) in used_names else spare).insert(box)
     elif base_names and str(inst.property("name") or "").replace("\\", "") not in base_names:
         added.insert(box)
     elif master.endswith("_SL"):
@@ -122,9 +139,11 @@ for inst in top.each_inst():
 logic.merge()
 slvt.merge()
 added.merge()
+spare.merge()
+spare_used.merge()
 filler.merge()
 macro_region = pya.Region([box for box, _, _ in macros])
-empty = rows - logic - slvt - added - filler - macro_region
+empty = rows - logic - slvt - added - spare - spare_used - filler - macro_region
 keepout = ((pya.Region(die) - rows - macro_region) + blockages).merged()
 
 # signal and clock wires
@@ -216,7 +235,10 @@ for key, boxes in sorted(pins.items()):
     group_marks.append((color, marks))
 
 # macro names, the master below, upright in tall macros
+# The grade's lane keeps the macro name of the 1,000 MHz lane, so block_label names the design that it was built as.
 for box, name, master in macros:
+    if block_label and master in block_masters:
+        master = block_label
     name = re.sub(r"\.u_(macro|lane)$", "", name.replace("\\", ""))
     length, across, rotation = box.width(), box.height(), 0
     if box.height() > 1.5 * box.width():
@@ -233,6 +255,8 @@ legend = [("empty rows", 0xf2f2f2, 0xf2f2f2, 0, 1, empty),
           ("logic cells", 0x2456a4, 0x2456a4, 0, 1, logic),
           ("SLVT logic cells", 0xe8a317, 0xe8a317, 0, 1, slvt),
           ("cells added by the ECO", 0xd0021b, 0xd0021b, 0, 1, added),
+          ("spare cells", 0x12a39a, 0x12a39a, 0, 1, spare),
+          ("spare cells used by the ECO", 0xd81b60, 0xd81b60, 0, 1, spare_used),
           ("macros", 0xeef3ea, 0x2f4f2f, 0, 2, macro_region),
           ("signal and clock wires, M2 to M7", wire_color, wire_color, 0, 0, wires),
           ("keep-out, no rows", 0xe07b39, 0xe07b39, 5, 1, keepout),
@@ -251,7 +275,7 @@ for title, *_ in legend:
     box = text(title, swatch.right + unit, swatch.center().y, valign=1)
     extent += swatch
     x = box.right + 2 * unit
-caption = "%s, %.1f x %.1f um, %d macros" % (top.name, die.width() * dbu, die.height() * dbu, len(macros))
+caption = "%s, %.1f x %.1f um, %d macros" % (design_name or top.name, die.width() * dbu, die.height() * dbu, len(macros))
 extent += text(caption, extent.left, y - 1.8 * text_height, valign=2)
 
 # drawing
