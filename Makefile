@@ -173,11 +173,13 @@ top-place: top-gplace
 	$(call stage,$(TOP)/stamps/place,$(TOP)/4_gplace.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/detail_place.tcl,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/4_gplace.odb $(TOP_PLACE) $(PNR_RUN) flow/detail_place.tcl)
 
-# clock tree, routing and finishing on the placed top
-top-cts: top-place
-	$(call stage,$(TOP)/stamps/cts,$(TOP)/5_place.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl \
+# clock tree, routing and finishing on the placed top, or on the top with its spare cells
+TOP_PLACE_STAGE ?= top-place
+TOP_PLACED ?= $(TOP)/5_place
+top-cts: $(TOP_PLACE_STAGE)
+	$(call stage,$(TOP)/stamps/cts,$(TOP_PLACED).odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_cts.tcl flow/scan_order.tcl tools/pnr_hooks.tcl \
 	  $(LANE)/reports/scan_chains.rpt,\
-	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb $(TOP_PLACE) $(TOP_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/top_cts.tcl)
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP_PLACED).odb $(TOP_PLACE) $(TOP_CTS) $(PNR_HOOKS) $(PNR_RUN) flow/top_cts.tcl)
 
 top-groute: top-cts
 	$(call stage,$(TOP)/stamps/groute,$(TOP)/6_cts.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/global_route.tcl,\
@@ -425,3 +427,5 @@ include flow/views.mk
 include flow/eco1.mk
 include flow/eco1_tests.mk
 include flow/grade1100.mk
+include flow/spares.mk
+include flow/eco2.mk
