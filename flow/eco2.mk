@@ -1,0 +1,63 @@
+ECO2 := build/eco2
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_TOP := build/qse_top_eco2
+
+.PHONY: eco2-src eco2-synth eco2-change eco2
+
+# the frozen RTL, bench and design.json with ECO 1's patches and then ECO 2's
+eco2-src:
+	$(call stage,$(ECO2)/stamps/src,$(RTL) $(wildcard tb/*.sv) design.json $(ECO1_PATCHES) $(ECO2_PATCHES) scripts/eco_source.py,\
+	  python3 scripts/eco_source.py $(ECO2) $(ECO1_PATCHES) $(ECO2_PATCHES))
+
+# the patched RTL synthesized as the spare base's top was; sign-off's equivalence compares the ECO's netlist with it
+eco2-synth: eco2-src lane-views
+	$(call stage,$(ECO2)/stamps/synth,$(ECO2)/rtl.f $(ECO2)/src/rtl/*.v $(TOP_SDC_FUNC) tools/synth.tcl $(LANE_VIEWS)/qse_lane_slow.lib,\
+	  DONT_USE='$(DONT_USE)' $(SYNTH_RUN) qse_top $(ECO2)/synth $(TOP_SDC_FUNC) $(ECO2)/rtl.f qse_lane $(LANE_VIEWS)/qse_lane_slow.lib)
+
+# the netlist change on its own, mapped into the kinds of the spare pool and nothing else
+# The logic kinds of the pool but AND2 and OR2, of which a cluster holds one each: synthesis favours them, and the
+# change would then take its spares from a dozen clusters along the spine.
+ECO2_KINDS := INVx1 INVx3 BUFx2 BUFx4 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 AO22x1 XOR2x1 \
+  XNOR2x1 DFFHQNx1
+ECO2_CHANGE_FILES := eco/eco2/netlist_change.v
+
+eco2-change:
+	$(shell mkdir -p $(ECO2)/change)$(file >$(ECO2)/change.f,$(ECO2_CHANGE_FILES))
+	$(call stage,$(ECO2)/stamps/change,$(ECO2_CHANGE_FILES) constraints/qse_eco2_change.sdc tools/synth.tcl scripts/eco_netlist.py,\
+	  DONT_USE='*' SYNTH_ALLOW='$(addsuffix _ASAP7_75t_R,$(ECO2_KINDS))' $(SYNTH_RUN) qse_eco2_change $(ECO2)/change \
+	    constraints/qse_eco2_change.sdc $(ECO2)/change.f && \
+	  python3 scripts/eco_netlist.py $(ECO2)/change/synth.v $(ECO2)/change/change.tcl)
+
+# The change on the spare base's final database in metal alone: each of its cells takes a free spare, and the touched
+# nets lose their wires. A scratch copy in which every other net is special wiring then routes them alone on M2 to
+# M5, and their new wiring is spliced into the patched layout, so that every other wire and via stays as it was.
+ECO2_INPUTS = $(ECO2)/change/change.tcl $(SPARES_TOP)/9_final.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl \
+  tools/messages.tcl flow/eco2.tcl scripts/eco_map.py
+ECO2_LAYERS := ECO_LAYERS=M2-M5 ECO_WIRE_LAYERS='M2 M3 M4 M5'
+ECO2_MAP := ECO_LATE='take gw_valid_next_base'
+ECO2_LEFS = LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef'
+
+eco2: spares eco2-change
+	$(call stage,$(ECO2_TOP)/stamps/eco,$(ECO2_INPUTS),\
+	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_TOP) PREVIOUS=$(SPARES_TOP)/9_final.odb ECO_CHANGE=$(ECO2)/change/change.tcl \
+	    $(ECO2_LAYERS) $(ECO2_MAP) $(PNR_RUN) flow/eco2.tcl)
+	$(call stage,$(ECO2_TOP)/stamps/route,$(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/reports/touched_nets.txt scripts/eco_splice.py \
+	  flow/eco2_route.tcl flow/eco2_join.tcl $(LANE_VIEWS)/qse_lane.lef,\
+	  python3 scripts/eco_splice.py hold $(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/reports/touched_nets.txt \
+	    $(ECO2_TOP)/8_eco2_scratch.def && \
+	  $(ECO2_LEFS) $(ECO2_LAYERS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_scratch.def OUT=$(ECO2_TOP)/8_eco2_scratch_routed.def \
+	    $(PNR_RUN) flow/eco2_route.tcl && \
+	  python3 scripts/eco_splice.py splice $(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/8_eco2_scratch_routed.def \
+	    $(ECO2_TOP)/reports/touched_nets.txt $(ECO2_TOP)/8_eco2_spliced.def && \
+	  $(ECO2_LEFS) $(ECO2_LAYERS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_spliced.def TOUCHED=$(ECO2_TOP)/reports/touched_nets.txt \
+	    $(PNR_RUN) flow/eco2_join.tcl)
+	$(call stage,$(ECO2_TOP)/stamps/finish,$(ECO2_TOP)/8_eco2.odb $(SPARES_TOP)/9_final.def $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) \
+	  flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_TOP) PREVIOUS=$(ECO2_TOP)/8_eco2.odb $(PNR_RUN) flow/finish.tcl && \
+	  klayout -zz -r scripts/def2gds.py -rd def=$(ECO2_TOP)/9_final.def -rd out=$(ECO2_TOP)/qse_top.gds \
+	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
+	    -rd empty='$(GDS_EMPTY)' && \
+	  klayout -zz -r scripts/picture.py -rd def=$(ECO2_TOP)/9_final.def -rd image=$(ECO2_TOP)/9_final.png \
+	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef) -rd title=qse_top_eco2 -rd block_label=qse_lane \
+	    -rd used=$(ECO2_TOP)/reports/spares_used.txt)
+	$(call final_timing,$(ECO2_TOP),$(ECO2_TOP)/reports/new_paths.txt)
