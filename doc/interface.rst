@@ -446,9 +446,10 @@ Registers
 ---------
 
 The top registers are node 8, target 3. In the base part node 8 serves registers 0x00 to 0x02 and 0x80 to 0xFF.
-With ECO 1 it also serves the reconciliation counts, registers 0x03 to 0x05. Frames to the registers that the part
-does not serve (0x03 to 0x7F in the base part, 0x06 to 0x7F with ECO 1) and to targets 0 to 2 of node 8 return
-unchanged. Register 0 tells the two parts apart by its version field.
+ECO 1 adds the reconciliation counts, registers 0x03 to 0x05, and ECO 2, which is made on top of ECO 1, adds the
+east quote hold, register 0x06. Frames to the registers that the part does not serve (0x03 to 0x7F in the base
+part, 0x06 to 0x7F with ECO 1 and 0x07 to 0x7F with ECO 2) and to targets 0 to 2 of node 8 return unchanged.
+Register 0 tells the parts apart by its version field.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +460,8 @@ unchanged. Register 0 tells the two parts apart by its version field.
      - Content
    * - 0x00
      - read
-     - {8'd0, ``LANES``\ [7:0], version}, where version is 16'h0001 in the base part and 16'h0002 with ECO 1
+     - {8'd0, ``LANES``\ [7:0], version}, where version is 16'h0001 in the base part, 16'h0002 with ECO 1 and
+       16'h0003 with ECO 2
    * - 0x01
      - read, write clears
      - {16'd0, refused count}
@@ -475,6 +477,10 @@ unchanged. Register 0 tells the two parts apart by its version field.
    * - 0x05
      - read, write clears
      - quote count, 32 bits (ECO 1)
+   * - 0x06
+     - read, write
+     - {30'd0, quiet, hold} (ECO 2). A write sets hold to data bit 0 and ignores bits 31 to 1. quiet reads 1 while
+       hold is set and ``gw_valid`` is low. Both are 0 after ``rst_n``. The cycles are given in section Quote hold.
    * - 0x80 + 4c
      - read
      - D[c][47:16] of the snapshot that the read takes
@@ -616,6 +622,79 @@ A write frame that was complete is still written after an abort.
 After any reset of the ring head, ``rst_n`` alone included, the master sends one abort symbol around the lane ring
 before any frame, once the lane reset has been released for two cycles. Each node drops a partial frame on the
 abort and passes the abort on. The master drops every returning byte until its abort has come back.
+
+
+Quote hold
+----------
+
+The quote hold lets the risk gate pause the engine's quotes at the east port, during an exchange halt for example,
+without taking ``gw_ready`` from the gateway. Inside the engine the hold acts as ``gw_ready`` held low. The west
+port, the accumulators, the requotes and the quote merge go on as behind a stalled east port, and the one
+difference is that no quote is offered that was not offered before the hold took effect. When the hold is
+cleared, the waiting quotes leave in the order and with the content that the same cycles of ``gw_ready`` low would
+have given them.
+
+*L* is the cycle in which the master's return register holds the last data byte of a write to register 0x06, and
+*A* the cycle in which it holds the address byte of a read of it, as in section Counts. A write loads hold with
+data bit 0 at the edge that ends *L*, so the new value holds from cycle *L* + 1. Only a write frame with node 8,
+target 3 and address 0x06 changes hold. A read returns hold and quiet as they stand in cycle *A*. Frames return in
+order, and the address byte of a frame returns at least 8 cycles after the last data byte of the frame before it,
+so a read that follows a write sees the written value.
+
+Setting the hold
+~~~~~~~~~~~~~~~~
+
+The hold takes effect from cycle *L* + 1, the first cycle in which it reads 1. A quote that is offered in that
+cycle counts as offered before the hold, and this includes a quote loaded into the east output register at the
+edge that ends *L*. Such a quote keeps ``gw_valid`` and ``gw_data`` until it is transferred, as section East quotes
+requires, and is not offered again.
+
+In a cycle *c* in which hold is set, the engine offers no new quote: ``gw_valid`` is high in cycle *c* + 1 only if
+it was high in cycle *c* and ``gw_ready`` was low. While the hold stays set, at most one quote, the one offered in
+cycle *L* + 1, is transferred from that cycle on.
+
+The merge keeps moving the head of its two east entries into the east output register whenever that register is
+empty, exactly as with ``gw_ready`` low. A quote that reaches the register while the hold is set is held there with
+``gw_valid`` low. It has its sequence number and content, and no quote is lost or sent twice. The lanes queue their
+quotes behind the full register and entries as behind a stalled port (section Concurrent requests).
+
+A read with quiet = 1 shows that no quote is offered in cycle *A* and that none will be until the hold is cleared,
+so the gateway has every quote that the engine offered. A read with hold = 1 and quiet = 0 shows a quote still
+offered in cycle *A*, which waits for ``gw_ready``.
+
+Clearing the hold
+~~~~~~~~~~~~~~~~~
+
+A write that clears hold at the edge that ends *L* releases the port from cycle *L* + 1. A quote held in the output
+register is offered from cycle *L* + 2, whatever ``gw_ready`` is in cycle *L* + 1, and then waits for ``gw_ready``
+as any quote does. In cycle *L* + 1 ``gw_valid`` is still low, so that cycle counts as a cycle with ``gw_ready`` low.
+A quote that was offered before the hold and is still offered can be transferred in cycle *L* + 1, as after a
+stall.
+
+The order and content of the quotes after the release are those of the same cycles of ``gw_ready`` low, where
+``gw_ready`` is taken as low in every cycle with hold set, and also in cycle *L* + 1 of the clearing write if
+``gw_valid`` is low in it. The one case that differs is a quote offered before the hold and transferred while the
+hold is set, which ``gw_ready`` low would have kept in the output register. The merge then loads the next quote
+earlier than behind the stall, so later quotes can leave in another order and, as the lanes then requote in other
+cycles too, with other content. The rules of section Exposure and quote arithmetic and of BENUE-QSE Specification,
+section Requote scheduling and quote order, hold in every case.
+
+Timing rules
+~~~~~~~~~~~~
+
+The latency figures of BENUE-QSE Specification, section Latency budget, are stated for cycles without the hold. In
+the bound *C* + 5 + *n* + *s* of that section, every cycle with hold set counts in *s* as a cycle with ``gw_ready``
+low, and so does the first cycle after a hold when ``gw_valid`` is low in it. The 128 cycles of the rule in section
+Exposure and quote arithmetic are counted without those cycles.
+
+Resets
+~~~~~~
+
+``rst_n`` clears hold from the second cycle after a rising edge that finds ``rst_n`` low, as it clears the counts,
+so quotes flow after every core reset. A quote held in the output register is dropped with the merge's other
+contents, and a write cut by ``rst_n`` has no effect after it. ``ring_rst_n`` alone leaves hold and its effect at
+the east port as they are. It stops a write whose last data byte returns to the master while the ring head is in
+reset, and a write whose echo it cuts may have taken effect, so the risk gate resends that write or reads 0x06.
 
 
 Lane ports
@@ -867,6 +946,19 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
        priority slots are taken, and their classes are then served by their passes.
    * - ring frame arriving during a reset
      - Its bytes are dropped and it returns no echo.
+   * - quote transferred in cycle *L* + 1 of a write that sets the hold
+     - It is the quote offered in cycle *L* + 1. The next quote is loaded into the output register and held there,
+       with ``gw_valid`` low, until the hold is cleared.
+   * - quote transferred in cycle *L* of a write that sets the hold
+     - The next quote, if any, is loaded at the edge that ends *L*, so it is offered in cycle *L* + 1 and holds
+       until its own transfer. None follows it until the hold is cleared.
+   * - read of 0x06 whose cycle *A* is the cycle of a transfer under the hold
+     - quiet reads 0, because ``gw_valid`` is still high in that cycle. A read with *A* one cycle later reads 1.
+   * - write that clears the hold while a quote is held
+     - The held quote is offered in cycle *L* + 2, whatever ``gw_ready`` is in cycle *L* + 1, and holds until
+       ``gw_ready`` is high.
+   * - write that clears the hold while a quote offered before the hold is still offered
+     - The quote is transferred in the first cycle from *L* + 1 on with ``gw_ready`` high.
 
 
 Resets
@@ -935,6 +1027,11 @@ pointers pass the synchronizers before either side moves.
      - 0x00 up to the first ``ring_clk`` edge
      - 0x00, ignored
      - 0x00 up to the first ``ring_clk`` edge
+   * - quote hold (0x06)
+     - cleared
+     - 0 until written
+     - kept, and still holds the east port
+     - kept
 
 The sender must keep ``ring_in`` at 0x00 while either reset is asserted and up to the first ``ring_clk`` edge
 after the later of the two ends. A header sampled at the second edge or later starts a frame, so the first access
@@ -950,7 +1047,7 @@ The class range entries read back 0, so no strike is requoted until the risk gat
 curve and fee rows keep their contents. A frame in the lane ring is lost and returns no echo.
 
 ``ring_rst_n`` alone does not disturb the west and east ports or the requotes, and the lane tables and top
-registers keep their contents. A frame cut by a ring reset returns no echo. It may still have taken effect if all
+registers keep their contents, the quote hold of ECO 2 among them. A frame cut by a ring reset returns no echo. It may still have taken effect if all
 its bytes had reached its node, so the risk gate resends it. Every ring access can be repeated without harm,
 except that a repeated clear of a count also drops the events counted since the first.
 
