@@ -260,7 +260,7 @@ hold-census:
 
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb \
-  check-scan-revb $(ECO1_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS)
+  check-scan-revb $(ECO1_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS)
 
 signoff:
 	@failed=""; \

@@ -24,7 +24,7 @@ ECO2_CHANGE_FILES := eco/eco2/netlist_change.v
 eco2-change:
 	$(shell mkdir -p $(ECO2)/change)$(file >$(ECO2)/change.f,$(ECO2_CHANGE_FILES))
 	$(call stage,$(ECO2)/stamps/change,$(ECO2_CHANGE_FILES) constraints/qse_eco2_change.sdc tools/synth.tcl scripts/eco_netlist.py,\
-	  DONT_USE='*' SYNTH_ALLOW='$(addsuffix _ASAP7_75t_R,$(ECO2_KINDS))' $(SYNTH_RUN) qse_eco2_change $(ECO2)/change \
+	  DONT_USE='*' SYNTH_ALLOW='$(addsuffix _ASAP7_75t_L,$(ECO2_KINDS))' $(SYNTH_RUN) qse_eco2_change $(ECO2)/change \
 	    constraints/qse_eco2_change.sdc $(ECO2)/change.f && \
 	  python3 scripts/eco_netlist.py $(ECO2)/change/synth.v $(ECO2)/change/change.tcl)
 
@@ -34,7 +34,7 @@ eco2-change:
 ECO2_INPUTS = $(ECO2)/change/change.tcl $(SPARES_TOP)/9_final.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl \
   tools/messages.tcl flow/eco2.tcl scripts/eco_map.py
 ECO2_LAYERS := ECO_LAYERS=M2-M5 ECO_WIRE_LAYERS='M2 M3 M4 M5'
-ECO2_MAP := ECO_LATE='take gw_valid_next_base'
+ECO2_MAP := ECO_LATE='take take_far'
 ECO2_LEFS = LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef'
 
 eco2: spares eco2-change
@@ -61,3 +61,70 @@ eco2: spares eco2-change
 	    -rd blocks=$(abspath $(LANE_VIEWS)/qse_lane.lef) -rd title=qse_top_eco2 -rd block_label=qse_lane \
 	    -rd used=$(ECO2_TOP)/reports/spares_used.txt)
 	$(call final_timing,$(ECO2_TOP),$(ECO2_TOP)/reports/new_paths.txt)
+
+# sign-off of ECO 2, and its own checks: the four-state reset simulation on the patched RTL, scan shift, flat timing,
+# the floorplan targets, pins against the base and revision A, the drops, the base's nets kept as routed, the masks
+# that it changed, and the hold's twin test with its refusals
+ECO2_CHECKS := build/checks_eco2
+
+.PHONY: signoff-eco2-top check-xprop-eco2 check-scan-eco2 check-flat-eco2 check-final-eco2 check-pins-eco2 ir-eco2 \
+	check-routes-eco2 check-masks-eco2 check-masks-bad eco2-twin eco2-twin-bad eco2-bench-bad ci-eco2-signoff
+
+signoff-eco2-top: eco2 eco2-synth
+	signoff run signoff/qse_top_eco2.toml $(SIGNOFF_FLAGS)
+
+check-xprop-eco2: eco2-src
+	@$(XPROP_RUN) $(ECO2_CHECKS)/xprop $(ECO2)/src/rtl
+
+check-scan-eco2:
+	$(MAKE) --no-print-directory check-scan SCAN_TOP_NETLIST=$(ECO2_TOP)/9_final.v CHECKS_DIR=$(ECO2_CHECKS)
+
+check-flat-eco2:
+	FLAT_TOP=qse_top_eco2 $(MAKE) --no-print-directory check-flat CHECKS_DIR=$(ECO2_CHECKS)
+
+check-final-eco2:
+	$(call eco1_final,flow/qse_top.final.json,$(ECO2_TOP)/9_final.def,$(ECO2_CHECKS)/final/qse_top.log)
+
+check-pins-eco2:
+	python3 scripts/check_pins.py $(SPARES_TOP)/9_final.def $(ECO2_TOP)/9_final.def --ceded 0
+	python3 scripts/check_pins.py $(TOP_FINAL).def $(ECO2_TOP)/9_final.def --ceded 0
+
+ir-eco2:
+	python3 scripts/ir_total.py build/signoff/qse_lane/report.json build/signoff/qse_top_eco2/report.json
+
+check-routes-eco2:
+	python3 scripts/eco_routes.py $(SPARES_TOP)/9_final.def $(ECO2_TOP)/9_final.def --kept-min 99
+
+# every layer of the GDS against the base's: the layers that ECO 2 may change (M1 in the landing pads of its V1 vias), and
+# none other
+ECO2_MASKS := M1 V1 M2 V2 M3 V3 M4 V4 M5
+check-masks-eco2:
+	$$PYTHON_EXE scripts/mask_diff.py $(SPARES_TOP)/qse_top.gds $(ECO2_TOP)/qse_top.gds --may '$(ECO2_MASKS)'
+
+# the base against revision A with ECO 1, whose every layer differs, must be refused
+check-masks-bad:
+	@mkdir -p $(ECO2_CHECKS)
+	$(call refuse,check-masks-bad,$$PYTHON_EXE scripts/mask_diff.py $(ECO1_A)/qse_top.gds $(SPARES_TOP)/qse_top.gds \
+	  --may '$(ECO2_MASKS)',FAIL mask_diff: [0-9]+ placed cells differ)
+
+eco2-twin: eco2-src
+	tests/eco2_twin.sh $(ECO2_CHECKS)/twin
+
+# the first form of the hold, which keeps the port register empty, and a hold that never holds a quote
+eco2-twin-bad: eco2-src
+	$(call refuse,eco2-twin-bad,CASE=tests/cases/eco2_open_form.patch tests/eco2_twin.sh $(ECO2_CHECKS)/twin_open,TWIN FAIL)
+
+eco2-bench-bad: eco2-src
+	$(call refuse,eco2-bench-bad,CASE=tests/cases/eco2_held_stuck.patch tests/eco2_bench.sh $(ECO2_CHECKS)/bench_held_stuck,BENCH FAIL)
+
+ECO2_SIGNOFF_STEPS := $(SPARES_SIGNOFF_STEPS) signoff-eco2-top check-xprop-eco2 check-scan-eco2 check-flat-eco2 \
+  check-final-eco2 check-pins-eco2 ir-eco2 check-routes-eco2 check-masks-eco2 check-masks-bad eco2-twin eco2-twin-bad \
+  eco2-bench-bad
+
+# the spare base and ECO 2 on their own, for a release run that is split in three
+signoff-eco2:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS='$(ECO2_SIGNOFF_STEPS)'
+
+# the patched limits, design and bench on the patched RTL
+ci-eco2-signoff: eco2-src
+	signoff run signoff/qse_top_eco2.toml --only lock,design,bench -j $(THREADS)

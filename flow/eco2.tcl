@@ -58,28 +58,57 @@ proc gate_enable {name} {
   [$inst findITerm ENA] getNet
 }
 
+# A register output whose wire climbs above the change's layers is read from a buffered copy of it whose wires stay
+# on them, where there is one, since a new load reroutes the net that it joins.
+proc low_copy {net} {
+  set seen [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue candidate]
+    set outside 0
+    foreach layer [wire_layers $candidate] {
+      if {$layer ni [split $::env(ECO_WIRE_LAYERS)]} { set outside 1 }
+    }
+    if {!$outside} { return $candidate }
+    foreach term [$candidate getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set copy [driven_net $inst]
+      if {$copy ne "NULL" && $copy ni $seen && [llength $seen] < 8} { lappend seen $copy; lappend queue $copy }
+    }
+  }
+  return $net
+}
+
 # the change's inputs: inverted register outputs and the reset synchronizers
 set inputs {}
 dict set inputs core_reset [register_net u_core_reset.stage2_n QN]
 dict set inputs ring_reset [register_net u_ring_head.u_ring_reset_core.stage2_n QN]
-dict set inputs abort_wait_n [register_net u_ring_master.abort_wait QN]
+dict set inputs abort_wait_n [low_copy [register_net u_ring_master.abort_wait QN]]
 foreach {bus width} {returned 10 body_count 6 frame_op 2 frame_target 2 frame_node 4 frame_address 8} {
   for {set bit 0} {$bit < $width} {incr bit} {
-    dict set inputs ${bus}_n\[$bit\] [register_net u_ring_master.$bus\[$bit\] QN]
+    dict set inputs ${bus}_n\[$bit\] [low_copy [register_net u_ring_master.$bus\[$bit\] QN]]
   }
 }
-dict set inputs gw_valid_n [register_net u_quote_merge.gw_valid QN]
+dict set inputs gw_valid_n [low_copy [register_net u_quote_merge.gw_valid QN]]
+dict set inputs read_pointer_n [low_copy [register_net u_quote_merge.read_pointer QN]]
+dict set inputs entry_valid_n\[0\] [low_copy [register_net u_quote_merge.entry_valid\[0\] QN]]
+dict set inputs entry_valid_n\[1\] [low_copy [register_net u_quote_merge.entry_valid\[1\] QN]]
 
-# take: the net behind the output gate's enable, through its buffers, whose every load moves to the new take
-set take [gate_enable u_quote_merge.u_out_gate.u_icg]
+# take: the net behind the output gate's enable, through its buffers; the enable gets a gate of its own at the far
+# end of that wire
+set enable_term [[[ord::get_db_block] findInst u_quote_merge.u_out_gate.u_icg] findITerm ENA]
+set take [$enable_term getNet]
+dict set inputs take_far $take
+set branch ""
 for {set depth 0} {$depth < 8} {incr depth} {
   set driver [$take getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-  set take [[[$driver getInst] findITerm A] getNet]
+  set branch [$driver getInst]
+  set take [[$branch findITerm A] getNet]
 }
 dict set inputs take $take
-set take_loads [lmap term [$take getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-puts "eco2: take is [$take getName], driven by [[[$take getFirstOutput] getInst] getName], with [llength $take_loads] loads"
+puts "eco2: take is [$take getName], driven by [[[$take getFirstOutput] getInst] getName]"
 
 # the old D nets of the registers that the change takes over, whose D pins move to its outputs
 set outputs {}
@@ -88,13 +117,17 @@ foreach {port register} {
   word_next\[1\] u_ring_master.word\[1\]
   serve_next u_ring_master.serve
   word_valid_next u_ring_master.word_valid
-  gw_valid_next u_quote_merge.gw_valid
+  read_pointer_next u_quote_merge.read_pointer
+  entry_valid_next\[0\] u_quote_merge.entry_valid\[0\]
+  entry_valid_next\[1\] u_quote_merge.entry_valid\[1\]
 } {
   regsub {_next} $port {_next_base} base
   dict set inputs $base [register_net $register D]
   dict set outputs $port [list [register_term $register D]]
 }
-dict set outputs take_next $take_loads
+# gw_valid's new D replaces its old one, whose logic is left without a load
+dict set outputs gw_valid_next [list [register_term u_quote_merge.gw_valid D]]
+dict set outputs out_enable [list $enable_term]
 foreach {direction port} $change_ports {
   if {$port ne "clk" && ![dict exists $inputs $port] && ![dict exists $outputs $port]} {
     error "eco2: the change's port $port has no place in the layout"
@@ -128,14 +161,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco2: [llength $passed] spares passed by, their ties running outside $::env(ECO_WIRE_LAYERS)"
 proc spare_master {master} {
-  if {[regexp {^DFFHQNx1(_ASAP7_75t_R)$} $master -> suffix]} { return SDFHx1$suffix }
+  if {[regexp {^DFFHQNx1(_ASAP7_75t_[LR])$} $master -> suffix]} { return SDFHx1$suffix }
   return $master
 }
 
 # the mapping: each cell of the change takes a free spare of its master, the new flops first placed beside the
 # registers that they serve (the hold at the ring master's write decode, the held flag at the merge's gw_valid
 # register), and the rest moved and swapped among the spares while the change's wire length falls; the cone of
-# take and gw_valid's old D net, which gw_ready reaches 450 ps into the cycle, counts four times
+# take, which gw_ready reaches 450 ps into the cycle, counts four times
 proc json_string {text} { return "\"[string map {\\ \\\\ \" \\\"} $text]\"" }
 proc json_point {inst} { lassign [cell_center $inst] x y; return "\[$x, $y\]" }
 set fixed {}
@@ -283,7 +316,7 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 dict for {name layer} $high { puts "eco2: $name had wires on $layer in the base" }
-puts "eco2: [llength [dict keys $high]] touched nets had wires outside $::env(ECO_WIRE_LAYERS) in the base"
+puts "eco2: [dict size $high] touched nets had wires outside $::env(ECO_WIRE_LAYERS) in the base, which the change moves onto them"
 set listing [open $results/reports/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $listing $name }
 close $listing
@@ -292,10 +325,7 @@ puts "eco2: [llength $used] spares used, [dict size $touched] nets to route agai
 # the D pins of the new paths, which the final timing reports on the open extraction
 set new_pins [open $results/reports/new_paths.txt w]
 dict for {port terms} $outputs {
-  if {$port ne "take_next"} { puts $new_pins "[[[lindex $terms 0] getInst] getName]/D" }
-}
-foreach register {u_quote_merge.read_pointer u_quote_merge.entry_valid\[0\] u_quote_merge.entry_valid\[1\]} {
-  puts $new_pins "[[dict get $registers $register] getName]/D"
+  if {$port ne "out_enable"} { puts $new_pins "[[[lindex $terms 0] getInst] getName]/D" }
 }
 puts $new_pins u_quote_merge.u_out_gate.u_icg/ENA
 foreach inst $used {

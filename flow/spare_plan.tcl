@@ -1,52 +1,53 @@
 # Spare cells of the top, for changes made in metal alone after the base layers are fixed. A full cluster holds
 # every kind, two scan flops among them; a logic cluster leaves out the flops and the hold cells. NAND2, NOR2 and
-# inverters come three to a cluster, since a change mapped for the pool is made mostly of them. All are RVT,
-# since they leak for the life of the part and an ECO path through one or two of them has room at 1 GHz.
+# inverters come three to a cluster, since a change mapped for the pool is made mostly of them. All are LVT, as
+# most of the top's logic is: a change mapped onto single-drive spares runs through several of them on wires between
+# clusters, and RVT spares missed setup there by 100 ps and more at the slow corner.
 # ASAP7 has no MUX2 cell, so AO22x1 with an inverter on the select stands in for one.
 
 # kinds: master and count
 set spare_full {
-  INVx1_ASAP7_75t_R 3
-  INVx3_ASAP7_75t_R 1
-  BUFx2_ASAP7_75t_R 1
-  BUFx4_ASAP7_75t_R 1
-  HB1xp67_ASAP7_75t_R 1
-  HB3xp67_ASAP7_75t_R 1
-  NAND2x1_ASAP7_75t_R 3
-  NAND3x1_ASAP7_75t_R 1
-  NOR2x1_ASAP7_75t_R 3
-  NOR3x1_ASAP7_75t_R 1
-  AOI21x1_ASAP7_75t_R 1
-  OAI21x1_ASAP7_75t_R 1
-  AOI22x1_ASAP7_75t_R 1
-  OAI22x1_ASAP7_75t_R 1
-  AO22x1_ASAP7_75t_R 2
-  AND2x2_ASAP7_75t_R 1
-  OR2x2_ASAP7_75t_R 1
-  XOR2x1_ASAP7_75t_R 1
-  XNOR2x1_ASAP7_75t_R 1
-  SDFHx1_ASAP7_75t_R 2
-  TIEHIx1_ASAP7_75t_R 1
-  TIELOx1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_L 3
+  INVx3_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  HB1xp67_ASAP7_75t_L 1
+  HB3xp67_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 3
+  NAND3x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 3
+  NOR3x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+  TIEHIx1_ASAP7_75t_L 1
+  TIELOx1_ASAP7_75t_L 1
 }
 set spare_logic {
-  INVx1_ASAP7_75t_R 3
-  BUFx2_ASAP7_75t_R 1
-  NAND2x1_ASAP7_75t_R 3
-  NAND3x1_ASAP7_75t_R 1
-  NOR2x1_ASAP7_75t_R 3
-  NOR3x1_ASAP7_75t_R 1
-  AOI21x1_ASAP7_75t_R 1
-  OAI21x1_ASAP7_75t_R 1
-  AOI22x1_ASAP7_75t_R 1
-  OAI22x1_ASAP7_75t_R 1
-  AO22x1_ASAP7_75t_R 2
-  AND2x2_ASAP7_75t_R 1
-  OR2x2_ASAP7_75t_R 1
-  XOR2x1_ASAP7_75t_R 1
-  XNOR2x1_ASAP7_75t_R 1
-  TIEHIx1_ASAP7_75t_R 1
-  TIELOx1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_L 3
+  BUFx2_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 3
+  NAND3x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 3
+  NOR3x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  TIEHIx1_ASAP7_75t_L 1
+  TIELOx1_ASAP7_75t_L 1
 }
 
 # the input ties: one TIELO for every eight spare cells

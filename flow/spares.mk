@@ -35,3 +35,29 @@ top-spares: top-place
 	$(call stage,$(TOP)/stamps/spares,$(TOP)/5_place.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/spares.tcl flow/spare_plan.tcl \
 	  $(LANE)/reports/scan_chains.rpt,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb SPARE_PLAN=flow/spare_plan.tcl $(TOP_PLACE) $(PNR_RUN) flow/spares.tcl)
+
+# sign-off of the spare base, and its own checks: scan shift, flat timing with the lanes, the floorplan targets,
+# pins against revision A, and the two levels' drops
+SPARES_CHECKS := build/checks_spares
+
+.PHONY: signoff-spares check-scan-spares check-flat-spares check-final-spares check-pins-spares ir-spares
+
+signoff-spares: spares
+	signoff run signoff/qse_top_spares.toml $(SIGNOFF_FLAGS)
+
+check-scan-spares:
+	$(MAKE) --no-print-directory check-scan SCAN_TOP_NETLIST=$(SPARES_TOP)/9_final.v CHECKS_DIR=$(SPARES_CHECKS)
+
+check-flat-spares:
+	FLAT_TOP=qse_top_spares $(MAKE) --no-print-directory check-flat CHECKS_DIR=$(SPARES_CHECKS)
+
+check-final-spares:
+	$(call eco1_final,flow/qse_top.final.json,$(SPARES_TOP)/9_final.def,$(SPARES_CHECKS)/final/qse_top.log)
+
+check-pins-spares:
+	python3 scripts/check_pins.py $(TOP_FINAL).def $(SPARES_TOP)/9_final.def --ceded 0
+
+ir-spares:
+	python3 scripts/ir_total.py build/signoff/qse_lane/report.json build/signoff/qse_top_spares/report.json
+
+SPARES_SIGNOFF_STEPS := signoff-spares check-scan-spares check-flat-spares check-final-spares check-pins-spares ir-spares

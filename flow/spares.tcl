@@ -35,7 +35,7 @@ foreach {cluster kind x y} $spare_clusters {
   set kinds [expr {$kind eq "full" ? $spare_full : $spare_logic}]
   set cells {}
   foreach {master count} $kinds {
-    regsub {_ASAP7_75t_R$} $master {} short
+    regsub {_ASAP7_75t_[LR]$} $master {} short
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_[string tolower $short]_$index]
       if {$inst eq "NULL"} { error "spares: no master $master" }
@@ -55,7 +55,7 @@ foreach {cluster kind x y} $spare_clusters {
   }
   set ties [expr {([llength $cells] + $spare_tie_group - 1) / $spare_tie_group}]
   for {set tie 0} {$tie < $ties} {incr tie} {
-    set inst [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${cluster}_tie_$tie]
+    set inst [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${cluster}_tie_$tie]
     set net [odb::dbNet_create $block spare_${cluster}_low_$tie]
     [$inst findITerm L] connect $net
     lappend cells $inst

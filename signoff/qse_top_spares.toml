@@ -96,12 +96,6 @@ scheme = "qualified"
 from = ["u_ring_head.u_inbound_fifo.storage*", "u_ring_head.u_return_fifo.storage*"]
 reason = "ring FIFO words, read only once the synchronized write pointer has passed them"
 
-# the spare pool: every input tied low through a tie cell of its cluster, every output left open
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells of the planned pool, placed for metal-only changes after tape-out: their inputs are tied low and their outputs left open until an ECO uses them (specification, section Spare cells and ECO 2)"
-
 [files]
 synth = "build/qse_top_spares/synth/synth.v"
 def = "build/qse_top_spares/9_final.def"

@@ -1,7 +1,6 @@
 // ECO 2's netlist change, written against the spare base: the inputs are the inverted outputs (QN) of existing
 // registers, the reset synchronizers, the merge's take and the old D nets of the registers that the change takes
-// over; the outputs are their new D nets and the new take, which every old load of take reads. The two new
-// registers map to spare flops.
+// over; the outputs are their new D nets and the output gate's enable. The two new registers map to spare flops.
 module qse_eco2_change (
   input  wire       clk,
   input  wire       core_reset,
@@ -16,17 +15,23 @@ module qse_eco2_change (
   input  wire [7:0] frame_address_n,
 
   input  wire       gw_valid_n,
+  input  wire       read_pointer_n,
+  input  wire [1:0] entry_valid_n,
   input  wire       take,
+  input  wire       take_far,
 
   input  wire [1:0] word_next_base,
   input  wire       serve_next_base,
   input  wire       word_valid_next_base,
-  input  wire       gw_valid_next_base,
+  input  wire       read_pointer_next_base,
+  input  wire [1:0] entry_valid_next_base,
   output wire [1:0] word_next,
   output wire       serve_next,
   output wire       word_valid_next,
+  output wire       read_pointer_next,
+  output wire [1:0] entry_valid_next,
   output wire       gw_valid_next,
-  output wire       take_next
+  output wire       out_enable
 );
 
   wire [1:0] control;
@@ -71,25 +76,39 @@ module qse_eco2_change (
   assign word_valid_next = word_valid_next_base | (address_byte & top_read & hold_register);
 
   // The merge under the hold runs as with gw_ready low, and a quote that reaches the port register while the hold
-  // is set is held there unoffered (held) until the hold is cleared. take, which every old register of the merge's
-  // output reads, is stopped while a quote is held, and gw_valid gets a select of its own. The core reset goes
-  // first, as in the old logic.
-  reg held;
+  // is set is held there unoffered (held) until the hold is cleared. gw_valid and held are computed here from take
+  // and from registers, not behind the old logic, since take arrives late from gw_ready. The core reset goes first,
+  // as in the old logic.
+  reg  held;
+  wire head_valid;
+  wire holding;
+
+  assign head_valid = read_pointer_n ? ~entry_valid_n[0] : ~entry_valid_n[1];
+  assign quote_hold_release = ~quote_hold;
 
   always @(posedge clk) begin
     if (core_reset) begin
       held <= 1'b0;
     end else begin
-      held <= quote_hold & (held | (take & gw_valid_next_base));
+      held <= quote_hold & (held | (take & head_valid));
     end
   end
 
-  // one AND2 on take, which arrives late from gw_ready, in place of the NAND2 and inverter that synthesis picks
-  AND2x2_ASAP7_75t_R u_take_gate (
-    .A (take),
+  // one AND2 at the output gate's enable, on the far end of take's wire, in place of the NAND2 and inverter that
+  // synthesis picks
+  AND2x2_ASAP7_75t_L u_enable_gate (
+    .A (take_far),
     .B (~held),
-    .Y (take_next)
+    .Y (out_enable)
   );
-  assign gw_valid_next = held ? ~quote_hold & ~core_reset : gw_valid_next_base & ~(take & quote_hold);
+
+  // the entries and the read pointer stand still while a quote is held: held implies gw_valid low, so take is high,
+  // and the old D has only dropped the head entry and moved the pointer
+  assign holding = held & ~core_reset;
+  assign read_pointer_next = holding ? ~read_pointer_n : read_pointer_next_base;
+  assign entry_valid_next[0] = entry_valid_next_base[0] | (holding & ~entry_valid_n[0]);
+  assign entry_valid_next[1] = entry_valid_next_base[1] | (holding & ~entry_valid_n[1]);
+
+  assign gw_valid_next = ~core_reset & (held ? quote_hold_release | ~gw_valid_n : take ? head_valid & ~quote_hold : ~gw_valid_n);
 
 endmodule
