@@ -381,7 +381,7 @@ versions:
 
 # continuous integration
 
-CI_STEPS := ci-lane-signoff ci-top-signoff ci-eco1-signoff ci-1100-signoff eco1-counts bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
+CI_STEPS := ci-lane-signoff ci-top-signoff ci-eco1-signoff ci-1100-signoff ci-eco2-signoff eco1-counts bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
 
 ci:
 	@passed=0; failed=0; \

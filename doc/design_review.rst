@@ -4,9 +4,9 @@ BENUE-QSE Design Review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R11 are the faults found then. A second review of the revised
-plan found the faults in rows S1 to S5. The first full pass through sign-off showed the faults in rows R10a to
+plan found the faults in rows V1 to V5. The first full pass through sign-off showed the faults in rows R10a to
 R16, which correct the plan's clocking, figures, power limits and outline. Rows E1 to E12 are the review of ECO 1,
-and rows G1 to G9 the review of the 1,100 MHz grade.
+rows G1 to G9 the review of the 1,100 MHz grade, and rows S1 to S8 the review of the spare base and ECO 2.
 Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
 
 .. list-table::
@@ -96,7 +96,7 @@ Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
      - Every channel and end strip is at most 10 um in revision A, and the die width is derived from the lane
        width.
      - the floorplan check script on both revisions
-   * - S1
+   * - V1
      - Classes broadcast in a row each produce a moved first quote while the lane's single priority entry is
        still occupied. The plan has no place for the later quotes, so the pipe stalls or a quote is lost.
      - high
@@ -105,21 +105,21 @@ Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
        the priority entry is occupied, the first quote is dropped before it writes the quote file or enters the
        in-flight compare, and its class is set pending again, so that a pass sends the quote with a credit.
      - ``priority_overflow``
-   * - S2
+   * - V2
      - A class updated more often than its pass lasts keeps moving its pass end to the current strike, so the pass
        never ends and other pending classes are never served.
      - high
      - A broadcast for the class in progress leaves the pass end unchanged and sets the class pending again, so
        the class gets another full pass in its turn.
      - ``preempt``
-   * - S3
+   * - V3
      - A second fill on a class that is already pending issues no first strike, because only a class that was not
        pending preempted. Its first requote waits for the class's turn and misses the 28-cycle bound.
      - high
      - Every broadcast issues the class's first strike at once, without a FIFO credit, so the strike leaves the
        compare stage 18 cycles after its transaction entered the spine register, by cycle 26.
      - ``preempt``, ``lane_burst``
-   * - S4
+   * - V4
      - Back-to-back fills to one lane keep its theo RAM busy with update accesses, so the preempting read of an
        earlier broadcast finds no free cycle and misses the 28-cycle bound.
      - high
@@ -127,7 +127,7 @@ Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
        fall in a reserved cycle. ``prc_ready`` is withheld ahead of these holds, so every accepted transaction
        enters the spine register by cycle 8.
      - ``lane_burst``
-   * - S5
+   * - V5
      - ``ring_rst_n`` alone clears the ring head but leaves partial frames in the lane ring nodes, which then take
        bytes of the next frame as their own.
      - high
@@ -380,6 +380,83 @@ are the faults that it showed.
      - low
      - The plan gives the gain needed (some 47 ps with the 10 ps margin) and the grade layout's slack.
      - sign-off of ``qse_top_1100``
+
+Spare base and ECO 2
+====================
+
+The plan of the spare base and ECO 2 (BENUE-QSE Specification, section Spare cells and ECO 2) was reviewed from the
+requirements, the requested change and the plan alone, with the base's merge and ring master. The merge cases were
+also simulated in three copies: the base with ``gw_ready`` held low, the plan's RTL form, and its netlist table. The
+review found no fault in the hold written while a quote is offered with ``gw_ready`` low, a write during ``rst_n``
+and the first access after it, ``ring_rst_n`` alone while the hold is set, a clear during back-pressure, a read of
+0x06 while the port drains, holds set and cleared in back-to-back frames, reads of 0x00, 0x07 and 0x7F, the netlist
+forms of ``gw_valid``, ``word``, ``serve``, ``word_valid`` and ``quote_hold``, the spare flops' clock and scan, and
+the tie count. Rows S1 to S8 are the faults that it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the port quiet when the hold is set, ``gw_ready`` low would still move the head quote into the port
+       register and refill the entries, while the plan's hold kept the register empty. A first quote arriving
+       during the hold then overtakes a waiting plain quote, and quotes leave with other sequence numbers than
+       after the same cycles of ``gw_ready`` low.
+     - high
+     - The merge runs as with ``gw_ready`` low, and a quote that reaches the port register under the hold is held
+       there unoffered (``held``) until the hold is cleared. ``take`` becomes ``(gw_ready | ~gw_valid) & ~held``.
+     - the twin test (``tests/eco2_twin.sh``), which fails on the first form
+   * - S2
+     - The hold is a register, so the offer decided in the cycle of the write still loads ``gw_valid``, and a quote
+       never offered before can be offered in the first cycle in which the hold reads 1.
+     - medium
+     - The interface states that the hold applies to offers from that cycle on, and that a quote loaded at the
+       same edge counts as already offered.
+     - bench run ``refuse,hold`` (transfers at -2 to +1 cycles from the hold)
+   * - S3
+     - The plan's netlist table let the hold override the synchronous reset of ``read_pointer`` and
+       ``entry_valid``: after a one-cycle reset with the hold set, two stale quotes leave, and equivalence fails.
+     - high
+     - The core reset goes first in every select in front of an old D, as in the old logic.
+     - sign-off's equivalence of ``qse_top_eco2``
+   * - S4
+     - The timing table did not prove setup: the path from ``gw_ready`` through ``take`` gains about 120 ps, not
+       50, and the paths to ``read_pointer``, ``entry_valid`` and the output gate's enable were not listed.
+     - medium
+     - Every new path and every old path that gains a gate is timed on the routed layout, one corner a run on the
+       open extraction, and the change takes ``take`` at its gate, with one AND2 there and one at the output gate's
+       enable.
+     - the final timing of ``qse_top_eco2`` (``reports/new_paths_*.rpt``) and sign-off
+   * - S5
+     - Routing the touched nets on M2 to M4 alone conflicts with freezing V4 to M7 for a touched net that the base
+       routed partly above M4, and M3 runs north and south, so the long east-west runs lie on M4.
+     - medium
+     - The masks are chosen from the touched nets' base layers: the change may use V1 to M5, and a spare whose tie
+       runs above M5 is passed by. Every other net is held as special wiring while the touched nets are routed.
+     - ``[frozen]`` layers in sign-off, and the base's nets kept as routed (``check-routes-eco2``)
+   * - S6
+     - The pool's figures were off: a logic cluster held 25 cells, not 24, the percentage and the area were wrong,
+       and "every input tied" contradicted the spare flops' scan inputs.
+     - low
+     - The plan takes its figures from the spares stage's report, and says that a spare flop's D alone is tied.
+     - ``reports/spares.rpt`` of ``qse_top_spares``
+   * - S7
+     - The clusters at 245 and 300 um leave a 55 um gap, so the bound of 40 um to a full cluster is not shown
+       near x = 272.
+     - low
+     - A logic cluster stands at the ring master (270 um), and the plan states the measured largest distance to a
+       full cluster in place of the bound.
+     - ``reports/spares.rpt``
+   * - S8
+     - The version decode's wording could be read as ``value[7]`` set, which selects 0x80 + 4c.
+     - low
+     - The plan writes it as ``value[7]`` 0, ``value[1:0]`` 0 and ``value`` other than 0x04.
+     - sign-off's equivalence; bench reads of 0x00 and 0x80
 
 The runs named in the last column exist in the testbench ``tb/qse_tb.sv`` and are selected with ``+test=NAME``.
 The runs ``smoke``, ``random`` and ``ring_access`` cover ordinary traffic and the ring. The ``LANES`` = 6 and 7

@@ -15,6 +15,13 @@ reference as its base, within the 10 ps that the block's groups are held to, and
 top's own cells and wires. Its views are built as the base's, into ``build/views_eco1`` and
 ``build/views_revb_eco1``, with ``doc/pins_timing_reva_eco1.rst`` and ``doc/pins_timing_revb_eco1.rst``.
 
+Revision A also ships as a tape-out base with spare cells, ``qse_top_spares`` (revision A with ECO 1 built again
+from synthesis, version 16'h0002), and with ECO 2 made on that base in metal alone, ``qse_top_eco2``. ECO 2 adds the
+east quote hold at top register 0x06 and reads version 16'h0003 at register 0x00 (section ECO 2 and the spare cells
+below). Both have revision A's outline, pins, ports and lane database, and differ from it only in the top's own
+cells and wires. ``qse_top_eco2`` has exactly the cells of ``qse_top_spares``, in the same places. Its views are
+built into ``build/views_eco2``, with ``doc/pins_timing_reva_eco2.rst``.
+
 The 1,100 MHz grade (``qse_top_1100`` with its lane ``qse_lane_1100``) is revision A with ECO 1 implemented again
 with its core clock at 909 ps. It has revision A's outline, pins, ports and function, and its own lane database with
 the 1,000 MHz lane's outline and pins. Its views are built into ``build/views_1100``, with
@@ -203,6 +210,12 @@ Ring.
    * - clear the refused count
      - 78 01 00 00 00 00
      - unchanged
+   * - set the east quote hold (ECO 2, top register 6)
+     - 78 06 00 00 00 01
+     - unchanged
+   * - east quote hold and port quiet (ECO 2)
+     - B8 06 x x x x
+     - 00 00 00, then {6'd0, quiet, hold}
    * - exposure of class 5, first part
      - B8 94 x x x x
      - D[5][47:16], and a snapshot is taken
@@ -351,6 +364,68 @@ same RTL, and a lane of another name would change the netlist, DEF and sign-off 
 two grades must not be read into one library or merged into one GDS stream. Two cells of one name with different
 layouts and timing would collide there, and the one read later silently replaces the other, so a top could be timed
 or streamed with the wrong lane.
+
+ECO 2 and the spare cells
+=========================
+
+ECO 2 lets the risk gate pause the engine's quotes at the east port, for an exchange halt, without taking
+``gw_ready`` from the gateway. A write of 1 to top register 0x06 sets the hold, and a write of 0 clears it. While it
+is set, no new quote is offered. A quote already offered stays until it is transferred, and the quotes behind it
+wait in the engine as behind a stalled port, to leave in the same order and with the same content once the hold is
+cleared. A read of 0x06 returns the hold in bit 0 and, in bit 1, whether the port is quiet (the hold set and
+``gw_valid`` low), so the risk gate knows when the gateway holds every quote that the engine offered. ``rst_n``
+clears the hold, and ``ring_rst_n`` alone keeps it. The cycles are given in BENUE-QSE Interface, section Quote hold.
+Register 0x00 reads version 16'h0003 in an ECO 2 part.
+
+``qse_top_spares`` carries a pool of 706 spare cells in 22 clusters along the spine and in the ring head's region, for
+the next change in metal alone (BENUE-QSE Specification, section Spare cells and ECO 2). Their inputs are tied low
+and their outputs open, and the 32 spare flops are clocked and on the scan chains. ECO 2 uses 87 of them. The table
+gives each cluster's place and what it has left after ECO 2 (``scripts/spare_use.py`` on the two final layouts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Cluster
+     - Centre (x, y in um)
+     - Left after ECO 2
+     - Kinds used by ECO 2
+   * - w0 to w3
+     - 20 to 140, y = 108 and 135
+     - 30 each
+     - none
+   * - c0, c1
+     - (180, 108), (215, 135)
+     - 30, 29
+     - one INVx3 (c1)
+   * - c2
+     - (245, 108)
+     - 23
+     - NAND2 (3), NAND3, NOR2, two inverters
+   * - c3, c5, c4
+     - (250, 135), (270, 118), (280, 135)
+     - 12, 10, 10
+     - every NAND2, NAND3, NOR2, NOR3, AOI21 and OAI21, and most inverters
+   * - r0, r1
+     - (263, 175), (263, 238)
+     - 20, 30
+     - NAND2 (3), NAND3, NOR2 (2), NOR3 and three inverters in r0
+   * - a0, m0
+     - (300, 108), (320, 104)
+     - 13, 17
+     - both scan flops and 15 gates in a0, 7 gates in m0
+   * - a2, a3
+     - (335, 135), (345, 108)
+     - 29, 21
+     - one INVx3 (a2), two inverters and an OAI21 (a3)
+   * - e0 to e5
+     - 375 to 515
+     - 29 or 30 (e4 24)
+     - one AND2 (e0)
+
+Every full cluster has its two scan flops, hold delay cells and buffers left, except a0, whose flops ECO 2 took.
+Of every kind at least 11 are left, and of the flops 30. A change near the ring master now finds its NAND, NOR and
+inverters in c0, c1, c2, r0 and r1, up to some 50 um further than ECO 2 did.
 
 Rebuilding the views
 ====================

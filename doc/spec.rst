@@ -1281,3 +1281,266 @@ Clock gating follows the rule of the whole design: a register bank that loads on
 ``qse_clock_gate``, whatever share of the cycles the enable is high. The quote count therefore stays gated. Its gate
 is open in 61% of the workload's cycles, as at 1,000 MHz, and stops 32 flops in the rest. The gates are part of the
 RTL, so the grade changes none.
+
+
+Spare cells and ECO 2
+=====================
+
+Once the base layers of a part are made, a change can only rewire cells that are already there. The tape-out base
+``qse_top_spares`` is revision A with ECO 1 (version 16'h0002) built again from synthesis of the patched RTL at
+1,000 ps, on revision A's outline, floorplan, channels and pins, with the eight released ``qse_lane`` macros and a
+planned pool of spare cells. ECO 2 is then made on its routed and filled database in metal alone, as
+``qse_top_eco2``: the same cells in the same places, fill included, with only wires and vias changed.
+
+ECO 2, east quote hold
+----------------------
+
+ECO 2 adds top register 0x06 (node 8, target 3). Bit 0 is the east quote hold, read and write, cleared by
+``rst_n``. Bit 1 reads 1 while the hold is set and ``gw_valid`` is low. The risk gate sets the hold to pause the
+engine's quotes during an exchange halt. While the hold is set the east port offers no new quote, and a quote that
+is already offered stays until it is transferred. Inside the engine the hold acts as ``gw_ready`` held low does, so
+when it is cleared the quotes leave in the order and with the content that they would have had after the same
+cycles of ``gw_ready`` low. The version in register 0x00 becomes 16'h0003. The cycles are given in BENUE-QSE
+Interface, section Registers.
+
+In the RTL the hold is the register ``quote_hold`` of the ring master, written as the write-clears of 0x01 and 0x03
+to 0x05 are decoded, with bit 0 of the last data byte, and reset by the core reset alone, so a ring reset keeps it.
+The hold takes effect from the first cycle in which it reads 1: a quote that the port register loaded at the same
+clock edge counts as already offered.
+
+The merge runs under the hold exactly as with ``gw_ready`` low, and hides what that would offer. A new register
+``held`` marks a quote that reached the port register while the hold was set. Such a quote is not offered
+(``gw_valid`` stays low), and it stays in the port register, as an offered quote does while ``gw_ready`` is low,
+until the hold is cleared. It is offered in the cycle after the clear. The merge's ``take`` becomes
+``(gw_ready | ~gw_valid) & ~held``, and ``gw_valid`` loads ``head_valid & ~hold`` when ``take`` is high, and 1 when
+``held`` is set and the hold is clear. ``held`` loads ``head_valid & hold`` when ``take`` is high, and otherwise
+keeps its value while the hold is set. The entries, the lanes' back-pressure and the sequence numbers therefore
+see the same cycles as with ``gw_ready`` low. The one difference is a quote that was offered before the hold and is
+transferred while it is set: it leaves, as the valid/ready rule demands, and the port register then takes the next
+quote, held.
+
+Spare pool
+----------
+
+The pool is placed by a stage of its own (``flow/spares.tcl``, from the plan in ``flow/spare_plan.tcl``) between
+placement and the clock tree. Each cluster is legalized with every other cell locked, and its cells are then fixed,
+so that the placer never moves them. The logic spares are ``dont_touch``, so repair neither sizes nor removes them.
+The spare flops are not, because the tree builder refuses a ``dont_touch`` sink. Every logic input and every spare
+flop's D pin is tied low through a ``TIELOx1`` of its cluster, one tie for every eight cells, and every output is
+left open. Sign-off's structure check finds nothing to list for them, since no net carries their open outputs, so
+the configurations need no ``[[allow]]`` entry, and one naming ``spare_*`` was refused as matching nothing.
+
+Every spare is LVT, as 28.5% of the top's logic cells are. A change mapped onto single-drive spares runs through
+several of them on wires between clusters, and with RVT spares ECO 2's ring and merge paths missed setup by 100 ps
+and more at the slow corner. NAND2, NOR2 and inverters come three to a cluster, since a change mapped for the pool is made
+mostly of them. ASAP7 has no MUX2 cell, so ``AO22x1`` with an inverter on the select stands in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Kind
+     - Cells
+     - Full cluster
+     - Logic cluster
+   * - inverters
+     - ``INVx1``, ``INVx3``
+     - 3 + 1
+     - 3
+   * - buffers
+     - ``BUFx2``, ``BUFx4``
+     - 1 + 1
+     - 1
+   * - hold delay cells
+     - ``HB1xp67``, ``HB3xp67``
+     - 1 + 1
+     -
+   * - NAND, NOR
+     - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``
+     - 3 + 1 + 3 + 1
+     - 3 + 1 + 3 + 1
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 1 each
+   * - multiplexers
+     - ``AO22x1``
+     - 2
+     - 2
+   * - AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - 1 + 1
+     - 1 + 1
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 + 1
+     - 1 + 1
+   * - scan flops
+     - ``SDFHx1``
+     - 2
+     -
+   * - tie cells, free
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 + 1
+     - 1 + 1
+   * - input ties
+     - ``TIELOx1``
+     - 4
+     - 3
+
+A full cluster holds 34 cells and a logic cluster 27. The 16 full clusters alternate between the lower and upper
+halves of the spine every 35 to 40 um along it, and two of them stand in the ring head's region, in its channel
+and in the strip at the ring pins. Six logic clusters are added where most changes are expected to land: three at
+the ring master and the top registers, one at the merge's output registers, one at the accumulators and one at the
+east port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Clusters
+     - Centres (x, y in um)
+     - Near
+   * - w0 to w3, full
+     - 20 to 140, alternating at y = 108 and 135
+     - the west input, its port registers and the steering
+   * - c0, c1, c2, full
+     - (180, 108), (215, 135), (245, 108)
+     - the reset synchronizers and the ring master
+   * - c3, c5, c4, logic
+     - (250, 135), (270, 118), (280, 135)
+     - the ring master and the top registers
+   * - r0, r1, full
+     - (263, 175), (263, 238)
+     - the ring head, in its channel and at the ring pins
+   * - a0, a2, full; m0, a3, logic
+     - (300, 108), (335, 135); (320, 104), (345, 108)
+     - the merge's output registers, the class accumulators and the broadcast
+   * - e0 to e3, e5, full; e4, logic
+     - 375 to 515; (490, 108)
+     - the merge, the east port registers and the east port
+
+The pool holds 706 cells, of which 82 are input ties, in 74.3 um\ :sup:`2`: 3.0% of the base's 23,266 logic cells
+(2.7% without the ties). The farthest logic cell of the top lies 51.9 um (Manhattan) from a full cluster. Its
+leakage and the spare flops' clock power are taken from the base's sign-off power run (runs/r27).
+
+Spare flops, clock and scan
+---------------------------
+
+The 32 spare flops are on the tree and in the chains from the base. Their clock pins join ``clk`` before the tree is
+built, so the builder balances them with the top's registers, and each of the 16 ``clk`` chains takes two of them
+before the tree, at the step that passes nearest. The scan order after the tree then puts them in the tree's order
+with the rest, so the chains stay balanced. A spare flop that an ECO uses therefore needs only its D pin and its
+output rewired: its clock, scan input, scan enable and place in the chain stay as the base has them. Its output QN
+also drives the next scan input, so an ECO takes the function from QN. After ECO 2 every flop of the function is on
+a chain and the shift passes. The cost is one clock pin each, some 0.5 fF, on the leaves that serve them.
+
+Masks
+-----
+
+A metal-only change is cheaper the fewer masks it touches. The choice rests on the spare cells' pins, the length of
+the nets that the change touches and the layers that the top already uses:
+
+* Every pin of a standard cell is on M1, and the router reaches it through V1 from M2, so V1, M2 and the M1 landing
+  pad of each V1 change for any reconnection. M1 carries no routing of the change.
+* The hold runs from the ring master at the middle of the spine to the merge's registers, and the read of
+  ``gw_valid`` back, and the spares of one change spread over several clusters. M2 and M4 run east and west and M3
+  and M5 north and south, so the change routes on M2 to M5.
+* The top routes its clock feeder and trunks and its crossings of the lanes on M6 and M7. Leaving V5 and everything
+  above it untouched keeps them exactly as signed off.
+
+ECO 2 may therefore change M1 (in the landing pads of V1 alone), V1, M2, V2, M3, V3, M4, V4 and M5. V5 to M9 are
+frozen in the ECO's sign-off configuration. The touched nets are routed again on M2 to M5 in a scratch copy of the
+layout in which every other net is special wiring, so the router keeps clear of every other wire and moves none of
+them, and their new wiring is spliced into the patched layout. A spare whose tie net runs above M5 is passed by, and
+a register output whose wire climbs above M5 is read from a buffered copy where one stays on M2 to M5.
+
+A touched net is routed again as a whole. Two of ECO 2's touched nets climb to M6 in the base, and the change
+moves them onto M2 to M5, so three vias of V5 and V6 go: ``take``, whose only load is the output gate's enable at
+the far end of a run on M6 and M7 across the merge, and ``returned[0]``'s output, whose buffered copies run above M5
+as well. Keeping them would take a router that cuts a wire at a pin and adds a branch to the rest, which the flow's
+router does not do. This is the miss that sign-off's ``[frozen]`` check shows (runs/r28).
+
+Netlist change
+--------------
+
+The change is written as one module against the base (``eco/eco2/netlist_change.v``), as ECO 1's was. Its inputs are
+the inverted outputs (QN) of existing registers, the reset synchronizers, the merge's ``take`` and the old D nets of
+the registers that it changes, and its outputs are their new D nets and the output gate's enable. Synthesis maps it
+into the pool's kinds alone, AND2 and OR2 apart, of which a cluster holds one each. It is synthesized for 300 ps,
+since each level of spare gates costs some 100 to 150 ps at the slow corner on the wires between clusters against
+the 40 to 50 ps that synthesis sees, and the gate at the output gate's enable is one AND2 placed by hand. Each of its
+87 cells takes a free spare of its master (``scripts/eco_map.py``): first the nearest, then moves and swaps among
+the spares while the change's wire length falls, the nets from registers counting twice and those of ``take``
+four times. The two new registers take spare flops of cluster a0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Register
+     - New D, in front of the old one
+   * - ``u_ring_master.quote_hold`` (a spare flop)
+     - 0 under the core reset, else bit 0 of the returning byte when the master takes the last data byte of a write
+       of register 0x06, else its own value
+   * - ``u_quote_merge.held`` (a spare flop)
+     - 0 under the core reset, else the hold and (``held``, or ``take`` and a valid head entry)
+   * - ``u_ring_master.word[0]``
+     - ``quote_hold`` when the master takes the address byte of register 0x06, 1 when it takes that of a register
+       whose version field the base part returns (``value[7]`` 0, ``value[1:0]`` 0 and ``value`` other than 0x04),
+       else the old D. The version's bit 0 goes from 0 to 1, and synthesis had folded the 0 into the old logic
+   * - ``u_ring_master.word[1]``
+     - ``quote_hold & ~gw_valid`` at the address byte of register 0x06, else the old D
+   * - ``u_ring_master.serve``, ``word_valid``
+     - the old D, or the address byte of a read of register 0x06
+   * - ``u_quote_merge.read_pointer``
+     - its own value while a quote is held and the core reset is low, else the old D
+   * - ``u_quote_merge.entry_valid[1:0]``
+     - the old D, or its own value while a quote is held and the core reset is low. ``held`` implies ``gw_valid``
+       low, so ``take`` is high and the old D has only dropped the head entry
+   * - ``u_quote_merge.gw_valid``
+     - computed anew from ``take``, the head entry and the hold, as the RTL gives it, since ``take`` arrives late from
+       ``gw_ready`` and the old logic would add its own levels
+   * - output gate's enable
+     - ``take & ~held``
+
+Every old cell stays in place, and the old D logic of ``gw_valid`` is left without a load. The final netlist is
+proved equal to the synthesis of ECO 2's patched RTL by sign-off's equivalence, register by register.
+
+Timing of the new paths
+-----------------------
+
+The new paths are register to register on ``clk``, except those through ``take``, which start at ``gw_ready``
+450 ps into the cycle. The flow times the final layout as sign-off does, on the open extraction, one corner a run.
+The slacks of every changed endpoint in ``qse_top_eco2`` are given in runs/r28. The least setup slack at the slow
+corner is +29.8 ps at the output gate's enable and +30.9 ps at ``read_pointer``, both from ``gw_ready``; the ring
+master's paths keep 185 ps and more, and the hold flop 333 ps. The least hold slack of a changed endpoint at the
+fast corner is +46.5 ps.
+
+Hold is the risk of a metal-only change, since no hold cell can be added. Every new path from ``gw_ready`` keeps the
+base's hold cells on it, because the change taps ``take`` after them, and the others start at a register and cross
+at least one gate. Where a path missed setup on the way to this layout, it was mended by the pool's kinds and
+threshold, the mapping and the change's structure (runs/r28), and the spare ``HB`` cells were not needed.
+
+Rules and targets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule or target
+     - Value
+   * - cells added, removed, resized and moved by ECO 2
+     - 0 each
+   * - masks changed
+     - M1 (V1 landing pads), V1, M2, V2, M3, V3, M4, V4 and M5 at most
+   * - signal nets of the base kept as routed
+     - at least 99%
+   * - pins against revision A
+     - 0 faults, in both designs
+   * - flow's worst hold at its last stage against sign-off's
+     - within 3 ps
+   * - sign-off
+     - ``qse_top_spares`` against ECO 1's patched RTL, ``qse_top_eco2`` against ECO 2's, each with the limits of
+       revision A

@@ -115,15 +115,33 @@ eco2-twin-bad: eco2-src
 	$(call refuse,eco2-twin-bad,CASE=tests/cases/eco2_open_form.patch tests/eco2_twin.sh $(ECO2_CHECKS)/twin_open,TWIN FAIL)
 
 eco2-bench-bad: eco2-src
-	$(call refuse,eco2-bench-bad,CASE=tests/cases/eco2_held_stuck.patch tests/eco2_bench.sh $(ECO2_CHECKS)/bench_held_stuck,BENCH FAIL)
+	$(call refuse,eco2-bench-bad,CASE=tests/cases/eco2_held_stuck.patch BUILD_DIR=$(ECO2_CHECKS)/bench_held_stuck \
+	  tests/eco2_bench.sh '+test=refuse +hold',BENCH FAIL)
 
 ECO2_SIGNOFF_STEPS := $(SPARES_SIGNOFF_STEPS) signoff-eco2-top check-xprop-eco2 check-scan-eco2 check-flat-eco2 \
   check-final-eco2 check-pins-eco2 ir-eco2 check-routes-eco2 check-masks-eco2 check-masks-bad eco2-twin eco2-twin-bad \
   eco2-bench-bad
 
-# the spare base and ECO 2 on their own, for a release run that is split in three
+# the spare base and ECO 2 on their own, for a release run that is split in three; the lane's own sign-off comes
+# first, since both tops' level and drop checks read it
 signoff-eco2:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS='$(ECO2_SIGNOFF_STEPS)'
+	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS='signoff-lane $(ECO2_SIGNOFF_STEPS)'
+
+# hand-off views of ECO 2: the released lane's, and the top's own
+VIEWS_ECO2 := build/views_eco2
+
+.PHONY: views-eco2 summary-eco2
+
+views-eco2: eco2 views-reva
+	$(call stage,$(VIEWS_ECO2)/stamps/top,$(ECO2_TOP)/9_final.odb $(ECO2_TOP)/qse_top.gds $(TOP_BLOCK_FILES) $(VIEW_INPUTS),\
+	  $(call level_views,$(VIEWS_ECO2),qse_top,$(ECO2_TOP)/9_final.odb,$(TOP_BLOCKS),$(TOP_SDC_FUNC),constraints/qse_top) && \
+	  cp $(ECO2_TOP)/qse_top.gds $(VIEWS_ECO2)/qse_top.gds)
+	cp $(VIEWS)/qse_lane* $(VIEWS_ECO2)/
+	rm -rf $(VIEWS_ECO2)/work
+
+summary-eco2:
+	python3 scripts/summary.py --def $(ECO2_TOP)/9_final.def --signoff build/signoff/qse_top_eco2 \
+	  --title "revision A with ECO 2" --out doc/pins_timing_reva_eco2.rst
 
 # the patched limits, design and bench on the patched RTL
 ci-eco2-signoff: eco2-src

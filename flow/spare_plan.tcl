@@ -1,8 +1,8 @@
 # Spare cells of the top, for changes made in metal alone after the base layers are fixed. A full cluster holds
 # every kind, two scan flops among them; a logic cluster leaves out the flops and the hold cells. NAND2, NOR2 and
-# inverters come three to a cluster, since a change mapped for the pool is made mostly of them. All are LVT, as
-# most of the top's logic is: a change mapped onto single-drive spares runs through several of them on wires between
-# clusters, and RVT spares missed setup there by 100 ps and more at the slow corner.
+# inverters come three to a cluster, since a change mapped for the pool is made mostly of them. All are LVT: a
+# change mapped onto single-drive spares runs through several of them on wires between clusters, and RVT spares
+# missed setup there by 100 ps and more at the slow corner.
 # ASAP7 has no MUX2 cell, so AO22x1 with an inverter on the select stands in for one.
 
 # kinds: master and count

@@ -5,7 +5,7 @@ VIEW_MODES := func shift
 
 .PHONY: views views-reva views-revb
 
-views: views-reva views-revb views-eco1 views-1100
+views: views-reva views-revb views-eco1 views-1100 views-eco2
 
 # $(call level_views,OUT,LEVEL,DATABASE,SETTINGS,FUNC_SDC,SDC_PREFIX)
 # Liberty and parasitics one session a corner, so that each model has its own corner's clock-to-output, then the
@@ -51,3 +51,4 @@ summary:
 	  --out doc/pins_timing_revb.rst
 	$(MAKE) --no-print-directory summary-eco1
 	$(MAKE) --no-print-directory summary-1100
+	$(MAKE) --no-print-directory summary-eco2
