@@ -101,10 +101,10 @@ ECO2_MASKS := M1 V1 M2 V2 M3 V3 M4 V4 M5
 check-masks-eco2:
 	$$PYTHON_EXE scripts/mask_diff.py $(SPARES_TOP)/qse_top.gds $(ECO2_TOP)/qse_top.gds --may '$(ECO2_MASKS)'
 
-# the base against revision A with ECO 1, whose every layer differs, must be refused
+# the base against revision A, whose cells and layers all differ, must be refused
 check-masks-bad:
 	@mkdir -p $(ECO2_CHECKS)
-	$(call refuse,check-masks-bad,$$PYTHON_EXE scripts/mask_diff.py $(ECO1_A)/qse_top.gds $(SPARES_TOP)/qse_top.gds \
+	$(call refuse,check-masks-bad,$$PYTHON_EXE scripts/mask_diff.py $(TOP)/qse_top.gds $(SPARES_TOP)/qse_top.gds \
 	  --may '$(ECO2_MASKS)',FAIL mask_diff: [0-9]+ placed cells differ)
 
 eco2-twin: eco2-src
