@@ -205,6 +205,15 @@ extraction keeps ``9_final``'s names, so flat timing can read it in place of sig
 The SRAMs have typical-only views at every corner, so every slack here is an estimate, although the traced path
 holds no memory.
 
+Applied
+=======
+
+The spare base and ECO 2 (r27, r28) take the fix: their ECO stage reads the open extraction of ``8_route.def``
+through ``ECO_SPEF``, and their final timing (``flow/final_timing.tcl``) times each corner in a run of its own on
+the open extraction of ``9_final.def``. On the spare base the flow's worst hold at FF is +11.28 ps against
+sign-off's +11.35 ps, and on ECO 2 +11.1 ps against +11.3 ps. The 1,000 MHz designs and the grade keep their flow,
+since they must build byte for byte.
+
 Not checked
 ===========
 

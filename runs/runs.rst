@@ -309,3 +309,43 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - as r23; every final DEF equal to a641b5f's build
+   * - ``r25_hold_gap.rst``
+     - 02a894b, release 1.4 build
+     - the grade's top, flow against sign-off
+     - timing only, one setting at a time
+     - +21.6 (flow, fixed set-up), +21.1 (sign-off)
+     - 0
+     - +1.79 (flow, fixed set-up), +1.80 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+   * - ``r26_eco2_review.rst``
+     - d81a5d1, the plan of the spare base and ECO 2
+     - spare base and ECO 2 plan
+     - review (8 faults, 2 high)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r27_spare_base.rst``
+     - d81a5d1 to 1e88428, work build
+     - the spare base
+     - layout and trial sign-off
+     - +38.0 (flow), +36.8 (sign-off)
+     - 0
+     - +11.28 (flow), +11.35 (sign-off)
+     - 0
+     - 0
+     - 706 spare cells, 23,266 logic cells
+   * - ``r28_eco2_layout.rst``
+     - ce3aa00 to 7b8a007, work build
+     - ECO 2 on the spare base
+     - six mappings routed in metal, trial sign-off of the last
+     - +29.8 (flow), +29.3 (sign-off)
+     - 0
+     - +11.1 (flow), +11.3 (sign-off)
+     - 0
+     - 0
+     - 87 spares used, 0 cells added

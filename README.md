@@ -7,7 +7,9 @@ requotes every strike of a class whenever its exposure changes, and sends moved 
 the east edge. The risk gate loads skew curves, fees and class ranges and reads the exposures over a byte-wide
 register ring at the north edge, on its own 250 MHz clock. The top level `qse_top` holds the west input, the
 steering, the class accumulators, the broadcast, the quote merge and the ring head in a spine between two rows of
-four hardened lanes (`qse_lane`, 256 strikes and five SRAMs each, 40 SRAMs in all).
+four hardened lanes (`qse_lane`, 256 strikes and five SRAMs each, 40 SRAMs in all). Register 0x00 reads version
+16'h0001 in revisions A and B, 16'h0002 with ECO 1 (`qse_top_eco1`, `qse_top_revb_eco1`, `qse_top_1100` and the
+spare base `qse_top_spares`) and 16'h0003 with ECO 2 (`qse_top_eco2`).
 
 ![qse_top after routing: eight lanes in two rows about the spine, the ring head at the north pins](doc/images/qse_top.png)
 
@@ -17,7 +19,9 @@ layouts (the finish stages write them as `9_final.png`). They show logic cells a
 cells, the macros with their names, the keep-outs where rows were cut, placement regions and the pins by group,
 with the signal and clock wires of M2 to M7 dimmed beneath. The grade's pictures (`doc/images/qse_top_1100.png`,
 `doc/images/qse_lane_1100.png`) draw SLVT cells in a colour of their own, and the ECO revisions' pictures
-(`doc/images/qse_top_eco1.png`, `doc/images/qse_top_revb_eco1.png`) the cells that ECO 1 added.
+(`doc/images/qse_top_eco1.png`, `doc/images/qse_top_revb_eco1.png`) the cells that ECO 1 added. The spare base's
+and ECO 2's pictures (`doc/images/qse_top_spares.png`, `doc/images/qse_top_eco2.png`) draw the spare cells, and
+those that ECO 2 used, in colours of their own.
 
 ## 1,100 MHz grade
 
@@ -49,6 +53,23 @@ layout (`qse_top_eco1`) and revision B's (`qse_top_revb_eco1`): 902 and 884 logi
 101 new scan flops in the 16 `clk` chains, incremental routing. Both ECO revisions carry the
 same lane. The plan, its review and the runs are in BENUE-QSE Specification (section ECO 1), BENUE-QSE Design
 Review (rows E1 to E12), runs/r18, runs/r19 and runs/r20.
+
+## Spare base and ECO 2
+
+`qse_top_spares` is a tape-out base: revision A with ECO 1 built again from synthesis of the patched RTL at 1.0 GHz
+(`make spares`), on revision A's floorplan and pins and the released lane, with a pool of 706 LVT spare cells in 22
+clusters along the spine and in the ring head's region (3.0% of its logic cells), placed by a stage of their own
+before the clock tree, inputs tied, outputs open, the 32 spare flops clocked and on the scan chains. `qse_top_eco2`
+is ECO 2 made on its routed and filled database in metal alone (`make eco2`): the east quote hold at top register
+0x06, which pauses the quotes at the east port for an exchange halt and lets them leave in the order of a stalled
+port when it is cleared, and version 16'h0003 (BENUE-QSE Interface, section Quote hold). The change maps onto 87
+spares, no cell is added, removed, resized or moved, and the touched nets are routed again on M2 to M5 while every
+other net keeps its wires. Two of them climb to M6 in the base and lose three V5 and V6 vias, which the `[frozen]`
+check shows (signoff/pending). The plan, its review and the runs are in BENUE-QSE Specification (section Spare cells
+and ECO 2), BENUE-QSE Design Review (rows S1 to S8), runs/r26, runs/r27 and runs/r28, and the spare map in BENUE-QSE
+Integration Notes.
+
+![qse_top_eco2 after ECO 2: spare cells in teal, those that ECO 2 used in magenta](doc/images/qse_top_eco2.png)
 
 ## Releases
 
@@ -222,7 +243,7 @@ Outputs go under `build/`.
 | `flow/` | one Tcl script per layout stage and the settings of each level |
 | `scripts/` | pictures, GDS merge, the floorplan, scan and flat-timing checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `eco/` | ECO 1's netlist change and its patches of the frozen RTL, model and bench |
+| `eco/` | ECO 1's and ECO 2's netlist changes and their patches of the frozen RTL, model and bench |
 | `doc/` | the specification, the interface, the review table and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
