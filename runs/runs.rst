@@ -349,3 +349,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 87 spares used, 0 cells added
+   * - ``r29_release.rst``
+     - 7b8a007, three clean checkouts
+     - all nine designs
+     - release sign-off (PASS at eight; ECO 2 open on its frozen layers)
+     - as r24; spare base +36.8, ECO 2 +29.3
+     - 0
+     - as r24; spare base +11.4, ECO 2 +11.3
+     - 0
+     - 0
+     - 706 spare cells; ECO 2 adds no cell

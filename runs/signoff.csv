@@ -85,6 +85,24 @@ qse_top_eco1,setup_slack_ns,0.049847
 qse_top_eco1,synth_cells,12642
 qse_top_eco1,timed_endpoints,23500
 qse_top_eco1,wire_length_um,401333
+qse_top_eco2,bench_east_first_quote_cycles,116
+qse_top_eco2,bench_fill_to_quote_cycles,26
+qse_top_eco2,bench_lanes,8
+qse_top_eco2,bench_requote_span_cycles,32
+qse_top_eco2,cell_area_um2,3805.03
+qse_top_eco2,core_area_um2,128534
+qse_top_eco2,die_area_um2,128534
+qse_top_eco2,excepted_endpoints,232
+qse_top_eco2,exceptions,16
+qse_top_eco2,hold_slack_ns,0.011282
+qse_top_eco2,max_delays_ns,1
+qse_top_eco2,period_ns,1
+qse_top_eco2,power_mw,277.036
+qse_top_eco2,requote_span_at_8_lanes,32
+qse_top_eco2,setup_slack_ns,0.029324
+qse_top_eco2,synth_cells,12277
+qse_top_eco2,timed_endpoints,23568
+qse_top_eco2,wire_length_um,395451
 qse_top_revb,bench_east_first_quote_cycles,116
 qse_top_revb,bench_fill_to_quote_cycles,26
 qse_top_revb,bench_lanes,8
@@ -121,3 +139,21 @@ qse_top_revb_eco1,setup_slack_ns,0.028725
 qse_top_revb_eco1,synth_cells,12642
 qse_top_revb_eco1,timed_endpoints,23500
 qse_top_revb_eco1,wire_length_um,391914
+qse_top_spares,bench_east_first_quote_cycles,116
+qse_top_spares,bench_fill_to_quote_cycles,26
+qse_top_spares,bench_lanes,8
+qse_top_spares,bench_requote_span_cycles,32
+qse_top_spares,cell_area_um2,3805.03
+qse_top_spares,core_area_um2,128534
+qse_top_spares,die_area_um2,128534
+qse_top_spares,excepted_endpoints,232
+qse_top_spares,exceptions,16
+qse_top_spares,hold_slack_ns,0.011352
+qse_top_spares,max_delays_ns,1
+qse_top_spares,period_ns,1
+qse_top_spares,power_mw,277.017
+qse_top_spares,requote_span_at_8_lanes,32
+qse_top_spares,setup_slack_ns,0.036785
+qse_top_spares,synth_cells,12642
+qse_top_spares,timed_endpoints,23564
+qse_top_spares,wire_length_um,392297

@@ -73,16 +73,23 @@ Integration Notes.
 
 ## Releases
 
-| Release | Commit | Record | Lane | Top, revision A | Revision B | Revision A with ECO 1 | Revision B with ECO 1 | Lane, 1,100 MHz | Top, 1,100 MHz |
-|---|---|---|---|---|---|---|---|---|---|
-| 1.4 | bab3534 | `runs/r24_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | PASS, +29.6 / +10.3 ps | PASS, +21.1 / +1.8 ps |
-| 1.3 | 54e4073 | `runs/r20_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | | |
-| 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | | | | |
-| 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps | | | | |
-| 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps | | | | |
+| Release | Commit | Record | Lane | Top, revision A | Revision B | Revision A with ECO 1 | Revision B with ECO 1 | Lane, 1,100 MHz | Top, 1,100 MHz | Spare base | Revision A with ECO 2 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.5 | 7b8a007 | `runs/r29_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | PASS, +29.6 / +10.3 ps | PASS, +21.1 / +1.8 ps | PASS, +36.8 / +11.4 ps | OPEN (frozen: 3 vias of V5 and V6), +29.3 / +11.3 ps |
+| 1.4 | bab3534 | `runs/r24_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | PASS, +29.6 / +10.3 ps | PASS, +21.1 / +1.8 ps | | |
+| 1.3 | 54e4073 | `runs/r20_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | PASS, +49.8 / +6.0 ps | PASS, +28.7 / +12.0 ps | | | | |
+| 1.2 | e897670 | `runs/r17_release.rst` | PASS, +53.3 / +10.6 ps | PASS, +47.2 / +8.3 ps | PASS, +25.0 / +12.6 ps | | | | | | |
+| 1.1 | 64c9fc4 | `runs/r14_release.rst` | PASS, +57.1 / +8.6 ps | PASS, +36.0 / +8.2 ps | PASS, +13.2 / +12.1 ps | | | | | | |
+| 1.0 | 322cbf6 | `runs/r10_release.rst` | PASS, +53.7 / +8.0 ps | PASS, +9.5 / +8.7 ps | PASS, +11.1 / +4.8 ps | | | | | | |
 
 Each row is `make signoff` on a clean checkout of its commit, with setup slack at SS and hold slack at FF from the
-sign-off command. Release 1.4 is one `make signoff` of all seven designs on bab3534 (runs/r24, 136 minutes), with
+sign-off command. Release 1.5 is split in three, since one run of all nine designs does not fit in a session:
+`make signoff-1000`, `make signoff-1100` and `make signoff-eco2` on three clean checkouts of 7b8a007, side by side,
+with the lock check applied (runs/r29). The seven designs of release 1.4 rebuilt byte for byte and gave its figures.
+The spare base passes; revision A with ECO 2 is open on its `[frozen]` layers alone, where two touched nets lose
+three vias of V5 and V6 (signoff/pending), and the own mask check fails on the same vias. Later commits change
+records, documents, the pictures and a generated summary only.
+Release 1.4 is one `make signoff` of all seven designs on bab3534 (runs/r24, 136 minutes), with
 the lock check applied. Its verdicts and recorded figures equal those of the first release 1.4 run: `make
 signoff-1000` and `make signoff-1100` on two clean checkouts of f1015b3, side by side (runs/r23). Its five 1,000 MHz
 designs equal release 1.3's byte for byte. bab3534 puts the flow's buffer and hold-cell tests and the start of its
@@ -96,26 +103,39 @@ builds as it did.
 
 ## Status
 
-Release 1.4 signs off all seven designs, and every own check passes on each top: the scan shift through every
-chain, the four-state reset simulation (on the frozen and on the patched RTL), flat timing of all five tops in every
-mode and corner, the floorplan, scan-balance and Vt targets, the pins of revision B against A, of each ECO revision
-against its base and of the grade's lane and top against the 1,000 MHz lane and revision A, the two levels' IR drops
-added, the base's nets kept as routed, the counts' saturation test and the grade's lane budgets. The pending list
-is empty. The five 1,000 MHz designs equal release 1.3's byte for byte. The grade against revision A with ECO 1:
+Release 1.5 signs off eight of the nine designs: the seven of release 1.4, which rebuild byte for byte, and the
+spare base `qse_top_spares`. `qse_top_eco2` passes every check but `[frozen]`, whose layers V5, M6, V6 and M7 differ
+from the base's on two touched nets (three vias and their pads), and it is not signed off (signoff/pending). Every
+own check passes on each top but `check-masks-eco2`, which shows the same vias. The spare base and ECO 2 against
+revision A with ECO 1 (runs/r29):
 
-- Setup at SS +21.1 ps (top) and +29.6 ps (lane) at 909 ps, against +49.8 and +53.3 ps at 1.0 ns; hold at FF +1.8
-  and +10.3 ps (+6.0 and +10.6). Flat timing +38.6 ps on registers and +14.1 ps on ports at SS, +10.3 and +10.4 ps
-  hold at FF, every group mean within 4.7 ps of the block's.
-- SLVT 17.9% of the top's logic cells, 6.5% of the lane's and 7.8% over the chip (35% allowed); 7.9%, 5.2% and
-  6.0% with fill, decap and tap cells counted.
-- 191,807 placed cells over the chip (183,520 with ECO 1 at 1.0 GHz); hold cells 1,234 in the top (912) and 516 in
-  the lane (452).
-- Workload power 304.45 mW (276.75 mW), the memories at 2.2 mW each; the SLVT cells carry 90% of the top's cell
-  leakage.
+- Setup at SS +36.8 ps (spare base) and +29.3 ps (ECO 2), hold at FF +11.4 and +11.3 ps; the flow's last timing,
+  on the open extraction one corner a run, read +11.3 and +11.1 ps of hold. Flat timing +35.4 and +22.6 ps on
+  registers at SS, +10.6 ps hold at FF, every group mean within 4.1 ps of the block's, reference 412.4 ps at SS and
+  267.6 ps at FF.
+- 706 LVT spare cells, 3.0% of the base's 23,266 logic cells, the farthest logic cell 51.9 um from a full cluster;
+  ECO 2 uses 87 and leaves 537 (BENUE-QSE Integration Notes, section ECO 2 and the spare cells).
+- ECO 2: no cell added, removed, resized or moved; 159 nets routed again; 99.70% of the base's nets kept as routed;
+  every changed endpoint +29.8 ps setup or more; equivalence with the patched RTL, the patched bench, its twin
+  test and gate simulation pass.
+- Workload power 277.02 mW (spare base) and 277.04 mW (ECO 2), against 276.75 mW with ECO 1 (estimates).
 
-Open, with the figures of the release runs:
+Open, from release 1.5:
 
-- The grade's top meets hold at FF by +1.8 ps at sign-off, where the flow's own extraction read +10.8 ps.
+- ECO 2 moves two touched nets whose base routes climb to M6 and M7 onto M2 to M5, since the router routes a
+  touched net again as a whole and cannot cut a wire at a pin. Keeping their upper wiring would take splicing only
+  the cut and the new branch into the base's wiring.
+- The spares' `[[allow]]` entry, which the plan expected, is not needed: sign-off's structure check flags nothing of
+  the spares, and refused an entry that matched nothing.
+- Flat timing reads both new tops on the router's extraction of the top, not on the open extraction that their
+  last flow stage uses.
+- `flow/eco2.tcl` keeps an unused procedure (`gate_enable`) from an earlier attempt.
+- The release run was split in three; it ran side by side and took 158 minutes at most.
+
+Open from release 1.4, with the figures of its runs:
+
+- The grade's top meets hold at FF by +1.8 ps at sign-off, where the flow's own extraction read +10.8 ps; r25
+  traces the gap to the router's extraction and the port reference's pick, and the new designs take the fix.
 - The grade's hold cells rose by 35% in the top and 14% in the lane, where the plan expected at most some 10%.
 - The lane budgets of the exposure and monitor outputs leave 47 and 30 ps to spare on the top's side; they were
   derived from the grade's own layouts (runs/r22), so a re-layout of the top may move them. The 1,000 MHz lane
@@ -153,8 +173,8 @@ From ECO 1 (release 1.3), unchanged:
 ## Targets and results
 
 Figures of the 1,000 MHz designs are from the release run r20 (whose lane, top and revision B equal r17's, and
-which r23 and r24 rebuilt byte for byte) unless the source names another run; the workload figures are release 1.0's (r10),
-the RTL and bench being unchanged. The grade's figures are from r23, and r24 gave the same.
+which r23, r24 and r29 rebuilt byte for byte) unless the source names another run; the workload figures are release 1.0's (r10),
+the RTL and bench being unchanged. The grade's figures are from r23, and r24 and r29 gave the same. The spare base's and ECO 2's are from r29.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -187,6 +207,14 @@ the RTL and bench being unchanged. The grade's figures are from r23, and r24 gav
 | ECO 1: start cells moved | 0 | 0 at both, and none resized or removed | sign-off `frozen`, r20 |
 | ECO 1: base's signal nets kept as routed | at least 90% | A 98.35%, B 96.78% (nets routed again: 1,285 and 1,663) | `check-routes-eco1-*`, sign-off `nets_rerouted`, r20 |
 | ECO 1: pins against each base | 0 faults | 307 pins, 0 faults at both | `check-pins-eco1-*` |
+| spare base: pool | 2 to 3% of the top's logic cells, every kind | 706 cells in 22 clusters, 3.0% (2.7% without ties), farthest logic cell 51.9 um from a full cluster | spares stage report, r27 |
+| spare base: flow's hold against sign-off's | within 3 ps | +11.3 against +11.4 ps (ECO 2: +11.1 against +11.3 ps) | final timing and sign-off, r29 |
+| spare base and ECO 2: core clock and hold | 1.0 GHz, met | +36.8 / +11.4 ps and +29.3 / +11.3 ps | sign-off, r29 |
+| spare base and ECO 2: group means within 10 ps of the block's | met | within 4.1 and 4.0 ps; reference 412.4 / 267.6 ps | `check-flat-spares`, `check-flat-eco2`, r29 |
+| ECO 2: cells added, removed, resized, moved | 0 each | 0 each | sign-off goals, r29 |
+| ECO 2: masks changed | M1 pads, V1 to M5 | V1 to V4, M2 to M5 and V1 pads, and three vias of V5 and V6 on two nets | sign-off `frozen`, `check-masks-eco2` (open) |
+| ECO 2: base's signal nets kept as routed | at least 99% | 99.70%, 159 nets routed again | `check-routes-eco2`, sign-off `nets_rerouted` |
+| ECO 2: pins against the base and revision A | 0 faults | 307 pins, 0 faults | `check-pins-eco2` |
 | layers | lanes M1-M5, top M1-M7 | as required | sign-off routing |
 | static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.530%, VSS 0.670% + 0.695% | sign-off, `make ir-top`, r17 |
 | class accumulate with forwarding | one cycle | one cycle, 48-bit saturating | bench `r1_busy` |
@@ -201,25 +229,28 @@ the RTL and bench being unchanged. The grade's figures are from r23, and r24 gav
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20; patched top 26 of 30 and 19 of 20 | sign-off, r20 |
 
 Hand-off: `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels
-and of all five tops into `build/views`, `build/views_revb`, `build/views_eco1`, `build/views_revb_eco1` and
-`build/views_1100`, and `doc/pins_timing_reva.rst`, `doc/pins_timing_revb.rst`, `doc/pins_timing_reva_eco1.rst`,
-`doc/pins_timing_revb_eco1.rst` and `doc/pins_timing_1100.rst` give each top's pins and timing by interface
-(generated by `make summary`).
+and of six tops into `build/views`, `build/views_revb`, `build/views_eco1`, `build/views_revb_eco1`,
+`build/views_1100` and `build/views_eco2`, and `doc/pins_timing_reva.rst`, `doc/pins_timing_revb.rst`,
+`doc/pins_timing_reva_eco1.rst`, `doc/pins_timing_revb_eco1.rst`, `doc/pins_timing_1100.rst` and
+`doc/pins_timing_reva_eco2.rst` give each top's pins and timing by interface (generated by `make summary`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on both levels for the lock,
 the design description, the bench, coverage and (at the top) mutants, and on `qse_top_eco1` for the lock, the
 patched design description and the patched bench (so that the patches must apply to the frozen files), and on
-`qse_top_1100` for the lock and the grade's design description, runs the counts' saturation test, runs short benches at 6 and 7 lanes, takes
+`qse_top_1100` for the lock and the grade's design description, and on `qse_top_eco2` for the lock, the patched
+design description and the patched bench, runs the counts' saturation test, runs short benches at 6 and 7 lanes, takes
 the lane through global and detailed placement, proves the placed netlist equal to the RTL, runs
 `signoff run --early` on both levels, checks the placed lane against the floorplan and scan targets, including one
 bad input that must be refused, and reads every document with plain docutils.
 
 `make signoff` rebuilds both levels and both revisions from a clean checkout to GDS, makes ECO 1 on both
-(`make eco1`), builds the 1,100 MHz grade (`make grade1100`), runs the sign-off command on all seven designs, and runs the project's own checks (`make checks`: scan shift through every chain, a four-state reset
+(`make eco1`), builds the 1,100 MHz grade (`make grade1100`), runs the sign-off command on all nine designs, and runs the project's own checks (`make checks`: scan shift through every chain, a four-state reset
 simulation, flat timing, and the targets that the command does not measure, and the grade's lane budgets and Vt
-shares with their bad inputs). `make signoff-1000` and `make signoff-1100` run the same steps split by grade.
+shares with their bad inputs). It also builds the spare base (`make spares`) and ECO 2 (`make eco2`) and signs
+both off with their own checks. `make signoff-1000`, `make signoff-1100` and `make signoff-eco2` run the same steps
+split in three.
 `make checks-bad` shows each own check failing on its bad input. `make census-1100` and `make path-classes-1100`
 give the grade's hold cells, scan order, power by threshold and slack by class. `make port-margins` reports the port paths' margins and the top's hold cells on
 sign-off's extraction, and `make rc-fit`, `rc-clock` and `rc-fit-bad` redo the wire values' fit, its comparison
