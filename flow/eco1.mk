@@ -29,7 +29,7 @@ eco1-change: eco1-src
 # The repair before routing keeps 30 ps of setup in hand: on the first layouts, the estimate put the new
 # select in front of the word register 25 ps better than the extraction did.
 ECO1_MARGINS := SETUP_MARGIN=30 HOLD_MARGIN=10
-ECO1_INPUTS = $(ECO1)/change/change.tcl $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/eco1.tcl \
+ECO1_INPUTS = $(ECO1)/change/change.tcl $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/eco1.tcl flow/eco_common.tcl \
   $(LANE)/reports/scan_chains.rpt
 define eco1_layout
 	$(call stage,$(1)/stamps/eco,$(2).odb $(ECO1_INPUTS),\

@@ -15,22 +15,9 @@ foreach inst [$block getInsts] {
 set base_nets {}
 foreach net [$block getNets] { dict set base_nets [$net getName] 1 }
 
-# registers by their RTL names, without the suffix that synthesis adds
-proc rtl_name {inst} {
-  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {} name
-  return $name
-}
-set registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {\$_[A-Z0-9_]+_$} [$inst getName]]} { dict set registers [rtl_name $inst] $inst }
-}
-proc register_net {name pin} {
-  if {![dict exists $::registers $name]} { error "eco1: no register $name in the layout" }
-  set net [[[dict get $::registers $name] findITerm $pin] getNet]
-  if {$net eq "NULL"} { error "eco1: $name/$pin is not connected" }
-  return $net
-}
-proc register_term {name pin} { [dict get $::registers $name] findITerm $pin }
+# registers by their RTL names
+source [file dirname [info script]]/eco_common.tcl
+set registers [rtl_registers]
 
 # the change's inputs: inverted register outputs, the reset synchronisers, the test enable and the gw_ready port
 # buffer's net
@@ -139,10 +126,6 @@ foreach term $clock_sinks {
 # connects to, over nets of at most 40 pins and without the clocks, in rounds while the new cells settle. The
 # rows are then cleared of fill and decap cells, every start cell is locked, and the new cells are legalized into
 # the free sites near their places.
-proc cell_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set places {}
 set anchored {}
 foreach inst $added {
@@ -306,22 +289,7 @@ foreach {group pattern} {fill u_recon_counts.fill_count* theo u_recon_counts.the
 # nearest step between two top flops whose first flop is clocked no earlier than the segment and whose second no
 # later, within 2 ps; a step that breaks that order counts 5 um further for each ps.
 set blocks [read_block_chains]
-set chains {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set elements {}
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
-  while 1 {
-    lassign [next_scan_element $net $blocks] inst pin
-    if {$inst eq "port"} break
-    lappend elements [list $inst $pin]
-    if {[dict exists $blocks [[$inst getMaster] getName] $pin]} {
-      set net [[$inst findITerm [lindex [dict get $blocks [[$inst getMaster] getName] $pin] 0]] getNet]
-    } else {
-      set net [driven_net $inst]
-    }
-  }
-  lappend chains $elements
-}
+set chains [clk_chains $blocks]
 set fast [lindex $corners end]
 set arrivals {}
 proc arrival_of {inst} {

@@ -32,7 +32,7 @@ eco2-change:
 # nets lose their wires. A scratch copy in which every other net is special wiring then routes them alone on M2 to
 # M5, and their new wiring is spliced into the patched layout, so that every other wire and via stays as it was.
 ECO2_INPUTS = $(ECO2)/change/change.tcl $(SPARES_TOP)/9_final.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl \
-  tools/messages.tcl flow/eco2.tcl scripts/eco_map.py
+  tools/messages.tcl flow/eco2.tcl flow/eco_common.tcl scripts/eco_map.py
 ECO2_LAYERS := ECO_LAYERS=M2-M5 ECO_WIRE_LAYERS='M2 M3 M4 M5'
 ECO2_MAP := ECO_LATE='take take_far'
 ECO2_LEFS = LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef'
@@ -42,7 +42,7 @@ eco2: spares eco2-change
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_TOP) PREVIOUS=$(SPARES_TOP)/9_final.odb ECO_CHANGE=$(ECO2)/change/change.tcl \
 	    $(ECO2_LAYERS) $(ECO2_MAP) $(PNR_RUN) flow/eco2.tcl)
 	$(call stage,$(ECO2_TOP)/stamps/route,$(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/reports/touched_nets.txt scripts/eco_splice.py \
-	  flow/eco2_route.tcl flow/eco2_join.tcl $(LANE_VIEWS)/qse_lane.lef,\
+	  flow/eco2_route.tcl flow/eco2_join.tcl flow/eco_common.tcl $(LANE_VIEWS)/qse_lane.lef,\
 	  python3 scripts/eco_splice.py hold $(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/reports/touched_nets.txt \
 	    $(ECO2_TOP)/8_eco2_scratch.def && \
 	  $(ECO2_LEFS) $(ECO2_LAYERS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_scratch.def OUT=$(ECO2_TOP)/8_eco2_scratch_routed.def \

@@ -8,55 +8,15 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $results/reports
 
-# the base: each cell's master, place and orientation, and the layers of each net's wires
+# the base: each cell's master, place and orientation
 set base_cells {}
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-# the layers that a net's wires lie on, vias by the layers that they join, and M1 only where a wire or patch is on it
-proc wire_layers {net} {
-  set layers {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return $layers }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous ""
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    set name [expr {$layer eq "NULL" ? "" : [$layer getName]}]
-    if {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set previous ""
-    } elseif {$op == $odb::dbWireDecoder_RECT || ($op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] && $previous eq $name)} {
-      dict set layers $name 1
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set previous $name
-      if {$name ne "M1"} { dict set layers $name 1 }
-    }
-  }
-  dict keys $layers
-}
 
-# registers by their RTL names, without the suffix that synthesis adds
-proc rtl_name {inst} {
-  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {} name
-  return $name
-}
-set registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {\$_[A-Z0-9_]+_$} [$inst getName]]} { dict set registers [rtl_name $inst] $inst }
-}
-proc register_net {name pin} {
-  if {![dict exists $::registers $name]} { error "eco2: no register $name in the layout" }
-  set net [[[dict get $::registers $name] findITerm $pin] getNet]
-  if {$net eq "NULL"} { error "eco2: $name/$pin is not connected" }
-  return $net
-}
-proc register_term {name pin} { [dict get $::registers $name] findITerm $pin }
-proc gate_enable {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "eco2: no clock gate $name" }
-  [$inst findITerm ENA] getNet
-}
+# registers by their RTL names
+source [file dirname [info script]]/eco_common.tcl
+set registers [rtl_registers]
 
 # A register output whose wire climbs above the change's layers is read from a buffered copy of it whose wires stay
 # on them, where there is one, since a new load reroutes the net that it joins.
@@ -65,11 +25,7 @@ proc low_copy {net} {
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue candidate]
-    set outside 0
-    foreach layer [wire_layers $candidate] {
-      if {$layer ni [split $::env(ECO_WIRE_LAYERS)]} { set outside 1 }
-    }
-    if {!$outside} { return $candidate }
+    if {![llength [layers_outside $candidate $::env(ECO_WIRE_LAYERS)]]} { return $candidate }
     foreach term [$candidate getITerms] {
       set inst [$term getInst]
       if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
@@ -136,10 +92,6 @@ foreach {direction port} $change_ports {
 
 # the free spares, by master
 # The change is synthesized into the spare kinds alone, and its flop, a plain DFFHQN, takes a spare scan flop.
-proc cell_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 # A spare whose tie net runs on a layer that the change may not touch is passed by, since freeing its inputs
 # reroutes that net.
 set free {}
@@ -149,9 +101,7 @@ foreach inst [$block getInsts] {
   set usable 1
   foreach term [$inst getITerms] {
     if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL" || ![string match spare_*_low_* [$net getName]]} continue
-    foreach layer [wire_layers $net] {
-      if {$layer ni [split $::env(ECO_WIRE_LAYERS)]} { set usable 0 }
-    }
+    if {[llength [layers_outside $net $::env(ECO_WIRE_LAYERS)]]} { set usable 0 }
   }
   if {$usable} {
     dict lappend free [[$inst getMaster] getName] $inst
@@ -310,9 +260,7 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $base_cells]
 # the touched nets lose their wires, and the router takes them on their own (flow/eco2_route.tcl)
 set high {}
 dict for {name net} $touched {
-  foreach layer [wire_layers $net] {
-    if {$layer ni [split $::env(ECO_WIRE_LAYERS)]} { dict set high $name $layer }
-  }
+  foreach layer [layers_outside $net $::env(ECO_WIRE_LAYERS)] { dict set high $name $layer }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 dict for {name layer} $high { puts "eco2: $name had wires on $layer in the base" }

@@ -3,21 +3,15 @@
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
+source [file dirname [info script]]/eco_common.tcl
 set block [ord::get_db_block]
 set outside 0
 foreach name [split [string trim [read [set channel [open $::env(TOUCHED)]]]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco2: the touched net $name is missing" }
-  if {[$net getWire] eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    if {$layer eq "NULL" || $op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} continue
-    if {[$layer getName] ni [split $::env(ECO_WIRE_LAYERS)] && [$layer getName] ne "M1"} {
-      puts "eco2: $name is routed on [$layer getName]"
-      incr outside
-    }
+  foreach layer [layers_outside $net [concat M1 $::env(ECO_WIRE_LAYERS)]] {
+    puts "eco2: $name is routed on $layer"
+    incr outside
   }
 }
 close $channel

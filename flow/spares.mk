@@ -22,7 +22,7 @@ define final_timing
 	  done)
 endef
 
-.PHONY: spares top-spares spares-route-spef
+.PHONY: spares top-spares
 
 spares: eco1-src top-finish
 	$(MAKE) --no-print-directory $(SPARES) top-route
@@ -32,7 +32,7 @@ spares: eco1-src top-finish
 	$(call final_timing,$(SPARES_TOP))
 
 top-spares: top-place
-	$(call stage,$(TOP)/stamps/spares,$(TOP)/5_place.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/spares.tcl flow/spare_plan.tcl \
+	$(call stage,$(TOP)/stamps/spares,$(TOP)/5_place.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/spares.tcl flow/spare_plan.tcl flow/eco_common.tcl \
 	  $(LANE)/reports/scan_chains.rpt,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb SPARE_PLAN=flow/spare_plan.tcl $(TOP_PLACE) $(PNR_RUN) flow/spares.tcl)
 

@@ -8,24 +8,10 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $results/reports
 
-# the clk chains, traced from their scan inputs
-set blocks [read_block_chains]
+# the clk chains, by number
+source [file dirname [info script]]/eco_common.tcl
 set chains {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set elements {}
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
-  while 1 {
-    lassign [next_scan_element $net $blocks] inst pin
-    if {$inst eq "port"} break
-    lappend elements [list $inst $pin]
-    if {[dict exists $blocks [[$inst getMaster] getName] $pin]} {
-      set net [[$inst findITerm [lindex [dict get $blocks [[$inst getMaster] getName] $pin] 0]] getNet]
-    } else {
-      set net [driven_net $inst]
-    }
-  }
-  dict set chains $chain $elements
-}
+foreach elements [clk_chains [read_block_chains]] { dict set chains [dict size $chains] $elements }
 set clock_net [[$block findBTerm clk] getNet]
 
 # cells of each cluster, in rows of eight around its centre
@@ -71,7 +57,7 @@ foreach {cluster kind x y} $spare_clusters {
     set inst [lindex $cells $index]
     set column [expr {$index % 8}]
     set row [expr {$index / 8}]
-    [lindex $cells $index] setLocation [expr {round(($x + ($column - 4) * 0.8) * $dbu)}] \
+    $inst setLocation [expr {round(($x + ($column - 4) * 0.8) * $dbu)}] \
       [expr {round($y * $dbu) + ($row - $rows / 2) * $row_height}]
     $inst setPlacementStatus PLACED
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend spare_flops $inst }
@@ -82,10 +68,6 @@ foreach {cluster kind x y} $spare_clusters {
 # spare flops: on the clock from the start, and each chain takes two
 # Each goes between two top flops of the chain whose step passes nearest it, so that the chains keep their balance;
 # the scan order after the tree then puts them in the tree's order with the rest.
-proc cell_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set taken {}
 foreach flop $spare_flops {
   [$flop findITerm CLK] connect $clock_net
@@ -168,9 +150,11 @@ dict for {cluster entry} $spares {
 }
 set farthest 0.0
 set farthest_cell ""
+set logic 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match spare_* [$inst getName]] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  incr logic
   lassign [cell_center $inst] cx cy
   set nearest ""
   dict for {cluster entry} $spares {
@@ -183,12 +167,6 @@ foreach inst [$block getInsts] {
     set farthest $nearest
     set farthest_cell [$inst getName]
   }
-}
-set logic 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match spare_* [$inst getName]] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
-  incr logic
 }
 puts $report [format "spares: %d cells in %d clusters, %.1f um2, against %d logic cells placed before the tree (%.2f%%)" \
   $total [dict size $spares] $area $logic [expr {100.0 * $total / $logic}]]
