@@ -88,7 +88,9 @@ sign-off command. Release 1.5 is split in three, since one run of all nine desig
 with the lock check applied (runs/r29). The seven designs of release 1.4 rebuilt byte for byte and gave its figures.
 The spare base passes; revision A with ECO 2 is open on its `[frozen]` layers alone, where two touched nets lose
 three vias of V5 and V6 (signoff/pending), and the own mask check fails on the same vias. Later commits change
-records, documents, the pictures and a generated summary only.
+records, documents, the pictures and a generated summary, and one refactor (81d93a4, shared ECO helpers in
+`flow/eco_common.tcl`), after which both ECO 1 revisions, the spare base and ECO 2 rebuild to the release run's final
+DEFs byte for byte.
 Release 1.4 is one `make signoff` of all seven designs on bab3534 (runs/r24, 136 minutes), with
 the lock check applied. Its verdicts and recorded figures equal those of the first release 1.4 run: `make
 signoff-1000` and `make signoff-1100` on two clean checkouts of f1015b3, side by side (runs/r23). Its five 1,000 MHz
@@ -129,8 +131,10 @@ Open, from release 1.5:
   the spares, and refused an entry that matched nothing.
 - Flat timing reads both new tops on the router's extraction of the top, not on the open extraction that their
   last flow stage uses.
-- `flow/eco2.tcl` keeps an unused procedure (`gate_enable`) from an earlier attempt.
 - The release run was split in three; it ran side by side and took 158 minutes at most.
+- Some new code still stands beside a twin: ECO 2's bench and twin scripts repeat parts of `tests/run_bench.sh`
+  and of the bench, and `scripts/eco_splice.py`, `scripts/spare_use.py` and `scripts/eco_routes.py` each read
+  DEF sections their own way.
 
 Open from release 1.4, with the figures of its runs:
 
