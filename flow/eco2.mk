@@ -34,23 +34,24 @@ eco2-change:
 ECO2_INPUTS = $(ECO2)/change/change.tcl $(SPARES_TOP)/9_final.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl \
   tools/messages.tcl flow/eco2.tcl flow/eco_common.tcl scripts/eco_map.py
 ECO2_LAYERS := ECO_LAYERS=M2-M5 ECO_WIRE_LAYERS='M2 M3 M4 M5'
-ECO2_MAP := ECO_LATE='take take_far'
+ECO2_MAP := ECO_LATE='take take_far' ECO_KEEP_ENABLE=1
 ECO2_LEFS = LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef'
 
 eco2: spares eco2-change
 	$(call stage,$(ECO2_TOP)/stamps/eco,$(ECO2_INPUTS),\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_TOP) PREVIOUS=$(SPARES_TOP)/9_final.odb ECO_CHANGE=$(ECO2)/change/change.tcl \
 	    $(ECO2_LAYERS) $(ECO2_MAP) $(PNR_RUN) flow/eco2.tcl)
-	$(call stage,$(ECO2_TOP)/stamps/route,$(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/reports/touched_nets.txt scripts/eco_splice.py \
-	  flow/eco2_route.tcl flow/eco2_join.tcl flow/eco_common.tcl $(LANE_VIEWS)/qse_lane.lef,\
-	  python3 scripts/eco_splice.py hold $(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/reports/touched_nets.txt \
-	    $(ECO2_TOP)/8_eco2_scratch.def && \
-	  $(ECO2_LEFS) $(ECO2_LAYERS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_scratch.def OUT=$(ECO2_TOP)/8_eco2_scratch_routed.def \
-	    $(PNR_RUN) flow/eco2_route.tcl && \
-	  python3 scripts/eco_splice.py splice $(ECO2_TOP)/8_eco2_open.def $(ECO2_TOP)/8_eco2_scratch_routed.def \
-	    $(ECO2_TOP)/reports/touched_nets.txt $(ECO2_TOP)/8_eco2_spliced.def && \
-	  $(ECO2_LEFS) $(ECO2_LAYERS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_spliced.def TOUCHED=$(ECO2_TOP)/reports/touched_nets.txt \
-	    $(PNR_RUN) flow/eco2_join.tcl)
+	$(call stage,$(ECO2_TOP)/stamps/route,$(ECO2_TOP)/8_eco2_open.def $(SPARES_TOP)/9_final.def \
+	  $(ECO2_TOP)/reports/touched_nets.txt scripts/eco_splice.py scripts/def_reader.py flow/eco2_route.tcl flow/eco2_join.tcl tools/wiring.tcl \
+	  $(LANE_VIEWS)/qse_lane.lef,\
+	  $(ECO2_LEFS) $(ECO2_LAYERS) python3 scripts/eco_splice.py hold $(SPARES_TOP)/9_final.def $(ECO2_TOP)/8_eco2_open.def \
+	    $(ECO2_TOP)/reports/touched_nets.txt $(ECO2_TOP)/8_eco2_scratch.def $(ECO2_TOP)/reports/kept_wiring.txt && \
+	  $(ECO2_LEFS) $(ECO2_LAYERS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_scratch.def \
+	    OUT=$(ECO2_TOP)/8_eco2_scratch_routed.def $(PNR_RUN) flow/eco2_route.tcl && \
+	  $(ECO2_LEFS) $(ECO2_LAYERS) python3 scripts/eco_splice.py splice $(SPARES_TOP)/9_final.def $(ECO2_TOP)/8_eco2_open.def \
+	    $(ECO2_TOP)/8_eco2_scratch_routed.def $(ECO2_TOP)/reports/touched_nets.txt $(ECO2_TOP)/8_eco2_spliced.def \
+	    $(ECO2_TOP)/reports/kept_wiring.txt && \
+	  $(ECO2_LEFS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_spliced.def $(PNR_RUN) flow/eco2_join.tcl)
 	$(call stage,$(ECO2_TOP)/stamps/finish,$(ECO2_TOP)/8_eco2.odb $(SPARES_TOP)/9_final.def $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) \
 	  flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_TOP) PREVIOUS=$(ECO2_TOP)/8_eco2.odb $(PNR_RUN) flow/finish.tcl && \
@@ -68,7 +69,7 @@ eco2: spares eco2-change
 ECO2_CHECKS := build/checks_eco2
 
 .PHONY: signoff-eco2-top check-xprop-eco2 check-scan-eco2 check-flat-eco2 check-final-eco2 check-pins-eco2 ir-eco2 \
-	check-routes-eco2 check-masks-eco2 check-masks-bad eco2-twin eco2-twin-bad eco2-bench-bad ci-eco2-signoff
+	check-routes-eco2 check-masks-eco2 check-masks-bad eco2-keep-bad eco2-twin eco2-twin-bad eco2-bench-bad ci-eco2-signoff
 
 signoff-eco2-top: eco2 eco2-synth
 	signoff run signoff/qse_top_eco2.toml $(SIGNOFF_FLAGS)
@@ -80,7 +81,7 @@ check-scan-eco2:
 	$(MAKE) --no-print-directory check-scan SCAN_TOP_NETLIST=$(ECO2_TOP)/9_final.v CHECKS_DIR=$(ECO2_CHECKS)
 
 check-flat-eco2:
-	FLAT_TOP=qse_top_eco2 $(MAKE) --no-print-directory check-flat CHECKS_DIR=$(ECO2_CHECKS)
+	FLAT_TOP=qse_top_eco2 FLAT_TOP_PARASITICS=open $(MAKE) --no-print-directory check-flat CHECKS_DIR=$(ECO2_CHECKS)
 
 check-final-eco2:
 	$(call eco1_final,flow/qse_top.final.json,$(ECO2_TOP)/9_final.def,$(ECO2_CHECKS)/final/qse_top.log)
@@ -107,6 +108,17 @@ check-masks-bad:
 	$(call refuse,check-masks-bad,$$PYTHON_EXE scripts/mask_diff.py $(TOP)/qse_top.gds $(SPARES_TOP)/qse_top.gds \
 	  --may '$(ECO2_MASKS)',FAIL mask_diff: [0-9]+ placed cells differ)
 
+# the binding of release 1.5, which moves the output gate's enable off take and so strands take's wire on M6 and M7,
+# must be stopped before routing
+eco2-keep-bad: eco2
+	@mkdir -p $(ECO2_CHECKS)/keep_bad
+	$(call refuse,eco2-keep-bad,( $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_CHECKS)/keep_bad PREVIOUS=$(SPARES_TOP)/9_final.odb \
+	  ECO_CHANGE=$(ECO2)/change/change.tcl $(ECO2_LAYERS) $(ECO2_MAP) ECO_KEEP_ENABLE=0 $(PNR_RUN) flow/eco2.tcl && \
+	  $(ECO2_LEFS) $(ECO2_LAYERS) python3 scripts/eco_splice.py hold $(SPARES_TOP)/9_final.def \
+	    $(ECO2_CHECKS)/keep_bad/8_eco2_open.def $(ECO2_CHECKS)/keep_bad/reports/touched_nets.txt \
+	    $(ECO2_CHECKS)/keep_bad/scratch.def $(ECO2_CHECKS)/keep_bad/kept_wiring.txt ),\
+	  FAIL [0-9]+ wires and vias above M5 would be lost)
+
 eco2-twin: eco2-src
 	tests/eco2_twin.sh $(ECO2_CHECKS)/twin
 
@@ -119,8 +131,8 @@ eco2-bench-bad: eco2-src
 	  tests/eco2_bench.sh '+test=refuse +hold',BENCH FAIL)
 
 ECO2_SIGNOFF_STEPS := $(SPARES_SIGNOFF_STEPS) signoff-eco2-top check-xprop-eco2 check-scan-eco2 check-flat-eco2 \
-  check-final-eco2 check-pins-eco2 ir-eco2 check-routes-eco2 check-masks-eco2 check-masks-bad eco2-twin eco2-twin-bad \
-  eco2-bench-bad
+  check-final-eco2 check-pins-eco2 ir-eco2 check-routes-eco2 check-masks-eco2 check-masks-bad eco2-keep-bad eco2-twin \
+  eco2-twin-bad eco2-bench-bad
 
 # the spare base and ECO 2 on their own, for a release run that is split in three; the lane's own sign-off comes
 # first, since both tops' level and drop checks read it

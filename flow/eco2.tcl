@@ -66,6 +66,23 @@ for {set depth 0} {$depth < 8} {incr depth} {
 dict set inputs take $take
 puts "eco2: take is [$take getName], driven by [[[$take getFirstOutput] getInst] getName]"
 
+# Where the enable's wire climbs above the change's layers, that net keeps the enable and its wiring and takes the
+# new gate's output, and its driver moves to a net of its own that the change reads; the wire is then cut at the
+# driver, in the change's layers, rather than at the enable, on M6 and M7. ECO_KEEP_ENABLE=0 cuts it at the enable.
+set aliases {}
+set far [dict get $inputs take_far]
+set far_driver [[$far getFirstOutput] getInst]
+if {$::env(ECO_KEEP_ENABLE) && [llength [layers_outside $far $::env(ECO_WIRE_LAYERS)]]} {
+  set driver_term [$far getFirstOutput]
+  set moved [odb::dbNet_create $block eco2_take_far]
+  $driver_term disconnect
+  $driver_term connect $moved
+  if {$take eq $far} { dict set inputs take $moved }
+  dict set inputs take_far $moved
+  dict set aliases out_enable $far
+  puts "eco2: [$far getName] keeps the enable and its wiring, [$far_driver getName] drives [$moved getName]"
+}
+
 # the old D nets of the registers that the change takes over, whose D pins move to its outputs
 set outputs {}
 foreach {port register} {
@@ -83,9 +100,9 @@ foreach {port register} {
 }
 # gw_valid's new D replaces its old one, whose logic is left without a load
 dict set outputs gw_valid_next [list [register_term u_quote_merge.gw_valid D]]
-dict set outputs out_enable [list $enable_term]
+if {![dict exists $aliases out_enable]} { dict set outputs out_enable [list $enable_term] }
 foreach {direction port} $change_ports {
-  if {$port ne "clk" && ![dict exists $inputs $port] && ![dict exists $outputs $port]} {
+  if {$port ne "clk" && ![dict exists $inputs $port] && ![dict exists $outputs $port] && ![dict exists $aliases $port]} {
     error "eco2: the change's port $port has no place in the layout"
   }
 }
@@ -129,6 +146,7 @@ dict for {net input} $inputs {
 dict for {net terms} $outputs {
   foreach term $terms { dict lappend fixed $net [json_point [$term getInst]] }
 }
+if {[dict exists $aliases out_enable]} { dict lappend fixed out_enable [json_point $far_driver] }
 set anchors {}
 set cells_json {}
 foreach cell $change_cells {
@@ -183,7 +201,6 @@ proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
 }
 # a spare flop's output already drives the next scan input, and that net takes the change's loads too
-set aliases {}
 foreach cell $change_cells {
   lassign $cell master name pins
   if {![string match DFF* $master]} continue
@@ -236,6 +253,8 @@ dict for {port terms} $outputs {
   }
   touch [new_net $port]
 }
+dict for {port net} $aliases { touch $net }
+touch [dict get $inputs take_far]
 set spares_used [open $results/reports/spares_used.txt w]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $used] { puts $spares_used [$inst getName] }
 close $spares_used
