@@ -1,49 +1,27 @@
 #!/usr/bin/env python3
 """Compare an ECO's final DEF with its start: the start's signal and clock nets whose connections and routing are
-kept, and the cells added, removed and moved, logic apart from fill and decap."""
+kept, how much routing the changed ones keep, and the cells added, removed and moved, logic apart from fill and
+decap."""
 import argparse
+import collections
 import re
 import sys
 
+from def_reader import components, fail, net_parts, net_pins, net_use, read_lines, section_statements
+
+TOOL = "eco_routes"
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 
-def section(text, name, path):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, flags=re.M | re.S)
-    if not match:
-        sys.exit(f"eco_routes: {path} has no {name} section")
-    return match.group(1)
-
-
 def read_def(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        sys.exit(f"eco_routes: the layout {path} is missing ({error.strerror})")
-    cells = {}
-    for statement in section(text, "COMPONENTS", path).split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        if words[0] != "-" or len(words) < 3:
-            sys.exit(f"eco_routes: {path}: a component line is not understood: {statement.strip()[:80]}")
-        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
-        cells[words[1]] = (words[2], placed.groups()[1:] if placed else None)
+    lines = read_lines(path, TOOL)
+    cells = components(lines, TOOL, path)
     nets = {}
-    for statement in re.split(r";\s*\n", section(text, "NETS", path)):
-        statement = statement.strip()
-        if not statement:
-            continue
-        match = re.match(r"^- (\S+)(.*)$", statement, flags=re.S)
-        if not match:
-            sys.exit(f"eco_routes: {path}: a net is not understood: {statement[:80]}")
-        name, body = match.groups()
-        use = re.search(r"\+ USE (\w+)", body)
-        head, _, routing = body.partition("+ ROUTED")
-        pins = tuple(sorted(re.findall(r"\( (\S+) (\S+) \)", head)))
-        nets[name] = (use.group(1) if use else "SIGNAL", pins, " ".join(routing.split()))
+    for name, text in section_statements(lines, "NETS", TOOL, path):
+        wiring = tuple(" ".join(element.split()) for element in net_parts(text)[1])
+        nets[name] = (net_use(text), tuple(sorted(net_pins(text))), wiring)
     if not cells or not nets:
-        sys.exit(f"eco_routes: {path} holds no cells or no nets")
+        fail(TOOL, f"{path} holds no cells or no nets")
     return cells, nets
 
 
@@ -68,7 +46,7 @@ def main():
           f"{len(logic_removed)} logic and {len(removed) - len(logic_removed)} fill or decap removed, "
           f"{len(logic_moved)} logic and {len(moved) - len(logic_moved)} fill or decap moved or resized")
 
-    signal = [name for name, (use, pins, routing) in start_nets.items() if use in ("SIGNAL", "CLOCK")]
+    signal = [name for name, (use, pins, wiring) in start_nets.items() if use in ("SIGNAL", "CLOCK")]
     kept = [name for name in signal if final_nets.get(name) == start_nets[name]]
     unrouted = [name for name in signal if not start_nets[name][2]]
     share = 100.0 * len(kept) / len(signal)
@@ -76,6 +54,25 @@ def main():
     print(f"nets: {len(kept)} of the start's {len(signal)} signal and clock nets kept with their connections and "
           f"routing ({share:.2f}%), {len(signal) - len(kept)} changed, {len(new)} new; "
           f"{len(unrouted)} of the start's were unrouted")
+
+    # routing kept on the changed nets, no threshold
+    kept_names = set(kept)
+    partly = 0
+    elements_kept = 0
+    elements_all = 0
+    for name in signal:
+        if name in kept_names:
+            continue
+        wiring = start_nets[name][2]
+        final_wiring = final_nets[name][2] if name in final_nets else ()
+        common = sum((collections.Counter(wiring) & collections.Counter(final_wiring)).values())
+        if common:
+            partly += 1
+            elements_kept += common
+            elements_all += len(wiring)
+    percent = 100.0 * elements_kept / elements_all if elements_all else 0.0
+    print(f"nets: {partly} of the changed nets keep part of their routing "
+          f"({elements_kept} of their {elements_all} wiring elements, {percent:.2f}%)")
 
     failures = []
     if share < args.kept_min:

@@ -7,25 +7,25 @@ import collections
 import re
 import sys
 
+from def_reader import components, fail, read_lines
+
+TOOL = "spare_use"
+
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
-    text = open(sys.argv[1]).read()
-    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, flags=re.M | re.S)
-    if not components:
-        sys.exit(f"spare_use: {sys.argv[1]} has no COMPONENTS section")
+    base, used_list = sys.argv[1:]
     spares = {}
-    for name, master in re.findall(r"^\s*-\s+(spare_\S+)\s+(\S+)", components.group(1), flags=re.M):
-        if "_tie_" in name:
-            continue
-        spares[name] = re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
+    for name, (master, placement) in components(read_lines(base, TOOL), TOOL, base).items():
+        if name.startswith("spare_") and "_tie_" not in name:
+            spares[name] = re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
     if not spares:
-        sys.exit(f"spare_use: {sys.argv[1]} holds no spare cell")
-    used = set(open(sys.argv[2]).read().split())
+        fail(TOOL, f"{base} holds no spare cell")
+    used = set("".join(read_lines(used_list, TOOL)).split())
     unknown = used - set(spares)
     if unknown:
-        sys.exit(f"spare_use: {len(unknown)} used cells are not spares of the base, such as {sorted(unknown)[:3]}")
+        fail(TOOL, f"{len(unknown)} used cells are not spares of the base, such as {sorted(unknown)[:3]}")
     total = collections.Counter(spares.values())
     taken = collections.Counter(spares[name] for name in used)
     print(f"{'kind':10s} {'base':>5s} {'used':>5s} {'left':>5s}")
