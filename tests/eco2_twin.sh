@@ -5,9 +5,9 @@ cd "$(dirname "$0")/.."
 
 out=$1
 shift
-source=build/eco2/src/rtl
-if ! grep -q quote_hold "$source/qse_ring_master.v" 2>/dev/null; then
-  echo "eco2-twin: FAIL, $source has no quote hold (make eco2-src)"
+source=build/eco2/src
+if ! grep -q quote_hold "$source/rtl/qse_ring_master.v" 2>/dev/null; then
+  echo "eco2-twin: FAIL, $source/rtl has no quote hold (make eco2-src)"
   exit 1
 fi
 
@@ -16,19 +16,15 @@ case_patch=${CASE:-}
 if [ -n "$case_patch" ]; then
   rm -rf "$out/rtl"
   mkdir -p "$out/rtl"
-  cp "$source"/*.v "$out/rtl/"
+  cp "$source"/rtl/*.v "$out/rtl/"
   if ! patch -p1 --forward --no-backup-if-mismatch -d "$out" < "$case_patch" > "$out/patch.log" 2>&1; then
     cat "$out/patch.log"
     echo "eco2-twin: FAIL, $case_patch does not apply"
     exit 1
   fi
-  source=$out/rtl
+  source=$out
 fi
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module eco2_twin_tb \
-  -Mdir "$out/verilator" -o eco2_twin_tb "$source"/*.v models/*.v tb/cells/*.v tests/eco2_twin_tb.sv \
-  > "$out/build.log" 2>&1
-if [ $? -ne 0 ] || [ ! -x "$out/verilator/eco2_twin_tb" ]; then
-  grep -m 10 "%Error" "$out/build.log"
+if ! BUILD_DIR="$out" SOURCE="$source" TOP=eco2_twin_tb BENCH=tests/eco2_twin_tb.sv tests/run_bench.sh --build-only; then
   echo "eco2-twin: FAIL, the bench did not build"
   exit 1
 fi

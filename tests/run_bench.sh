@@ -1,13 +1,18 @@
 #!/bin/bash
-# usage: tests/run_bench.sh [--no-build] ["+test=NAME +seed=N" ...]
+# usage: [SOURCE=DIR] [TOP=MODULE BENCH="FILE ..."] [ECHO_PATTERN=REGEX] tests/run_bench.sh [--no-build | --build-only]
+#        ["+test=NAME +seed=N" ...]
 set -u
 cd "$(dirname "$0")/.."
 
 build_dir=${BUILD_DIR:-build/bench}
 period_ns=${PERIOD_NS:-1.0}
 build=1
+build_only=0
 if [ "${1:-}" = "--no-build" ]; then
   build=0
+  shift
+elif [ "${1:-}" = "--build-only" ]; then
+  build_only=1
   shift
 fi
 
@@ -38,19 +43,31 @@ if [ $# -gt 0 ]; then
   other_simulator=0
 fi
 
+# rtl/ and tb/ come from SOURCE when it is set (a patched copy), models and cells from the checkout. The other
+# simulator's runs always take the checkout, so give a run list with SOURCE.
+source=${SOURCE:+$SOURCE/}
+top=${TOP:-qse_tb}
+bench=${BENCH:-$(sed "s|^|$source|" tests/bench_files.f) ${source}tb/qse_tb.sv}
+
 mkdir -p "$build_dir/logs"
 if [ $build -eq 1 ]; then
   echo "building in $build_dir/verilator"
+  # shellcheck disable=SC2086
   verilator --binary --timing -j 4 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module qse_tb -Mdir "$build_dir/verilator" -o qse_tb \
-    rtl/*.v models/*.v tb/cells/*.v -f tests/bench_files.f tb/qse_tb.sv \
+    --timescale 1ns/1ps --top-module "$top" -Mdir "$build_dir/verilator" -o "$top" \
+    "$source"rtl/*.v models/*.v tb/cells/*.v $bench \
     > "$build_dir/logs/build.log" 2>&1
-  if [ $? -ne 0 ] || [ ! -x "$build_dir/verilator/qse_tb" ]; then
+  if [ $? -ne 0 ] || [ ! -x "$build_dir/verilator/$top" ]; then
     grep -m 20 "%Error" "$build_dir/logs/build.log"
     echo "0 passed, 1 failed"
     exit 1
   fi
 fi
+if [ $build_only -eq 1 ]; then
+  exit 0
+fi
+
+echo_pattern=${ECHO_PATTERN:-^(FIGURE|NOTE|BENCH FAIL)}
 
 passed=0
 failed=0
@@ -60,7 +77,7 @@ for run in "${runs[@]}" "${extra[@]}"; do
   log="$build_dir/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$build_dir/verilator/qse_tb" $run +period_ns=$period_ns > "$log" 2>&1
+  timeout 300 "$build_dir/verilator/$top" $run +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total_seconds=$(echo "$total_seconds + $seconds" | bc)
@@ -73,7 +90,7 @@ for run in "${runs[@]}" "${extra[@]}"; do
     verdict=FAIL
   fi
   printf '%-60s %-4s %6.2f s\n' "$name" "$verdict" "$seconds"
-  grep -E "^(FIGURE|NOTE|BENCH FAIL)" "$log" | sed 's/^/    /' | cut -c1-220
+  grep -E "$echo_pattern" "$log" | sed 's/^/    /' | cut -c1-220
 done
 printf 'all runs %.1f s\n' "$total_seconds"
 
