@@ -49,7 +49,7 @@ check-scan-spares:
 	$(MAKE) --no-print-directory check-scan SCAN_TOP_NETLIST=$(SPARES_TOP)/9_final.v CHECKS_DIR=$(SPARES_CHECKS)
 
 check-flat-spares:
-	FLAT_TOP=qse_top_spares $(MAKE) --no-print-directory check-flat CHECKS_DIR=$(SPARES_CHECKS)
+	FLAT_TOP=qse_top_spares FLAT_TOP_PARASITICS=open $(MAKE) --no-print-directory check-flat CHECKS_DIR=$(SPARES_CHECKS)
 
 check-final-spares:
 	$(call eco1_final,flow/qse_top.final.json,$(SPARES_TOP)/9_final.def,$(SPARES_CHECKS)/final/qse_top.log)

@@ -1,4 +1,5 @@
-# env: FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORTS [FLAT_BUILD] [FLAT_TOP] [FLAT_LANE] [FLAT_PARASITICS auto|signoff|flow] [FLAT_EXTRA_SDC]
+# env: FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORTS [FLAT_BUILD] [FLAT_TOP] [FLAT_LANE] [FLAT_PARASITICS auto|signoff|flow]
+#      [FLAT_TOP_PARASITICS open] [FLAT_EXTRA_SDC]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -44,7 +45,15 @@ proc level_views {level} {
   }
   return [list $build/$level/9_final.v $build/$level/9_final.spef flow]
 }
-lassign [level_views $top_level] top_netlist top_spef top_source
+# a top whose last flow stage times the open extraction is read on that extraction too
+if {[info exists ::env(FLAT_TOP_PARASITICS)] && $::env(FLAT_TOP_PARASITICS) eq "open"} {
+  foreach file [list $build/$top_level/9_final.v $build/$top_level/9_final_open.spef] {
+    if {![file exists $file]} { error "flat timing: $file is missing" }
+  }
+  lassign [list $build/$top_level/9_final.v $build/$top_level/9_final_open.spef open] top_netlist top_spef top_source
+} else {
+  lassign [level_views $top_level] top_netlist top_spef top_source
+}
 lassign [level_views $lane_level] lane_netlist lane_spef lane_source
 puts "flat timing $mode $corner: top $top_netlist $top_spef ($top_source), lane $lane_netlist $lane_spef ($lane_source)"
 
