@@ -429,16 +429,19 @@ the tie count. Rows S1 to S8 are the faults that it showed.
        50, and the paths to ``read_pointer``, ``entry_valid`` and the output gate's enable were not listed.
      - medium
      - Every new path and every old path that gains a gate is timed on the routed layout, one corner a run on the
-       open extraction, and the change takes ``take`` at its gate, with one AND2 there and one at the output gate's
-       enable.
+       open extraction, and the change takes ``take`` at its gate, with one AND2 there whose output reaches the
+       output gate's enable on ``take``'s base wiring.
      - the final timing of ``qse_top_eco2`` (``reports/new_paths_*.rpt``) and sign-off
    * - S5
      - Routing the touched nets on M2 to M4 alone conflicts with freezing V4 to M7 for a touched net that the base
        routed partly above M4, and M3 runs north and south, so the long east-west runs lie on M4.
      - medium
      - The masks are chosen from the touched nets' base layers: the change may use V1 to M5, and a spare whose tie
-       runs above M5 is passed by. Every other net is held as special wiring while the touched nets are routed.
-     - ``[frozen]`` layers in sign-off, and the base's nets kept as routed (``check-routes-eco2``)
+       runs above M5 is passed by. Every other net is held as special wiring while the touched nets are routed,
+       and the touched nets keep their base wiring, above M5 all of it, so that only their new branches are
+       routed.
+     - ``[frozen]`` layers in sign-off, the masks against the base's GDS (``check-masks-eco2``), the stop before
+       routing (``eco2-keep-bad``), and the base's nets kept as routed (``check-routes-eco2``)
    * - S6
      - The pool's figures were off: a logic cluster held 25 cells, not 24, the percentage and the area were wrong,
        and "every input tied" contradicted the spare flops' scan inputs.

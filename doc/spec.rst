@@ -1450,16 +1450,25 @@ the nets that the change touches and the layers that the top already uses:
   above it untouched keeps them exactly as signed off.
 
 ECO 2 may therefore change M1 (in the landing pads of V1 alone), V1, M2, V2, M3, V3, M4, V4 and M5. V5 to M9 are
-frozen in the ECO's sign-off configuration. The touched nets are routed again on M2 to M5 in a scratch copy of the
-layout in which every other net is special wiring, so the router keeps clear of every other wire and moves none of
-them, and their new wiring is spliced into the patched layout. A spare whose tie net runs above M5 is passed by, and
-a register output whose wire climbs above M5 is read from a buffered copy where one stays on M2 to M5.
+frozen in the ECO's sign-off configuration. A spare whose tie net runs above M5 is passed by, and a register output
+whose wire climbs above M5 is read from a buffered copy where one stays on M2 to M5.
 
-A touched net is routed again as a whole. Two of ECO 2's touched nets climb to M6 in the base, and the change
-moves them onto M2 to M5, so three vias of V5 and V6 go: ``take``, whose only load is the output gate's enable at
-the far end of a run on M6 and M7 across the merge, and ``returned[0]``'s output, whose buffered copies run above M5
-as well. Keeping them would take a router that cuts a wire at a pin and adds a branch to the rest, which the flow's
-router does not do. This is the miss that sign-off's ``[frozen]`` check shows (runs/r28).
+Each touched net keeps the base's wiring that still serves it. Only the wiring that leads to a pin the change cuts
+is removed, and only the new branches are routed, on M2 to M5, in a scratch copy of the layout in which every other
+net is special wiring, so the router keeps clear of every other wire and moves none of them
+(``scripts/eco_splice.py``). A new branch joins the kept wiring where it is nearest. Patches and short joins that
+touch the kept wiring stay with it, since the router routes anew wiring that it finds unsound. Two touched nets
+climb to M6 in the base: ``take``, whose run on M6 and M7 crosses the merge to the output gate's enable, and
+``returned[0]``'s output. The router routes anew any net that has wire above its top layer, so these two are held
+in the scratch copy as their parts below M5, each a net of its own, and a part left with one pin gets a port on the
+pad of its via to M6. After the route the parts are joined again by the base's own wiring above M5, and every wire
+and via above M5 must be the base's. The stage stops before routing if the change would remove or strand wiring
+above M5 (runs/r32).
+
+The output gate's enable stays on ``take``'s net, and the gate that the change puts in front of the enable drives
+that net from beside ``take``'s driver, whose output moves to a new net that the change reads. ``take``'s run on M6
+and M7 therefore keeps serving the enable. Cutting the enable off ``take`` at its far end, as release 1.5 did, would
+leave that run without a pin (runs/r28).
 
 Netlist change
 --------------
@@ -1469,7 +1478,8 @@ the inverted outputs (QN) of existing registers, the reset synchronizers, the me
 the registers that it changes, and its outputs are their new D nets and the output gate's enable. Synthesis maps it
 into the pool's kinds alone, AND2 and OR2 apart, of which a cluster holds one each. It is synthesized for 300 ps,
 since each level of spare gates costs some 100 to 150 ps at the slow corner on the wires between clusters against
-the 40 to 50 ps that synthesis sees, and the gate at the output gate's enable is one AND2 placed by hand. Each of its
+the 40 to 50 ps that synthesis sees, and the gate in front of the output gate's enable is one AND2, written by
+hand. Each of its
 87 cells takes a free spare of its master (``scripts/eco_map.py``): first the nearest, then moves and swaps among
 the spares while the change's wire length falls, the nets from registers counting twice and those of ``take``
 four times. The two new registers take spare flops of cluster a0.
@@ -1536,7 +1546,10 @@ Rules and targets
    * - masks changed
      - M1 (V1 landing pads), V1, M2, V2, M3, V3, M4, V4 and M5 at most
    * - signal nets of the base kept as routed
-     - at least 99%
+     - at least 99%. A net counts as kept only with its connections and all its wiring as the base has them, so a
+       touched net that keeps part of its wiring counts as changed, and that part is given apart
+   * - wiring above M5 of the touched nets
+     - exactly the base's, and the stage stops before routing if any would be removed or stranded
    * - pins against revision A
      - 0 faults, in both designs
    * - flow's worst hold at its last stage against sign-off's

@@ -359,3 +359,33 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - 706 spare cells; ECO 2 adds no cell
+   * - ``r30_eco2_kept_wiring.rst``
+     - 81d93a4 and the work tree, scratch runs
+     - ECO 2's touched nets
+     - scratch routes at M7, base wiring kept
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - new vias on V5 in every run
+   * - ``r31_eco2_upper_apart.rst``
+     - the work tree, scratch runs
+     - ECO 2's touched nets
+     - scratch routes with the upper wiring held apart
+     - not timed
+     - n/a
+     - n/a
+     - 0
+     - 46, 16,564 and 13,436
+     - both climbing nets routed anew
+   * - ``r32_eco2_parts.rst``
+     - 158c4af, work build
+     - ECO 2 on the spare base
+     - layout, flow's final timing, trial ``[frozen]``
+     - +32.7 (flow)
+     - 0
+     - +11.5 (flow)
+     - 0
+     - 0
+     - V1 to V4 and M2 to M5 changed, 87 spares used
