@@ -142,7 +142,14 @@ signoff-eco2:
 # hand-off views of ECO 2: the released lane's, and the top's own
 VIEWS_ECO2 := build/views_eco2
 
-.PHONY: views-eco2 summary-eco2
+.PHONY: views-eco2 summary-eco2 eco2-picture
+
+# the change's region, the used spares and the touched nets' wiring by what the change kept and added
+eco2-picture: eco2
+	klayout -zz -r scripts/change_picture.py -rd base=$(SPARES_TOP)/9_final.def -rd def=$(ECO2_TOP)/9_final.def \
+	  -rd touched=$(ECO2_TOP)/reports/touched_nets.txt -rd used=$(ECO2_TOP)/reports/spares_used.txt \
+	  -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd title=qse_top_eco2 \
+	  -rd image=doc/images/qse_top_eco2_change.png
 
 views-eco2: eco2 views-reva
 	$(call stage,$(VIEWS_ECO2)/stamps/top,$(ECO2_TOP)/9_final.odb $(ECO2_TOP)/qse_top.gds $(TOP_BLOCK_FILES) $(VIEW_INPUTS),\

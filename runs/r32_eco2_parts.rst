@@ -47,8 +47,10 @@ pass.
    eco_splice: 159 nets take their new wiring, 24839 keep theirs; 0 nets lost dangling stubs
    mask_diff: PASS, 8 layers changed (M2 M3 M4 M5 V1 V2 V3 V4), all among M1 M2 M3 M4 M5 V1 V2 V3 V4
    eco2-keep-bad: refused, eco_splice: FAIL 5 wires and vias above M5 would be lost, on 1 nets
+   PASS  frozen       12 of 12 items passed, 72 s
 
-The last line is the binding of release 1.5, which the stage refuses before routing.
+The third line is the binding of release 1.5, which the stage refuses before routing, and the last is a trial of
+sign-off's ``[frozen]`` check alone (``signoff run --only frozen``) on the work build.
 
 .. list-table::
    :header-rows: 1
