@@ -389,3 +389,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - V1 to V4 and M2 to M5 changed, 87 spares used
+   * - ``r33_release.rst``
+     - 1d6cfc5, three clean checkouts
+     - all nine designs
+     - release sign-off (PASS at nine)
+     - as r29; ECO 2 +36.0
+     - 0
+     - as r29; ECO 2 +11.3
+     - 0
+     - 0
+     - ECO 2 changes V1 to V4 and M2 to M5 alone

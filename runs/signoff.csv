@@ -94,15 +94,15 @@ qse_top_eco2,core_area_um2,128534
 qse_top_eco2,die_area_um2,128534
 qse_top_eco2,excepted_endpoints,232
 qse_top_eco2,exceptions,16
-qse_top_eco2,hold_slack_ns,0.011282
+qse_top_eco2,hold_slack_ns,0.011334
 qse_top_eco2,max_delays_ns,1
 qse_top_eco2,period_ns,1
 qse_top_eco2,power_mw,277.036
 qse_top_eco2,requote_span_at_8_lanes,32
-qse_top_eco2,setup_slack_ns,0.029324
+qse_top_eco2,setup_slack_ns,0.03597
 qse_top_eco2,synth_cells,12277
 qse_top_eco2,timed_endpoints,23568
-qse_top_eco2,wire_length_um,395451
+qse_top_eco2,wire_length_um,395475
 qse_top_revb,bench_east_first_quote_cycles,116
 qse_top_revb,bench_fill_to_quote_cycles,26
 qse_top_revb,bench_lanes,8

@@ -13,22 +13,19 @@ Revision B (`qse_top_revb`) cedes a 10 um strip along the north edge.
 
 ## Status
 
-Release 1.5 (commit 7b8a007, runs/r29) is the current release.
+Release 1.6 (commit 1d6cfc5, runs/r33) is the current release.
 
-- Signed off (SIGNOFF PASS): the lane `qse_lane`, revisions A and B (`qse_top`, `qse_top_revb`), both with ECO 1
-  (`qse_top_eco1`, `qse_top_revb_eco1`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`) and the spare base
-  `qse_top_spares`.
-- Not signed off: `qse_top_eco2` (ECO 2) is SIGNOFF OPEN on `[frozen]` alone, where two touched nets lose three
-  vias of V5 and V6. signoff/pending lists it with the own check `check-masks-eco2`, which fails on the same vias.
-- Open items, with their figures and runs, are in BENUE-QSE Releases, section Open items
-  ([doc/releases.rst](doc/releases.rst)), which also holds the release history and the figures of ECO 1, the
-  grade, the spare base and ECO 2.
+- Signed off (SIGNOFF PASS), all nine designs: the lane `qse_lane`, revisions A and B (`qse_top`, `qse_top_revb`),
+  both with ECO 1 (`qse_top_eco1`, `qse_top_revb_eco1`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`),
+  the spare base `qse_top_spares` and ECO 2 on it (`qse_top_eco2`), which changes only V1 to V4 and M2 to M5.
+- signoff/pending lists no design. Open items, with their figures and runs, are in BENUE-QSE Releases, section
+  Open items ([doc/releases.rst](doc/releases.rst)), which also holds the release history and the figures of
+  ECO 1, the grade, the spare base and ECO 2.
 
-The figures below come from the release runs r20 (54e4073), r23 (f1015b3) and r29 (7b8a007), and from the earlier
-runs that the table names. Release 1.5 rebuilt the designs of r20 byte for byte and gave the grade the figures of
-r23. Later commits change records, documents, the pictures and a generated summary, and one refactor (81d93a4)
-after which the ECO designs rebuild to the release run's final DEFs byte for byte. Slacks and power rest on the
-typical-only SRAM models and are estimates.
+The figures below come from the release runs r20 (54e4073), r23 (f1015b3) and r33 (1d6cfc5), and from the earlier
+runs that the table names. Release 1.6 rebuilt the designs of r20 and r23 and the spare base byte for byte, so
+their figures stand. Later commits change records, documents, the pictures, ECO 2's generated summary and the
+change picture's script. Slacks and power rest on the typical-only SRAM models and are estimates.
 
 ## Targets and results
 
@@ -37,7 +34,8 @@ typical-only SRAM models and are estimates.
 | core clock, setup at SS (5% OCV, 30 ps uncertainty) / hold at FF (8 ps) | 1.0 GHz, met | lane +53.3 / +10.6 ps, top +47.2 / +8.3 ps, revision B +25.0 / +12.6 ps | sign-off, runs/r20 |
 | the same with ECO 1 | 1.0 GHz, met | A +49.8 / +6.0 ps, B +28.7 / +12.0 ps | sign-off, runs/r20 |
 | the same, 1,100 MHz grade | 0.909 ns, met | lane +29.6 / +10.3 ps, top +21.1 / +1.8 ps | sign-off, runs/r23 |
-| the same, spare base | 1.0 GHz, met | +36.8 / +11.4 ps | sign-off, runs/r29 |
+| the same, spare base and ECO 2 | 1.0 GHz, met | +36.8 / +11.4 ps, ECO 2 +36.0 / +11.3 ps | sign-off, runs/r33 |
+| ECO 2 in metal alone | no cell added or moved, masks V1 to M5, 99% of nets kept | 0 cells; V1 to V4 and M2 to M5 changed; 99.70% of nets kept | sign-off `frozen`, `check-masks-eco2`, `check-routes-eco2`, runs/r33 |
 | flat timing across the hierarchy, every mode and corner | met | revision A registers +46.1 ps setup SS, +10.6 ps hold FF, ports +48.6 / +10.5 ps; revision B ports +33.8 / +15.3 ps | `make check-flat`, runs/r20 |
 | one balanced clock, group means within 10 ps of the block's mean | met | A within 6.0 ps at SS and 1.8 ps at FF, B within 4.9 and 2.0 ps | `make check-flat`, runs/r20 |
 | clock reference (mean insertion at `clk`) | stated | A 416 ps SS, 270 ps FF; B 415 / 269 ps | runs/r17 |
@@ -82,7 +80,8 @@ shares. `make signoff-1000`, `make signoff-1100` and `make signoff-eco2` run the
 
 `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels and of six tops
 into `build/views*`, and `make summary` generates each top's pins and timing summary in `doc/pins_timing_*.rst`
-(BENUE-QSE Integration Notes, section Hand-off views). Outputs go under `build/`.
+(BENUE-QSE Integration Notes, section Hand-off views). `make eco2-picture` draws the region of ECO 2's change
+into `doc/images/qse_top_eco2_change.png`. Outputs go under `build/`.
 
 ## Tools
 
