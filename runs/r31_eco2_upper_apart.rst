@@ -15,20 +15,21 @@ figures below are those read from the runs' output.
      - Outcome
    * - as special wiring of the same net, the router's top layer at M5
      - the router does not count special wiring as part of a net's connection, so it joined the net's lower parts
-       anew on M2 to M5: ``_03967_`` grew from 25 to 98 wiring elements, with a new run from 244 to 288 um in
+       anew on M2 to M5: ``_03967_`` grew from 24 to 97 wiring elements, with new runs from 244 to 288 um in
        place of its M6 run, and 46 violations were left after 24 rounds
    * - routing blockages over the die on M6 to M9, then on V5 alone, open only at the kept shapes, top layer M7
      - the blockages meet every other net's special wiring above M5, and the router counted 16,564 and 13,436
        violations against them and routed both climbing nets anew on M2 to M5
    * - two passes, the climbing nets held untouched while the others route, then the reverse
-     - both climbing nets were routed anew in the first pass all the same, and with the first pass's top at M7 the
-       others put 291 new wires and vias above M5
+     - on the first pruning of runs/r30 both climbing nets were routed anew in the first pass all the same; on the
+       later one ``take``'s new branch still joined its M6 run through a new V5 via, and with the first pass's top
+       at M7 the other nets put 291 new wires and vias above M5
 
 Cause and result
 ================
 
-The router sees one net's wiring only as that net's regular wiring, and routes anew whatever of it stands above its
-top layer, whether the net is held or not. Held as special wiring, the upper part no longer joins the lower parts
+The router counts only a net's regular wiring as its connection, and routes anew a net that has wire above its top
+layer, whether the net is held or not. Held as special wiring, the upper part no longer joins the lower parts
 for the router, which then joins them itself. Blockages that cover the upper layers cover the rest of the design's
 wiring too.
 
