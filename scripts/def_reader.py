@@ -202,25 +202,40 @@ def read_lefs(paths, tool="def_reader"):
         while index < len(lines):
             words = lines[index].split()
             if words[:1] == ["MACRO"]:
-                index = read_macro(lines, index, words[1], macros)
+                body, index = block(lines, index, words[1])
+                macros[words[1]] = read_macro(body)
             elif words[:1] == ["VIA"] and len(words) >= 2:
-                index = read_via(lines, index, words[1], vias)
+                body, index = block(lines, index, words[1])
+                vias[words[1]] = read_via(body)
             else:
                 index += 1
     return macros, vias
 
 
-def read_macro(lines, index, name, macros):
-    size = (0, 0)
-    pins = {}
-    pin = None
-    layer = None
-    in_port = False
+def block(lines, index, name):
+    """The words of each line of the LEF block that starts at index, up to its END line, and the index after it."""
+    body = []
     index += 1
     while index < len(lines):
         words = lines[index].replace(";", " ; ").split()
         if words[:2] == ["END", name]:
             break
+        body.append(words)
+        index += 1
+    return body, index + 1
+
+
+def microns(words):
+    return [round(float(value) * 1000) for value in words[1:5]]
+
+
+def read_macro(body):
+    size = (0, 0)
+    pins = {}
+    pin = None
+    layer = None
+    in_port = False
+    for words in body:
         if words[:1] == ["SIZE"]:
             size = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
         elif words[:1] == ["PIN"]:
@@ -235,29 +250,19 @@ def read_macro(lines, index, name, macros):
         elif in_port and pin is not None and words[:1] == ["LAYER"]:
             layer = words[1]
         elif in_port and pin is not None and words[:1] == ["RECT"]:
-            values = [round(float(value) * 1000) for value in words[1:5]]
-            pins[pin].append((layer, *values))
-        index += 1
-    macros[name] = (size, pins)
-    return index + 1
+            pins[pin].append((layer, *microns(words)))
+    return size, pins
 
 
-def read_via(lines, index, name, vias):
+def read_via(body):
     shapes = []
     layer = None
-    index += 1
-    while index < len(lines):
-        words = lines[index].replace(";", " ; ").split()
-        if words[:2] == ["END", name]:
-            break
+    for words in body:
         if words[:1] == ["LAYER"]:
             layer = words[1]
         elif words[:1] == ["RECT"] and layer is not None:
-            values = [round(float(value) * 1000) for value in words[1:5]]
-            shapes.append((layer, *values))
-        index += 1
-    vias[name] = shapes
-    return index + 1
+            shapes.append((layer, *microns(words)))
+    return shapes
 
 
 def pin_shapes(cells, macros, instance, pin, tool="def_reader"):

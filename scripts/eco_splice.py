@@ -57,12 +57,11 @@ def special(name, text):
         shapes, via, layer = element_shapes(name, element)
         rects.extend(shapes)
         if via is not None:
-            point = re.findall(r"\( (-?\d+) (-?\d+)", element)[-1]
-            vias.append((layer, point, via))
+            vias.append((layer, point(element), via))
     lines = [f"\n      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )" for layer, x1, y1, x2, y2 in rects]
-    for number, (layer, point, via) in enumerate(vias):
+    for number, (layer, (x, y), via) in enumerate(vias):
         word = "+ ROUTED" if number == 0 else "NEW"
-        lines.append(f"\n      {word} {layer} 0 ( {point[0]} {point[1]} ) {via}")
+        lines.append(f"\n      {word} {layer} 0 ( {x} {y} ) {via}")
     return f"{connections}{''.join(lines)} + USE SIGNAL ;\n"
 
 
@@ -123,8 +122,23 @@ def prune(alive, adjacency, anchors, forced):
     return alive
 
 
-def distance(point, shape):
-    x, y = point
+def climbing(name, elements, layout, upper):
+    """The elements that have a shape above the change's layers."""
+    return [element for element in elements
+            if any(shape[0] in upper for shape in element_shapes(name, element, layout.vias)[0])]
+
+
+def centre(rects):
+    return ((rects[0][1] + rects[0][3]) // 2, (rects[0][2] + rects[0][4]) // 2)
+
+
+def point(element):
+    """The last point of a wiring element, where a via stands."""
+    return tuple(int(value) for value in re.findall(r"\( (-?\d+) (-?\d+)", element)[-1])
+
+
+def distance(spot, shape):
+    x, y = spot
     dx = max(shape[1] - x, 0, x - shape[3])
     dy = max(shape[2] - y, 0, y - shape[4])
     return dx + dy
@@ -159,8 +173,8 @@ def plan_net(name, base_text, new_text, layout, layers, upper):
     forced = on_pins(removed)
     for pin in sorted(added):
         pin_rects = layout.pin(pin)
-        centre = ((pin_rects[0][1] + pin_rects[0][3]) // 2, (pin_rects[0][2] + pin_rects[0][4]) // 2)
-        reach = [(min(distance(centre, shape) for shape in shapes[index] if shape[0] in layers), index)
+        here = centre(pin_rects)
+        reach = [(min(distance(here, shape) for shape in shapes[index] if shape[0] in layers), index)
                  for index in range(count) if index not in forced and any(shape[0] in layers for shape in shapes[index])]
         if reach:
             anchors.add(min(reach)[1])
@@ -184,12 +198,12 @@ def split_upper(name, kept, new_text, layout, layers, upper):
     nearest to it. A part with fewer than two pins gets a port on the pad of a via that climbs from it, so that the
     router joins its new pin there."""
     top = layers[-1]
-    high = [element for element in kept if any(shape[0] in upper for shape in element_shapes(name, element, layout.vias)[0])]
+    high = climbing(name, kept, layout, upper)
     pads = []
     for element in high:
         shapes, via, layer = element_shapes(name, element, layout.vias)
         if via is not None and layer == top:
-            x, y = (int(value) for value in re.findall(r"\( (-?\d+) (-?\d+)", element)[-1])
+            x, y = point(element)
             for pad in (shape for shape in layout.vias[via] if shape[0] == top):
                 pads.append(f"{top} ( {x} {y} ) RECT ( {pad[1]} {pad[2]} {pad[3]} {pad[4]} )")
     lower = [element for element in kept if element not in high] + pads
@@ -207,8 +221,8 @@ def split_upper(name, kept, new_text, layout, layers, upper):
         if touching:
             pins[touching[0]].append(pin)
             continue
-        centre = ((pin_rects[0][1] + pin_rects[0][3]) // 2, (pin_rects[0][2] + pin_rects[0][4]) // 2)
-        reach = [(min(distance(centre, shape) for index in part for shape in shapes[index] if shape[0] in layers), number)
+        here = centre(pin_rects)
+        reach = [(min(distance(here, shape) for index in part for shape in shapes[index] if shape[0] in layers), number)
                  for number, part in enumerate(parts)]
         pins[min(reach)[1]].append(pin)
     result = []
@@ -379,17 +393,12 @@ def splice(base, patched, routed_path, touched_path, out, report):
         if len(net_pins(text)) >= 2 and elements:
             kept, _, stranded, _ = plan_net(name, routes[name], text, layout, layers, upper)
         else:
-            kept, stranded = [], [element for element in elements
-                                  if any(shape[0] in upper for shape in element_shapes(name, element, layout.vias)[0])]
+            kept, stranded = [], climbing(name, elements, layout, upper)
         faults.extend(f"{name}: stranded {element}" for element in stranded)
         dropped = len(elements) - len(kept)
         # the base's upper wiring of the net, which must stand as it was
-        base_upper = []
-        if name in base_nets:
-            base_upper = [element for element in net_parts(base_nets[name])[1]
-                          if any(shape[0] in upper for shape in element_shapes(name, element, layout.vias)[0])]
-        new_upper = [element for element in kept
-                     if any(shape[0] in upper for shape in element_shapes(name, element, layout.vias)[0])]
+        base_upper = climbing(name, net_parts(base_nets[name])[1], layout, upper) if name in base_nets else []
+        new_upper = climbing(name, kept, layout, upper)
         faults.extend(f"{name}: new above {layers[-1]}: {element}" for element in set(new_upper) - set(base_upper))
         faults.extend(f"{name}: lost above {layers[-1]}: {element}" for element in set(base_upper) - set(new_upper))
         if dropped:
