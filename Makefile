@@ -114,7 +114,7 @@ LANE_FINAL := $(LANE)/9_final
 LANE_ROUTED := $(if $(LANE_ECO),$(LANE)/8_eco,$(LANE)/8_route)
 
 lane-finish: $(if $(LANE_ECO),lane-eco,lane-route)
-	$(call stage,$(LANE)/stamps/finish,$(LANE_ROUTED).odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(LANE)/stamps/finish,$(LANE_ROUTED).odb $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py scripts/picture_view.py,\
 	  $(LANE_ENV) PREVIOUS=$(LANE_ROUTED).odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(LANE_FINAL).def -rd out=$(LANE)/qse_lane.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS)" -rd gds="$(CELL_GDS)" -rd empty='$(GDS_EMPTY)' && \
@@ -199,7 +199,7 @@ TOP_FINAL := $(TOP)/9_final
 TOP_ROUTED := $(if $(TOP_ECO),$(TOP)/8_eco,$(TOP)/8_route)
 
 top-finish: $(if $(TOP_ECO),top-eco,top-route) lane-finish
-	$(call stage,$(TOP)/stamps/finish,$(TOP_ROUTED).odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(TOP)/stamps/finish,$(TOP_ROUTED).odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py scripts/picture_view.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP_ROUTED).odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(TOP_FINAL).def -rd out=$(TOP)/qse_top.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \

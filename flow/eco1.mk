@@ -35,7 +35,7 @@ define eco1_layout
 	$(call stage,$(1)/stamps/eco,$(2).odb $(ECO1_INPUTS),\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(2).odb ECO_CHANGE=$(ECO1)/change/change.tcl $(TOP_PLACE) \
 	    $(TOP_ROUTE) $(ECO1_MARGINS) $(TOP_BALANCE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco1.tcl)
-	$(call stage,$(1)/stamps/finish,$(1)/8_eco.odb $(2).def $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(1)/stamps/finish,$(1)/8_eco.odb $(2).def $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py scripts/picture_view.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(1)/8_eco.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(1)/9_final.def -rd out=$(1)/qse_top.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \

@@ -53,7 +53,7 @@ eco2: spares eco2-change
 	    $(ECO2_TOP)/reports/kept_wiring.txt && \
 	  $(ECO2_LEFS) RESULTS=$(ECO2_TOP) DEF=$(ECO2_TOP)/8_eco2_spliced.def $(PNR_RUN) flow/eco2_join.tcl)
 	$(call stage,$(ECO2_TOP)/stamps/finish,$(ECO2_TOP)/8_eco2.odb $(SPARES_TOP)/9_final.def $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) \
-	  flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	  flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py scripts/picture_view.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_TOP) PREVIOUS=$(ECO2_TOP)/8_eco2.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(ECO2_TOP)/9_final.def -rd out=$(ECO2_TOP)/qse_top.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \

@@ -39,7 +39,7 @@ revb-eco: revb-route
 	    FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco.tcl)
 
 revb-finish: revb-eco lane-finish
-	$(call stage,$(REVB)/stamps/finish,$(REVB)/8_eco.odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py,\
+	$(call stage,$(REVB)/stamps/finish,$(REVB)/8_eco.odb $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py scripts/picture_view.py,\
 	  $(REVB_ENV) PREVIOUS=$(REVB)/8_eco.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(REVB_FINAL).def -rd out=$(REVB)/qse_top.gds \
 	    -rd lefs="$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef" -rd gds="$(CELL_GDS) $(LANE)/qse_lane.gds" \
