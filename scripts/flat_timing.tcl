@@ -29,32 +29,31 @@ proc same_file {first second} {
 }
 
 # Each level is read as one layout: sign-off's netlist and extraction of it where sign-off has run on this
-# very DEF, else the flow's final netlist and its own extraction.
-proc level_views {level} {
-  global source tag build
-  set signoff $build/signoff/$level
-  set current [same_file $signoff/layout/final.def $build/$level/9_final.def]
-  if {$source ne "flow" && $current && [file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$tag.spef]} {
-    return [list $signoff/layout/final.v $signoff/parasitics/$tag.spef signoff]
+# very DEF, else the flow's final netlist and its own extraction, or with source open the open extraction that a
+# top's last flow stage times.
+proc level_views {level source} {
+  global tag build
+  if {$source eq "open"} {
+    set views [list $build/$level/9_final.v $build/$level/9_final_open.spef open]
+  } else {
+    set signoff $build/signoff/$level
+    set current [same_file $signoff/layout/final.def $build/$level/9_final.def]
+    if {$source ne "flow" && $current && [file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$tag.spef]} {
+      return [list $signoff/layout/final.v $signoff/parasitics/$tag.spef signoff]
+    }
+    if {$source eq "signoff"} {
+      error "flat timing: no sign-off extraction of $build/$level/9_final.def at $signoff/parasitics/$tag.spef"
+    }
+    set views [list $build/$level/9_final.v $build/$level/9_final.spef flow]
   }
-  if {$source eq "signoff"} {
-    error "flat timing: no sign-off extraction of $build/$level/9_final.def at $signoff/parasitics/$tag.spef"
-  }
-  foreach file [list $build/$level/9_final.v $build/$level/9_final.spef] {
+  foreach file [lrange $views 0 1] {
     if {![file exists $file]} { error "flat timing: $file is missing" }
   }
-  return [list $build/$level/9_final.v $build/$level/9_final.spef flow]
+  return $views
 }
-# a top whose last flow stage times the open extraction is read on that extraction too
-if {[info exists ::env(FLAT_TOP_PARASITICS)] && $::env(FLAT_TOP_PARASITICS) eq "open"} {
-  foreach file [list $build/$top_level/9_final.v $build/$top_level/9_final_open.spef] {
-    if {![file exists $file]} { error "flat timing: $file is missing" }
-  }
-  lassign [list $build/$top_level/9_final.v $build/$top_level/9_final_open.spef open] top_netlist top_spef top_source
-} else {
-  lassign [level_views $top_level] top_netlist top_spef top_source
-}
-lassign [level_views $lane_level] lane_netlist lane_spef lane_source
+set top_source [expr {[info exists ::env(FLAT_TOP_PARASITICS)] && $::env(FLAT_TOP_PARASITICS) eq "open" ? "open" : $source}]
+lassign [level_views $top_level $top_source] top_netlist top_spef top_source
+lassign [level_views $lane_level $source] lane_netlist lane_spef lane_source
 puts "flat timing $mode $corner: top $top_netlist $top_spef ($top_source), lane $lane_netlist $lane_spef ($lane_source)"
 
 # libraries
