@@ -7,7 +7,11 @@ Release 1.6 closes ECO 2 in the masks that its plan changes. The release run is 
 clean checkout of 1d6cfc5 with a fresh build folder, placed where the lock check applies, side by side on 15
 cores. Each rebuilt its designs from the RTL, ran the sign-off command on each and then every own check on each
 top. Later commits change records, documents, the pictures, ECO 2's generated summary, and the change picture's
-script and make target, none of which a design's build reads.
+script and make target, none of which a design's build reads. Three refactors follow (a1e7413, 7feaaee, 79d0c10:
+one LEF block walker and helpers in the ECO 2 splice, the pictures' shared view and PNG writer, and the open
+extraction as a source of flat timing). On the work build ECO 2 rebuilt to the same final DEF, the finish stages
+that reran kept their DEFs and pictures byte for byte, flat timing of ECO 2 printed the same figures, and
+``eco2-keep-bad``, ``bad-missing`` and ``bad-flat-link`` still refuse.
 
 Verdicts
 ========

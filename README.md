@@ -18,14 +18,17 @@ Release 1.6 (commit 1d6cfc5, runs/r33) is the current release.
 - Signed off (SIGNOFF PASS), all nine designs: the lane `qse_lane`, revisions A and B (`qse_top`, `qse_top_revb`),
   both with ECO 1 (`qse_top_eco1`, `qse_top_revb_eco1`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`),
   the spare base `qse_top_spares` and ECO 2 on it (`qse_top_eco2`), which changes only V1 to V4 and M2 to M5.
-- signoff/pending lists no design. Open items, with their figures and runs, are in BENUE-QSE Releases, section
-  Open items ([doc/releases.rst](doc/releases.rst)), which also holds the release history and the figures of
-  ECO 1, the grade, the spare base and ECO 2.
+- Open: no design misses a sign-off check, so signoff/pending is empty. The open items are weaknesses and
+  unmet own goals, each with its figure and run, such as ECO 2's mutant score at its bar (26 of 30, runs/r33).
+  They are in BENUE-QSE Releases, section Open items ([doc/releases.rst](doc/releases.rst)), which also holds the
+  release history and the figures of ECO 1, the grade, the spare base and ECO 2.
 
 The figures below come from the release runs r20 (54e4073), r23 (f1015b3) and r33 (1d6cfc5), and from the earlier
 runs that the table names. Release 1.6 rebuilt the designs of r20 and r23 and the spare base byte for byte, so
 their figures stand. Later commits change records, documents, the pictures, ECO 2's generated summary and the
-change picture's script. Slacks and power rest on the typical-only SRAM models and are estimates.
+change picture's script, and three refactors (a1e7413, 7feaaee, 79d0c10) after which ECO 2, the designs' DEFs and
+pictures and the own checks come out as in the release run. Slacks and power rest on the typical-only SRAM models
+and are estimates.
 
 ## Targets and results
 
