@@ -71,10 +71,33 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
     lset parts $part [linsert [lindex $parts $part] end $item]
     lset loads $part [expr {[lindex $loads $part] + [lindex $item 1 6]}]
   }
+
+  # A chain whose block chains alone exceed the equal share takes no flops, and the others share what is left.
+  # With fewer block chains than chains (six lanes on sixteen), the longest chain is then one block chain.
+  set shares [lrepeat $count 0]
+  set open [lsearch -all [lrepeat $count 1] 1]
+  set left $total
+  while {1} {
+    set over {}
+    set rank 0
+    foreach index $open {
+      set share [expr {($rank + 1) * $left / [llength $open] - $rank * $left / [llength $open]}]
+      lset shares $index $share
+      if {[lindex $loads $index] > $share} { lappend over $index }
+      incr rank
+    }
+    if {![llength $over] || [llength $over] == [llength $open]} break
+    foreach index $over {
+      lset shares $index [lindex $loads $index]
+      set left [expr {$left - [lindex $loads $index]}]
+      set open [lsearch -all -inline -not -exact $open $index]
+    }
+  }
+
   set taken 0
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]
-    set share [expr {($index + 1) * $total / $count - $index * $total / $count}]
+    set share [lindex $shares $index]
     set room [expr {$share - [lindex $loads $index]}]
     if {$room < 0} {
       error "scan: chain $chain on $domain takes [lindex $loads $index] flops of block chains, over its share of $share"

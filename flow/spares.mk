@@ -24,6 +24,8 @@ endef
 
 .PHONY: spares top-spares
 
+SPARE_PLAN ?= flow/spare_plan.tcl
+
 spares: eco1-src top-finish
 	$(MAKE) --no-print-directory $(SPARES) top-route
 	$(call stage,$(SPARES_TOP)/stamps/route_spef,$(SPARES_TOP)/8_route.def scripts/extract_rc.tcl,\
@@ -32,9 +34,9 @@ spares: eco1-src top-finish
 	$(call final_timing,$(SPARES_TOP))
 
 top-spares: top-place
-	$(call stage,$(TOP)/stamps/spares,$(TOP)/5_place.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/spares.tcl flow/spare_plan.tcl flow/eco_common.tcl \
+	$(call stage,$(TOP)/stamps/spares,$(TOP)/5_place.odb $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/spares.tcl $(sort flow/spare_plan.tcl $(SPARE_PLAN)) flow/eco_common.tcl \
 	  $(LANE)/reports/scan_chains.rpt,\
-	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb SPARE_PLAN=flow/spare_plan.tcl $(TOP_PLACE) $(PNR_RUN) flow/spares.tcl)
+	  $(TOP_ENV) $(TOP_BLOCKS) PREVIOUS=$(TOP)/5_place.odb SPARE_PLAN=$(SPARE_PLAN) $(TOP_PLACE) $(PNR_RUN) flow/spares.tcl)
 
 # sign-off of the spare base, and its own checks: scan shift, flat timing with the lanes, the floorplan targets,
 # pins against revision A, and the two levels' drops

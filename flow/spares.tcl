@@ -65,16 +65,24 @@ foreach {cluster kind x y} $spare_clusters {
   dict set spares $cluster [list $kind $x $y $cells]
 }
 
-# spare flops: on the clock from the start, and each chain takes two
+# spare flops: on the clock from the start, and dealt out evenly over the chains that hold top flops
 # Each goes between two top flops of the chain whose step passes nearest it, so that the chains keep their balance;
-# the scan order after the tree then puts them in the tree's order with the rest.
+# the scan order after the tree then puts them in the tree's order with the rest. A chain that holds a lane chain
+# alone (six lanes) takes none, since it is already the longest.
+set open_chains {}
+dict for {chain elements} $chains {
+  foreach element $elements {
+    if {[lindex $element 1] eq "SI"} { lappend open_chains $chain; break }
+  }
+}
+set per_chain [expr {([llength $spare_flops] + [llength $open_chains] - 1) / [llength $open_chains]}]
 set taken {}
 foreach flop $spare_flops {
   [$flop findITerm CLK] connect $clock_net
   lassign [cell_center $flop] x y
   set best ""
   dict for {chain elements} $chains {
-    if {[dict exists $taken $chain] && [dict get $taken $chain] >= 2} continue
+    if {$chain ni $open_chains || ([dict exists $taken $chain] && [dict get $taken $chain] >= $per_chain)} continue
     for {set index 0} {$index < [llength $elements] - 1} {incr index} {
       lassign [lindex $elements $index] before before_pin
       lassign [lindex $elements $index+1] after after_pin
@@ -102,10 +110,9 @@ foreach flop $spare_flops {
   dict incr taken $chain
   puts [format "spares: %s joins chain %d between %s and %s" [$flop getName] $chain [$before getName] [$after getName]]
 }
-dict for {chain count} $taken {
-  if {$count != 2} { error "spares: chain $chain takes $count spare flops" }
+if {[dict size $taken] != [llength $open_chains]} {
+  error "spares: [dict size $taken] chains take spare flops, not [llength $open_chains]"
 }
-if {[dict size $taken] != 16} { error "spares: [dict size $taken] chains take spare flops, not 16" }
 
 # legalize the spares alone, then fix them; the flops stay free of dont_touch, which the tree builder refuses
 set locked {}
@@ -148,8 +155,27 @@ dict for {cluster entry} $spares {
   puts $report [format "cluster %-3s %-5s centre %6.1f %6.1f um, %2d cells within %4.1f um" $cluster $kind $x $y [llength $cells] $spread]
   incr total [llength $cells]
 }
+# Repeaters on the scan ports' nets carry only shift data, which no change in metal touches, and follow the
+# ports' wires wherever they run, so the reach leaves them out and gives them apart.
+set repeaters {}
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} { lappend nets [$bterm getNet] }
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[dict exists $repeaters [$inst getName]] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    dict set repeaters [$inst getName] 0.0
+    foreach other [$inst getITerms] {
+      if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} { lappend nets [$other getNet] }
+    }
+  }
+}
 set farthest 0.0
 set farthest_cell ""
+set farthest_repeater 0.0
 set logic 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -163,7 +189,9 @@ foreach inst [$block getInsts] {
     set distance [expr {abs($cx / double($dbu) - $x) + abs($cy / double($dbu) - $y)}]
     if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
   }
-  if {$nearest > $farthest} {
+  if {[dict exists $repeaters [$inst getName]]} {
+    set farthest_repeater [expr {max($farthest_repeater, $nearest)}]
+  } elseif {$nearest > $farthest} {
     set farthest $nearest
     set farthest_cell [$inst getName]
   }
@@ -171,6 +199,8 @@ foreach inst [$block getInsts] {
 puts $report [format "spares: %d cells in %d clusters, %.1f um2, against %d logic cells placed before the tree (%.2f%%)" \
   $total [dict size $spares] $area $logic [expr {100.0 * $total / $logic}]]
 puts $report [format "spares: the farthest logic cell from a full cluster is %s, %.1f um away (Manhattan)" $farthest_cell $farthest]
+puts $report [format "spares: %d repeaters on the scan ports' nets left out, the farthest %.1f um from a full cluster" \
+  [dict size $repeaters] $farthest_repeater]
 close $report
 puts [exec cat $results/reports/spares.rpt]
 

@@ -24,9 +24,10 @@ set lane_height [microns [$lane_master getHeight]]
 # and M5 grids), under the 10 um that the second revision allows, and the strips north and south are 8.1 um
 # (30 rows). The second revision keeps the width and gives up 10 um of spine, so the spine is set for the two
 # outlines to straddle 2.2:1: 47.52 um (176 rows) gives 2.16:1 here and 2.25:1 with a spine of 37.52 um.
+# SPINE_HEIGHT gives a derivative with another lane count the spine that its own cells need.
 set channel 9.936
 set strip 8.1
-set spine 47.52
+set spine [expr {[info exists ::env(SPINE_HEIGHT)] ? $::env(SPINE_HEIGHT) : 47.52}]
 set ceded 10.0
 set width [expr {$columns * $lane_width + ($columns + 1) * $channel}]
 set height [expr {2 * $strip + 2 * $lane_height + $spine}]
@@ -57,14 +58,17 @@ check_macros
 
 # ring head
 # Its ring_clk side frames the bytes of the north pins, so it is fenced into the middle channel of the north row
-# and the strip above it, under the ring pins. The ring master stays in the spine with the core logic.
+# and the strip above it, under the ring pins. With an odd number of columns a lane stands at the middle, and the
+# strip above it holds the head alone. The ring master stays in the spine with the core logic.
 set halo 1.08
-set channel_west [expr {$channel + ($columns / 2) * ($lane_width + $channel) - $channel + $halo}]
-set channel_east [expr {$channel_west + $channel - 2 * $halo}]
 set region [odb::dbRegion_create $block ring_head]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($channel_west * $dbu)}] [expr {round(($north_y - $spine / 2) * $dbu)}] \
-  [expr {round($channel_east * $dbu)}] [expr {round($height * $dbu)}]
+if {$columns % 2 == 0} {
+  set channel_west [expr {$channel + ($columns / 2) * ($lane_width + $channel) - $channel + $halo}]
+  set channel_east [expr {$channel_west + $channel - 2 * $halo}]
+  odb::dbBox_create $region [expr {round($channel_west * $dbu)}] [expr {round(($north_y - $spine / 2) * $dbu)}] \
+    [expr {round($channel_east * $dbu)}] [expr {round($height * $dbu)}]
+}
 odb::dbBox_create $region [expr {round(($width / 2 - 30) * $dbu)}] [expr {round(($height - $strip + $halo) * $dbu)}] \
   [expr {round(($width / 2 + 30) * $dbu)}] [expr {round($height * $dbu)}]
 set group [odb::dbGroup_create $region ring_head]

@@ -1,4 +1,4 @@
-# env: FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORTS [FLAT_BUILD] [FLAT_TOP] [FLAT_LANE] [FLAT_PARASITICS auto|signoff|flow]
+# env: FLAT_MODE FLAT_SDC FLAT_CORNER FLAT_REPORTS [FLAT_BUILD] [FLAT_TOP] [FLAT_LANE] [FLAT_LANES] [FLAT_PARASITICS auto|signoff|flow]
 #      [FLAT_TOP_PARASITICS open] [FLAT_EXTRA_SDC]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(FLAT_MODE)
@@ -83,8 +83,9 @@ foreach {match name} [regexp -all -inline -line {^\s*qse_lane\s+(\\\S+|\S+)\s} $
   set plain [string trimleft $name \\]
   dict set renames $plain [regsub -all {[^A-Za-z0-9_]} $plain _]
 }
-if {[dict size $renames] != 8} {
-  error "flat timing: [dict size $renames] lane instances in $top_netlist, not 8"
+set lane_count [expr {[info exists ::env(FLAT_LANES)] ? $::env(FLAT_LANES) : 8}]
+if {[dict size $renames] != $lane_count} {
+  error "flat timing: [dict size $renames] lane instances in $top_netlist, not $lane_count"
 }
 set netlist_map {}
 set spef_map {}
