@@ -12,6 +12,14 @@ import pya
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from picture_view import layer_view, write_png
 
+
+# KLayout ends with exit code 0 on a SystemExit that carries a message, so a failure is printed here and ends with
+# code 1.
+def fail(message):
+    sys.stderr.write(f"picture: {message}\n")
+    sys.exit(1)
+
+
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
 files = [platform + "/asap7_tech_1x_201209.lef",
         platform + "/asap7sc7p5t_28_R_1x_220121a.lef",
@@ -46,6 +54,8 @@ config.instance_property_name = "name"
 config.pin_property_name = "name"
 
 layout = pya.Layout()
+if not os.path.isfile(def_file):
+    fail("no layout " + def_file)
 layout.read(def_file, options)
 top = layout.top_cell()
 dbu = layout.dbu
@@ -108,7 +118,7 @@ if globals().get("base"):
                 if match:
                     base_names.add(match.group(1).replace("\\", ""))
     if not base_names:
-        raise SystemExit("picture: no cells in the base layout " + globals()["base"])
+        fail("no cells in the base layout " + globals()["base"])
 
 # cells and macros
 logic = pya.Region()
