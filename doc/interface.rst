@@ -9,7 +9,8 @@ ring reaches. The design and its cycle budget are described in BENUE-QSE Specifi
 Top ports
 =========
 
-``LANES`` is 8 unless stated otherwise.
+``LANES`` is 8 unless stated otherwise. The six-lane derivative ``qse_top6`` has the same ports and follows the
+same rules with ``LANES`` = 6, and where a figure depends on the lane count both are given.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,8 @@ Top ports
      - in
      - 17
      -
-     - scan chains 0 to 15 in the ``clk`` domain (one lane chain each), chain 16 in the ``ring_clk`` domain
+     - scan chains 0 to 15 in the ``clk`` domain and chain 16 in the ``ring_clk`` domain. At eight lanes each
+       ``clk`` chain holds one lane chain, and at six lanes twelve hold one lane chain each and four the top's flops.
    * - ``scan_out``
      - out
      - 17
@@ -152,6 +154,23 @@ A transaction with op 2 or 3, or with a strike at or above 256 x ``LANES``, is r
 is dropped, and increments the refused count (top register 1). It changes nothing else. Any other transaction
 goes to lane strike mod ``LANES`` at local index strike div ``LANES``.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``LANES``
+     - Strikes accepted
+     - Lane
+     - Local index
+   * - 8
+     - 0 to 2,047
+     - strike mod 8, lanes 0 to 7
+     - strike div 8
+   * - 6
+     - 0 to 1,535
+     - strike mod 6, lanes 0 to 5
+     - strike div 6
+
 ``prc_ready`` can fall in any cycle. It is low during ``rst_n`` and until every lane's walker has finished, and it
 is also lowered so that every accepted transaction enters the spine register by cycle 8 (BENUE-QSE Specification,
 section Requote scheduling and quote order). The rate that the port sustains depends on the mix of transactions
@@ -201,7 +220,8 @@ and ``gw_ready`` low, ``gw_valid`` and ``gw_data`` hold. ``rst_n`` is the one ex
    * - Bits
      - Field
    * - 111:100
-     - strike, global number (local index x ``LANES`` + lane)
+     - strike, global number (local index x ``LANES`` + lane), below 2,048 at eight lanes and 1,536 at six, so
+       bit 111 is always 0
    * - 99:95
      - class
    * - 94
@@ -385,7 +405,7 @@ with data bytes most significant first. The risk gate leaves at least five idle 
    * - 5:4
      - target
    * - 3:0
-     - node: 0 to ``LANES`` - 1 a lane, 8 the top, 15 every lane (writes only)
+     - node: 0 to ``LANES`` - 1 a lane (0 to 7, or 0 to 5 at six lanes), 8 the top, 15 every lane (writes only)
 
 .. list-table:: Targets
    :header-rows: 1
@@ -461,7 +481,8 @@ Register 0 tells the parts apart by its version field.
    * - 0x00
      - read
      - {8'd0, ``LANES``\ [7:0], version}, where version is 16'h0001 in the base part, 16'h0002 with ECO 1 and
-       16'h0003 with ECO 2
+       16'h0003 with ECO 2. With ECO 2 it reads {8'd0, 8'd8, 16'h0003} at eight lanes and {8'd0, 8'd6, 16'h0003}
+       in ``qse_top6``.
    * - 0x01
      - read, write clears
      - {16'd0, refused count}
@@ -588,7 +609,8 @@ Inside the block
 ----------------
 
 Inside the block the ring runs on ``clk`` from the ring master in the ring head through lane 0 to lane
-``LANES`` - 1 and back to the master. Each node registers the ring, so every node adds one cycle.
+``LANES`` - 1 (lane 7, or lane 5 at six lanes) and back to the master. Each node registers the ring, so every node
+adds one cycle.
 
 .. list-table:: Lane ring symbol ``{ctl[1:0], byte[7:0]}``
    :header-rows: 1
@@ -722,7 +744,7 @@ event at these pins is given in BENUE-QSE Specification, section Latency budget.
    * - ``lane_id``
      - in
      - 3
-     - lane number, tied at the top
+     - lane number, 0 to ``LANES`` - 1, tied at the top
    * - ``scan_en``
      - in
      - 1
@@ -1074,13 +1096,14 @@ waits behind another class's pass in a lane that is not its head lane must raise
      - Definition and method
      - Limit
    * - ``lanes``
-     - ``LANES``, read from top register 0
+     - ``LANES``, read from top register 0: 8, or 6 in ``qse_top6``
      -
    * - ``requote_span_cycles``
      - Cycles from a 256-strike class's first requote after a theo update (its preempting strike) to the last
        strike of its pass leaving the compare stage, both counted, with no other updates. It is read from the
-       ``mon_first`` of the class to the last ``mon_last`` pulse, both 2 cycles behind the compare stage.
-     - ``requote_span_cycles`` x ``LANES`` / 8 at most 32.4
+       ``mon_first`` of the class to the last ``mon_last`` pulse, both 2 cycles behind the compare stage. A lane
+       holds ceil(256 / ``LANES``) strikes of the class, so the span is 32 cycles at eight lanes and 43 at six.
+     - ``requote_span_cycles`` x ``LANES`` / 8 at most 32.4 (32 at eight lanes, 32.25 at six)
    * - ``fill_to_quote_cycles``
      - Worst case over the whole run, the full-rate phase included, of the cycles from cycle 0 of a transaction to
        the compare stage of the first requote of its class after its broadcast, taken from ``mon_first`` less 2
@@ -1096,8 +1119,8 @@ waits behind another class's pass in a lane that is not its head lane must raise
 
 The workload consists of a span measurement on an idle engine, a 256-strike class whose every quote moves, 500
 transactions over ten classes at random spacing with ``gw_ready`` high in 95% of cycles, and 400 fills back to back
-over the same classes, which the west port accepts at its full sustained rate of 8 in 17 cycles. On an idle engine
-with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.
+over the same classes, which the west port accepts at its full sustained rate of 8 in 17 cycles at either lane
+count. On an idle engine with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.
 
 Probe check
 -----------

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: BUILD_DIR=DIR tests/workload_seeds.sh [SEED ...]
+# usage: BUILD_DIR=DIR [SOURCE=DIR LANES=N] tests/workload_seeds.sh [SEED ...]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,6 +9,13 @@ if [ ${#seeds[@]} -eq 0 ]; then
   seeds=(1 2 3 4 5)
 fi
 figures=(requote_span_cycles fill_to_quote_cycles east_first_quote_cycles)
+
+# SOURCE, a patched copy of rtl/ and tb/, passes on to run_bench.sh. With LANES the lane field of top register 0,
+# which the bench prints as FIGURE lanes, must equal it. The bench fails the other fields of register 0 itself.
+expected_lanes=${LANES:-}
+if [ -n "$expected_lanes" ]; then
+  figures=(lanes "${figures[@]}")
+fi
 
 mkdir -p "$build_dir/logs"
 BUILD_DIR="$build_dir" tests/run_bench.sh "+test=smoke" > "$build_dir/logs/build.txt" 2>&1
@@ -39,10 +46,16 @@ for seed in "${seeds[@]}"; do
     fi
     values+=("$value")
   done
+  message=""
+  if [ -n "$expected_lanes" ] && [ "${values[0]}" != missing ] && [ "${values[0]}" != "$expected_lanes" ]; then
+    result=FAIL
+    message="seed $seed: top register 0 gives ${values[0]} lanes, expected $expected_lanes"
+  fi
   [ "$result" = pass ] || failed=$((failed + 1))
   printf '%-6s %-6s' "$seed" "$result"
   printf ' %24s' "${values[@]}"
   printf '\n'
+  [ -z "$message" ] || echo "$message"
 done
 echo "$((${#seeds[@]} - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
