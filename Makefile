@@ -154,7 +154,7 @@ TOP_BLOCK_FILES = $(LANE_VIEWS)/qse_lane.lef $(LANE_VIEWS)/qse_lane_slow.lib $(L
 
 top-floorplan: top-synth
 	$(call stage,$(TOP)/stamps/floorplan,$(TOP)/synth/synth.v $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/top_floorplan.tcl flow/pins_from.tcl $(TOP_PIN_SOURCE),\
-	  $(TOP_ENV) $(TOP_BLOCKS) NETLIST=$(TOP)/synth/synth.v$(if $(TOP_PIN_SOURCE), PIN_SOURCE=$(TOP_PIN_SOURCE)) $(PNR_RUN) flow/top_floorplan.tcl)
+	  $(TOP_ENV) $(TOP_BLOCKS) NETLIST=$(TOP)/synth/synth.v$(if $(TOP_PIN_SOURCE), PIN_SOURCE=$(TOP_PIN_SOURCE))$(if $(SPINE_HEIGHT), SPINE_HEIGHT=$(SPINE_HEIGHT)) $(PNR_RUN) flow/top_floorplan.tcl)
 
 top-scan: top-floorplan
 	$(call stage,$(TOP)/stamps/scan,$(TOP)/1_floorplan.odb flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/scan_swap.tcl,\
@@ -260,7 +260,7 @@ hold-census:
 
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-revb $(SIGNOFF_CHECKS) ir-top check-pins check-final-revb check-flat-revb \
-  check-scan-revb $(ECO1_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS)
+  check-scan-revb $(ECO1_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) $(TOP6_SIGNOFF_STEPS)
 
 signoff:
 	@failed=""; \
@@ -381,7 +381,7 @@ versions:
 
 # continuous integration
 
-CI_STEPS := ci-lane-signoff ci-top-signoff ci-eco1-signoff ci-1100-signoff ci-eco2-signoff eco1-counts bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
+CI_STEPS := ci-lane-signoff ci-top-signoff ci-eco1-signoff ci-1100-signoff ci-eco2-signoff ci-top6-signoff top6-early top6-overflow eco1-counts bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
 
 ci:
 	@passed=0; failed=0; \
@@ -429,3 +429,6 @@ include flow/eco1_tests.mk
 include flow/grade1100.mk
 include flow/spares.mk
 include flow/eco2.mk
+include flow/top6.mk
+include flow/top6_bench.mk
+include flow/top6_overflow.mk

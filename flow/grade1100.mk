@@ -104,9 +104,10 @@ bad-vt-list-1100:
 GRADE_SIGNOFF_STEPS := signoff-lane-1100 signoff-top-1100 check-scan-1100 check-xprop-1100 check-flat-1100 \
   check-final-1100 check-pins-1100 ir-1100 lane-budgets-1100 bad-lane-budgets-1100 bad-vt-list-1100 bad-final-1100
 
-# each grade on its own, for a release run that is split (signoff-eco2 takes the spare base and ECO 2)
+# each grade on its own, for a release run that is split (signoff-eco2 takes the spare base and ECO 2, and
+# signoff-top6 the six-lane top)
 signoff-1000:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS='$(filter-out $(GRADE_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS),$(SIGNOFF_STEPS))'
+	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS='$(filter-out $(GRADE_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) $(TOP6_SIGNOFF_STEPS),$(SIGNOFF_STEPS))'
 
 signoff-1100:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS='$(GRADE_SIGNOFF_STEPS)'

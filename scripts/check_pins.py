@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # python3 scripts/check_pins.py REVISION_A.def REVISION_B.def [--ceded UM]
+# python3 scripts/check_pins.py REVISION_A.def DERIVATIVE.def --derivative
 import argparse
 import re
 import sys
@@ -67,6 +68,9 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revised")
     parser.add_argument("--ceded", type=float, default=10.0, help="strip given up at the north edge, um")
+    parser.add_argument("--derivative", action="store_true",
+                        help="a die of another size: west pins in place, east pins on the east edge at their "
+                             "heights, ring pins in their order and pitch under one shift")
     args = parser.parse_args()
 
     units, base_die, base = read_def(args.base)
@@ -77,16 +81,23 @@ def main():
     ceded = round(args.ceded * units)
 
     wanted_die = [base_die[0], base_die[1], base_die[2], base_die[3] - ceded]
-    if revised_die != wanted_die:
+    if args.derivative:
+        if revised_die[:2] != base_die[:2]:
+            failures.append(f"outline: the die starts at {revised_die[:2]}, not at {base_die[:2]}")
+    elif revised_die != wanted_die:
         failures.append(f"outline: the die is {revised_die}, {wanted_die} expected (the same width, "
                         f"{args.ceded} um lower at the north)")
+    east_shift = revised_die[2] - base_die[2]
+    north_shifts = set()
 
     def um(value):
         return f"{value / units:.3f}"
 
+    def where_box(box):
+        return f"({um(box[0])} {um(box[1])}) ({um(box[2])} {um(box[3])})"
+
     def where(pin):
-        box = pin["box"]
-        return f"{pin['layer']} ({um(box[0])} {um(box[1])}) ({um(box[2])} {um(box[3])})"
+        return f"{pin['layer']} {where_box(pin['box'])}"
 
     signal = {name for name, pin in base.items() if pin["use"] not in ("POWER", "GROUND")}
     revised_signal = {name for name, pin in revised.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -110,7 +121,21 @@ def main():
             failures.append(f"{name}: moved from {old['layer']} to {new['layer']}")
         if new_side != old_side:
             failures.append(f"{name}: moved from the {old_side} edge to the {new_side} edge")
-        if old_side == "north":
+        if args.derivative and old_side in ("east", "north"):
+            rise = revised_die[3] - base_die[3]
+            if old_side == "east":
+                shift = east_shift
+            else:
+                shift = new["box"][0] - old["box"][0]
+                north_shifts.add(shift)
+                rise = revised_die[3] - base_die[3]
+            if old_side == "east":
+                rise = 0
+            wanted = (old["box"][0] + shift, old["box"][1] + rise, old["box"][2] + shift, old["box"][3] + rise)
+            if new["box"] != wanted:
+                failures.append(f"{name}: {old_side} pin at {where(new)}, expected {where_box(wanted)} from "
+                                f"{where(old)}")
+        elif old_side == "north":
             wanted = (old["box"][0], old["box"][1] - ceded, old["box"][2], old["box"][3] - ceded)
             if new["box"] != wanted:
                 failures.append(f"{name}: ring pin moved to {where(new)}, expected {args.ceded} um below "
@@ -118,10 +143,17 @@ def main():
         else:
             if new["box"] != old["box"]:
                 failures.append(f"{name}: moved from {where(old)} to {where(new)}")
-            if old["box"][3] > base_die[3] - ceded:
+            if not args.derivative and old["box"][3] > base_die[3] - ceded:
                 failures.append(f"{name}: lies {um(base_die[3] - old['box'][3])} um below revision A's north "
                                 f"edge, within the ceded {args.ceded} um")
 
+    if len(north_shifts) > 1:
+        failures.append(f"ring pins: moved by {len(north_shifts)} different steps in x, so their order or pitch "
+                        f"changed: {', '.join(um(shift) for shift in sorted(north_shifts))} um")
+    if args.derivative:
+        print(f"derivative: east pins moved {um(east_shift)} um with the east edge, ring pins "
+              + ", ".join(um(shift) for shift in sorted(north_shifts)) + f" um in x and "
+              f"{um(revised_die[3] - base_die[3])} um with the north edge")
     print("pins compared: " + ", ".join(f"{count} on the {edge} edge" for edge, count in sorted(counts.items()))
           + f"; supply pins left out: {len(base) - len(signal)} and {len(revised) - len(revised_signal)}")
     for failure in failures[:40]:
