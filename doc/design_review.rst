@@ -6,7 +6,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
 through it and recomputing its budgets. Rows R1 to R11 are the faults found then. A second review of the revised
 plan found the faults in rows V1 to V5. The first full pass through sign-off showed the faults in rows R10a to
 R16, which correct the plan's clocking, figures, power limits and outline. Rows E1 to E12 are the review of ECO 1,
-rows G1 to G9 the review of the 1,100 MHz grade, and rows S1 to S8 the review of the spare base and ECO 2.
+rows G1 to G9 the review of the 1,100 MHz grade, rows S1 to S8 the review of the spare base and ECO 2, and rows
+D1 to D12 the review of the six-lane derivative.
 Every fix is part of BENUE-QSE Specification and BENUE-QSE Interface.
 
 .. list-table::
@@ -460,6 +461,109 @@ the tie count. Rows S1 to S8 are the faults that it showed.
      - low
      - The plan writes it as ``value[7]`` 0, ``value[1:0]`` 0 and ``value`` other than 0x04.
      - sign-off's equivalence; bench reads of 0x00 and 0x80
+
+Six-lane derivative
+===================
+
+The plan of the six-lane derivative (BENUE-QSE Specification, section Six-lane derivative) was reviewed from the
+requirements and the plan alone, with the locked limits, by working concrete cases through the outline, the spine,
+the pins, the ring head's fence, the clock, scan and spare plans, the port budgets, the drop and the function at
+six lanes. Two cases were modelled apart from the design: the lanes' quote credits and the west port's acceptance.
+The review found the outline's arithmetic, the pin shifts, the ring order, the clearance of the north edge, the
+split of the lanes' clock buffers and the function's figures sound. Rows D1 to D12 are the faults that it raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A lane has 32 quote credits and holds 43 strikes of a 256-strike class at six lanes. If every quote of the
+       class moves and the east port takes one quote a cycle, a model of the credits gives a span of about 60
+       cycles, 45 against the goal of 32.4.
+     - high
+     - None needed. The workload's span class gives 43 cycles on the sign-off bench and on all five seeds, so the
+       credits do not bind there, and the goal reads 32.25.
+     - sign-off goal ``requote_span_at_8_lanes`` of ``qse_top6``, ``make workload-seeds-top6``
+   * - D2
+     - At six lanes the steering divides the strike by 6, the west port's look-ahead takes it mod 6, and the east
+       port forms index x 6 + lane. At eight lanes these are wires, and none of the new paths had been timed.
+     - medium
+     - The six-lane top is synthesized and laid out from its own RTL, and its paths are timed as every other.
+     - sign-off timing and flat timing of ``qse_top6`` (runs/r34)
+   * - D3
+     - The spine's figures mixed layouts: the cell area came from revision A without ECO 1 and without the spare
+       pool, 225 rows is odd where revision A's 176 is even, and the printed formula gave 60.61 um, not 60.58. The
+       review also held that density does not limit a spine, since revision B holds the same cells in 37.52 um.
+     - medium
+     - The derivation takes revision A's final layout, scales its spine cells by the two syntheses of the top's own
+       cells (ECO 1 and ECO 2 included), adds the spare base's pool and rounds up to an even row count: 64.26 um.
+       The rule itself, revision A's density, is kept. Revision B's denser spine is margin, not a derivation.
+     - ``make top6-spine``; global routing of ``qse_top6`` (runs/r34)
+   * - D4
+     - The customer's outline is about 2.2:1, and the plan's band of 1.5 to 1.6 was fitted to its own answer.
+     - medium
+     - Two rows of three lanes of the released size cannot come near 2.2:1, so the derivative's ratio is its own.
+       Its band, 1.5 to 1.65, spans the derived spine and revision A's.
+     - ``make check-final-top6``, ``bad-final-top6``
+   * - D5
+     - The plan did not say whether the derivative cedes the north strip, which its ring head's fence fills.
+     - medium
+     - The derivative keeps revision A's north strip and cedes nothing.
+     - ``make check-final-top6`` (strips of 8.1 um)
+   * - D6
+     - The plan contradicted itself on where the ring runs from, and did not list the fence's contents or say how
+       the clock and the crossings reach the strip across lane 4.
+     - medium
+     - The ring runs from the master to lane 0 and back from lane 5. The fence holds the whole ring head, the clk
+       sides of both FIFOs among them, so the core tree reaches into the strip, and the master is placed freely.
+     - sign-off crossings and timing, flat timing with its group means (runs/r34)
+   * - D7
+     - With sixteen chains, the longest (a lane chain of 3,036) lies 16.7% over the mean, against the project's
+       rule of 5%, and the plan's new rule was not given a reason. The interface still said one lane chain each.
+     - medium
+     - The rule for the derivative is written with its reason: the lane chains cannot be split and already set the
+       load time, so they must be within one flop, and the four top chains within 5% of their own mean. The
+       interface gives both layouts of the chains.
+     - ``make check-scan-top6``, the derivative's scan balance (``flow/qse_top6.check.json``),
+       ``bad-scan-balance-top6``
+   * - D8
+     - The feeder is 64.6 um shorter and the register mix differs, so revision A's clock reference and margins do
+       not carry over.
+     - medium
+     - The reference is measured on the derivative's layout and given in the integration notes, and the ports are
+       timed against it.
+     - ``make check-flat-top6``, sign-off port timing (runs/r34)
+   * - D9
+     - Twelve scan ports now run straight into or out of a lane, some 270 to 390 um long, and the ring_clk chain
+       runs to the fence and back, with no top register that hold repair would see.
+     - low
+     - The top's repair buffers these wires and mends their hold in shift mode, as for any port path.
+     - sign-off timing in shift mode, flat timing in shift mode, ``make check-scan-top6``
+   * - D10
+     - Lanes 1 and 4 straddle the middle, so the densest cut meets four lanes' exposures and quotes, and ECO 1's
+       counts were left out: 905 wires, not 655.
+     - low
+     - The plan states 905 wires against 2,345 tracks (39%).
+     - global routing of ``qse_top6`` without overflow (runs/r34)
+   * - D11
+     - The interface's six-lane figures left out the west port's acceptance rates, which a model puts at 6.99 and
+       7.65 quotes per 17 cycles for random theo updates and for mixed traffic at six lanes.
+     - low
+     - The interface gives the six-lane figures that the bench measures, the full rate of 8 in 17 among them. The
+       modelled rates were not measured.
+     - ``make workload-seeds-top6``
+   * - D12
+     - The reach rule forces a full cluster into the ring head's strip, whose spare flops join a top chain, and the
+       plan gave no cluster count or places.
+     - low
+     - The plan lists the clusters (15 full and 4 logic), one full cluster in the strip, whose two flops join a
+       top chain as the ring head's clk flops share the tree there.
+     - ``reports/spares.rpt`` of ``qse_top6``, ``make check-scan-top6``
 
 The runs named in the last column exist in the testbench ``tb/qse_tb.sv`` and are selected with ``+test=NAME``.
 The runs ``smoke``, ``random`` and ``ring_access`` cover ordinary traffic and the ring. The ``LANES`` = 6 and 7

@@ -22,6 +22,11 @@ below). Both have revision A's outline, pins, ports and lane database, and diffe
 cells and wires. ``qse_top_eco2`` has exactly the cells of ``qse_top_spares``, in the same places. Its views are
 built into ``build/views_eco2``, with ``doc/pins_timing_reva_eco2.rst``.
 
+The six-lane derivative ``qse_top6`` is the same engine with six ``qse_lane`` partitions and 30 SRAM macros, on a
+die of its own, 397.44 x 260.82 um. It has the RTL of ECO 2 at six lanes (version 16'h0003), the released lane
+database and revision A's ports, and carries a spare pool as ``qse_top_spares`` does (section Six-lane derivative
+below). Its views are built into ``build/views_top6``, with ``doc/pins_timing_top6.rst``.
+
 The 1,100 MHz grade (``qse_top_1100`` with its lane ``qse_lane_1100``) is revision A with ECO 1 implemented again
 with its core clock at 909 ps. It has revision A's outline, pins, ports and function, and its own lane database with
 the 1,000 MHz lane's outline and pins. Its views are built into ``build/views_1100``, with
@@ -427,6 +432,65 @@ Every full cluster has its two scan flops, hold delay cells and buffers left, ex
 Of every kind at least 11 are left, and of the flops 30. A change near the ring master now finds its NAND, NOR and
 inverters in c0, c1, c2, r0 and r1, up to some 50 um further than ECO 2 did.
 
+Six-lane derivative
+===================
+
+``qse_top6`` serves a chip that needs three quarters of the engine: six lanes of 256 strikes, strikes 0 to 1,535,
+and at most six strikes requoted a cycle. A 256-strike class is requoted in 43 cycles (43 ns) where the eight-lane
+block takes 32. Every port, register and rule of BENUE-QSE Interface holds with ``LANES`` = 6, and register 0x00
+reads {8'd0, 8'd6, 16'h0003} (BENUE-QSE Interface, section Registers). The block cedes no north strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``qse_top6``
+     - revision A
+   * - outline
+     - 397.44 x 260.82 um, 103,660 um\ :sup:`2`, 1.52:1
+     - 526.608 x 244.08 um, 128,535 um\ :sup:`2`
+   * - lanes and SRAMs
+     - 6 and 30
+     - 8 and 40
+   * - west pins
+     - the same coordinates
+     -
+   * - east pins
+     - the same heights, on the east edge at x = 397.44 um
+     - x = 526.608 um
+   * - ring pins
+     - the same order and pitch, 64.8 um west and 16.74 um north of revision A's, at the middle of the north edge
+     -
+   * - ``clk`` reference, SS and FF
+     - 390 ps and 248 ps
+     - 416 ps and 270 ps
+   * - ``ring_clk`` insertion, SS and FF
+     - 85 ps and 49 ps
+     - 97 ps and 57 ps
+   * - workload power at TT (estimate)
+     - 208.3 mW, of which 204.9 mW in the lanes
+     - 276.6 mW
+   * - static drop, top and with the lane
+     - VDD 0.530% and 1.172%, VSS 0.826% and 1.496%
+     - VDD 0.530% and 1.172%, VSS 0.695% and 1.365%
+
+The pins are those of revision A, with the same names, layers and sizes. The west pins keep revision A's
+coordinates, the east pins their heights, and the ring pins their order and pitch, so a pricing block and a
+gateway laid out for revision A connect unchanged, and the risk gate's ring moves as one group. The pin plan is
+``flow/qse_top6.pins.def``, and the full pin list is in ``doc/pins_timing_top6.rst``.
+
+The clock is built as in revision A, with its own reference. The chip's tree must deliver ``clk`` so that the
+block's register mean, 390 ps after the pin at SS and 248 ps at FF, meets the chip's own mean, and the port budgets
+count from it. The port registers lie within 5 ps of it at both corners. The grid and its supply pins are those of
+revision A on the smaller die, and each lane is taken at its own 34.15 mW. The 16 scan chains on ``clk`` are
+3,035 or 3,036 flops where they hold a lane (chains 0 to 2, 4 to 6, 8 to 10 and 12 to 14) and about 1,260
+where they hold the top's flops (chains 3, 7, 11 and 15), 30.4 us a load at 100 MHz. The chain on ``ring_clk``
+holds 139 flops.
+
+The spare pool has 618 cells in 15 full and 4 logic clusters, with 30 spare flops on chains 3, 7, 11 and 15, for
+a change in metal alone (BENUE-QSE Specification, section Six-lane derivative). None is used.
+
 Rebuilding the views
 ====================
 
@@ -451,8 +515,11 @@ case analysis, so that the clock port's driver is not counted into every arc and
        1,100 MHz grade in ``build/views_1100``
    * - ``make grade1100``
      - the grade's lane and top in ``build/qse_lane_1100`` and ``build/qse_top_1100``
-   * - ``make signoff-top``, ``make signoff-revb``
-     - the sign-off run of each revision
+   * - ``make top6``, ``make views-top6``, ``make summary-top6``
+     - the six-lane derivative's layout and GDS in ``build/qse_top6``, its views in ``build/views_top6``, and its
+       pin and timing summary
+   * - ``make signoff-top``, ``make signoff-revb``, ``make signoff-top6-design``
+     - the sign-off run of each revision and of the derivative
    * - ``make check-pins``
      - the comparison of revision B's pins with revision A's
    * - ``make summary``

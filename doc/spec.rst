@@ -1557,3 +1557,212 @@ Rules and targets
    * - sign-off
      - ``qse_top_spares`` against ECO 1's patched RTL, ``qse_top_eco2`` against ECO 2's, each with the limits of
        revision A
+
+
+Six-lane derivative
+===================
+
+``qse_top6`` is the same engine with six lanes, for a chip that needs three quarters of the requote rate. It is
+built from the frozen RTL with the patches of ECO 1 and ECO 2 applied to a copy, with the top's ``LANES`` set to 6,
+and it places the released ``qse_lane`` six times with its views unchanged. The top is synthesized again from that
+RTL and laid out as the spare base is, on a floorplan of its own. The eight-lane designs keep their layouts and
+targets.
+
+Function at six lanes
+---------------------
+
+Every rule of BENUE-QSE Interface holds with ``LANES`` = 6. The figures that change are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Eight lanes
+     - Six lanes
+   * - register 0x00
+     - {8'd0, 8'd8, 16'h0003}
+     - {8'd0, 8'd6, 16'h0003}
+   * - strikes accepted
+     - 0 to 2,047
+     - 0 to 1,535, and a strike at or above 1,536 is refused
+   * - lane of a strike, and its row in the lane
+     - strike mod 8, strike / 8
+     - strike mod 6, strike / 6
+   * - ring nodes that are lanes
+     - 0 to 7
+     - 0 to 5
+   * - lanes served by the merge
+     - 8
+     - 6
+   * - strikes of a 256-strike class in its busiest lane
+     - 32
+     - 43
+   * - requote span of a 256-strike class
+     - 32 cycles (32 ns)
+     - 43 cycles (43 ns)
+   * - strikes requoted per cycle at most
+     - 8
+     - 6
+
+The locked goal counts the span at eight lanes: 43 x 6 / 8 = 32.25 cycles, against 32.4. The fill to first
+requote is set by the spine and the compare stage, which do not depend on the lane count, and stays at most 28
+cycles.
+
+Outline and spine
+-----------------
+
+The lanes sit in two rows of three about the spine, the south row R0 and the north row MX, so that every lane's pin
+edge faces the spine. The channels and end strips are 9.936 um and the north and south strips 8.1 um, as in
+revision A, so the die is 3 x 119.232 + 4 x 9.936 = 397.44 um wide. Two rows of three lanes of this size cannot
+come near 2.2:1, so the derivative has an aspect ratio of its own. It keeps revision A's north strip and cedes
+nothing.
+
+The spine height follows from the top's cell area at the density that revision A's spine holds. Revision A's final
+layout has 3,538 um\ :sup:`2` of cells (tap, fill and decap left out) in its 526.608 x 47.52 um spine, a density of
+14.14%, and 35 um\ :sup:`2` in the channels and strips. The top's own cells of the six-lane RTL with both ECOs
+synthesize to the same area as those of revision A's RTL (2,233.8 and 2,233.7 um\ :sup:`2`, the lanes left out):
+the west input, the steering, the class accumulators, the broadcast and the ring head serve 32 classes whatever
+the lane count, and ECO 1 and ECO 2 add about what the two lanes' registers and merge inputs take away. With the
+spare base's pool (70.7 um\ :sup:`2`) the six-lane spine holds 3,609 um\ :sup:`2`, which at 14.14% needs 64.23 um at
+397.44 um of width. The height is rounded up to an even number of rows, as revision A's 176 rows are, so that the
+north row's rows keep their phase: 238 rows, 64.26 um. Revision A's 47.52 um would hold the cells at 19.1%, so its
+height does not fit. The spine grows to the north, and the south row stays where it is in revision A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Derivation
+     - Value
+   * - die width
+     - 3 x 119.232 (lanes) + 2 x 9.936 (channels) + 2 x 9.936 (end strips)
+     - 397.44 um
+   * - spine height
+     - (3,538 x 2,233.8 / 2,233.7 + 70.7) / (0.1414 x 397.44) = 64.23 um, rounded up to 238 rows of 0.27 um
+     - 64.26 um
+   * - die height
+     - 8.1 + 90.18 + 64.26 + 90.18 + 8.1
+     - 260.82 um
+   * - aspect ratio
+     - 397.44 / 260.82, against 1.63:1 with revision A's spine
+     - 1.52:1
+   * - die area
+     - 397.44 x 260.82 um, against revision A's 526.608 x 244.08 um (128,535 um\ :sup:`2`)
+     - 103,660 um\ :sup:`2` (19.4% less)
+   * - densest cut of the spine (estimate)
+     - Lanes 1 and 4 straddle the middle, so a cut there meets four lanes' exposure (408) and quotes (196), the
+       update bus (70), the broadcast (102), ECO 1's counts (99) and ring, reset and scan (30): 905 wires against
+       2,345 tracks of M4 and M6 across 64.26 um
+     - 39% of the tracks
+
+The lane macros are placed from the lane list by query, as in revision A: the south row from west to east holds
+lanes 0 to 2, and the north row from east to west lanes 3 to 5. The ring runs from the ring master to lane 0 in the
+south-west, east along the south row, back west along the north row to lane 5 in the north-west, and to the master.
+The west input and steering sit at the spine's west end, the accumulators and the broadcast at its center and the
+merge at its east end. The placer puts them there from the netlist and the pins, and no script names a coordinate
+for them.
+
+Ring head
+---------
+
+With three columns a lane stands at the middle of each row, so there is no middle channel for the ring head. Its
+ring_clk side frames the bytes of the ring pins, so it is fenced into the north strip above lane 4, at the middle
+of the north edge: 60 um wide and 26 rows (7.02 um) high above the lanes' 1.08 um halo. The fence holds the whole
+ring head, the ring_clk framing, both FIFOs with their clk sides and the synchronizers, so the core clock tree
+reaches into the strip as it reaches revision A's channel. The head's 245 cells (90 um\ :sup:`2` in revision A's
+placement) fill about 21% of the fence. The ring master is placed freely, and its cells gather in the spine under
+lane 4 and in the strip beside the fence, since most of its nets run to the head. The clk side of the FIFOs
+reaches the master within the cycle that any top register path has, and the crossings keep their one-period bound
+(section Clocks, resets and modes).
+
+Pins
+----
+
+The derivative keeps revision A's pin groups, order, layers and pitch. The pin plan ``flow/qse_top6.pins.def`` is
+generated from revision A's final layout by ``make top6-pin-plan``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins of the derivative
+   * - west
+     - as in revision A, at the same coordinates (offset 0 um), since the south row and the south edge of the spine
+       stay where they are
+   * - east
+     - as in revision A, at the same heights (offset 0 um), on the east edge 129.168 um further west
+   * - north
+     - as in revision A, 64.8 um further west (six repeats of the top's 10.8 um straps, so that every pin meets the
+       straps and tracks as in revision A) and 16.74 um higher, centred 0.216 um west of the middle of the edge
+   * - south
+     - none
+
+The pins check compares the derivative against its plan (every pin exactly), and against revision A's west and
+east pins (the same heights and layers, each on its own edge) and ring pins (the same order and pitch, one shift
+for all).
+
+Clock, scan, spares and power
+-----------------------------
+
+The clock plan is revision A's. A feeder on M6 and M7 carries the clock from the west pin to the middle of the
+spine, where the core tree starts behind a root delay, and two buffers drive the lanes' ``clk`` pins, one for each
+half of the die. A lane's ``clk`` pin lies 67.07 um from its west edge, so the middle column's pins are east of the
+middle, and the west buffer drives two lanes and the east buffer four. The near and far pins of each buffer differ
+by 129.17 um, as in revision A, and the pad cells in front of the lane pins bring them to one arrival. The feeder
+is 64.6 um shorter than revision A's, so the root delay and the clock reference are measured again on the
+derivative's own layout. The west port, east port and core registers of the top and the registers of each lane are
+kept within 10 ps of the block's mean at both corners, and that mean is the derivative's clock reference, from
+which its port budgets count (BENUE-QSE Integration Notes, section Six-lane derivative). The ring clock is built as
+in revision A.
+
+There are 16 scan chains on ``clk`` and one on ``ring_clk``, since the ports are those of the RTL. Twelve chains
+each hold one lane chain (3,035 or 3,036 flops), which cannot be split. An equal share of the domain's flops is about
+2,600, below a lane chain, so these chains take no top flops, and the top's flops are shared equally over the other
+four, chains 3, 7, 11 and 15, about 1,260 each. Revision A's rule that no chain exceeds the mean by more than 5%
+cannot hold with indivisible chains longer than the mean, so the derivative's rule is that the lane chains differ by
+at most one flop and the four top chains lie within 5% of their own mean. The longest chain is then a lane chain,
+3,036 flops or 30.4 us a load at 100 MHz (revision A 3,355 and 33.6 us), which no other split of the same chains
+can shorten. Each chain is stitched in the clock tree's order, as in revision A. A chain that holds a lane alone
+runs from its west pin to the lane's scan input and from the lane's scan output to its east pin, and the top's
+repair buffers those wires and mends their hold in shift mode.
+
+The spare pool has the spare base's kinds, and its share of logic cells and its reach match the spare base's: 15
+full and 4 logic clusters, 618 cells or 4.22% of the logic cells placed before the tree (the spare base 4.27%), and
+no logic cell farther than 50.8 um (Manhattan) from a full cluster (the spare base 51.9 um). One full cluster stands
+in the ring head's strip, and one in each channel beside lane 4, where the ring's wires pass. The 117 repeaters on
+the scan ports' wires are left out of the reach, since they carry only shift data and follow the ports' wires round
+the lanes. The 30 spare flops join the four chains that hold top flops. No spare cell is used.
+
+The power grid is revision A's, laid on the smaller die. The top's static drop is held to 1.8% of the supply and,
+with the lane's, to 3% per rail. The port budgets are the lock's, and the derivative's margins are measured on its
+own layout against its own clock reference.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - sign-off of ``qse_top6``
+     - SIGNOFF PASS with the limits of revision A
+   * - channels and end strips
+     - at most 10 um
+   * - aspect ratio
+     - 1.5:1 to 1.65:1 (the derivative's own, between the derived spine and revision A's)
+   * - pins
+     - 0 faults against the plan and against revision A
+   * - group means of the clock
+     - within 10 ps of the block's mean at SS and FF
+   * - scan
+     - lane chains within one flop, the four top chains within 5% of their mean, scan shift through every chain
+   * - spare cells
+     - the spare base's share of logic cells within 0.5 points, the farthest logic cell from a full cluster no
+       farther than in the spare base, 0 used
+   * - static IR drop per rail
+     - top 1.8%, top and lane 3%

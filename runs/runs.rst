@@ -399,3 +399,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - ECO 2 changes V1 to V4 and M2 to M5 alone
+   * - ``r34_top6_layout.rst``
+     - ff4fd05 (work build)
+     - ``qse_top6``
+     - layout, flat timing, own checks, sign-off (FAIL on the locked bench's ``priority_overflow`` and the record)
+     - +39.3
+     - 0
+     - +12.6
+     - 0 (21 tracks over the adjusted capacity)
+     - 0
+     - 103,660 die, 3,420 cells
