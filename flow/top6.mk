@@ -39,7 +39,7 @@ top6-spine: top-finish
 TOP6_CHECKS := build/checks_top6
 
 .PHONY: signoff-top6 signoff-top6-design top6-early check-scan-top6 check-flat-top6 check-final-top6 check-pins-top6 ir-top6 check-pins-top6-bad \
-	bad-final-top6 bad-scan-balance-top6 bad-flat-clock-top6 picture-bad top6-picture views-top6 summary-top6 census-top6
+	bad-final-top6 bad-scan-balance-top6 bad-flat-clock-top6 bad-scan-top6 picture-bad top6-picture views-top6 summary-top6 census-top6
 
 signoff-top6-design: top6
 	signoff run signoff/qse_top6.toml $(SIGNOFF_FLAGS)
@@ -67,6 +67,13 @@ check-pins-top6-bad:
 	$(call refuse,check-pins-top6-bad,python3 scripts/check_pins.py $(TOP_FINAL).def $(BAD)/qse_top6_ring_step.def \
 	  --derivative,FAIL ring pins: moved by 2 different steps)
 
+# every thousandth scan flop of the six-lane top with its scan enable tied low; a chain of top flops must fail
+bad-scan-top6:
+	@mkdir -p $(BAD)
+	python3 tests/cases/scan_enable_low.py $(TOP6)/9_final.v $(BAD)/qse_top6_enable_low.v
+	$(call refuse,bad-scan-top6,scripts/scan_shift.sh $(BAD)/scan_top6 qse_top $(BAD)/qse_top6_enable_low.v \
+	  qse_lane $(SCAN_LANE_NETLIST) $(TOP6_CHECKS)/scan/qse_lane.json,FAIL scan_in\[[0-9]+\].*bits wrong)
+
 # the six-lane top 20 um wider to the east, whose east end strips then pass 10 um
 bad-final-top6:
 	@mkdir -p $(BAD)
@@ -84,8 +91,8 @@ bad-flat-clock-top6:
 	$(call refuse,bad-flat-clock-top6,FLAT_TOP=qse_top6 FLAT_LANES=6 FLAT_TOP_PARASITICS=open $(MAKE) --no-print-directory check-flat \
 	  FLAT_MODES=func FLAT_CORNERS=slow FLAT_EXTRA_SDC=tests/cases/flat_lane_clock.sdc CHECKS_DIR=$(BAD)/top6,FAIL clock: g_lane_3__u_lane mean)
 
-TOP6_SIGNOFF_STEPS := signoff-top6-design check-xprop-top6 check-scan-top6 check-flat-top6 check-final-top6 check-pins-top6 \
-  ir-top6 check-pins-top6-bad picture-bad bad-final-top6 bad-scan-balance-top6 bad-flat-clock-top6 workload-seeds-top6 \
+TOP6_SIGNOFF_STEPS := signoff-top6-design check-xprop-top6 check-xprop-top6-bad check-scan-top6 check-flat-top6 check-final-top6 check-pins-top6 \
+  ir-top6 check-pins-top6-bad picture-bad bad-scan-top6 bad-final-top6 bad-scan-balance-top6 bad-flat-clock-top6 workload-seeds-top6 \
   workload-seeds-top6-bad top6-overflow top6-overflow-bad census-top6
 
 # the six-lane top on its own, for a release run that is split in four; the lane's own sign-off comes first, since
