@@ -82,7 +82,7 @@ bad-final-top6:
 	  $(BAD)/qse_top6_wide.def,FAIL channel: .* row. over 10 um)
 
 # the six-lane top's chains judged by revision A's rule, which asks every chain for an equal share
-bad-scan-balance-top6:
+bad-scan-balance-top6: lane-abstract
 	$(call refuse,bad-scan-balance-top6,openroad -python -exit scripts/check_floorplan.py flow/qse_top.check.json \
 	  $(TOP6)/5_place.def,FAIL scan: chain [0-9]+ holds [0-9]+ flops.* over 5%)
 
