@@ -561,8 +561,8 @@ split of the lanes' clock buffers and the function's figures sound. Rows D1 to D
      - The reach rule forces a full cluster into the ring head's strip, whose spare flops join a top chain, and the
        plan gave no cluster count or places.
      - low
-     - The plan lists the clusters (15 full and 4 logic), one full cluster in the strip, whose two flops join a
-       top chain as the ring head's clk flops share the tree there.
+     - The plan lists the clusters (15 full and 4 logic). One full cluster stands in the strip, where the core
+       tree already reaches the ring head's clk flops, and its two flops join one of the four top chains.
      - ``reports/spares.rpt`` of ``qse_top6``, ``make check-scan-top6``
 
 The runs named in the last column exist in the testbench ``tb/qse_tb.sv`` and are selected with ``+test=NAME``.

@@ -409,3 +409,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0 (21 tracks over the adjusted capacity)
      - 0
      - 103,660 die, 3,420 cells
+   * - ``r35_release.rst``
+     - d126c90, five clean checkouts
+     - all ten designs
+     - release sign-off (PASS at six, OPEN at ``qse_top6``, three not finished)
+     - as r33; ``qse_top6`` +39.3
+     - 0
+     - as r33; ``qse_top6`` +12.6
+     - 0
+     - 0
+     - final DEFs of the eight-lane designs equal release 1.6's

@@ -49,6 +49,24 @@ qse_top,setup_slack_ns,0.04719
 qse_top,synth_cells,11759
 qse_top,timed_endpoints,23090
 qse_top,wire_length_um,377181
+qse_top6,bench_east_first_quote_cycles,87
+qse_top6,bench_fill_to_quote_cycles,26
+qse_top6,bench_lanes,6
+qse_top6,bench_requote_span_cycles,43
+qse_top6,cell_area_um2,3420.28
+qse_top6,core_area_um2,103660
+qse_top6,die_area_um2,103660
+qse_top6,excepted_endpoints,232
+qse_top6,exceptions,16
+qse_top6,hold_slack_ns,0.012646
+qse_top6,max_delays_ns,1
+qse_top6,period_ns,1
+qse_top6,power_mw,208.313
+qse_top6,requote_span_at_8_lanes,32.25
+qse_top6,setup_slack_ns,0.039257
+qse_top6,synth_cells,11807
+qse_top6,timed_endpoints,22324
+qse_top6,wire_length_um,294534
 qse_top_1100,bench_east_first_quote_cycles,116
 qse_top_1100,bench_fill_to_quote_cycles,26
 qse_top_1100,bench_lanes,8

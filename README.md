@@ -7,28 +7,32 @@ quotes to the exchange gateway at the east edge. The risk gate loads skew curves
 the exposures over a byte-wide register ring at the north edge, on its own 250 MHz clock. The top level `qse_top`
 holds the west input, the steering, the class accumulators, the broadcast, the quote merge and the ring head in a
 spine between two rows of four hardened lanes (`qse_lane`, 256 strikes and five SRAMs each, 40 SRAMs in all).
-Revision B (`qse_top_revb`) cedes a 10 um strip along the north edge.
+Revision B (`qse_top_revb`) cedes a 10 um strip along the north edge. The six-lane derivative `qse_top6` is the same
+engine with six lanes and 30 SRAMs, on a die of its own, 397.44 x 260.82 um.
 
 ![qse_top after routing: eight lanes in two rows about the spine, the ring head at the north pins](doc/images/qse_top.png)
 
 ## Status
 
-Release 1.6 (commit 1d6cfc5, runs/r33) is the current release.
+Release 1.7 (commit d126c90, runs/r35) is the current release. It adds the six-lane derivative.
 
-- Signed off (SIGNOFF PASS), all nine designs: the lane `qse_lane`, revisions A and B (`qse_top`, `qse_top_revb`),
-  both with ECO 1 (`qse_top_eco1`, `qse_top_revb_eco1`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`),
-  the spare base `qse_top_spares` and ECO 2 on it (`qse_top_eco2`), which changes only V1 to V4 and M2 to M5.
-- Open: no design misses a sign-off check, so signoff/pending is empty. The open items are weaknesses and
-  unmet own goals, each with its figure and run, such as ECO 2's mutant score at its bar (26 of 30, runs/r33).
-  They are in BENUE-QSE Releases, section Open items ([doc/releases.rst](doc/releases.rst)), which also holds the
-  release history and the figures of ECO 1, the grade, the spare base and ECO 2.
+- Signed off (SIGNOFF PASS) in release 1.7's run: the lane `qse_lane`, revisions A and B (`qse_top`,
+  `qse_top_revb`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`) and the spare base `qse_top_spares`.
+- Signed off in release 1.6 and not finished in release 1.7's run, which the session closed on: both ECO 1
+  revisions (`qse_top_eco1`, `qse_top_revb_eco1`) and ECO 2 (`qse_top_eco2`, which changes only V1 to V4 and M2
+  to M5). Their final DEFs equal release 1.6's byte for byte (runs/r35).
+- Open: `qse_top6` passes every check but one bench run. The locked testbench's `priority_overflow` run places its
+  classes for eight lanes and fails at six, on the frozen RTL too, and coverage, mutants and its gate-level runs
+  stop on it. These rows are in signoff/pending. The own check `make top6-overflow` runs the same test with its
+  classes placed for six lanes, and passes. Every own check of the derivative passes.
+- The other open items are weaknesses and unmet own goals, each with its figure and run. They are in BENUE-QSE
+  Releases, section Open items ([doc/releases.rst](doc/releases.rst)), which also holds the release history and
+  the figures of ECO 1, the grade, the spare base, ECO 2 and the derivative.
 
-The figures below come from the release runs r20 (54e4073), r23 (f1015b3) and r33 (1d6cfc5), and from the earlier
-runs that the table names. Release 1.6 rebuilt the designs of r20 and r23 and the spare base byte for byte, so
-their figures stand. Later commits change records, documents, the pictures, ECO 2's generated summary and the
-change picture's script, and three refactors (a1e7413, 7feaaee, 79d0c10) after which ECO 2, the designs' DEFs and
-pictures and the own checks come out as in the release run. Slacks and power rest on the typical-only SRAM models
-and are estimates.
+The figures below come from the release runs r20 (54e4073), r23 (f1015b3), r33 (1d6cfc5) and r35 (d126c90), and
+from the earlier runs that the table names. Release 1.7 rebuilt the nine eight-lane designs to release 1.6's final
+DEFs byte for byte, so their figures stand. Slacks and power rest on the typical-only SRAM models and are
+estimates.
 
 ## Targets and results
 
@@ -59,6 +63,14 @@ and are estimates.
 | size | about 188,000 placed cells, 40 SRAMs | 182,618 (8 x 20,098 + 21,834), 40 SRAMs, `LANES` = 8 | sign-off, runs/r17 |
 | hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 906 (5,856), on scan inputs lane 39 (1,232), top 48 (5,187) (runs/r16); revision B 1,185 | `make hold-census`, runs/r20 |
 | workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.15 mW, top 276.64 mW | sign-off, runs/r20 |
+| six-lane derivative: setup at SS / hold at FF | 1.0 GHz, met | +39.3 / +12.6 ps | sign-off, runs/r35 |
+| six-lane derivative: flat timing and group means | met, within 10 ps | registers +46.7 / +10.6 ps, ports +41.2 / +15.4 ps, groups within 4.4 ps (SS) and 2.6 ps (FF) | `make check-flat-top6`, runs/r35 |
+| six-lane derivative: outline | two rows of three, channels and strips at most 10 um | 397.44 x 260.82 um, 1.52:1, 103,660 um2 (19.4% less than revision A), channels 9.936 um | `make check-final-top6`, runs/r35 |
+| six-lane derivative: pins | revision A's groups, order and pitch | 307 pins, 0 faults against its plan and against revision A | `make check-pins-top6`, runs/r35 |
+| six-lane derivative: size and throughput | 6 lanes, 30 SRAMs | 140,824 placed cells (6 x 20,098 + 20,236), 30 SRAMs; 6 strikes a cycle, a 256-strike class in 43 cycles (43 ns), 32.25 at 8 lanes against 32.4 | sign-off, runs/r35 |
+| six-lane derivative: workload power at TT | estimate | 208.3 mW (revision A 276.6 mW) | sign-off, runs/r35 |
+| six-lane derivative: static IR drop per rail | top 1.8%, with the lane 3% | VDD 0.530% (1.172%), VSS 0.826% (1.496%) | `make ir-top6`, runs/r35 |
+| six-lane derivative: scan | full scan | 12 chains of one lane chain (3,035 or 3,036), 4 of 1,260 to 1,263 top flops, 30.4 us a load | `make check-scan-top6`, runs/r35 |
 | DRC and LVS | clean | no marker beyond a stock block's, LVS clean at all three | sign-off, runs/r20 |
 | coverage | 90% lines and branches | top 99.8% / 98.0%, lane 99.5% / 97.6% | sign-off, runs/r17 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off, runs/r20 |
@@ -68,21 +80,26 @@ and are estimates.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command for the lock, the design
 description, the bench and coverage on both levels, with mutants at the top. It does the same for the lock, the
 patched design description and the patched bench of `qse_top_eco1` and `qse_top_eco2`, so that the patches must
-apply to the frozen files, and for the lock and the design description of `qse_top_1100`. It also runs the counts'
+apply to the frozen files, for the lock, the patched design description and the patched bench of `qse_top6` at six
+lanes, and for the lock and the design description of `qse_top_1100`. It runs `signoff run --early` on the six-lane
+top's synthesized netlist and the bench's `priority_overflow` run with its classes placed for six lanes
+(`make top6-overflow`). It also runs the counts'
 saturation test and short benches at 6 and 7 lanes, takes the lane through global and detailed placement, proves
 the placed netlist equal to the RTL, runs `signoff run --early` on both levels, checks the placed lane against the
 floorplan and scan targets (one bad input must be refused), and reads every document with plain docutils.
 
 `make signoff` rebuilds every design from a clean checkout to GDS, with ECO 1 (`make eco1`), the grade
-(`make grade1100`), the spare base (`make spares`) and ECO 2 (`make eco2`), and runs the sign-off command on all
-nine. It then runs the project's own checks (`make checks`): scan shift through every chain, a four-state reset
-simulation, flat timing, the targets that the command does not measure, and the grade's lane budgets and Vt
-shares. `make signoff-1000`, `make signoff-1100` and `make signoff-eco2` run the same steps in three parts, and
+(`make grade1100`), the spare base (`make spares`), ECO 2 (`make eco2`) and the six-lane derivative (`make top6`),
+and runs the sign-off command on all ten. It then runs the project's own checks (`make checks`): scan shift through
+every chain, a four-state reset simulation, flat timing, the targets that the command does not measure, and the
+grade's lane budgets and Vt shares. `make signoff-1000`, `make signoff-1100`, `make signoff-eco2` and
+`make signoff-top6` run the same steps in four parts, and
 `make checks-bad` shows each own check failing on its bad input. `make port-margins`, `make rc-fit`, `rc-clock`,
 `rc-fit-bad`, `make hold-census` and `make rc-path` redo the studies of runs/r12, runs/r15 and runs/r16.
 
 `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels and of six tops
-into `build/views*`, and `make summary` generates each top's pins and timing summary in `doc/pins_timing_*.rst`
+into `build/views*`, `make views-top6` those of the six-lane top into `build/views_top6`, and `make summary` and
+`make summary-top6` generate each top's pins and timing summary in `doc/pins_timing_*.rst`
 (BENUE-QSE Integration Notes, section Hand-off views). `make eco2-picture` draws the region of ECO 2's change
 into `doc/images/qse_top_eco2_change.png`. Outputs go under `build/`.
 
