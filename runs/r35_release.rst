@@ -22,6 +22,7 @@ Verdicts
    SIGNOFF PASS qse_lane_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS qse_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS qse_top_spares: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qse_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF OPEN qse_top6 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
@@ -46,11 +47,11 @@ Verdicts
      - OPEN on its pending rows, own checks below, 177 minutes
    * - ECO 1's steps
      - lane, both ECO 1 revisions
-     - lane PASS; revision A with ECO 1 had passed every check but the deck check when the session had to close,
-       and revision B with ECO 1 had not started
+     - lane PASS, revision A with ECO 1 PASS (+49.8 / +6.0 ps, as in release 1.6); revision B with ECO 1's
+       sign-off had started when the session had to close, and ECO 1's own checks had not
 
-The session had to close before the ECO 1 and ECO 2 runs ended, so release 1.7 did not sign off those three
-designs. Their final DEFs, which the parts had built by then, equal release 1.6's (below), and release 1.6 signed
+The session had to close before the runs of revision B with ECO 1 and of ECO 2 ended, so release 1.7 did not
+sign off those two designs, nor run the own checks of ECO 1 and ECO 2. Their final DEFs, which the parts had built by then, equal release 1.6's (below), and release 1.6 signed
 them off (runs/r33).
 
 The lock check passed in every run. Every final DEF of the eight-lane designs that a part built equals that of a
