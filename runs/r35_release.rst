@@ -23,6 +23,7 @@ Verdicts
    SIGNOFF PASS qse_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS qse_top_spares: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS qse_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS qse_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF OPEN qse_top6 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
@@ -40,8 +41,8 @@ Verdicts
      - PASS, "signoff steps failed: none", 196 minutes
    * - ``signoff-eco2``
      - lane, spare base, ECO 2
-     - lane and spare base PASS, the spare base's own checks passed; ECO 2's sign-off had passed every check
-       but the deck check (``drc``) when the session had to close, and its own checks had not started
+     - lane, spare base and ECO 2 PASS (ECO 2 +36.0 / +11.3 ps, as in release 1.6), the spare base's own checks
+       passed; ECO 2's own checks had started when the session had to close
    * - ``signoff-top6``
      - lane, derivative
      - OPEN on its pending rows, own checks below, 177 minutes
@@ -50,8 +51,8 @@ Verdicts
      - lane PASS, revision A with ECO 1 PASS (+49.8 / +6.0 ps, as in release 1.6); revision B with ECO 1's
        sign-off had started when the session had to close, and ECO 1's own checks had not
 
-The session had to close before the runs of revision B with ECO 1 and of ECO 2 ended, so release 1.7 did not
-sign off those two designs, nor run the own checks of ECO 1 and ECO 2. Their final DEFs, which the parts had built by then, equal release 1.6's (below), and release 1.6 signed
+The session had to close before the runs of revision B with ECO 1 and the own checks of ECO 1 and ECO 2 ended,
+so release 1.7 did not sign off revision B with ECO 1 itself. Their final DEFs, which the parts had built by then, equal release 1.6's (below), and release 1.6 signed
 them off (runs/r33).
 
 The lock check passed in every run. Every final DEF of the eight-lane designs that a part built equals that of a

@@ -412,7 +412,7 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
    * - ``r35_release.rst``
      - d126c90, five clean checkouts
      - all ten designs
-     - release sign-off (PASS at seven, OPEN at ``qse_top6``, two not finished)
+     - release sign-off (PASS at eight, OPEN at ``qse_top6``, one not finished)
      - as r33; ``qse_top6`` +39.3
      - 0
      - as r33; ``qse_top6`` +12.6

@@ -17,11 +17,11 @@ engine with six lanes and 30 SRAMs, on a die of its own, 397.44 x 260.82 um.
 Release 1.7 (commit d126c90, runs/r35) is the current release. It adds the six-lane derivative.
 
 - Signed off (SIGNOFF PASS) in release 1.7's run: the lane `qse_lane`, revisions A and B (`qse_top`,
-  `qse_top_revb`), revision A with ECO 1 (`qse_top_eco1`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`)
-  and the spare base `qse_top_spares`.
+  `qse_top_revb`), revision A with ECO 1 (`qse_top_eco1`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`),
+  the spare base `qse_top_spares` and ECO 2 on it (`qse_top_eco2`), which changes only V1 to V4 and M2 to M5.
 - Signed off in release 1.6 and not finished in release 1.7's run, which the session closed on: revision B with
-  ECO 1 (`qse_top_revb_eco1`) and ECO 2 (`qse_top_eco2`, which changes only V1 to V4 and M2 to M5), and the own
-  checks of both ECO 1 revisions and of ECO 2. Their final DEFs equal release 1.6's byte for byte (runs/r35).
+  ECO 1 (`qse_top_revb_eco1`), and the own checks of both ECO 1 revisions and of ECO 2. Their final DEFs equal
+  release 1.6's byte for byte (runs/r35).
 - Open: `qse_top6` passes every check but one bench run. The locked testbench's `priority_overflow` run places its
   classes for eight lanes and fails at six, on the frozen RTL too, and coverage, mutants and its gate-level runs
   stop on it. These rows are in signoff/pending. The own check `make top6-overflow` runs the same test with its
