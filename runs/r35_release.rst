@@ -52,13 +52,13 @@ Verdicts
        sign-off had started when the session had to close, and ECO 1's own checks had not
 
 The session had to close before the runs of revision B with ECO 1 and the own checks of ECO 1 and ECO 2 ended,
-so release 1.7 did not sign off revision B with ECO 1 itself. Their final DEFs, which the parts had built by then, equal release 1.6's (below), and release 1.6 signed
-them off (runs/r33).
+so release 1.7 did not sign off revision B with ECO 1 itself. Its final DEF equals release 1.6's (below), which
+signed it off with every own check of ECO 1 and ECO 2 passing (runs/r33).
 
 The lock check passed in every run. Every final DEF of the eight-lane designs that a part built equals that of a
 clean build of a7c898c byte for byte (``sha256sum -c`` against that build's DEFs, in every part), and that build
-equalled release 1.6 (runs/r33). Revision B with ECO 1 was built only in the work build before the release run,
-where it equals too. ``qse_top6``'s final DEF and picture equal those of the work build of
+equalled release 1.6 (runs/r33). Revision B with ECO 1 among them, built in the fifth part before its sign-off
+started. ``qse_top6``'s final DEF and picture equal those of the work build of
 runs/r34.
 
 The derivative
