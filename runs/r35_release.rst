@@ -57,7 +57,7 @@ signed it off with every own check of ECO 1 and ECO 2 passing (runs/r33).
 
 The lock check passed in every run. Every final DEF of the eight-lane designs that a part built equals that of a
 clean build of a7c898c byte for byte (``sha256sum -c`` against that build's DEFs, in every part), and that build
-equalled release 1.6 (runs/r33). Revision B with ECO 1 among them, built in the fifth part before its sign-off
+equalled release 1.6 (runs/r33). Revision B with ECO 1 is among them: the fifth part built it before its sign-off
 started. ``qse_top6``'s final DEF and picture equal those of the work build of
 runs/r34.
 
