@@ -42,14 +42,14 @@ Verdicts
    * - ``signoff-eco2``
      - lane, spare base, ECO 2
      - lane, spare base and ECO 2 PASS (ECO 2 +36.0 / +11.3 ps, as in release 1.6), the spare base's own checks
-       passed; ECO 2's own checks had started when the session had to close
+       passed, and of ECO 2's the four-state run passed; the part was stopped in ECO 2's scan shift, to land
    * - ``signoff-top6``
      - lane, derivative
      - OPEN on its pending rows, own checks below, 177 minutes
    * - ECO 1's steps
      - lane, both ECO 1 revisions
-     - lane PASS, revision A with ECO 1 PASS (+49.8 / +6.0 ps, as in release 1.6); revision B with ECO 1's
-       sign-off had started when the session had to close, and ECO 1's own checks had not
+     - lane PASS, revision A with ECO 1 PASS (+49.8 / +6.0 ps, as in release 1.6); the part was stopped in revision
+       B with ECO 1's sign-off, to land, before ECO 1's own checks
 
 The session had to close before the runs of revision B with ECO 1 and the own checks of ECO 1 and ECO 2 ended,
 so release 1.7 did not sign off revision B with ECO 1 itself. Its final DEF equals release 1.6's (below), which
