@@ -70,6 +70,8 @@ check-pins-top6-bad:
 # every thousandth scan flop of the six-lane top with its scan enable tied low; a chain of top flops must fail
 bad-scan-top6:
 	@mkdir -p $(BAD)
+	@test -n "$(SCAN_LANE_NETLIST)" || { echo "bad-scan-top6: no lane netlist"; exit 1; }
+	@test -f $(TOP6_CHECKS)/scan/qse_lane.json || { echo "bad-scan-top6: no lane trace, run check-scan-top6 first"; exit 1; }
 	python3 tests/cases/scan_enable_low.py $(TOP6)/9_final.v $(BAD)/qse_top6_enable_low.v
 	$(call refuse,bad-scan-top6,scripts/scan_shift.sh $(BAD)/scan_top6 qse_top $(BAD)/qse_top6_enable_low.v \
 	  qse_lane $(SCAN_LANE_NETLIST) $(TOP6_CHECKS)/scan/qse_lane.json,FAIL scan_in\[[0-9]+\].*bits wrong)
