@@ -21,7 +21,7 @@ Release 1.7 (commit d126c90, runs/r35) is the current release. It adds the six-l
   the spare base `qse_top_spares` and ECO 2 on it (`qse_top_eco2`), which changes only V1 to V4 and M2 to M5.
 - Signed off in release 1.6 and not finished in release 1.7's run, which the session closed on: revision B with
   ECO 1 (`qse_top_revb_eco1`), and the own checks of both ECO 1 revisions and of ECO 2. Their final DEFs equal
-  release 1.6's byte for byte (runs/r35).
+  those of a clean build of a7c898c byte for byte (runs/r35), whose designs release 1.6 signed off.
 - Open: `qse_top6` passes every check but one bench run. The locked testbench's `priority_overflow` run places its
   classes for eight lanes and fails at six, on the frozen RTL too, and coverage, mutants and its gate-level runs
   stop on it. These rows are in signoff/pending. The own check `make top6-overflow` runs the same test with its
@@ -31,8 +31,8 @@ Release 1.7 (commit d126c90, runs/r35) is the current release. It adds the six-l
   the figures of ECO 1, the grade, the spare base, ECO 2 and the derivative.
 
 The figures below come from the release runs r20 (54e4073), r23 (f1015b3), r33 (1d6cfc5) and r35 (d126c90), and
-from the earlier runs that the table names. Release 1.7 rebuilt the nine eight-lane designs to release 1.6's final
-DEFs byte for byte, so their figures stand. Slacks and power rest on the typical-only SRAM models and are
+from the earlier runs that the table names. Release 1.7 rebuilt the nine eight-lane designs to the final DEFs of a
+clean build of a7c898c byte for byte, which equalled release 1.6's, so their figures stand. Slacks and power rest on the typical-only SRAM models and are
 estimates.
 
 ## Targets and results
