@@ -374,10 +374,15 @@ entry or a newer quote of the strike still in the pipe. Only a moved quote is wr
 A moved quote of a preempting strike is never dropped. It removes the older quotes of its strike that wait in the
 lane's FIFO, and these are not sent (BENUE-QSE Specification, section Requote scheduling and quote order).
 
-The exposure that a strike uses is read at one fixed stage of the requote pipe, which the ports do not show. A
-quote is therefore correct if it equals the model's result for any exposure value that its class held from 128
-cycles before the quote left the east port up to that cycle. In addition:
+The exposure that a strike uses is read at one fixed stage of the requote pipe, which the ports do not show. It is
+the value that its class held in the cycle before the strike issued. A moved quote then waits for the east port
+while quotes are queued ahead of it, so no bound counted back from its transfer holds while quotes queue. A quote
+transferred in cycle *T* equals the model's result for an exposure value that its class held in a cycle from
+*E* - 9 to *T*, where *E* is the last cycle before *T* in which no moved quote that had left the compare stage
+waited to be sent. Its strike issued in *E* - 8 or later. Cycles with ``gw_ready`` low count like any other. In
+addition:
 
+* The quotes of a strike use the exposure values of their class in the order in which the class held them.
 * Once traffic stops and the engine is idle, the last quote sent for every strike of every configured class equals
   the model's result with the final exposure.
 * A quote with first = 0 never repeats the previous quote sent for its strike since the last ``rst_n``. A quote
@@ -425,7 +430,7 @@ with data bytes most significant first. The risk gate leaves at least five idle 
      - fee row
      - 4
      - row 0 to 63 (class x 2 + expiry)
-     - {4'b0, fee row[27:0]}
+     - {4'b0, fee row[27:0]}. Bits 31 to 28 are ignored on a write and read back as 0.
    * - 2
      - class range
      - 4
@@ -520,8 +525,8 @@ returns to the master. A write with any data clears it when the frame's last dat
 the clear wins over a refusal in the same cycle. The exact cycles are given in section Counts.
 
 The snapshot is one pair of registers (D_snap and V_snap) shared by all classes and cleared by ``rst_n``. A read of
-0x80 + 4c copies D[c] and V[c] into it in the first cycle after the frame's address byte returns to the master in
-which no exposure change reaches the accumulator. Registers 0x81 + 4c and 0x82 + 4c return the snapshot of the most
+0x80 + 4c copies D[c] and V[c] into it in the first cycle from *A* + 2 on (*A* as in section Counts) in which no
+exposure change reaches the accumulator. Registers 0x81 + 4c and 0x82 + 4c return the snapshot of the most
 recent 0x80 + 4c read of any class, or zeros if there has been none since ``rst_n``. A full 96-bit reading of
 class c therefore reads 0x80 + 4c first.
 
@@ -559,8 +564,10 @@ spine cycle is at most *h* + 8 (section West transactions). The quote count sees
 The table gives the cycles, all in ``clk``. *S* is the spine cycle of a transaction (section West transactions,
 including the spine cycle that a refused transaction takes), and *Q* the cycle of a transfer at the east port.
 *A* is the cycle in which the master's return register holds a frame's address byte, and *L* the cycle in which it
-holds the frame's last data byte. A read returns the value that the count held in cycle *A*. A write clears the
-count at the edge that ends *L* + 1.
+holds the frame's last data byte. At the nominal clocks *A* begins 15 to 16 ``clk`` cycles after the ``ring_clk``
+edge that samples the address byte on ``ring_in``, and in a frame of four data bytes *L* begins 27 to 28 cycles
+after the edge that samples its last data byte (13 to 14 and 25 to 26 at six lanes). A read returns the value that
+the count held in cycle *A*. A write clears the count at the edge that ends *L* + 1.
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +713,8 @@ Timing rules
 
 The latency figures of BENUE-QSE Specification, section Latency budget, are stated for cycles without the hold. In
 the bound *C* + 5 + *n* + *s* of that section, every cycle with hold set counts in *s* as a cycle with ``gw_ready``
-low, and so does the first cycle after a hold when ``gw_valid`` is low in it. The 128 cycles of the rule in section
-Exposure and quote arithmetic are counted without those cycles.
+low, and so does the first cycle after a hold when ``gw_valid`` is low in it. In the rule of section Exposure and
+quote arithmetic those cycles count like any other, and a quote held in the output register waits to be sent.
 
 Resets
 ~~~~~~
@@ -936,7 +943,9 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - ring access to the curve or fee RAM in a cycle in which the class input register holds a broadcast
      - The ring access waits for the first cycle in which the class input register holds none.
    * - ring write to a curve, fee or class range entry of a class that is being requoted
-     - The order is free. A strike uses the old or the new content. A table write starts no requote, so a class
+     - The order is free. A strike uses the old or the new content. A pass keeps the first, split and last that the
+       class range held when it started, and reads the curve and fee rows for each strike, so a new range takes
+       effect from the class's first pass that starts after the write. A table write starts no requote, so a class
        reflects the new content after its next broadcast.
    * - two ring frames
      - They are served one after the other in order. A read after a write of the same entry returns the written
@@ -944,8 +953,8 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - abort reaching a node during a frame
      - A partial frame is dropped. A write frame that was already complete is still written.
    * - class exposure read (0x80 + 4c) while changes of class c reach the accumulator
-     - The snapshot is taken in the first cycle without a change at the accumulator, so it contains every change
-       added before that cycle.
+     - The snapshot is taken in the first cycle from *A* + 2 on (section Counts) without a change at the
+       accumulator, so it contains every change added before that cycle.
    * - refused transaction in the cycle in which a ring write clears the refused count
      - The clear wins, and the count is 0 afterwards.
    * - fill or theo update with spine cycle *L* + 1, or a quote transferred in cycle *L*, where *L* is the cycle
@@ -1035,7 +1044,7 @@ pointers pass the synchronizers before either side moves.
      - unaffected
      - unaffected
    * - ``mon_*``
-     - 0
+     - 0 from the second cycle after a rising edge that finds ``rst_n`` low
      - 0 until the first requote
      - unaffected
      - unaffected
@@ -1100,9 +1109,10 @@ waits behind another class's pass in a lane that is not its head lane must raise
      -
    * - ``requote_span_cycles``
      - Cycles from a 256-strike class's first requote after a theo update (its preempting strike) to the last
-       strike of its pass leaving the compare stage, both counted, with no other updates. It is read from the
-       ``mon_first`` of the class to the last ``mon_last`` pulse, both 2 cycles behind the compare stage. A lane
-       holds ceil(256 / ``LANES``) strikes of the class, so the span is 32 cycles at eight lanes and 43 at six.
+       strike of its pass leaving the compare stage, both counted, with no other updates, whether or not the
+       class's quotes move. It is read from the ``mon_first`` of the class to the last ``mon_last`` pulse, both 2
+       cycles behind the compare stage. A lane holds ceil(256 / ``LANES``) strikes of the class, so the span is 32
+       cycles at eight lanes and, while the lane's 32 FIFO credits last, 43 at six.
      - ``requote_span_cycles`` x ``LANES`` / 8 at most 32.4 (32 at eight lanes, 32.25 at six)
    * - ``fill_to_quote_cycles``
      - Worst case over the whole run, the full-rate phase included, of the cycles from cycle 0 of a transaction to
@@ -1117,10 +1127,15 @@ waits behind another class's pass in a lane that is not its head lane must raise
        class's first strike to ``gw_valid`` of the first quote of the class that reflects it
      - the bound under load in BENUE-QSE Specification, section Latency budget
 
-The workload consists of a span measurement on an idle engine, a 256-strike class whose every quote moves, 500
-transactions over ten classes at random spacing with ``gw_ready`` high in 95% of cycles, and 400 fills back to back
-over the same classes, which the west port accepts at its full sustained rate of 8 in 17 cycles at either lane
-count. On an idle engine with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.
+The workload consists of four parts:
+
+* a span measurement on an idle engine,
+* a transaction that moves every quote of a 256-strike class,
+* 500 transactions over ten classes at random spacing with ``gw_ready`` high in 95% of cycles,
+* 400 fills back to back over the same classes, which the west port accepts at its full sustained rate of 8 in 17
+  cycles at either lane count.
+
+On an idle engine with ``gw_ready`` high, a moved first quote is at the east port (``gw_valid``) by cycle 28.
 
 Probe check
 -----------

@@ -608,12 +608,12 @@ not give.
      - G + 1
      - ring access of a target 1 frame
 
-Requote reads follow the scheduling rules. A read in B + 2 belongs to the broadcast's strike, so it takes place
-exactly when rule 1 or rule 2 of section Requote scheduling and quote order issues a strike in B + 1. Every other
-requote read belongs to a pass. It reads a strike of the pass's class in ascending order, at most one per cycle,
-never in a cycle with an update access or a ring access, and only while the class has a pass that has not
-reached its last strike. A reset cancels every access due in F + 3 or later, so from F + 3 to R + 1 no enable is
-high. Frames to targets 2 and 3 use no macro.
+Requote reads follow the scheduling rules. A lane that issues the broadcast's strike in B + 1 (rule 1 or rule 2 of
+section Requote scheduling and quote order) reads it in B + 2. A lane that issues none then can issue a pass strike
+in B + 1. Every other requote read belongs to a pass. It reads a strike of the pass's class in ascending order, at
+most one per cycle, never in a cycle with an update access or a ring access, and only while the class has a pass
+that has not reached its last strike. A reset cancels every access due in F + 3 or later, so from F + 3 to R + 1 no
+enable is high. Frames to targets 2 and 3 use no macro.
 
 Floorplan and clocking
 ======================
@@ -775,11 +775,15 @@ floorplan and the release 1.2 layouts of both revisions.
        132 ns, all 32 classes 4.2 us, and a curve table written to every lane through node 15 takes 10.0 us.
      - 250 Mbyte/s
    * - ring clock ratio
-     - ``ring_in`` has no flow control. The master spends 4N + 20 ``clk`` cycles on a frame of N data bytes (4 from
-       header to address, 16 to the first data byte, 4 for each further data byte and 4 before the next header),
-       against N + 7 byte times on ``ring_in``. Curve row frames need the most, 148 ``clk`` cycles for 39 byte
-       times.
-     - 3.80, so 949 MHz at a 250 MHz ring
+     - ``ring_in`` has no flow control. A byte that finds the inbound FIFO full is dropped, and the FIFO (8 bytes,
+       whose full test sees the read pointer through the synchronizer) fills to 7 within a curve row frame at this
+       ratio, so the master must keep pace with every frame. It spends 4N + 20 ``clk`` cycles on a frame of N data
+       bytes (4 from header to address, 16 to the first data byte, 4 for each further data byte and 4 before the
+       next header), against N + 7 byte times on ``ring_in``. The echo on ``ring_out`` starts once four bytes of the
+       frame have returned, which the 16-cycle gap after the address byte delays, and until then the master's limit
+       of 7 bytes in the return FIFO and the lane ring withholds up to 4 more cycles. Curve row frames need the
+       most, 152 ``clk`` cycles for 39 byte times.
+     - 3.90, so 975 MHz at a 250 MHz ring
    * - latency reserve
      - 28 - 26 at the compare stage after the latest spine entry (cycle 8), 28 - 20 there on an idle engine, and
        28 - 25 at the east port on an idle engine
