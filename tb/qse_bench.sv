@@ -2372,6 +2372,7 @@ module qse_bench
       int first;
       int latency;
       int requote;
+      int moved_span;
       longint handshake;
       longint first_arrival;
       longint last_arrival;
@@ -2449,7 +2450,6 @@ module qse_bench
                                  probes.span_reads.size()));
       end
 `endif
-      $display("FIGURE requote_span_cycles %0d", requote);
       first_arrival = -1;
       foreach (board.quote_log[index])
         if (board.quote_log[index].strike == 0 && first_arrival < 0)
@@ -2469,10 +2469,31 @@ module qse_bench
       west_push(fill_data(3, 20000), 0);
       wait_quiet(6000);
       board.quote_log.delete();
+      span_on = 1;
+      span_class = 0;
+      span_first = -1;
+      span_last = -1;
+      span_firsts = 0;
+      span_lasts = 0;
       west_push(fill_data(3, -25000), 0);
       west_drain(100);
       handshake = last_handshake_cycle;
       wait_quiet(4000);
+      wait_cycles(40);
+      span_on = 0;
+      // the span counts for this class as well, since every one of its quotes moves and takes a FIFO credit
+      moved_span = -1;
+      if (span_firsts != 1 || span_lasts == 0)
+        report_error($sformatf("requote span of moved quotes: %0d mon_first of class 0 and %0d mon_last, expected 1 and at least 1 (Interface, Monitor)",
+                               span_firsts, span_lasts));
+      else
+        moved_span = int'(span_last - span_first + 1);
+      $display("workload: requote span %0d cycles with unmoved quotes, %0d with every quote moved", requote, moved_span);
+      if (requote < 0 || moved_span < 0)
+        requote = -1;
+      else if (moved_span > requote)
+        requote = moved_span;
+      $display("FIGURE requote_span_cycles %0d", requote);
       quote_count = board.quote_log.size();
       if (quote_count > 0)
         $display("workload: %0d quotes of a full class update left in %0d cycles, first %0d cycles after the handshake",

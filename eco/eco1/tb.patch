@@ -779,7 +779,7 @@
        void'(ring_post(OPERATION_READ, TARGET_CURVE, 1, 64, none, 1));
        void'(ring_post(OPERATION_READ, TARGET_FEE, 1, 69, four_bytes, 1));
        void'(ring_post(OPERATION_READ, TARGET_RANGE, 1, 37, four_bytes, 1));
-@@ -2576,6 +2928,8 @@
+@@ -2597,6 +2949,8 @@
          "workload": test_workload();
          default: fail_now($sformatf("unknown test %s", name));
        endcase
@@ -788,7 +788,7 @@
        ring_flush();
        if (ring_outstanding.size() > 0)
          report_error("ring frames without reply at the end");
-@@ -2618,12 +2972,21 @@
+@@ -2639,12 +2993,21 @@
      ring_enable = 0;
      ring_current = null;
      ring_idle_count = 0;
@@ -811,7 +811,7 @@
      core_reset_low = 0;
      reset_port_error = 0;
      walker_pending = 0;
-@@ -2681,6 +3044,8 @@
+@@ -2702,6 +3065,8 @@
      $display("probes: %0d lane cycles checked, %0d requote reads, %0d preempting reads", probes.enable_cycles,
               probes.requote_reads, probes.preempt_reads);
  `endif

@@ -1,6 +1,5 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-27 05:42:10.336343176 +0000
-+++ b/design.json	2026-12-27 05:42:18.081320777 +0000
+--- a/design.json
++++ b/design.json
 @@ -78,7 +78,7 @@
        "+test=lane_burst",
        "+test=core_reset",
@@ -10,9 +9,8 @@ diff -ruN a/design.json b/design.json
        "+test=ring_access",
        "+test=random",
        "+test=workload"
-diff -ruN a/tb/qse_bench.sv b/tb/qse_bench.sv
---- a/tb/qse_bench.sv	2026-12-27 05:42:10.340967372 +0000
-+++ b/tb/qse_bench.sv	2026-12-27 05:45:50.157760220 +0000
+--- a/tb/qse_bench.sv
++++ b/tb/qse_bench.sv
 @@ -36,8 +36,10 @@
    localparam int SPINE_TO_EAST_CYCLES = 23;
    localparam int BUSY_SPINE_CYCLE = 8;
@@ -274,7 +272,7 @@ diff -ruN a/tb/qse_bench.sv b/tb/qse_bench.sv
        void'(ring_post_write(TARGET_REGISTER, TOP_NODE, random_range(7, 8'h7F), 32'h0));
        void'(ring_post(OPERATION_READ, TARGET_CURVE, 1, 64, none, 1));
        void'(ring_post(OPERATION_READ, TARGET_FEE, 1, 69, four_bytes, 1));
-@@ -2912,6 +2996,424 @@
+@@ -2933,6 +3017,424 @@
          check_exposure(classes[index]);
      endtask
  
@@ -699,7 +697,7 @@ diff -ruN a/tb/qse_bench.sv b/tb/qse_bench.sv
      task automatic run(string name);
        case (name)
          "smoke": test_smoke();
-@@ -2926,8 +3428,15 @@
+@@ -2947,8 +3449,15 @@
          "ring_access": test_ring_access();
          "random": test_random();
          "workload": test_workload();
@@ -715,7 +713,7 @@ diff -ruN a/tb/qse_bench.sv b/tb/qse_bench.sv
        count_balance($sformatf("%s end", name));
        count_watch = 0;
        ring_flush();
-@@ -2987,6 +3496,13 @@
+@@ -3008,6 +3517,13 @@
      count_watch_last = 0;
      count_reads = 0;
      count_ties = 0;
@@ -729,7 +727,7 @@ diff -ruN a/tb/qse_bench.sv b/tb/qse_bench.sv
      core_reset_low = 0;
      reset_port_error = 0;
      walker_pending = 0;
-@@ -3046,6 +3562,8 @@
+@@ -3067,6 +3583,8 @@
  `endif
      $display("counts: %0d reads judged at the cycle of their address byte, %0d frames with a crossing in the picosecond of a clk edge",
               count_reads, count_ties);
@@ -738,9 +736,8 @@ diff -ruN a/tb/qse_bench.sv b/tb/qse_bench.sv
      if (board.first_repeats > 0)
        $display("NOTE %0d first quotes repeated the previous quote of their strike", board.first_repeats);
      if (board.late_quotes > 0)
-diff -ruN a/tb/qse_model.sv b/tb/qse_model.sv
---- a/tb/qse_model.sv	2026-12-27 05:42:10.340277509 +0000
-+++ b/tb/qse_model.sv	2026-12-27 05:42:18.085941954 +0000
+--- a/tb/qse_model.sv
++++ b/tb/qse_model.sv
 @@ -179,6 +179,57 @@
      endfunction
    endclass
@@ -907,9 +904,8 @@ diff -ruN a/tb/qse_model.sv b/tb/qse_model.sv
        for (int lane = 0; lane < lanes; lane++) begin
          if (node != lane && node != ALL_NODES)
            continue;
-diff -ruN a/tb/qse_ring.sv b/tb/qse_ring.sv
---- a/tb/qse_ring.sv	2026-12-27 05:42:10.340616041 +0000
-+++ b/tb/qse_ring.sv	2026-12-27 05:42:18.086416518 +0000
+--- a/tb/qse_ring.sv
++++ b/tb/qse_ring.sv
 @@ -15,6 +15,10 @@
      longint reply_cycle;
      // ring_clk edge before the header byte
