@@ -65,11 +65,12 @@ module qse_quote_merge #(
         end
       end
 
+      // a first quote in the lane's output register is in neither spine entry
       always @(posedge clk) begin
         if (reset)
           urgent <= 1'b0;
         else
-          urgent <= qt_urgent[lane];
+          urgent <= qt_urgent[lane] | (qt_valid[lane] & qt_first[lane]);
       end
 
       wire main_clk;

@@ -159,9 +159,11 @@ module qse_requote_sched (
   // ring accesses take the curve and fee rams in cycles without a broadcast
   assign ring_grant = ring_req & ~cin_valid;
 
-  wire start_next = ~cin_valid & ~pass_active & (|pending);
-  wire skip_first = fresh[winner];
+  // a pending pass starts in the cycle of the last strike before it, so that it issues in the next
   wire pass_issue = pass_active & (credit != 6'd0) & ready & ~theo_busy & ~preempt & ~ring_grant;
+  wire pass_done = pass_issue & (pass_index == pass_end);
+  wire start_next = ~cin_valid & (~pass_active | pass_done) & (|pending);
+  wire skip_first = fresh[winner];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -196,7 +198,7 @@ module qse_requote_sched (
     end else if (start_next) begin
       pass_active <= select_usable & ~(skip_first & select_single);
       last_served <= winner;
-    end else if (pass_issue & (pass_index == pass_end)) begin
+    end else if (pass_done) begin
       pass_active <= 1'b0;
     end
   end
@@ -268,7 +270,7 @@ module qse_requote_sched (
   end
 
   assign issue_mon_first = preempt | (start_issue & head_bits[cin_class]) | pass_mon;
-  assign issue_mon_last = (pass_issue & (pass_index == pass_end)) | (start_issue & select_single);
+  assign issue_mon_last = pass_done | (start_issue & select_single);
 
   assign issue_valid = broadcast_issue | pass_issue;
   assign issue_first = preempt;

@@ -89,13 +89,17 @@ module qse_ring_head (
   reg [7:0] ring_in_port;
   reg       previous_idle;
   reg       frame_active;
+  reg       frame_dropped;
   reg [5:0] frame_remaining;
 
   wire is_command;
+  wire is_dropped;
   wire frame_start;
 
+  // op 3 frames are counted like the others, so their data bytes are never taken as headers
   assign is_command = (ring_in_port[7:6] == 2'd1) | (ring_in_port[7:6] == 2'd2);
-  assign frame_start = ~frame_active & is_command & previous_idle;
+  assign is_dropped = (ring_in_port[7:6] == 2'd3);
+  assign frame_start = ~frame_active & (is_command | is_dropped) & previous_idle;
 
   always @(posedge ring_clk) begin
     ring_in_port <= ring_in;
@@ -105,9 +109,11 @@ module qse_ring_head (
   always @(posedge ring_clk) begin
     if (side_reset) begin
       frame_active <= 1'b0;
+      frame_dropped <= 1'b0;
       frame_remaining <= 6'd0;
     end else if (frame_start) begin
       frame_active <= 1'b1;
+      frame_dropped <= is_dropped;
       frame_remaining <= (ring_in_port[5:4] == 2'd0) ? 6'd33 : 6'd5;
     end else if (frame_active) begin
       frame_active <= (frame_remaining != 6'd1);
@@ -116,7 +122,8 @@ module qse_ring_head (
   end
 
   // a byte that finds the fifo full is lost
-  assign inbound_push = ~side_reset & (frame_start | frame_active) & (inbound_write_level != 4'd8);
+  assign inbound_push = ~side_reset & (frame_start ? is_command : (frame_active & ~frame_dropped)) &
+                        (inbound_write_level != 4'd8);
   assign inbound_write_data = {frame_start, ring_in_port};
 
   // ring_out, a frame starts once four of its bytes are buffered

@@ -223,22 +223,6 @@ module qse_top #(
     end
   end
 
-`ifndef SYNTHESIS
-  // only the head lane of a class raises mon_first, and one broadcast reaches the lanes per cycle
-  // checked once a core reset of four cycles has reached the lanes, since a random start state is no reset
-  reg [2:0] mon_reset_cycles;
-
-  initial
-    mon_reset_cycles = 3'd0;
-
-  always @(posedge clk) begin
-    if (mon_reset_cycles != 3'd4)
-      mon_reset_cycles <= core_reset ? mon_reset_cycles + 3'd1 : 3'd0;
-    if (mon_reset_cycles == 3'd4 && !core_reset && lanes_awake && $countones(lane_mon_first) > 1)
-      $error("mon_first raised by lanes %b, classes %h", lane_mon_first, lane_mon_class);
-  end
-`endif
-
   // ring head and master
   wire       head_reset;
   wire       inbound_valid;

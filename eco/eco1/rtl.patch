@@ -1,6 +1,5 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 13:57:23.432292342 +0000
-+++ b/design.json	2026-12-26 13:57:33.802236028 +0000
+--- a/design.json
++++ b/design.json
 @@ -11,6 +11,7 @@
      "rtl/qse_quote_merge.v",
      "rtl/qse_ring_head.v",
@@ -9,9 +8,8 @@ diff -ruN a/design.json b/design.json
      "rtl/qse_async_fifo.v",
      "rtl/qse_sync.v",
      "rtl/qse_reset_sync.v",
-diff -ruN a/rtl/qse_recon_counts.v b/rtl/qse_recon_counts.v
---- a/rtl/qse_recon_counts.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/qse_recon_counts.v	2026-12-26 13:57:27.266434606 +0000
+--- a/rtl/qse_recon_counts.v
++++ b/rtl/qse_recon_counts.v
 @@ -0,0 +1,84 @@
 +module qse_recon_counts (
 +  input  wire        clk,
@@ -97,9 +95,8 @@ diff -ruN a/rtl/qse_recon_counts.v b/rtl/qse_recon_counts.v
 +  end
 +
 +endmodule
-diff -ruN a/rtl/qse_ring_master.v b/rtl/qse_ring_master.v
---- a/rtl/qse_ring_master.v	2026-12-26 13:57:23.421731514 +0000
-+++ b/rtl/qse_ring_master.v	2026-12-26 13:57:33.580015058 +0000
+--- a/rtl/qse_ring_master.v
++++ b/rtl/qse_ring_master.v
 @@ -19,6 +19,11 @@
    input  wire        lanes_ready,
    output reg         refused_clear,
@@ -155,10 +152,9 @@ diff -ruN a/rtl/qse_ring_master.v b/rtl/qse_ring_master.v
      end
    end
  
-diff -ruN a/rtl/qse_top.v b/rtl/qse_top.v
---- a/rtl/qse_top.v	2026-12-26 13:57:23.422027638 +0000
-+++ b/rtl/qse_top.v	2026-12-26 13:57:33.580410258 +0000
-@@ -248,6 +248,11 @@
+--- a/rtl/qse_top.v
++++ b/rtl/qse_top.v
+@@ -232,6 +232,11 @@
    wire [8:0] return_data;
    wire [3:0] return_level;
  
@@ -170,7 +166,7 @@ diff -ruN a/rtl/qse_top.v b/rtl/qse_top.v
    wire [(LANES+1)*10-1:0] ring_chain;
  
    qse_ring_head u_ring_head (
-@@ -284,6 +289,10 @@
+@@ -268,6 +273,10 @@
      .refused_count    (refused_count),
      .lanes_ready      (lanes_ready),
      .refused_clear    (refused_clear),
@@ -181,7 +177,7 @@ diff -ruN a/rtl/qse_top.v b/rtl/qse_top.v
      .snapshot_request (snapshot_request),
      .snapshot_class   (snapshot_class),
      .snapshot_grant   (snapshot_grant),
-@@ -292,6 +301,21 @@
+@@ -276,6 +285,21 @@
      .snapshot_vega    (snapshot_vega)
    );
  

@@ -1,6 +1,5 @@
-diff -ruN a/rtl/qse_quote_merge.v b/rtl/qse_quote_merge.v
---- a/rtl/qse_quote_merge.v	2026-12-27 05:42:10.322114606 +0000
-+++ b/rtl/qse_quote_merge.v	2026-12-27 05:42:15.821934991 +0000
+--- a/rtl/qse_quote_merge.v
++++ b/rtl/qse_quote_merge.v
 @@ -16,7 +16,8 @@
  
    output reg                 gw_valid,
@@ -11,7 +10,7 @@ diff -ruN a/rtl/qse_quote_merge.v b/rtl/qse_quote_merge.v
  );
  
    localparam [31:0] LANE_TOTAL = LANES;
-@@ -146,6 +147,8 @@
+@@ -147,6 +148,8 @@
    reg        read_pointer;
    reg [15:0] sequence_number;
    reg [64:0] out_entry;
@@ -20,7 +19,7 @@ diff -ruN a/rtl/qse_quote_merge.v b/rtl/qse_quote_merge.v
  
    reg [45:0] selected;
    reg [2:0]  selected_lane;
-@@ -169,7 +172,7 @@
+@@ -170,7 +173,7 @@
    assign lane_pop = fill ? pick : {LANES{1'b0}};
    assign head_valid = entry_valid[read_pointer];
    assign head_entry = read_pointer ? entry1 : entry0;
@@ -29,7 +28,7 @@ diff -ruN a/rtl/qse_quote_merge.v b/rtl/qse_quote_merge.v
  
    always @(posedge clk) begin
      if (reset) begin
-@@ -179,6 +182,7 @@
+@@ -180,6 +183,7 @@
        read_pointer <= 1'b0;
        sequence_number <= 16'd0;
        gw_valid <= 1'b0;
@@ -37,7 +36,7 @@ diff -ruN a/rtl/qse_quote_merge.v b/rtl/qse_quote_merge.v
      end else begin
        if (fill) begin
          last_grant <= pick[LANES-2:0];
-@@ -191,7 +195,14 @@
+@@ -192,7 +196,14 @@
        entry_valid[0] <= (fill & ~write_pointer) | (entry_valid[0] & ~(take & ~read_pointer));
        entry_valid[1] <= (fill & write_pointer) | (entry_valid[1] & ~(take & read_pointer));
        if (take) begin
@@ -53,9 +52,8 @@ diff -ruN a/rtl/qse_quote_merge.v b/rtl/qse_quote_merge.v
        end
      end
    end
-diff -ruN a/rtl/qse_ring_master.v b/rtl/qse_ring_master.v
---- a/rtl/qse_ring_master.v	2026-12-27 05:42:10.336760054 +0000
-+++ b/rtl/qse_ring_master.v	2026-12-27 05:42:10.360357255 +0000
+--- a/rtl/qse_ring_master.v
++++ b/rtl/qse_ring_master.v
 @@ -3,6 +3,7 @@
  ) (
    input  wire        clk,
@@ -111,9 +109,8 @@ diff -ruN a/rtl/qse_ring_master.v b/rtl/qse_ring_master.v
    always @(posedge clk) begin
      if (header) begin
        frame_op <= value[7:6];
-diff -ruN a/rtl/qse_top.v b/rtl/qse_top.v
---- a/rtl/qse_top.v	2026-12-27 05:42:10.337005699 +0000
-+++ b/rtl/qse_top.v	2026-12-27 05:42:10.361555824 +0000
+--- a/rtl/qse_top.v
++++ b/rtl/qse_top.v
 @@ -170,6 +170,7 @@
    );
  
@@ -132,7 +129,7 @@ diff -ruN a/rtl/qse_top.v b/rtl/qse_top.v
    );
  
    // compare-stage monitor, registered at the east edge
-@@ -277,6 +279,7 @@
+@@ -261,6 +263,7 @@
    ) u_ring_master (
      .clk              (clk),
      .reset            (head_reset),
@@ -140,7 +137,7 @@ diff -ruN a/rtl/qse_top.v b/rtl/qse_top.v
      .lanes_awake      (lanes_awake),
      .inbound_valid    (inbound_valid),
      .inbound_data     (inbound_data),
-@@ -293,6 +296,8 @@
+@@ -277,6 +280,8 @@
      .theo_count       (theo_count),
      .quote_count      (quote_count),
      .count_clear      (count_clear),
