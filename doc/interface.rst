@@ -266,8 +266,8 @@ Every broadcast of a class with a usable range in its head lane gives one ``mon_
 which find no priority slot can share one, if a later broadcast arrives before the pass has requoted the first
 strike. A class with no head lane gives none. ``mon_first`` comes from one lane at a time while the head lanes find
 free priority slots. A pass's first-strike requote after a broadcast without a slot can leave the compare stage in
-the same cycle as another lane's requote, and ``mon_class`` is then the OR of both classes. The RTL flags such a
-cycle in simulation.
+the same cycle as another lane's requote, and ``mon_class`` is then the OR of both classes. Such a cycle is not
+an error, and the design does not flag it.
 
 A moved first quote that leaves the compare stage in cycle *C* is transferred at the east port no earlier than
 *C* + 5, and by the bound of BENUE-QSE Specification, section Latency budget. Each first quote at the east port
@@ -935,8 +935,8 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - two or more lanes with a first quote at the head of their spine buffers
      - The merge sends one of them, chosen round-robin among those lanes. The others keep their entries.
    * - first quote in one lane, queued quotes in others
-     - A first quote at the head of its lane's spine buffer is sent first. A lane whose priority queue or spine
-       buffer holds a first quote is served ahead of lanes that hold none, so the quotes queued ahead of its first
+     - A first quote at the head of its lane's spine buffer is sent first. A lane whose priority queue, output
+       register or spine buffer holds a first quote is served ahead of lanes that hold none, so the quotes queued ahead of its first
        quote leave first.
    * - ring access to the curve or fee RAM against a pass strike
      - The ring access takes the memory cycle, and the pass strike issues in a later free cycle.

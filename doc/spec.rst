@@ -346,10 +346,11 @@ The scheduler follows these rules.
    with one strike in the head lane needs no pass there. Otherwise the broadcast sets the class pending.
 3. Pending classes are served round-robin in class order, starting from the class after the one whose pass started
    last and wrapping. After reset class 0 is served first. The pointer moves to every class whose pass starts, and
-   the class's pending bit is cleared then. No pending pass starts in a cycle in which the class input register
-   holds a broadcast. A pending pass issues from the cycle after its start, one strike per cycle when issue is
-   allowed, in ascending order from first, or from first + 1 if the class's fresh bit is set. A pending class
-   whose range is no longer usable at its turn is cleared without a pass.
+   the class's pending bit is cleared then. A pending pass starts in a cycle in which no pass is in progress or the
+   pass in progress issues its last strike, but never in a cycle in which the class input register holds a
+   broadcast. It issues from the cycle after its start, one strike per cycle when issue is allowed, in ascending
+   order from first, or from first + 1 if the class's fresh bit is set. A pending class whose range is no longer
+   usable at its turn is cleared without a pass.
 4. A broadcast for the class whose pass is in progress leaves that pass's end unchanged and sets the class pending
    again, so the class gets another full pass in its turn. Every pending class therefore finishes within two
    passes over the lane's strikes.
@@ -379,12 +380,13 @@ The scheduler follows these rules.
     strike leaves the lane after a newer quote for the same strike. A quote that is not a first quote never
     repeats the previous quote sent for its strike. A first quote can repeat it, because the quote of a removed
     entry was written to ``u_quote_rf`` but not sent.
-11. Each lane's offered quotes enter a two-entry buffer in the spine, and the lane's ``qt_urgent`` output, which is
-    high while its priority queue holds a quote, is registered beside that buffer. In each cycle the merge grants
+11. Each lane's offered quotes enter a two-entry buffer in the spine. Beside that buffer the merge registers a bit
+    that is high while the lane's priority queue holds a quote (``qt_urgent``) or its output register offers a
+    first quote (``qt_valid`` and ``qt_first``). In each cycle the merge grants
     one lane from the first of these groups that is not empty:
 
     a. lanes whose buffer head is a first quote,
-    b. lanes with a quote whose buffer holds a first quote or whose registered ``qt_urgent`` is high,
+    b. lanes with a quote whose buffer holds a first quote or whose registered bit is high,
     c. lanes with a quote.
 
     The second group lets a lane send the quotes queued ahead of its first quote before the quotes of other lanes.
