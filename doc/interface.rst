@@ -936,8 +936,8 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
      - The merge sends one of them, chosen round-robin among those lanes. The others keep their entries.
    * - first quote in one lane, queued quotes in others
      - A first quote at the head of its lane's spine buffer is sent first. A lane whose priority queue, output
-       register or spine buffer holds a first quote is served ahead of lanes that hold none, so the quotes queued ahead of its first
-       quote leave first.
+       register or spine buffer holds a first quote is served ahead of lanes that hold none, so the quotes queued
+       ahead of its first quote leave first.
    * - ring access to the curve or fee RAM against a pass strike
      - The ring access takes the memory cycle, and the pass strike issues in a later free cycle.
    * - ring access to the curve or fee RAM in a cycle in which the class input register holds a broadcast
