@@ -381,7 +381,7 @@ versions:
 
 # continuous integration
 
-CI_STEPS := ci-lane-signoff ci-top-signoff ci-eco1-signoff ci-1100-signoff ci-eco2-signoff ci-top6-signoff top6-early top6-overflow eco1-counts bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
+CI_STEPS := ci-lane-signoff ci-top-signoff ci-eco1-signoff ci-1100-signoff ci-eco2-signoff ci-top6-signoff top6-early top6-overflow own-tests eco1-counts bench-lanes lane-place lane-equiv lane-early top-early check check-bad docs
 
 ci:
 	@passed=0; failed=0; \
@@ -432,3 +432,4 @@ include flow/eco2.mk
 include flow/top6.mk
 include flow/top6_bench.mk
 include flow/top6_overflow.mk
+include flow/own_tests.mk

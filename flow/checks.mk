@@ -19,8 +19,8 @@ FLAT_SHIFT_SDC ?= constraints/qse_top.shift.sdc
 
 CHECK_TARGETS := check-scan check-xprop check-flat check-final
 BAD_TARGETS := bad-scan bad-scan-balance bad-xprop bad-sdc bad-unconstrained bad-flat-setup bad-flat-port bad-flat-clock bad-flat-link \
-  bad-final-top bad-final-lane bad-ir bad-missing check-pins-bad
-SIGNOFF_CHECKS := $(CHECK_TARGETS)
+  bad-final-top bad-final-lane bad-ir bad-missing check-pins-bad own-tests-bad
+SIGNOFF_CHECKS := $(CHECK_TARGETS) own-tests own-tests-bad
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)
 
