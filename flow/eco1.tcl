@@ -432,7 +432,8 @@ foreach net [$block getNets] {
 # The new registers' outputs run to the ring master at the spine's middle; their wires are buffered at half the
 # slew limit and every 80 um, since a weak flop output on 100 um of wire costs 200 ps. The second round, on the
 # extracted wires, repairs only what fails (no margin): with a margin the repair also reached start cells on the
-# start's own paths, whatever their hold. A start cell that it resized anyway takes its own master back.
+# start's own paths, whatever their hold. A start cell that it resized anyway takes its own master back, and one
+# that the legalizing of its new buffers shifted, locked or not, goes back to its place.
 proc repair {setup_margin hold_margin {design 1}} {
   if {$design} { repair_design -slew_margin 50 -cap_margin 20 -max_wire_length 80 }
   repair_timing -setup -setup_margin $setup_margin
@@ -440,13 +441,20 @@ proc repair {setup_margin hold_margin {design 1}} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
   set_dont_use $::env(DONT_USE)
   set restored 0
+  set returned 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $::base_cells $name]} continue
-    set master [lindex [dict get $::base_cells $name] 0]
+    lassign [dict get $::base_cells $name] master x y orient
     if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [$::db findMaster $master]; incr restored }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      incr returned
+    }
   }
   if {$restored} { puts "eco1: $restored start cells that the repair resized take their own masters back" }
+  if {$returned} { puts "eco1: $returned start cells that the repair's buffering moved go back to their places" }
   foreach inst $::locked { $inst setPlacementStatus LOCKED }
   detailed_placement
   foreach inst $::locked { $inst setPlacementStatus PLACED }
