@@ -34,7 +34,10 @@ eco2-change:
 ECO2_INPUTS = $(ECO2)/change/change.tcl $(SPARES_TOP)/9_final.odb $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl \
   tools/messages.tcl flow/eco2.tcl flow/eco_common.tcl scripts/eco_map.py
 ECO2_LAYERS := ECO_LAYERS=M2-M5 ECO_WIRE_LAYERS='M2 M3 M4 M5'
-ECO2_MAP := ECO_LATE='take take_far' ECO_KEEP_ENABLE=1
+# The merge's read pointer and entry valid bits take their old D nets from logic that take gates, so those
+# nets are as late as take itself.
+ECO2_MAP := ECO_LATE='take take_far read_pointer_next_base entry_valid_next_base[0] entry_valid_next_base[1]' \
+  ECO_KEEP_ENABLE=1
 ECO2_LEFS = LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef'
 
 eco2: spares eco2-change
