@@ -173,7 +173,7 @@ Scan
      - chains 0 to 15, ``clk`` domain, each passing through one lane chain and a share of the top's own ``clk``
        flops (3,355 flops each with the lanes of r09)
    * - ``scan_in[16]``, ``scan_out[16]``
-     - chain 16, ``ring_clk`` domain, the 139 ``ring_clk`` flops of the ring head
+     - chain 16, ``ring_clk`` domain, the 140 ``ring_clk`` flops of the ring head
 
 In shift mode both ``scan_en`` and ``test_mode`` are 1, and both clocks run at 100 MHz from their pins. Every flop
 of the block is a scan flop on a chain of its own clock domain. The chains are stitched by location after
@@ -486,7 +486,7 @@ count from it. The port registers lie within 5 ps of it at both corners. The gri
 revision A on the smaller die, and each lane is taken at its own 34.15 mW. The 16 scan chains on ``clk`` are
 3,035 or 3,036 flops where they hold a lane (chains 0 to 2, 4 to 6, 8 to 10 and 12 to 14) and about 1,260
 where they hold the top's flops (chains 3, 7, 11 and 15), 30.4 us a load at 100 MHz. The chain on ``ring_clk``
-holds 139 flops.
+holds 140 flops.
 
 The spare pool has 618 cells in 15 full and 4 logic clusters, with 30 spare flops on chains 3, 7, 11 and 15, for
 a change in metal alone (BENUE-QSE Specification, section Six-lane derivative). None is used.

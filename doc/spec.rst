@@ -249,7 +249,7 @@ one flop of each other.
    * - top 16
      - ``ring_clk``
      - ``scan_in[16]``, ``scan_out[16]``
-     - 139
+     - 140
 
 In ``shift`` both clocks run at 100 MHz, and a pattern load takes as many cycles as the longest chain, 3,355 cycles
 or 33.6 us. The ``ring_clk`` chain is loaded in the same cycles. Sixteen chains on ``clk`` give each top chain one

@@ -419,3 +419,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - final DEFs of the eight-lane designs equal release 1.6's
+   * - ``r36_release.rst``
+     - 7062ef6 (work build)
+     - all ten designs
+     - sign-off (PASS at six, OPEN at ``qse_top6``, three not finished), ECO 2 at the flow's timing
+     - lane +50.1, top +44.0; ECO 2 -98.1 (flow)
+     - 0
+     - lane +7.2, top +8.3
+     - 0
+     - 0
+     - as r35

@@ -14,26 +14,29 @@ engine with six lanes and 30 SRAMs, on a die of its own, 397.44 x 260.82 um.
 
 ## Status
 
-Release 1.7 (commit d126c90, runs/r35) is the current release. It adds the six-lane derivative.
+Release 1.8 (work build of 7062ef6, runs/r36) is the current release. It mends four RTL faults: the ring head framed no
+op 3 frame, the merge let a first quote in a lane's output register wait behind other lanes' quotes, a lane idled
+an issue cycle between two passes, and a simulation-only block in the top stopped the simulation on a documented
+case. Every design was laid out again from the mended RTL, by the Makefile's own targets (new runs of every level,
+revision B, ECO 1 and ECO 2 as scripted stages on their bases). Every ECO script still runs on the new layouts,
+so none stands outside the build.
 
-- Signed off (SIGNOFF PASS) in release 1.7's run: the lane `qse_lane`, revisions A and B (`qse_top`,
-  `qse_top_revb`), revision A with ECO 1 (`qse_top_eco1`), the 1,100 MHz grade (`qse_lane_1100`, `qse_top_1100`),
-  the spare base `qse_top_spares` and ECO 2 on it (`qse_top_eco2`), which changes only V1 to V4 and M2 to M5.
-- Signed off in release 1.6 and not finished in release 1.7's run, which the session closed on: revision B with
-  ECO 1 (`qse_top_revb_eco1`), and the own checks of both ECO 1 revisions and of ECO 2. Their final DEFs equal
-  those of a clean build of a7c898c byte for byte (runs/r35), whose designs release 1.6 signed off.
-- Open: `qse_top6` passes every check but one bench run. The locked testbench's `priority_overflow` run places its
-  classes for eight lanes and fails at six, on the frozen RTL too, and coverage, mutants and its gate-level runs
-  stop on it. These rows are in signoff/pending. The own check `make top6-overflow` runs the same test with its
-  classes placed for six lanes, and passes. Every own check of the derivative passes.
-- The other open items are weaknesses and unmet own goals, each with its figure and run. They are in BENUE-QSE
-  Releases, section Open items ([doc/releases.rst](doc/releases.rst)), which also holds the release history and
-  the figures of ECO 1, the grade, the spare base, ECO 2 and the derivative.
+- Signed off (SIGNOFF PASS) in release 1.8's run: the lane `qse_lane` (+50.1 / +7.2 ps), revisions A and B
+  (`qse_top` +44.0 / +8.3 ps, `qse_top_revb` +38.1 / +10.3 ps), revision A with ECO 1 (`qse_top_eco1`,
+  +45.6 / +5.1 ps) and the 1,100 MHz grade (`qse_lane_1100` +20.9 / +9.9 ps, `qse_top_1100` +12.7 / +11.3 ps).
+- Not signed off in release 1.8: revision B with ECO 1 and the spare base, whose sign-off runs did not end before
+  the session closed (their layouts pass the flow's timing, floorplan, pins, routes and scan checks), and ECO 2,
+  which misses setup by 98.1 ps in metal alone on the new spare base (runs/r36).
+- Open: `qse_top6` (+55.4 / +10.3 ps) is SIGNOFF OPEN on its pending rows: the locked testbench's
+  `priority_overflow` run places its classes for eight lanes, and coverage, mutants and its gate-level runs stop on
+  it; and the requote span with every quote moved is 59 cycles at six lanes (44.25 against 32.4), since a lane's
+  32 FIFO credits run out. `make top6-overflow` runs the overflow test with its classes placed for six lanes, and
+  passes.
+- The other open items are in BENUE-QSE Releases, section Open items ([doc/releases.rst](doc/releases.rst)).
 
-The figures below come from the release runs r20 (54e4073), r23 (f1015b3), r33 (1d6cfc5) and r35 (d126c90), and
-from the earlier runs that the table names. Release 1.7 rebuilt the nine eight-lane designs to the final DEFs of a
-clean build of a7c898c byte for byte, which equalled release 1.6's, so their figures stand. Slacks and power rest on the typical-only SRAM models and are
-estimates.
+The figures below come from runs/r36 (the work build of 7062ef6) where the table names it, and otherwise from the
+earlier runs that it names, which measured release 1.7's layouts and are not yet measured again. Slacks and power
+rest on the typical-only SRAM models and are estimates.
 
 ## Targets and results
 
