@@ -145,6 +145,7 @@ the work tree), so it was not run in these sign-offs; CI's clean checkout ran it
 ::
 
    SIGNOFF PASS qse_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS qse_lane_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS qse_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS qse_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -163,6 +164,9 @@ the work tree), so it was not run in these sign-offs; CI's clean checkout ran it
    * - ``qse_lane_1100``
      - +20.9 / +9.9 ps
      - 37.62 mW
+   * - ``qse_top``
+     - +44.0 / +8.3 ps
+     - 276.83 mW
    * - ``qse_top_revb``
      - +38.1 / +10.3 ps
      - 276.88 mW
@@ -211,8 +215,8 @@ Not run or not finished
 
 - The sign-off runs of ``qse_top``, ``qse_top_revb_eco1`` and ``qse_top_spares`` stopped before they ended, twice:
   once when the session's shell was restarted, and once, with every other run on the machine, at about 11:30.
-  ``qse_top``'s third run was started afterwards (see the README for its outcome).
-- ``qse_top_eco2`` was not signed off: the flow's own timing already misses setup by 98.1 ps.
+  ``qse_top``'s third run passed (above); the third runs of the other two had not ended when the session closed.
+- ``qse_top_eco2`` was not signed off: the flow's own timing already misses setup by 98.1 ps (signoff/pending).
 - Not run on the new layouts: flat timing (``check-flat*``), the drop sums (``ir-*``), the hold census, the lane
   budgets of the grade, ``eco2-keep-bad``, ``eco2-bench-bad``, the bad inputs of the flat and drop checks, and the
   views and summaries. Their figures in the documents are release 1.7's.

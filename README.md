@@ -14,12 +14,12 @@ engine with six lanes and 30 SRAMs, on a die of its own, 397.44 x 260.82 um.
 
 ## Status
 
-Release 1.8 (work build of 7062ef6, runs/r36) is the current release. It mends four RTL faults: the ring head framed no
-op 3 frame, the merge let a first quote in a lane's output register wait behind other lanes' quotes, a lane idled
+Release 1.8 (work build of 7062ef6, runs/r36) is the current release. It mends four RTL faults: the ring head framed
+no op 3 frame, the merge let a first quote in a lane's output register wait behind other lanes' quotes, a lane idled
 an issue cycle between two passes, and a simulation-only block in the top stopped the simulation on a documented
 case. Every design was laid out again from the mended RTL, by the Makefile's own targets (new runs of every level,
-revision B, ECO 1 and ECO 2 as scripted stages on their bases). Every ECO script still runs on the new layouts,
-so none stands outside the build.
+revision B, ECO 1 and ECO 2 as scripted stages on their bases). Every ECO script still runs on the new layouts, so
+none stands outside the build.
 
 - Signed off (SIGNOFF PASS) in release 1.8's run: the lane `qse_lane` (+50.1 / +7.2 ps), revisions A and B
   (`qse_top` +44.0 / +8.3 ps, `qse_top_revb` +38.1 / +10.3 ps), revision A with ECO 1 (`qse_top_eco1`,
@@ -42,16 +42,16 @@ rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) / hold at FF (8 ps) | 1.0 GHz, met | lane +53.3 / +10.6 ps, top +47.2 / +8.3 ps, revision B +25.0 / +12.6 ps | sign-off, runs/r20 |
-| the same with ECO 1 | 1.0 GHz, met | A +49.8 / +6.0 ps, B +28.7 / +12.0 ps | sign-off, runs/r20 |
-| the same, 1,100 MHz grade | 0.909 ns, met | lane +29.6 / +10.3 ps, top +21.1 / +1.8 ps | sign-off, runs/r23 |
-| the same, spare base and ECO 2 | 1.0 GHz, met | +36.8 / +11.4 ps, ECO 2 +36.0 / +11.3 ps | sign-off, runs/r33 |
-| ECO 2 in metal alone | no cell added or moved, masks V1 to M5, 99% of nets kept | 0 cells; V1 to V4 and M2 to M5 changed; 99.70% of nets kept | sign-off `frozen`, `check-masks-eco2`, `check-routes-eco2`, runs/r33 |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) / hold at FF (8 ps) | 1.0 GHz, met | lane +50.1 / +7.2 ps, top +44.0 / +8.3 ps, revision B +38.1 / +10.3 ps | sign-off, runs/r36 |
+| the same with ECO 1 | 1.0 GHz, met | A +45.6 / +5.1 ps; B not signed off (sign-off run not finished; flow +11.3 / +12.3 ps) | sign-off, runs/r36 |
+| the same, 1,100 MHz grade | 0.909 ns, met | lane +20.9 / +9.9 ps, top +12.7 / +11.3 ps | sign-off, runs/r36 |
+| the same, spare base and ECO 2 | 1.0 GHz, met | not signed off: spare base sign-off run not finished (flow +34.6 / +11.1 ps); ECO 2 missed, -98.1 ps setup at SS on the flow's timing | runs/r36 |
+| ECO 2 in metal alone | no cell added or moved, masks V1 to M5, 99% of nets kept | 0 cells; V1 to V4 and M2 to M5 changed; the kept-nets check passes | `check-masks-eco2`, `check-routes-eco2`, runs/r36 (not signed off) |
 | flat timing across the hierarchy, every mode and corner | met | revision A registers +46.1 ps setup SS, +10.6 ps hold FF, ports +48.6 / +10.5 ps; revision B ports +33.8 / +15.3 ps | `make check-flat`, runs/r20 |
 | one balanced clock, group means within 10 ps of the block's mean | met | A within 6.0 ps at SS and 1.8 ps at FF, B within 4.9 and 2.0 ps | `make check-flat`, runs/r20 |
 | clock reference (mean insertion at `clk`) | stated | A 416 ps SS, 270 ps FF; B 415 / 269 ps | runs/r17 |
 | ring clock; modes | 250 MHz; func, shift at 100 MHz | met; both timed | sign-off, runs/r20 |
-| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 139 on ring_clk, in the clock tree's order | `make check-scan`, runs/r20 |
+| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 140 on ring_clk, in the clock tree's order | `make check-scan`, runs/r36 |
 | SLVT share of cells | at most 35% | 0% at 1.0 GHz | `make check-final`, runs/r20 |
 | lane utilization | 54% at RTL freeze | 54.0% at the freeze (runs/r05), 54.3% of the frozen core since 1.1 (runs/r11); placed density 60.6% (62.9% at 1.1) | runs/r17 |
 | lane outline | 10,740 to 10,765 um2 | 119.232 x 90.18 um, 10,752 um2 | sign-off goal, runs/r20 |
@@ -66,13 +66,13 @@ rest on the typical-only SRAM models and are estimates.
 | first moved quote at the east pin | bound under load | 102 to 267 cycles over the workload's seeds, every quote within its bound | workload, runs/r10 |
 | size | about 188,000 placed cells, 40 SRAMs | 182,618 (8 x 20,098 + 21,834), 40 SRAMs, `LANES` = 8 | sign-off, runs/r17 |
 | hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 906 (5,856), on scan inputs lane 39 (1,232), top 48 (5,187) (runs/r16); revision B 1,185 | `make hold-census`, runs/r20 |
-| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.15 mW, top 276.64 mW | sign-off, runs/r20 |
-| six-lane derivative: setup at SS / hold at FF | 1.0 GHz, met | +39.3 / +12.6 ps | sign-off, runs/r35 |
+| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.16 mW, top 276.83 mW | sign-off, runs/r36 |
+| six-lane derivative: setup at SS / hold at FF | 1.0 GHz, met | +55.4 / +10.3 ps | sign-off, runs/r36 |
 | six-lane derivative: flat timing and group means | met, within 10 ps | registers +46.7 / +10.6 ps, ports +41.2 / +15.4 ps, groups within 4.4 ps (SS) and 2.6 ps (FF) | `make check-flat-top6`, runs/r35 |
 | six-lane derivative: outline | two rows of three, channels and strips at most 10 um | 397.44 x 260.82 um, 1.52:1, 103,660 um2 (19.4% less than revision A), channels 9.936 um | `make check-final-top6`, runs/r35 |
-| six-lane derivative: pins | revision A's groups, order and pitch | 307 pins, 0 faults against its plan and against revision A | `make check-pins-top6`, runs/r35 |
-| six-lane derivative: size and throughput | 6 lanes, 30 SRAMs | 140,824 placed cells (6 x 20,098 + 20,236), 30 SRAMs; 6 strikes a cycle, a 256-strike class in 43 cycles (43 ns), 32.25 at 8 lanes against 32.4 | sign-off, runs/r35 |
-| six-lane derivative: workload power at TT | estimate | 208.3 mW (revision A 276.6 mW) | sign-off, runs/r35 |
+| six-lane derivative: pins | revision A's groups, order and pitch | 307 pins, 0 faults against its plan and against revision A | `make check-pins-top6`, runs/r36 |
+| six-lane derivative: size and throughput | 6 lanes, 30 SRAMs | 140,824 placed cells (6 x 20,098 + 20,236, runs/r35), 30 SRAMs; 6 strikes a cycle; a 256-strike class in 43 cycles with unmoved quotes (32.25 at 8 lanes), but 59 with every quote moved: 44.25 against 32.4, missed (signoff/pending) | sign-off, runs/r36 |
+| six-lane derivative: workload power at TT | estimate | 208.4 mW (revision A 276.8 mW) | sign-off, runs/r36 |
 | six-lane derivative: static IR drop per rail | top 1.8%, with the lane 3% | VDD 0.530% (1.172%), VSS 0.826% (1.496%) | `make ir-top6`, runs/r35 |
 | six-lane derivative: scan | full scan | 12 chains of one lane chain (3,035 or 3,036), 4 of 1,260 to 1,263 top flops, 30.4 us a load | `make check-scan-top6`, runs/r35 |
 | DRC and LVS | clean | no marker beyond a stock block's, LVS clean at all three | sign-off, runs/r20 |
