@@ -566,8 +566,9 @@ including the spine cycle that a refused transaction takes), and *Q* the cycle o
 *A* is the cycle in which the master's return register holds a frame's address byte, and *L* the cycle in which it
 holds the frame's last data byte. At the nominal clocks *A* begins 15 to 16 ``clk`` cycles after the ``ring_clk``
 edge that samples the address byte on ``ring_in``, and in a frame of four data bytes *L* begins 27 to 28 cycles
-after the edge that samples its last data byte (13 to 14 and 25 to 26 at six lanes). A read returns the value that
-the count held in cycle *A*. A write clears the count at the edge that ends *L* + 1.
+after the edge that samples its last data byte (14 to 15 and 26 to 27 at seven lanes, 13 to 14 and 25 to 26 at
+six). A read returns the value that the count held in cycle *A*. A write clears the count at the edge that ends
+*L* + 1.
 
 .. list-table::
    :header-rows: 1
