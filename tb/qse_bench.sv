@@ -1566,10 +1566,15 @@ module qse_bench
     task automatic test_priority_overflow();
       int classes[4];
       int release_index;
+      int stride;
+      int class19_lane;
+      int behind_judged;
       start_up();
       classes = '{14, 15, 16, 17};
+      // each class starts in lane 0 at any lane count, 64 strikes apart at eight lanes
+      stride = model.lanes * ((64 + model.lanes - 1) / model.lanes);
       for (int index = 0; index < 4; index++)
-        post_class(classes[index], 64 * index, 64, 64 * index + 32, 1, 1);
+        post_class(classes[index], stride * index, 64, stride * index + 32, 1, 1);
       ring_flush();
       for (int index = 0; index < 4; index++)
         push_theo_load(classes[index]);
@@ -1604,33 +1609,35 @@ module qse_bench
         void'(board.final_check($sformatf("priority_overflow round %0d", round)));
       end
 
-      // class 18 lives in lanes 0 to 4 with its head in lane 0 and its first strikes on a flat row, so a fill
-      // queues only pass quotes there, ahead of the first quote of class 14 in lane 0; classes 19 to 21 live in
-      // lanes 5 to 7 alone, one each, and are updated before class 14, so that their first quotes head those lanes
+      // class 18 lives in all lanes but the last three, with its head in lane 0 and its first strikes on a flat
+      // row, so a fill queues only pass quotes there, ahead of the first quote of class 14 in lane 0; classes 19 to
+      // 21 live in the last three lanes alone (5 to 7 at eight lanes), one each, and are updated before class 14,
+      // so that their first quotes head those lanes
+      class19_lane = model.lanes - 3;
       for (int lane = 0; lane < model.lanes; lane++)
-        void'(ring_post_write(TARGET_RANGE, lane, 18, (lane < 5) ? range_value(1, 100, 101, 107, lane == 0) : range_value(0, 0, 0, 0)));
+        void'(ring_post_write(TARGET_RANGE, lane, 18, (lane < class19_lane) ? range_value(1, 100, 101, 107, lane == 0) : range_value(0, 0, 0, 0)));
       void'(ring_post_write(TARGET_CURVE, ALL_NODES, 36, make_curve(2)));
       void'(ring_post_write(TARGET_FEE, ALL_NODES, 36, {228'd0, make_fee(2)}));
       void'(ring_post_write(TARGET_CURVE, ALL_NODES, 37, make_curve(1)));
       void'(ring_post_write(TARGET_FEE, ALL_NODES, 37, {228'd0, make_fee(1)}));
       for (int cls = 19; cls < 22; cls++) begin
         for (int lane = 0; lane < model.lanes; lane++)
-          void'(ring_post_write(TARGET_RANGE, lane, cls, (lane == cls - 14) ? range_value(1, 150, 152, 153, 1)
-                                                                            : range_value(0, 0, 0, 0)));
+          void'(ring_post_write(TARGET_RANGE, lane, cls, (lane == class19_lane + cls - 19) ? range_value(1, 150, 152, 153, 1)
+                                                                                           : range_value(0, 0, 0, 0)));
         for (int row = 2 * cls; row < 2 * cls + 2; row++) begin
           void'(ring_post_write(TARGET_CURVE, ALL_NODES, row, make_curve(1)));
           void'(ring_post_write(TARGET_FEE, ALL_NODES, row, {228'd0, make_fee(1)}));
         end
       end
       ring_flush();
-      for (int lane = 0; lane < 5; lane++)
+      for (int lane = 0; lane < class19_lane; lane++)
         for (int index = 100; index < 108; index++)
           west_push(theo_data(index * model.lanes + lane, 18, random_range(20000, 40000), 3000, random_sign(0, 4000)), 0);
       for (int cls = 19; cls < 22; cls++) begin
         for (int index = 150; index < 154; index++)
-          west_push(theo_data(index * model.lanes + cls - 14, cls, random_range(20000, 40000), random_sign(500, 4000),
+          west_push(theo_data(index * model.lanes + class19_lane + cls - 19, cls, random_range(20000, 40000), random_sign(500, 4000),
                               random_sign(0, 4000)), 0);
-        west_push(fill_data(150 * model.lanes + cls - 14, 20000), 0);
+        west_push(fill_data(150 * model.lanes + class19_lane + cls - 19, 20000), 0);
       end
       wait_quiet(6000);
       gw_mode = 2;
@@ -1639,14 +1646,16 @@ module qse_bench
       west_drain(400);
       wait_cycles(40);
       for (int cls = 19; cls < 22; cls++)
-        west_push(fill_data(random_range(151, 153) * model.lanes + cls - 14, 15000), 0);
+        west_push(fill_data(random_range(151, 153) * model.lanes + class19_lane + cls - 19, 15000), 0);
       west_push(fill_data(layout_first[classes[0]] + random_range(0, 63), 15000), 0);
       west_drain(400);
       wait_cycles(300);
       board.quote_log.delete();
       gw_mode = 0;
       wait_quiet(6000);
-      if (release_order("priority_overflow behind passes") == 0)
+      behind_judged = release_order("priority_overflow behind passes");
+      $display("priority_overflow: behind passes judged in %0d lanes", behind_judged);
+      if (behind_judged == 0)
         report_error("priority_overflow behind passes: no lane held a first quote at its head when the east port resumed, the order was not checked");
       fifo_removal(classes[0], classes[1]);
       final_book("priority_overflow");

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: BUILD_DIR=DIR [SOURCE=DIR LANES=N] [PATCH=FILE] [CASE=FILE] tests/top6_overflow.sh [SEED ...]
+# usage: BUILD_DIR=DIR [SOURCE=DIR LANES=N] [CASE=FILE] tests/top6_overflow.sh [SEED ...]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,11 +11,9 @@ if [ ${#seeds[@]} -eq 0 ]; then
   seeds=(1 2 3 4 5)
 fi
 
-# PATCH places the classes of priority_overflow for the lane count that the bench reads from top register 0.
-# An empty PATCH leaves the locked bench's placement, which is for eight lanes. CASE, a design change, goes on top.
+# the locked bench places the classes of priority_overflow for the lane count that it reads from top register 0;
+# CASE, a design change, goes on the copy
 patches=()
-bench_patch=${PATCH-tests/top6_overflow.patch}
-[ -z "$bench_patch" ] || patches+=("$bench_patch")
 [ -z "${CASE:-}" ] || patches+=("$CASE")
 
 if [ ! -f "$source/tb/qse_bench.sv" ] || [ ! -f "$source/rtl/qse_top.v" ]; then

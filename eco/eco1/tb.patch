@@ -599,7 +599,7 @@
      task automatic wait_walker();
        int waited;
        wait_cycles(2);
-@@ -1876,7 +2100,9 @@
+@@ -1885,7 +2109,9 @@
        @(posedge clk);
        #(clk_period * 0.37);
        rst_n = 0;
@@ -610,7 +610,7 @@
        rst_n = 1;
      endtask
  
-@@ -1987,14 +2213,15 @@
+@@ -1996,14 +2222,15 @@
      endtask
  
      task automatic ring_reset_pulse(real start_delay, bit with_core);
@@ -630,7 +630,7 @@
        ring_rst_n = 1;
        rst_n = 1;
      endtask
-@@ -2075,6 +2302,8 @@
+@@ -2084,6 +2311,8 @@
          ring_write(TARGET_CURVE, 0, 62, curve_value);
          ring_read_checked(TARGET_CURVE, 0, 62);
        end
@@ -639,7 +639,7 @@
        west_drain(20000);
        final_book("ring_reset alone");
  
-@@ -2170,6 +2399,125 @@
+@@ -2179,6 +2408,125 @@
        expected = model.refused;
        if (expected != 2)
          report_error($sformatf("model refused count %0d, expected 2", expected));
@@ -765,7 +765,7 @@
      endtask
  
      task automatic test_ring_access();
-@@ -2231,8 +2579,12 @@
+@@ -2240,8 +2588,12 @@
        void'(ring_post_write(TARGET_REGISTER, 0, 0, 32'h7));
        // rows, classes and registers past the tables come back unchanged and alias nothing
        void'(ring_post(OPERATION_READ, TARGET_REGISTER, 0, 1, four_bytes, 1));
@@ -779,7 +779,7 @@
        void'(ring_post(OPERATION_READ, TARGET_CURVE, 1, 64, none, 1));
        void'(ring_post(OPERATION_READ, TARGET_FEE, 1, 69, four_bytes, 1));
        void'(ring_post(OPERATION_READ, TARGET_RANGE, 1, 37, four_bytes, 1));
-@@ -2597,6 +2949,8 @@
+@@ -2606,6 +2958,8 @@
          "workload": test_workload();
          default: fail_now($sformatf("unknown test %s", name));
        endcase
@@ -788,7 +788,7 @@
        ring_flush();
        if (ring_outstanding.size() > 0)
          report_error("ring frames without reply at the end");
-@@ -2639,12 +2993,21 @@
+@@ -2648,12 +3002,21 @@
      ring_enable = 0;
      ring_current = null;
      ring_idle_count = 0;
@@ -811,7 +811,7 @@
      core_reset_low = 0;
      reset_port_error = 0;
      walker_pending = 0;
-@@ -2702,6 +3065,8 @@
+@@ -2711,6 +3074,8 @@
      $display("probes: %0d lane cycles checked, %0d requote reads, %0d preempting reads", probes.enable_cycles,
               probes.requote_reads, probes.preempt_reads);
  `endif

@@ -262,7 +262,7 @@
            head[lane] = -2;
            continue;
          end
-@@ -2583,7 +2666,8 @@
+@@ -2592,7 +2675,8 @@
        void'(ring_post(OPERATION_READ, TARGET_REGISTER, TOP_NODE, 7, four_bytes, 1));
        void'(ring_post(OPERATION_READ, TARGET_REGISTER, TOP_NODE, random_range(8, 8'h7E), four_bytes, 1));
        void'(ring_post(OPERATION_READ, TARGET_REGISTER, TOP_NODE, 8'h7F, four_bytes, 1));
@@ -272,7 +272,7 @@
        void'(ring_post_write(TARGET_REGISTER, TOP_NODE, random_range(7, 8'h7F), 32'h0));
        void'(ring_post(OPERATION_READ, TARGET_CURVE, 1, 64, none, 1));
        void'(ring_post(OPERATION_READ, TARGET_FEE, 1, 69, four_bytes, 1));
-@@ -2933,6 +3017,424 @@
+@@ -2942,6 +3026,424 @@
          check_exposure(classes[index]);
      endtask
  
@@ -697,7 +697,7 @@
      task automatic run(string name);
        case (name)
          "smoke": test_smoke();
-@@ -2947,8 +3449,15 @@
+@@ -2956,8 +3458,15 @@
          "ring_access": test_ring_access();
          "random": test_random();
          "workload": test_workload();
@@ -713,7 +713,7 @@
        count_balance($sformatf("%s end", name));
        count_watch = 0;
        ring_flush();
-@@ -3008,6 +3517,13 @@
+@@ -3017,6 +3526,13 @@
      count_watch_last = 0;
      count_reads = 0;
      count_ties = 0;
@@ -727,7 +727,7 @@
      core_reset_low = 0;
      reset_port_error = 0;
      walker_pending = 0;
-@@ -3067,6 +3583,8 @@
+@@ -3076,6 +3592,8 @@
  `endif
      $display("counts: %0d reads judged at the cycle of their address byte, %0d frames with a crossing in the picosecond of a clk edge",
               count_reads, count_ties);
