@@ -911,10 +911,12 @@ scheduling rules that it refers to are those of BENUE-QSE Specification, section
    * - two exposure changes of one class in consecutive cycles
      - The accumulator adds both in order, and two broadcasts follow one cycle apart, each with the running total.
    * - broadcast for a class whose pass is in progress
-     - The head lane issues the first strike at once. The pass keeps its end, and the class becomes pending again.
-       Strikes of the pass that read the exposure after the table entry is written use the new value.
+     - The head lane issues the first strike at once. The pass keeps its end, and the class becomes pending again,
+       except for a class with one strike in the head lane, which that strike requotes in full. Strikes of the pass
+       that read the exposure after the table entry is written use the new value.
    * - broadcast for a class that is pending but has no pass in progress
-     - The head lane issues the first strike at once, and the class stays pending for one pass.
+     - The head lane issues the first strike at once, and the class stays pending for one pass. A class with one
+       strike in the head lane is no longer pending there, since that strike requotes it in full.
    * - broadcast with no pass in progress and no class pending
      - The pass of the class starts at once. The head lane issues the preempting strike and continues the pass
        from the second strike. Every other lane issues the pass's first strike in the same cycle.

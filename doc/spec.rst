@@ -30,10 +30,10 @@ In normal operation a transaction passes through the engine as follows.
 3. The class accumulator in the spine center adds the change to the class exposure in one cycle, and the broadcast
    register sends the new exposure, scaled to 16 bits, to every lane.
 4. Each lane stores the exposure in its class exposure table, issues the class's first strike at once and marks
-   the class pending. In its round-robin turn a separate pass then requotes every strike of the class, the first
-   one included. For each strike the requote pipe reads the theo row, the class's curve and fee rows and the last
-   quote, computes the skew and half-width, rounds the bid down and the ask up to the tick, and keeps the quote
-   only if it moved.
+   the class pending, unless that strike is the class's only one in the lane. In its round-robin turn a separate
+   pass then requotes every strike of the class, the first one included. For each strike the requote pipe reads
+   the theo row, the class's curve and fee rows and the last quote, computes the skew and half-width, rounds the
+   bid down and the ask up to the tick, and keeps the quote only if it moved.
 5. A moved pass quote waits in the lane's output FIFO, and a kept first-strike quote in the lane's single priority
    entry. The quote merge at the east end of the spine sends one quote per cycle to the gateway and serves first
    quotes, and the quotes queued ahead of them, before the others.
@@ -343,17 +343,20 @@ The scheduler follows these rules.
    in that cycle. In the head lane the preempting strike has already priced the first strike, so the pass
    continues from first + 1 and issues from B + 2. In every other lane, and in a head lane whose preempting
    strike could not issue, the pass issues its first strike in B + 1 itself if it has a FIFO credit. A class
-   with one strike in the head lane needs no pass there. Otherwise the broadcast sets the class pending.
+   with one strike in the head lane needs no pass there. Otherwise the broadcast sets the class pending, except
+   where its preempting strike issues for a class with one strike in the head lane: that strike requotes the
+   class in full, so the broadcast clears the class's pending bit in that lane instead.
 3. Pending classes are served round-robin in class order, starting from the class after the one whose pass started
    last and wrapping. After reset class 0 is served first. The pointer moves to every class whose pass starts, and
    the class's pending bit is cleared then. A pending pass starts in a cycle in which no pass is in progress or the
    pass in progress issues its last strike, but never in a cycle in which the class input register holds a
    broadcast. It issues from the cycle after its start, one strike per cycle when issue is allowed, in ascending
-   order from first, or from first + 1 if the class's fresh bit is set. A pending class whose range is no longer
-   usable at its turn is cleared without a pass.
+   order from first, or from first + 1 if the class's fresh bit is set. A ring write that makes a class's range
+   unusable clears its pending bit in the same cycle. Every pass that starts therefore has a strike to issue, and
+   a class with nothing to issue takes no cycle from the passes behind it.
 4. A broadcast for the class whose pass is in progress leaves that pass's end unchanged and sets the class pending
-   again, so the class gets another full pass in its turn. Every pending class therefore finishes within two
-   passes over the lane's strikes.
+   again (with rule 2's exception for a class with one strike in the head lane), so the class gets another full
+   pass in its turn. Every pending class therefore finishes within two passes over the lane's strikes.
 5. A pass strike issues only with a FIFO credit. The lane starts with 32 credits, and a pass issue takes one. A
    credit returns when a quote moves from the FIFO to the lane output register, when a removed entry is skipped at
    the head of the FIFO, or when a pass quote is found unmoved.

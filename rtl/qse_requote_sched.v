@@ -165,6 +165,10 @@ module qse_requote_sched (
   wire start_next = ~cin_valid & (~pass_active | pass_done) & (|pending);
   wire skip_first = fresh[winner];
 
+  // No pending bit for a class that its preempting strike has requoted in full (one strike in the head lane), and
+  // none for a class whose range a ring write makes unusable, so that every pass that starts has a strike to issue.
+  wire preempt_whole = preempt & select_single;
+
   always @(posedge clk) begin
     if (reset) begin
       pending <= 32'd0;
@@ -172,7 +176,9 @@ module qse_requote_sched (
       if (start_next)
         pending[winner] <= 1'b0;
       if (broadcast & ~idle)
-        pending[cin_class] <= 1'b1;
+        pending[cin_class] <= ~preempt_whole;
+      if (range_we & ~range_load[27])
+        pending[range_addr] <= 1'b0;
     end
   end
 
