@@ -36,8 +36,10 @@ ECO2_INPUTS = $(ECO2)/change/change.tcl $(SPARES_TOP)/9_final.odb $(TOP_BLOCK_FI
 ECO2_LAYERS := ECO_LAYERS=M2-M5 ECO_WIRE_LAYERS='M2 M3 M4 M5'
 # The merge's read pointer and entry valid bits take their old D nets from logic that take gates, so those
 # nets are as late as take itself.
+# The router left a short between the input A and the output of spare_g1_nand3x1_0 after three calls, on the
+# spare base of the commit that placed cluster g1 (runs/r37), so the mapping passes that spare by.
 ECO2_MAP := ECO_LATE='take take_far read_pointer_next_base entry_valid_next_base[0] entry_valid_next_base[1]' \
-  ECO_KEEP_ENABLE=1
+  ECO_KEEP_ENABLE=1 ECO_AVOID='spare_g1_nand3x1_0'
 ECO2_LEFS = LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef'
 
 eco2: spares eco2-change

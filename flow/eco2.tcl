@@ -38,8 +38,8 @@ proc low_copy {net} {
 
 # the change's inputs: inverted register outputs and the reset synchronizers
 set inputs {}
-dict set inputs core_reset [register_net u_core_reset.stage2_n QN]
-dict set inputs ring_reset [register_net u_ring_head.u_ring_reset_core.stage2_n QN]
+dict set inputs core_reset [low_copy [register_net u_core_reset.stage2_n QN]]
+dict set inputs ring_reset [low_copy [register_net u_ring_head.u_ring_reset_core.stage2_n QN]]
 dict set inputs abort_wait_n [low_copy [register_net u_ring_master.abort_wait QN]]
 foreach {bus width} {returned 10 body_count 6 frame_op 2 frame_target 2 frame_node 4 frame_address 8} {
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -110,11 +110,16 @@ foreach {direction port} $change_ports {
 # the free spares, by master
 # The change is synthesized into the spare kinds alone, and its flop, a plain DFFHQN, takes a spare scan flop.
 # A spare whose tie net runs on a layer that the change may not touch is passed by, since freeing its inputs
-# reroutes that net.
+# reroutes that net. ECO_AVOID names spares whose pins the router can't reach together on those layers.
 set free {}
 set passed {}
+set avoid [expr {[info exists ::env(ECO_AVOID)] ? $::env(ECO_AVOID) : {}}]
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} continue
+  if {[$inst getName] in $avoid} {
+    lappend passed [$inst getName]
+    continue
+  }
   set usable 1
   foreach term [$inst getITerms] {
     if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL" || ![string match spare_*_low_* [$net getName]]} continue
@@ -126,7 +131,7 @@ foreach inst [$block getInsts] {
     lappend passed [$inst getName]
   }
 }
-puts "eco2: [llength $passed] spares passed by, their ties running outside $::env(ECO_WIRE_LAYERS)"
+puts "eco2: [llength $passed] spares passed by, named in ECO_AVOID or their ties running outside $::env(ECO_WIRE_LAYERS)"
 proc spare_master {master} {
   if {[regexp {^DFFHQNx1(_ASAP7_75t_[LR])$} $master -> suffix]} { return SDFHx1$suffix }
   return $master

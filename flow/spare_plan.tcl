@@ -53,11 +53,14 @@ set spare_logic {
 # the input ties: one TIELO for every eight spare cells
 set spare_tie_group 8
 
-# clusters: name, kind, centre x and y in um
+# clusters: name, kind, centre x and y in um, or at:PATTERN,... and a north offset in um for a centre on the cells
+# of those names as placed
 # The spine runs from y = 99.4 to 144.7 um. Full clusters alternate between its lower and upper halves every 35
 # to 40 um along it, two stand in the ring head's region (its channel and the strip at the ring pins), and logic
 # clusters are added at the ring master and the top registers (three), the merge's output registers, the
-# accumulators and the east port.
+# accumulators and the east port. Three more logic clusters sit on the registers that a late change must reach
+# within a few gates of its start: the ring master's return word, the merge's read pointer and entry flags, and
+# the output clock gate. Clusters a few tens of um away left such a change 30 to 100 ps short at SS.
 set spare_clusters {
   w0 full 20 108
   w1 full 60 135
@@ -81,4 +84,7 @@ set spare_clusters {
   e3 full 480 135
   e4 logic 490 108
   e5 full 515 120
+  g0 logic at:u_ring_master.word??0??$*,u_ring_master.word??1??$* 0
+  g1 logic at:u_quote_merge.read_pointer*,u_quote_merge.entry_valid*,u_quote_merge.gw_valid* 0
+  g2 logic at:u_quote_merge.u_out_gate.u_icg 0
 }

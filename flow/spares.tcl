@@ -14,10 +14,35 @@ set chains {}
 foreach elements [clk_chains [read_block_chains]] { dict set chains [dict size $chains] $elements }
 set clock_net [[$block findBTerm clk] getNet]
 
+# A cluster given as at:PATTERN,... and a north offset in um is centred on the cells of those names, as placed.
+proc cluster_centre {x y} {
+  if {![string match at:* $x]} { return [list $x $y] }
+  set patterns [split [string range $x 3 end] ,]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lassign [cell_center $inst] cx cy
+        set sum_x [expr {$sum_x + $cx}]
+        set sum_y [expr {$sum_y + $cy}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} { error "spares: no cell matches $x" }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {round($sum_x / $count / $dbu * 10) / 10.0}] [expr {round(($sum_y / $count / $dbu + $y) * 10) / 10.0}]
+}
+
 # cells of each cluster, in rows of eight around its centre
 set spares {}
 set spare_flops {}
 foreach {cluster kind x y} $spare_clusters {
+  lassign [cluster_centre $x $y] x y
   set kinds [expr {$kind eq "full" ? $spare_full : $spare_logic}]
   set cells {}
   foreach {master count} $kinds {
@@ -133,6 +158,13 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {[string match spare_*_low_* [$net getName]]} { set_dont_touch [get_nets [$net getName]] }
 }
+
+# The output clock gate stays beside the merge logic that drives its enable, where the tree builder would move it
+# towards the port registers it clocks: a late change of the enable then has its spares and its driver within a few
+# um of the gate, rather than a wire of some 70 um on M6 that a metal change can only lengthen.
+set output_gate [$block findInst u_quote_merge.u_out_gate.u_icg]
+if {$output_gate eq "NULL"} { error "spares: no output clock gate u_quote_merge.u_out_gate.u_icg" }
+$output_gate setPlacementStatus FIRM
 global_connect
 check_placement -verbose
 

@@ -195,8 +195,8 @@ def plan_net(name, base_text, new_text, layout, layers, upper):
 def split_upper(name, kept, new_text, layout, layers, upper):
     """A net whose kept wiring climbs above the change's layers, cut into its parts below them: the upper wiring
     leaves the scratch copy, and every part becomes a net of its own with the pins that it reaches and the new pins
-    nearest to it. A part with fewer than two pins gets a port on the pad of a via that climbs from it, so that the
-    router joins its new pin there."""
+    nearest to it. A part gets a port on the pad of each via that climbs from it, so that the router joins the part
+    to its upper wiring there: a part of two pins or more without one may be routed anew past the via."""
     top = layers[-1]
     high = climbing(name, kept, layout, upper)
     pads = []
@@ -225,19 +225,24 @@ def split_upper(name, kept, new_text, layout, layers, upper):
         reach = [(min(distance(here, shape) for index in part for shape in shapes[index] if shape[0] in layers), number)
                  for number, part in enumerate(parts)]
         pins[min(reach)[1]].append(pin)
+    # the base's own wires and patches that join a part to a climbing via; the router may drop them where they lie
+    # under the joining port, and the splice puts them back
+    links = {lower[pad]: [lower[index] for index in range(len(lower)) if lower[index] not in pads
+                          and any(touch(a, b) for a in shapes[index] for b in shapes[pad])]
+             for pad in range(len(lower)) if lower[pad] in pads}
     result = []
     for number, part in enumerate(parts):
         elements = [lower[index] for index in sorted(part) if lower[index] not in pads]
         part_pads = [lower[index] for index in sorted(part) if lower[index] in pads]
-        port = None
-        if len(pins[number]) < 2:
-            if not pins[number] or not part_pads:
-                fail(TOOL, f"{name}: a part of the kept wiring below {top} serves no pin")
-            x, y = (int(value) for value in re.findall(r"\( (-?\d+) (-?\d+)", part_pads[0])[0])
-            box = [int(value) for value in re.findall(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+)", part_pads[0])[0]]
-            port = (top, x, y, box)
-        result.append({"name": f"{name}__part{number}", "pins": pins[number], "elements": elements, "port": port})
-    return result, pads, high
+        if len(pins[number]) < 2 and (not pins[number] or not part_pads):
+            fail(TOOL, f"{name}: a part of the kept wiring below {top} serves no pin")
+        ports = []
+        for pad in part_pads:
+            x, y = (int(value) for value in re.findall(r"\( (-?\d+) (-?\d+)", pad)[0])
+            box = [int(value) for value in re.findall(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+)", pad)[0]]
+            ports.append((top, x, y, box))
+        result.append({"name": f"{name}__part{number}", "pins": pins[number], "elements": elements, "ports": ports})
+    return result, pads, high, links
 
 
 def hold(base, patched, touched_path, out, report):
@@ -279,19 +284,20 @@ def hold(base, patched, touched_path, out, report):
         if not high:
             routed.append(net_text(head, kept))
             continue
-        parts, pads, upper_elements = split_upper(name, kept, text, layout, layers, upper)
-        splits[name] = {"parts": [part["name"] for part in parts], "pads": pads, "upper": upper_elements}
+        parts, pads, upper_elements, links = split_upper(name, kept, text, layout, layers, upper)
+        splits[name] = {"parts": [part["name"] for part in parts], "pads": pads, "upper": upper_elements,
+                        "links": links}
         properties = head.partition("+")[2]
         for part in parts:
             connections = " ".join(f"( {instance} {pin} )" for instance, pin in part["pins"])
-            if part["port"] is not None:
-                layer, x, y, box = part["port"]
-                connections += f" ( PIN {part['name']} )"
-                ports.append(f"    - {part['name']} + NET {part['name']} + DIRECTION INOUT + USE SIGNAL\n"
+            for number, (layer, x, y, box) in enumerate(part["ports"]):
+                port = f"{part['name']}__pad{number}"
+                connections += f" ( PIN {port} )"
+                ports.append(f"    - {port} + NET {part['name']} + DIRECTION INOUT + USE SIGNAL\n"
                              f"      + LAYER {layer} ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) + FIXED ( {x} {y} ) N ;\n")
             routed.append(net_text(f"    - {part['name']} {connections} + {properties}".rstrip(), part["elements"]))
         lines_out.append(f"{name:40s} held in {len(parts)} parts below {layers[-1]}, {len(upper_elements)} elements "
-                         f"above it kept as they are, {sum(part['port'] is not None for part in parts)} joining ports")
+                         f"above it kept as they are, {sum(len(part['ports']) for part in parts)} joining ports")
 
     with open(report, "w") as handle:
         handle.write("\n".join(lines_out) + "\n")
@@ -317,14 +323,17 @@ def hold(base, patched, touched_path, out, report):
 
 
 def snap(element, upper, layout):
-    """A wire that the router ended on a port, inside the pad of a via that climbs from there, ends at the via."""
+    """A wire that the router ended on a port, inside the pad of a via that climbs from there, ends at the via. A
+    wire beside the via's axis is taken to the via's level along its own line and joined to the via by a jog that
+    stays inside the pad and the wire."""
     match = re.fullmatch(r"(\S+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", element)
     if not match:
-        return element
+        return [element]
     layer, x1, y1, x2, y2 = match.groups()
     x1, y1 = int(x1), int(y1)
     x2 = x1 if x2 == "*" else int(x2)
     y2 = y1 if y2 == "*" else int(y2)
+    jogs = []
     for via_element in upper:
         via = re.fullmatch(r"(\S+) \( (-?\d+) (-?\d+) \) (\S+)", via_element)
         if not via or via.group(1) != layer:
@@ -334,13 +343,28 @@ def snap(element, upper, layout):
         inside = [(px, py) for px, py in ((x1, y1), (x2, y2))
                   if x + pad[1] <= px <= x + pad[3] and y + pad[2] <= py <= y + pad[4] and (px, py) != (x, y)]
         for px, py in inside:
-            if x1 == x2 == x:
+            if x1 == x2:
                 y1, y2 = (y if (px, py) == (x1, y1) else y1), (y if (px, py) == (x2, y2) else y2)
-            elif y1 == y2 == y:
+                if x1 != x:
+                    jogs.append(f"{layer} ( {x1} {y} ) ( {x} * )")
+            elif y1 == y2:
                 x1, x2 = (x if (px, py) == (x1, y1) else x1), (x if (px, py) == (x2, y2) else x2)
+                if y1 != y:
+                    jogs.append(f"{layer} ( {x} {y1} ) ( * {y} )")
     if x1 == x2:
-        return f"{layer} ( {x1} {y1} ) ( * {y2} )"
-    return f"{layer} ( {x1} {y1} ) ( {x2} * )"
+        return [f"{layer} ( {x1} {y1} ) ( * {y2} )"] + jogs
+    return [f"{layer} ( {x1} {y1} ) ( {x2} * )"] + jogs
+
+
+def reaches(element, layer, x, y):
+    """A wire of the layer that runs through or ends at the point."""
+    match = re.fullmatch(r"(\S+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", element)
+    if not match or match.group(1) != layer:
+        return False
+    x1, y1 = int(match.group(2)), int(match.group(3))
+    x2 = x1 if match.group(4) == "*" else int(match.group(4))
+    y2 = y1 if match.group(5) == "*" else int(match.group(5))
+    return min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2)
 
 
 def splice(base, patched, routed_path, touched_path, out, report):
@@ -365,7 +389,13 @@ def splice(base, patched, routed_path, touched_path, out, report):
             pins.extend(pin for pin in net_pins(routes[part]) if pin[0] != "PIN")
             elements.extend(element for element in net_parts(routes[part])[1] if element not in split["pads"])
         connections = " ".join(f"( {instance} {pin} )" for instance, pin in pins)
-        elements = [snap(element, split["upper"], layout) for element in elements]
+        elements = [snapped for element in elements for snapped in snap(element, split["upper"], layout)]
+        # a via whose point no new wire of its layer reaches gets the base's joining wires back
+        for pad, pad_links in split["links"].items():
+            layer = pad.split()[0]
+            x, y = (int(value) for value in re.findall(r"\( (-?\d+) (-?\d+)", pad)[0])
+            if not any(reaches(element, layer, x, y) for element in elements):
+                elements.extend(pad_links)
         order = {element: index for index, element in enumerate(net_parts(base_nets[name])[1])}
         elements = sorted(set(elements + split["upper"]), key=lambda element: (order.get(element, len(order)), element))
         routes[name] = net_text(f"    - {name} {connections} + USE SIGNAL", elements)
