@@ -18,14 +18,16 @@ foreach inst [$block getInsts] {
 source [file dirname [info script]]/eco_common.tcl
 set registers [rtl_registers]
 
-# A register output whose wire climbs above the change's layers is read from a buffered copy of it whose wires stay
-# on them, where there is one, since a new load reroutes the net that it joins.
+# A register output is read from a buffered copy of it whose wires stay on the change's layers, where there is one:
+# a flop's output is weak, and new loads on its own net broke the slew limit there (runs/r37); and a new load
+# reroutes the net that it joins, which must not climb above those layers. Without such a copy the register's own
+# net serves if it stays on them.
 proc low_copy {net} {
   set seen [list $net]
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue candidate]
-    if {![llength [layers_outside $candidate $::env(ECO_WIRE_LAYERS)]]} { return $candidate }
+    if {$candidate ne $net && ![llength [layers_outside $candidate $::env(ECO_WIRE_LAYERS)]]} { return $candidate }
     foreach term [$candidate getITerms] {
       set inst [$term getInst]
       if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
