@@ -113,16 +113,17 @@ check-masks-bad:
 	$(call refuse,check-masks-bad,$$PYTHON_EXE scripts/mask_diff.py $(TOP)/qse_top.gds $(SPARES_TOP)/qse_top.gds \
 	  --may '$(ECO2_MASKS)',FAIL mask_diff: [0-9]+ placed cells differ)
 
-# the binding of release 1.5, which moves the output gate's enable off take and so strands take's wire on M6 and M7,
-# must be stopped before routing
+# The change held to M2 to M4 must be stopped before routing, since the touched nets' M5 wiring to the pins that it
+# cuts would then be lost. (Release 1.5's binding of the enable, the former bad input, strands nothing on a base
+# whose enable net stays below M6.)
 eco2-keep-bad: eco2
 	@mkdir -p $(ECO2_CHECKS)/keep_bad
 	$(call refuse,eco2-keep-bad,( $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(ECO2_CHECKS)/keep_bad PREVIOUS=$(SPARES_TOP)/9_final.odb \
-	  ECO_CHANGE=$(ECO2)/change/change.tcl $(ECO2_LAYERS) $(ECO2_MAP) ECO_KEEP_ENABLE=0 $(PNR_RUN) flow/eco2.tcl && \
-	  $(ECO2_LEFS) $(ECO2_LAYERS) python3 scripts/eco_splice.py hold $(SPARES_TOP)/9_final.def \
+	  ECO_CHANGE=$(ECO2)/change/change.tcl ECO_LAYERS=M2-M4 ECO_WIRE_LAYERS='M2 M3 M4' $(ECO2_MAP) $(PNR_RUN) flow/eco2.tcl && \
+	  $(ECO2_LEFS) ECO_LAYERS=M2-M4 ECO_WIRE_LAYERS='M2 M3 M4' python3 scripts/eco_splice.py hold $(SPARES_TOP)/9_final.def \
 	    $(ECO2_CHECKS)/keep_bad/8_eco2_open.def $(ECO2_CHECKS)/keep_bad/reports/touched_nets.txt \
 	    $(ECO2_CHECKS)/keep_bad/scratch.def $(ECO2_CHECKS)/keep_bad/kept_wiring.txt ),\
-	  FAIL [0-9]+ wires and vias above M5 would be lost)
+	  FAIL [0-9]+ wires and vias above M4 would be lost)
 
 eco2-twin: eco2-src
 	tests/eco2_twin.sh $(ECO2_CHECKS)/twin
