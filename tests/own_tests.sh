@@ -7,7 +7,7 @@ build_dir=${BUILD_DIR:?set BUILD_DIR to a build folder of your own}
 lanes=${LANES:-8}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(op3_frame first_in_register pass_gap mon_first_pair pending_one_strike pending_unusable)
+  tests=(op3_frame first_in_register pass_gap mon_first_pair pending_one_strike pending_unusable expo_forward)
 fi
 
 # the locked bench with the own tests added, on the checkout's RTL or on a patched copy (SOURCE); CASE patches
