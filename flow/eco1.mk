@@ -30,11 +30,12 @@ eco1-change: eco1-src
 # select in front of the word register 25 ps better than the extraction did.
 ECO1_MARGINS := SETUP_MARGIN=30 HOLD_MARGIN=10
 ECO1_INPUTS = $(ECO1)/change/change.tcl $(TOP_BLOCK_FILES) $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/eco1.tcl flow/eco_common.tcl \
-  $(LANE)/reports/scan_chains.rpt
+  $(LANE)/reports/scan_chains.rpt scripts/extract_rc.tcl
 define eco1_layout
 	$(call stage,$(1)/stamps/eco,$(2).odb $(ECO1_INPUTS),\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(2).odb ECO_CHANGE=$(ECO1)/change/change.tcl $(TOP_PLACE) \
-	    $(TOP_ROUTE) $(ECO1_MARGINS) $(TOP_BALANCE) FILL_CELLS='$(FILL_CELLS)' $(PNR_RUN) flow/eco1.tcl)
+	    $(TOP_ROUTE) $(ECO1_MARGINS) $(TOP_BALANCE) FILL_CELLS='$(FILL_CELLS)' THREADS=$(THREADS) \
+	    ECO_OPEN_LEFS='$(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/qse_lane.lef' $(PNR_RUN) flow/eco1.tcl)
 	$(call stage,$(1)/stamps/finish,$(1)/8_eco.odb $(2).def $(TOP_BLOCK_FILES) $(LANE)/qse_lane.gds $(TOP_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/finish.tcl scripts/def2gds.py scripts/picture.py scripts/picture_view.py,\
 	  $(TOP_ENV) $(TOP_BLOCKS) RESULTS=$(1) PREVIOUS=$(1)/8_eco.odb $(PNR_RUN) flow/finish.tcl && \
 	  klayout -zz -r scripts/def2gds.py -rd def=$(1)/9_final.def -rd out=$(1)/qse_top.gds \

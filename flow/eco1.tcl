@@ -484,10 +484,16 @@ proc route_change {} {
   return [dict size $touched]
 }
 
-# the slacks on the routed wires
+# The slacks on the routed wires, as the open extractor that sign-off uses gives them. This one's own extraction read
+# a west port register's hold 6.5 ps better than sign-off on revision B (runs/r37), so no second round ran.
 proc routed_slacks {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/8_eco_round.spef
+  write_def $::results/8_eco_round.def
+  set ::env(LEFS) $::env(ECO_OPEN_LEFS)
+  set ::env(DEF) $::results/8_eco_round.def
+  set ::env(SPEF) $::results/8_eco_round.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit scripts/extract_rc.tcl \
+    > $::results/reports/eco_round_extract.log 2>@1
+  foreach name {LEFS DEF SPEF} { unset ::env($name) }
   foreach corner $::corners { read_spef -corner $corner $::results/8_eco_round.spef }
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
@@ -514,6 +520,31 @@ if {$setup < 0 || $hold < 0} {
   set rerouted [route_change]
   lassign [routed_slacks] setup hold
   puts "eco1: after a second repair, worst setup $setup ps and hold $hold ps; [llength [new_cells]] logic cells added, $rerouted nets routed again"
+}
+
+# An endpoint that still misses hold on the extracted wires takes one delay cell in front of its pin. On revision
+# B the repair's hold fixes at the west port registers were taken back for their setup cost (runs/r37).
+if {$hold < 0} {
+  global_route -start_incremental
+  if {[info exists ::env(HOLD_CELLS)]} { unset_dont_use $::env(HOLD_CELLS) }
+  set mended 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end endpoint]
+    set term [$::block findITerm [get_full_name $pin]]
+    set held [list [$term getInst] [$term getNet]]
+    foreach object $held { $object setDoNotTouch 0 }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco1_hold -net_name eco1_hold
+    foreach object $held { $object setDoNotTouch 1 }
+    incr mended
+  }
+  set_dont_use $::env(DONT_USE)
+  foreach inst $::locked { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $::locked { $inst setPlacementStatus PLACED }
+  check_start
+  set rerouted [route_change]
+  lassign [routed_slacks] setup hold
+  puts "eco1: $mended endpoints short of hold take a delay cell each; worst setup $setup ps and hold $hold ps, $rerouted nets routed again"
 }
 
 foreach inst $held_cells { $inst setDoNotTouch 0 }
