@@ -382,10 +382,11 @@ cleared. A read of 0x06 returns the hold in bit 0 and, in bit 1, whether the por
 clears the hold, and ``ring_rst_n`` alone keeps it. The cycles are given in BENUE-QSE Interface, section Quote hold.
 Register 0x00 reads version 16'h0003 in an ECO 2 part.
 
-``qse_top_spares`` carries a pool of 706 spare cells in 22 clusters along the spine and in the ring head's region, for
+``qse_top_spares`` carries a pool of 787 spare cells in 25 clusters along the spine and in the ring head's region, for
 the next change in metal alone (BENUE-QSE Specification, section Spare cells and ECO 2). Their inputs are tied low
 and their outputs open, and the 32 spare flops are clocked and on the scan chains. ECO 2 uses 87 of them. The table
-gives each cluster's place and what it has left after ECO 2 (``scripts/spare_use.py`` on the two final layouts).
+gives each cluster's place and what it has left after ECO 2 (``scripts/spare_use.py`` on the two final layouts of
+runs/r37; the left counts leave out the input ties).
 
 .. list-table::
    :header-rows: 1
@@ -399,38 +400,41 @@ gives each cluster's place and what it has left after ECO 2 (``scripts/spare_use
      - 20 to 140, y = 108 and 135
      - 30 each
      - none
-   * - c0, c1
-     - (180, 108), (215, 135)
-     - 30, 29
-     - one INVx3 (c1)
-   * - c2
-     - (245, 108)
-     - 23
-     - NAND2 (3), NAND3, NOR2, two inverters
+   * - c0, c1, c2
+     - (180, 108), (215, 135), (245, 108)
+     - 29 each
+     - one INVx3 each
    * - c3, c5, c4
      - (250, 135), (270, 118), (280, 135)
-     - 12, 10, 10
-     - every NAND2, NAND3, NOR2, NOR3, AOI21 and OAI21, and most inverters
+     - 17, 11, 10
+     - NAND2 (3), NAND3, NOR2 (2) and an inverter in c3; in c5 and c4 every NAND2, NAND3, NOR2, NOR3, AOI21,
+       OAI21 and INVx1, and the OAI22 of c4
    * - r0, r1
      - (263, 175), (263, 238)
-     - 20, 30
-     - NAND2 (3), NAND3, NOR2 (2), NOR3 and three inverters in r0
+     - 30 each
+     - none
    * - a0, m0
      - (300, 108), (320, 104)
-     - 13, 17
-     - both scan flops and 15 gates in a0, 7 gates in m0
+     - 15, 24
+     - both scan flops and 13 gates in a0; none in m0
    * - a2, a3
      - (335, 135), (345, 108)
-     - 29, 21
-     - one INVx3 (a2), two inverters and an OAI21 (a3)
+     - 29, 24
+     - one INVx3 (a2)
+   * - g0, g1, g2
+     - (297.4, 134.5), (306.8, 118.0), (313.6, 118.1)
+     - 10, 13, 15
+     - in g0 and g1 every NAND2, NOR3, AOI21, OAI21, OAI22 and INVx1, g0's NAND3 and NOR2 and one NOR2 of g1; in g2
+       the AND2 in front of the output gate's enable, the AOI21, OAI21, NAND3, INVx1, a NAND2 and a NOR2
    * - e0 to e5
      - 375 to 515
-     - 29 or 30 (e4 24)
-     - one AND2 (e0)
+     - 30 each (e4 24)
+     - none
 
 Every full cluster has its two scan flops, hold delay cells and buffers left, except a0, whose flops ECO 2 took.
-Of every kind at least 11 are left, and of the flops 30. A change near the ring master now finds its NAND, NOR and
-inverters in c0, c1, c2, r0 and r1, up to some 50 um further than ECO 2 did.
+Of every kind at least 11 are left, and of the flops 30. The next change at the ring master or the merge finds its
+NAND, NOR and inverters in c0 to c3, r0, r1, a2 and a3, some 20 to 50 um further than ECO 2's were. g1's NAND3,
+which ECO 2 passed by, is left.
 
 Six-lane derivative
 ===================

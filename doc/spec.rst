@@ -1401,7 +1401,12 @@ A full cluster holds 34 cells and a logic cluster 27. The 16 full clusters alter
 halves of the spine every 35 to 40 um along it, and two of them stand in the ring head's region, in its channel
 and in the strip at the ring pins. Six logic clusters are added where most changes are expected to land: three at
 the ring master and the top registers, one at the merge's output registers, one at the accumulators and one at the
-east port.
+east port. Three more logic clusters are centred on registers that a late change must reach within a few gates
+of its start, as placed: the ring master's ``word[0]`` and ``word[1]`` (g0), the merge's ``read_pointer``,
+``entry_valid`` and ``gw_valid`` (g1), and the output clock gate (g2). The output clock gate is fixed where the
+placer puts it, beside the merge logic that drives its enable. The tree builder would move it some 116 um east
+towards the port registers that it clocks, and the enable would then run on a 70 um wire on M6, which a metal
+change can only lengthen.
 
 .. list-table::
    :header-rows: 1
@@ -1428,10 +1433,13 @@ east port.
    * - e0 to e3, e5, full; e4, logic
      - 375 to 515; (490, 108)
      - the merge, the east port registers and the east port
+   * - g0, g1, g2, logic
+     - (297.4, 134.5), (306.8, 118.0), (313.6, 118.1), as placed in runs/r37
+     - the ring master's ``word[0..1]``, the merge's read pointer and entry flags, the output clock gate
 
-The pool holds 706 cells, of which 82 are input ties, in 74.3 um\ :sup:`2`: 3.0% of the base's 23,266 logic cells
-(2.7% without the ties). The farthest logic cell of the top lies 51.9 um (Manhattan) from a full cluster. Its
-leakage and the spare flops' clock power are taken from the base's sign-off power run (runs/r27).
+The pool holds 787 cells, of which 91 are input ties, in 82.0 um\ :sup:`2`: 3.5% of the base's 22,641 final logic
+cells (3.1% without the ties), and 4.9% of the 16,061 placed before the tree, as the spares stage counts them. The farthest logic cell of the top lies 52.0 um (Manhattan) from a
+full cluster (runs/r37). Its leakage and the spare flops' clock power are in the base's sign-off power run.
 
 Spare flops, clock and scan
 ---------------------------
@@ -1459,25 +1467,27 @@ the nets that the change touches and the layers that the top already uses:
   above it untouched keeps them exactly as signed off.
 
 ECO 2 may therefore change M1 (in the landing pads of V1 alone), V1, M2, V2, M3, V3, M4, V4 and M5. V5 to M9 are
-frozen in the ECO's sign-off configuration. A spare whose tie net runs above M5 is passed by, and a register output
-whose wire climbs above M5 is read from a buffered copy where one stays on M2 to M5.
+frozen in the ECO's sign-off configuration. A spare whose tie net runs above M5 is passed by. A register output or a
+reset synchronizer's output is read from a buffered copy on M2 to M5 where the base has one, since a flop's own
+output is weak and new loads on its net broke the slew limit, and its own net may climb above M5.
 
 Each touched net keeps the base's wiring that still serves it. Only the wiring that leads to a pin the change cuts
 is removed, and only the new branches are routed, on M2 to M5, in a scratch copy of the layout in which every other
 net is special wiring, so the router keeps clear of every other wire and moves none of them
 (``scripts/eco_splice.py``). A new branch joins the kept wiring where it is nearest. Patches and short joins that
-touch the kept wiring stay with it, since the router routes anew wiring that it finds unsound. Two touched nets
-climb to M6 in the base: ``take``, whose run on M6 and M7 crosses the merge to the output gate's enable, and
-``returned[0]``'s output. The router routes anew any net that has wire above its top layer, so these two are held
-in the scratch copy as their parts below M5, each a net of its own, and a part left with one pin gets a port on the
-pad of its via to M6. After the route the parts are joined again by the base's own wiring above M5, and every wire
-and via above M5 must be the base's. The stage stops before routing if the change would remove or strand wiring
-above M5 (runs/r32).
+touch the kept wiring stay with it, since the router routes anew wiring that it finds unsound. On the base of
+runs/r37 no touched net climbs above M5. Where one does, the router would route it anew, since it has wire above
+its top layer, so such a net is held in the scratch copy as its parts below M5, each a net of its own, and each
+part gets a port on the pad of every via by which it climbs. A wire that the router ends inside such a pad but
+beside the via's axis is taken to the via by a jog inside the pad, and where no new wire reaches a via, the base's
+own joining wires go back. After the route the parts are joined again by the base's own wiring above M5, and every
+wire and via above M5 must be the base's. The stage stops before routing if the change would remove or strand
+wiring above M5 (runs/r32, runs/r37).
 
-The output gate's enable stays on ``take``'s net, and the gate that the change puts in front of the enable drives
-that net from beside ``take``'s driver, whose output moves to a new net that the change reads. ``take``'s run on M6
-and M7 therefore keeps serving the enable. Cutting the enable off ``take`` at its far end, as release 1.5 did, would
-leave that run without a pin (runs/r28).
+Where the enable's net climbs above M5, it stays on the output gate's enable, and the gate that the change puts in
+front of the enable drives that net from beside its driver, whose output moves to a new net that the change reads;
+cutting the enable off at its far end would leave that run without a pin (runs/r28). With the output clock gate
+fixed beside the merge, the enable's net stays on M2 to M5 and the gate takes a spare of cluster g2.
 
 Netlist change
 --------------
@@ -1491,7 +1501,9 @@ the 40 to 50 ps that synthesis sees, and the gate in front of the output gate's 
 hand. Each of its
 87 cells takes a free spare of its master (``scripts/eco_map.py``): first the nearest, then moves and swaps among
 the spares while the change's wire length falls, the nets from registers counting twice and those of ``take``
-four times. The two new registers take spare flops of cluster a0.
+four times. The two new registers take spare flops of cluster a0. One spare, ``spare_g1_nand3x1_0``, is passed by
+(``ECO_AVOID``): on the base of runs/r37 the router left a short between its input A and its output after 30
+rounds.
 
 .. list-table::
    :header-rows: 1
@@ -1531,10 +1543,11 @@ Timing of the new paths
 
 The new paths are register to register on ``clk``, except those through ``take``, which start at ``gw_ready``
 450 ps into the cycle. The flow times the final layout as sign-off does, on the open extraction, one corner a run.
-The slacks of every changed endpoint in ``qse_top_eco2`` are given in runs/r28. The least setup slack at the slow
-corner is +29.8 ps at the output gate's enable and +30.9 ps at ``read_pointer``, both from ``gw_ready``; the ring
-master's paths keep 185 ps and more, and the hold flop 333 ps. The least hold slack of a changed endpoint at the
-fast corner is +46.5 ps.
+The slacks of every changed endpoint in ``qse_top_eco2`` are given in runs/r37. On the flow's timing the least
+setup slack at the slow corner is +9.0 ps at the output gate's enable, then +42.7 ps at ``read_pointer`` from
+``gw_ready`` and +61.1 ps at ``word[1]``; the least hold slack of a changed endpoint at the fast corner is +51.6 ps,
+at ``gw_valid``. The enable's path runs from ``gw_ready`` through ``take``'s OR2 and the change's AND2 of cluster g2,
+and ends at a clock gate whose clock arrives early, beside the merge.
 
 Hold is the risk of a metal-only change, since no hold cell can be added. Every new path from ``gw_ready`` keeps the
 base's hold cells on it, because the change taps ``take`` after them, and the others start at a register and cross
@@ -1738,12 +1751,13 @@ can shorten. Each chain is stitched in the clock tree's order, as in revision A.
 runs from its west pin to the lane's scan input and from the lane's scan output to its east pin, and the top's
 repair buffers those wires and mends their hold in shift mode.
 
-The spare pool has the spare base's kinds, and its share of logic cells and its reach match the spare base's: 15
-full and 4 logic clusters, 618 cells or 4.22% of the logic cells placed before the tree (the spare base 4.27%), and
-no logic cell farther than 50.8 um (Manhattan) from a full cluster (the spare base 51.9 um). One full cluster stands
-in the ring head's strip, and one in each channel beside lane 4, where the ring's wires pass. The 117 repeaters on
-the scan ports' wires are left out of the reach, since they carry only shift data and follow the ports' wires round
-the lanes. The 30 spare flops join the four chains that hold top flops. No spare cell is used.
+The spare pool has the spare base's kinds: 15 full and 4 logic clusters, 618 cells or 4.23% of the logic cells placed
+before the tree, and no logic cell farther than 51.0 um (Manhattan) from a full cluster (runs/r37). Its share
+matched the spare base's of release 1.8 (4.27%), but the base's three logic clusters of release 1.9 put the base at
+4.90%, so the derivative's share now lies 0.67 points below it. Its reach is within the base's 52.0 um. One full
+cluster stands in the ring head's strip, and one in each channel beside lane 4, where the ring's wires pass. The 118
+repeaters on the scan ports' wires are left out of the reach, since they carry only shift data and follow the ports'
+wires round the lanes. The 30 spare flops join the four chains that hold top flops. No spare cell is used.
 
 The power grid is revision A's, laid on the smaller die. The top's static drop is held to 1.8% of the supply and,
 with the lane's, to 3% per rail. The port budgets are the lock's, and the derivative's margins are measured on its
