@@ -429,3 +429,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - as r35
+   * - ``r37_release.rst``
+     - 80f4acc (clean checkout)
+     - all ten designs
+     - sign-off (PASS at nine, OPEN at ``qse_top6`` on its requote span)
+     - lane +68.4, top +41.9; ECO 2 +8.7
+     - 0
+     - lane +11.4, top +8.5; ECO 1 B +1.4
+     - 0
+     - 0
+     - as r36

@@ -14,70 +14,71 @@ engine with six lanes and 30 SRAMs, on a die of its own, 397.44 x 260.82 um.
 
 ## Status
 
-Release 1.8 (work build of 7062ef6, runs/r36) is the current release. It mends four RTL faults: the ring head framed
-no op 3 frame, the merge let a first quote in a lane's output register wait behind other lanes' quotes, a lane idled
-an issue cycle between two passes, and a simulation-only block in the top stopped the simulation on a documented
-case. Every design was laid out again from the mended RTL, by the Makefile's own targets (new runs of every level,
-revision B, ECO 1 and ECO 2 as scripted stages on their bases). Every ECO script still runs on the new layouts, so
-none stands outside the build.
+Release 1.9 (commits up to 80f4acc, runs/r37) is the current release. It mends one RTL fault of the lane's requote
+scheduler: a lane idled an issue cycle for each pending class that had no strike to issue (a one-strike class of
+the head lane that its preempting strike had requoted, or a class whose range a ring write had made unusable).
+Every design was laid out again from the mended RTL by the Makefile's own targets, and ECO 2 was closed again on
+the new spare base in the masks that its plan changes. The release was built and signed off on a clean checkout,
+whose final DEFs equal the work build's byte for byte. Every ECO script still runs on the new layouts, so none
+stands outside the build.
 
-- Signed off (SIGNOFF PASS) in release 1.8's run: the lane `qse_lane` (+50.1 / +7.2 ps), revisions A and B
-  (`qse_top` +44.0 / +8.3 ps, `qse_top_revb` +38.1 / +10.3 ps), revision A with ECO 1 (`qse_top_eco1`,
-  +45.6 / +5.1 ps) and the 1,100 MHz grade (`qse_lane_1100` +20.9 / +9.9 ps, `qse_top_1100` +12.7 / +11.3 ps).
-- Not signed off in release 1.8: revision B with ECO 1 and the spare base, whose sign-off runs did not end before
-  the session closed (their layouts pass the flow's timing, floorplan, pins, routes and scan checks), and ECO 2,
-  which misses setup by 98.1 ps in metal alone on the new spare base (runs/r36).
-- Open: `qse_top6` (+55.4 / +10.3 ps) is SIGNOFF OPEN on its pending rows: the locked testbench's
-  `priority_overflow` run places its classes for eight lanes, and coverage, mutants and its gate-level runs stop on
-  it; and the requote span with every quote moved is 59 cycles at six lanes (44.25 against 32.4), since a lane's
-  32 FIFO credits run out. `make top6-overflow` runs the overflow test with its classes placed for six lanes, and
-  passes.
+- Signed off (SIGNOFF PASS) on the clean checkout: the lane `qse_lane` (+68.4 / +11.4 ps), revisions A and B
+  (`qse_top` +41.9 / +8.5 ps, `qse_top_revb` +48.5 / +5.2 ps), both with ECO 1 (`qse_top_eco1` +29.6 / +3.2 ps,
+  `qse_top_revb_eco1` +41.3 / +1.4 ps), the 1,100 MHz grade (`qse_lane_1100` +27.8 / +9.5 ps, `qse_top_1100`
+  +13.7 / +7.5 ps), the spare base (`qse_top_spares` +40.6 / +12.1 ps) and ECO 2 in V1 to V4 and M2 to M5
+  (`qse_top_eco2` +8.7 / +12.1 ps).
+- Open: `qse_top6` (+26.6 / +12.3 ps) is SIGNOFF OPEN on its one pending row: with every quote moved, its requote
+  span is 59 cycles at six lanes (44.25 against 32.4), since a lane's 32 FIFO credits run out. Its bench, coverage,
+  mutant and gate-level runs pass with the locked testbench, which places `priority_overflow` by lane count.
+- Own checks that fail: the grade lane's synthesized cells are 55.2% of its core, over the check's 55%
+  (`check-final-1100`), and flat timing of the grade reads -7.3 ps at the `prc_ready` output on the top's router
+  extraction (`check-flat-1100`), where the grade top's sign-off passes every port.
 - The other open items are in BENUE-QSE Releases, section Open items ([doc/releases.rst](doc/releases.rst)).
 
-The figures below come from runs/r36 (the work build of 7062ef6) where the table names it, and otherwise from the
-earlier runs that it names, which measured release 1.7's layouts and are not yet measured again. Slacks and power
-rest on the typical-only SRAM models and are estimates.
+The figures below come from runs/r37 (the clean checkout of release 1.9) where the table names it, and otherwise from
+the earlier runs that it names, whose quantities the release did not measure again. Slacks and power rest on the
+typical-only SRAM models and are estimates.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS (5% OCV, 30 ps uncertainty) / hold at FF (8 ps) | 1.0 GHz, met | lane +50.1 / +7.2 ps, top +44.0 / +8.3 ps, revision B +38.1 / +10.3 ps | sign-off, runs/r36 |
-| the same with ECO 1 | 1.0 GHz, met | A +45.6 / +5.1 ps; B not signed off (sign-off run not finished; flow +11.3 / +12.3 ps) | sign-off, runs/r36 |
-| the same, 1,100 MHz grade | 0.909 ns, met | lane +20.9 / +9.9 ps, top +12.7 / +11.3 ps | sign-off, runs/r36 |
-| the same, spare base and ECO 2 | 1.0 GHz, met | not signed off: spare base sign-off run not finished (flow +34.6 / +11.1 ps); ECO 2 missed, -98.1 ps setup at SS on the flow's timing | runs/r36 |
-| ECO 2 in metal alone | no cell added or moved, masks V1 to M5, 99% of nets kept | 0 cells; V1 to V4 and M2 to M5 changed; the kept-nets check passes | `check-masks-eco2`, `check-routes-eco2`, runs/r36 (not signed off) |
-| flat timing across the hierarchy, every mode and corner | met | revision A registers +46.1 ps setup SS, +10.6 ps hold FF, ports +48.6 / +10.5 ps; revision B ports +33.8 / +15.3 ps | `make check-flat`, runs/r20 |
-| one balanced clock, group means within 10 ps of the block's mean | met | A within 6.0 ps at SS and 1.8 ps at FF, B within 4.9 and 2.0 ps | `make check-flat`, runs/r20 |
-| clock reference (mean insertion at `clk`) | stated | A 416 ps SS, 270 ps FF; B 415 / 269 ps | runs/r17 |
-| ring clock; modes | 250 MHz; func, shift at 100 MHz | met; both timed | sign-off, runs/r20 |
-| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 140 on ring_clk, in the clock tree's order | `make check-scan`, runs/r36 |
-| SLVT share of cells | at most 35% | 0% at 1.0 GHz | `make check-final`, runs/r20 |
-| lane utilization | 54% at RTL freeze | 54.0% at the freeze (runs/r05), 54.3% of the frozen core since 1.1 (runs/r11); placed density 60.6% (62.9% at 1.1) | runs/r17 |
-| lane outline | 10,740 to 10,765 um2 | 119.232 x 90.18 um, 10,752 um2 | sign-off goal, runs/r20 |
-| top outline | about 2.2:1 | A 526.608 x 244.08 um, 2.16:1; B 526.608 x 234.08 um, 2.25:1 | `make check-final`, `check-final-revb`, runs/r20 |
-| channels and end strips | at most 10 um | 9.936 um in both revisions | `make check-final`, runs/r20 |
-| pins of revision B | west, east, south kept, ring 10 um lower | 307 pins, 0 faults | `make check-pins`, runs/r20 |
-| layers | lanes M1-M5, top M1-M7 | as required | sign-off, runs/r20 |
-| static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.530%, VSS 0.670% + 0.695% | `make ir-top`, runs/r17 |
+| core clock, setup at SS (5% OCV, 30 ps uncertainty) / hold at FF (8 ps) | 1.0 GHz, met | lane +68.4 / +11.4 ps, top +41.9 / +8.5 ps, revision B +48.5 / +5.2 ps | sign-off, runs/r37 |
+| the same with ECO 1 | 1.0 GHz, met | A +29.6 / +3.2 ps, B +41.3 / +1.4 ps | sign-off, runs/r37 |
+| the same, 1,100 MHz grade | 0.909 ns, met | lane +27.8 / +9.5 ps, top +13.7 / +7.5 ps | sign-off, runs/r37 |
+| the same, spare base and ECO 2 | 1.0 GHz, met | spare base +40.6 / +12.1 ps, ECO 2 +8.7 / +12.1 ps | sign-off, runs/r37 |
+| ECO 2 in metal alone | no cell added or moved, masks V1 to M5, 99% of nets kept | 0 cells; V1 to V4 and M2 to M5 changed; 99.70% of the base's nets kept as routed | `check-masks-eco2`, `check-routes-eco2`, sign-off, runs/r37 |
+| flat timing across the hierarchy, every mode and corner | met | revision A registers +38.9 ps setup SS, +11.4 ps hold FF, ports +37.9 / +18.1 ps; revision B registers +52.4 / +11.4 ps, ports +43.6 / +8.5 ps | `make check-flat`, `check-flat-revb`, runs/r37 |
+| one balanced clock, group means within 10 ps of the block's mean | met | A within 5.0 ps at SS and 4.5 ps at FF, B within 1.6 and 5.3 ps | `make check-flat`, `check-flat-revb`, runs/r37 |
+| clock reference (mean insertion at `clk`) | stated | A 403.9 ps SS, 257.4 ps FF at the top's own registers; B 404.0 / 260.2 ps | `make check-flat`, `check-flat-revb`, runs/r37 |
+| ring clock; modes | 250 MHz; func, shift at 100 MHz | met; both timed | sign-off, runs/r37 |
+| scan | full scan, balanced chains | 16 chains of 3,355 flops on clk (33.6 us a load at 100 MHz), 140 on ring_clk, in the clock tree's order | `make check-scan`, runs/r37 |
+| SLVT share of cells | at most 35% | 0% at 1.0 GHz (top 28.4% LVT, lane 11.7% LVT) | `make check-final`, runs/r37 |
+| lane utilization | 54% at RTL freeze | 54.0% at the freeze (runs/r05); 54.2% of the frozen core in release 1.9 (2,855.2 um2 of synthesized cells) | `make check-final`, runs/r37 |
+| lane outline | 10,740 to 10,765 um2 | 119.232 x 90.18 um, 10,752 um2 | sign-off goal, runs/r37 |
+| top outline | about 2.2:1 | A 526.608 x 244.08 um, 2.16:1; B 526.608 x 234.08 um, 2.25:1 | `make check-final`, `check-final-revb`, runs/r37 |
+| channels and end strips | at most 10 um | 9.936 um in both revisions | `make check-final`, runs/r37 |
+| pins of revision B | west, east, south kept, ring 10 um lower | 307 pins, 0 faults | `make check-pins`, runs/r37 |
+| layers | lanes M1-M5, top M1-M7 | as required | sign-off, runs/r37 |
+| static IR drop per rail | 3% (lane 1.2%, top 1.8%) | VDD 0.642% + 0.530%, VSS 0.670% + 0.694% | `make ir-top`, runs/r37 |
 | class accumulate with forwarding | one cycle | one cycle, 48-bit saturating | bench `r1_busy`, runs/r20 |
 | fill to first requote (compare stage) | at most 28 cycles | 26 on five seeds (monitor port) | `make workload-seeds`, runs/r10 |
 | 256-strike requote span at 8 lanes | 32.4 cycles | 32 on five seeds | `make workload-seeds`, runs/r10 |
 | first moved quote at the east pin | bound under load | 102 to 267 cycles over the workload's seeds, every quote within its bound | workload, runs/r10 |
-| size | about 188,000 placed cells, 40 SRAMs | 182,618 (8 x 20,098 + 21,834), 40 SRAMs, `LANES` = 8 | sign-off, runs/r17 |
-| hold cells | recovered at their cause | lane 452 (2,946 at 1.1), top 906 (5,856), on scan inputs lane 39 (1,232), top 48 (5,187) (runs/r16); revision B 1,185 | `make hold-census`, runs/r20 |
-| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.16 mW, top 276.83 mW | sign-off, runs/r36 |
-| six-lane derivative: setup at SS / hold at FF | 1.0 GHz, met | +55.4 / +10.3 ps | sign-off, runs/r36 |
-| six-lane derivative: flat timing and group means | met, within 10 ps | registers +46.7 / +10.6 ps, ports +41.2 / +15.4 ps, groups within 4.4 ps (SS) and 2.6 ps (FF) | `make check-flat-top6`, runs/r35 |
-| six-lane derivative: outline | two rows of three, channels and strips at most 10 um | 397.44 x 260.82 um, 1.52:1, 103,660 um2 (19.4% less than revision A), channels 9.936 um | `make check-final-top6`, runs/r35 |
-| six-lane derivative: pins | revision A's groups, order and pitch | 307 pins, 0 faults against its plan and against revision A | `make check-pins-top6`, runs/r36 |
-| six-lane derivative: size and throughput | 6 lanes, 30 SRAMs | 140,824 placed cells (6 x 20,098 + 20,236, runs/r35), 30 SRAMs; 6 strikes a cycle; a 256-strike class in 43 cycles with unmoved quotes (32.25 at 8 lanes), but 59 with every quote moved: 44.25 against 32.4, missed (signoff/pending) | sign-off, runs/r36 |
-| six-lane derivative: workload power at TT | estimate | 208.4 mW (revision A 276.8 mW) | sign-off, runs/r36 |
-| six-lane derivative: static IR drop per rail | top 1.8%, with the lane 3% | VDD 0.530% (1.172%), VSS 0.826% (1.496%) | `make ir-top6`, runs/r35 |
-| six-lane derivative: scan | full scan | 12 chains of one lane chain (3,035 or 3,036), 4 of 1,260 to 1,263 top flops, 30.4 us a load | `make check-scan-top6`, runs/r35 |
-| DRC and LVS | clean | no marker beyond a stock block's, LVS clean at all three | sign-off, runs/r20 |
-| coverage | 90% lines and branches | top 99.8% / 98.0%, lane 99.5% / 97.6% | sign-off, runs/r17 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off, runs/r20 |
+| size | about 188,000 placed cells, 40 SRAMs | 181,046 (8 x 19,942 + 21,510), 40 SRAMs, `LANES` = 8 | final DEFs, runs/r37 |
+| hold cells | recovered at their cause | lane 393 (33 on scan inputs), top 894 (39), revision B 1,203 (49) | `make hold-census`, runs/r37 |
+| workload power | no more than 1.1's (lane 34.32 mW, top 278.2 mW) | lane 34.12 mW, top 276.43 mW | sign-off, runs/r37 |
+| six-lane derivative: setup at SS / hold at FF | 1.0 GHz, met | +26.6 / +12.3 ps | sign-off, runs/r37 |
+| six-lane derivative: flat timing and group means | met, within 10 ps | registers +27.9 / +11.4 ps, ports +29.8 / +13.2 ps, groups within 9.0 ps (SS) and 5.2 ps (FF) | `make check-flat-top6`, runs/r37 |
+| six-lane derivative: outline | two rows of three, channels and strips at most 10 um | 397.44 x 260.82 um, 1.52:1, 103,660 um2 (19.4% less than revision A), channels 9.936 um | `make check-final-top6`, runs/r37 |
+| six-lane derivative: pins | revision A's groups, order and pitch | 307 pins, 0 faults against its plan and against revision A | `make check-pins-top6`, runs/r37 |
+| six-lane derivative: size and throughput | 6 lanes, 30 SRAMs | 140,301 placed cells (6 x 19,942 + 20,649), 30 SRAMs; 6 strikes a cycle; a 256-strike class in 43 cycles with unmoved quotes (32.25 at 8 lanes), but 59 with every quote moved: 44.25 against 32.4, missed (signoff/pending) | sign-off, runs/r37 |
+| six-lane derivative: workload power at TT | estimate | 208.2 mW (revision A 276.4 mW) | sign-off, runs/r37 |
+| six-lane derivative: static IR drop per rail | top 1.8%, with the lane 3% | VDD 0.530% (1.172%), VSS 0.694% (1.364%) | `make ir-top6`, runs/r37 |
+| six-lane derivative: scan | full scan | 12 chains of one lane chain (3,035 or 3,036), 4 of 1,260 to 1,263 top flops, 30.4 us a load | `make check-scan-top6`, runs/r37 |
+| DRC and LVS | clean | no marker beyond a stock block's, LVS clean at every level | sign-off, runs/r37 |
+| coverage | 90% lines and branches | top 99.75% / 98.25%, lane 99.52% / 97.65% | sign-off, runs/r37 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, lane 29 of 30 and 18 of 20 | sign-off, runs/r37 |
 
 ## Building and testing
 
@@ -86,9 +87,9 @@ description, the bench and coverage on both levels, with mutants at the top. It 
 patched design description and the patched bench of `qse_top_eco1` and `qse_top_eco2`, so that the patches must
 apply to the frozen files, for the lock, the patched design description and the patched bench of `qse_top6` at six
 lanes, and for the lock and the design description of `qse_top_1100`. It runs `signoff run --early` on the six-lane
-top's synthesized netlist and the bench's `priority_overflow` run with its classes placed for six lanes
-(`make top6-overflow`). It also runs the counts'
-saturation test and short benches at 6 and 7 lanes, takes the lane through global and detailed placement, proves
+top's synthesized netlist and the bench's `priority_overflow` run at six lanes on five seeds (`make top6-overflow`).
+It also runs the project's own tests at eight and six lanes (`make own-tests`), the counts' saturation test and
+short benches at 6 and 7 lanes, takes the lane through global and detailed placement, proves
 the placed netlist equal to the RTL, runs `signoff run --early` on both levels, checks the placed lane against the
 floorplan and scan targets (one bad input must be refused), and reads every document with plain docutils.
 
