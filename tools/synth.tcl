@@ -42,6 +42,12 @@ set build {}
 if {[info exists ::env(SYNTH_AREA)] && $::env(SYNTH_AREA)} {
   set build {-goal area -effort max}
 }
+# a build shaped like an earlier one of the same text (SYNTH_LIKE, a file that SYNTH_CHOICES wrote), for a
+# level that is the same text at another clock: its operators and the kind of build that stood follow that run
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  if {![file exists $::env(SYNTH_LIKE)]} { error "synth: SYNTH_LIKE names $::env(SYNTH_LIKE), which is missing" }
+  lappend build -like $::env(SYNTH_LIKE)
+}
 
 set channel [open $file_list]
 set files [string trim [read $channel]]
@@ -63,6 +69,9 @@ file mkdir $out_dir
 synthesize {*}$build -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
+if {[info exists ::env(SYNTH_CHOICES)] && $::env(SYNTH_CHOICES) ne ""} {
+  report_choices > $::env(SYNTH_CHOICES)
+}
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 -group_path_count 20 > $out_dir/paths.rpt
