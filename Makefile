@@ -48,9 +48,12 @@ LANE_ENV = DESIGN=qse_lane RESULTS=$(LANE) SDC_FUNC=$(LANE_SDC_FUNC) DONT_USE='$
 $(LANE)/rtl.f: $(RTL)
 	$(shell mkdir -p $(LANE))$(file >$@,$(RTL))
 
+# The lane's synthesis records how it built its operators (synth/choices.txt); a level of the same text at another
+# clock may be built like it (LANE_LIKE).
 lane-synth: $(LANE)/rtl.f
-	$(call stage,$(LANE)/stamps/synth,$(RTL) $(LANE_SDC_FUNC) tools/synth.tcl,\
-	  DONT_USE='$(DONT_USE)'$(if $(SYNTH_SLVT), SYNTH_SLVT=1) $(LANE_SYNTH) $(SYNTH_RUN) qse_lane $(LANE)/synth $(LANE_SDC_FUNC) $(LANE)/rtl.f)
+	$(call stage,$(LANE)/stamps/synth,$(RTL) $(LANE_SDC_FUNC) tools/synth.tcl $(LANE_LIKE),\
+	  DONT_USE='$(DONT_USE)'$(if $(SYNTH_SLVT), SYNTH_SLVT=1) $(LANE_SYNTH) SYNTH_CHOICES=$(LANE)/synth/choices.txt \
+	  $(if $(LANE_LIKE),SYNTH_LIKE=$(LANE_LIKE) )$(SYNTH_RUN) qse_lane $(LANE)/synth $(LANE_SDC_FUNC) $(LANE)/rtl.f)
 
 lane-floorplan: lane-synth
 	$(call stage,$(LANE)/stamps/floorplan,$(LANE)/synth/synth.v $(LANE_SDC_FUNC) flow/load.tcl flow/wire_rc.tcl tools/messages.tcl flow/lane_floorplan.tcl flow/pins_from.tcl $(LANE_PIN_SOURCE),\

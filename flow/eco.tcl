@@ -124,7 +124,9 @@ if {[info exists ::env(CORE_TRIM)]} {
 # The west port registers sit beside the clock pin, at the far end of the core tree from its root.
 # On the extracted wires, a pad cell goes in front of the earliest of the leaf buffers that clock them, as many
 # as bring their mean arrival nearest that of the lanes' registers (pin arrival plus the lanes' insertion) at the
-# worse of the two corners.
+# worse of the two corners. With WEST_TRIM_SKIP_OUTPUTS, a leaf that clocks the register of an output port
+# (prc_ready) takes no pad: there a later clock comes off the port's setup, and in the 1,100 MHz grade that
+# register sits far from the pins, among core registers, where the trim had put two pads in front of its leaf.
 if {[info exists ::env(WEST_TRIM)]} {
   set west_pins {}
   set lane_pins {}
@@ -132,11 +134,20 @@ if {[info exists ::env(WEST_TRIM)]} {
     if {$group eq "west"} { set west_pins $pins }
     if {$group eq "lane_pins"} { set lane_pins $pins }
   }
+  set output_registers {}
+  if {[info exists ::env(WEST_TRIM_SKIP_OUTPUTS)] && $::env(WEST_TRIM_SKIP_OUTPUTS)} {
+    foreach inst [port_registers {} prc_ready] { dict set output_registers [$inst getName] 1 }
+  }
   set leaves {}
   foreach pin $west_pins {
     set term [$block findITerm $pin]
     set driver [[$term getNet] getFirstOutput]
     if {$driver ne "NULL"} { dict set leaves [[$driver getInst] getName] [[$driver getInst] findITerm A] }
+  }
+  dict for {name term} $leaves {
+    foreach load [[[[$term getInst] findITerm Y] getNet] getITerms] {
+      if {[dict exists $output_registers [[$load getInst] getName]]} { dict unset leaves $name; break }
+    }
   }
   set leaves [dict values $leaves]
   foreach term $leaves { unset_dont_touch [get_cells [[$term getInst] getName]] }

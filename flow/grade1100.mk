@@ -4,12 +4,14 @@ GRADE_CHECKS := build/checks_1100
 
 # The grade is the same flow run again at 909 ps: its own folders and constraints, the top from the RTL with
 # ECO 1's patches, every pin where the 1,000 MHz layout of its level has it, and SLVT cells free from synthesis
-# on (the clock tree keeps its LVT buffers).
+# on (the clock tree keeps its LVT buffers). Its lane is built like the 1,000 MHz lane's synthesis, so that the
+# area goal's build stands at 909 ps as it does there, and its cells keep to the frozen outline's band. Its top's
+# west trim leaves the leaf of prc_ready's register without a pad (flow/eco.tcl, WEST_TRIM_SKIP_OUTPUTS).
 GRADE_CELL_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 GRADE_CELL_GDS = $(CELL_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GRADE = LANE=$(GRADE_LANE) TOP=$(GRADE_TOP) LANE_SDC_FUNC=constraints/qse_lane_1100.func.sdc \
   TOP_SDC_FUNC=constraints/qse_top_1100.func.sdc TOP_RTL='$$(sort $$(wildcard $(ECO1)/src/rtl/*.v))' \
-  SYNTH_SLVT=1 LANE_PIN_SOURCE=$(LANE_FINAL).def TOP_PIN_SOURCE=$(TOP_FINAL).def VT_LIST='LVT RVT SLVT' \
+  SYNTH_SLVT=1 LANE_LIKE=$(LANE)/synth/choices.txt TOP_ECO_EXTRA=WEST_TRIM_SKIP_OUTPUTS=1 LANE_PIN_SOURCE=$(LANE_FINAL).def TOP_PIN_SOURCE=$(TOP_FINAL).def VT_LIST='LVT RVT SLVT' \
   CELL_LEFS='$(GRADE_CELL_LEFS)' CELL_GDS='$(GRADE_CELL_GDS)' $(GRADE_SETTINGS)
 GRADE_SETTINGS ?=
 

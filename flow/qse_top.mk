@@ -27,6 +27,6 @@ TOP_ROUTE := ROUTE_ADJUSTMENT=0.25 CLOCK_LAYERS=M6-M7 $(TOP_HOLD_CELLS) $(TOP_MA
 # ECO on the routed top: the core root delay and the west port registers' clock trimmed on extracted wires, the
 # input ports' hold cells made as small as their hold margin allows, then repair
 TOP_ECO ?= 1
-TOP_ECO_SETTINGS = CORE_TRIM=1 WEST_TRIM=1 PORT_HOLD_TRIM=1 $(TOP_BALANCE) \
+TOP_ECO_SETTINGS = CORE_TRIM=1 WEST_TRIM=1 PORT_HOLD_TRIM=1 $(TOP_BALANCE) $(TOP_ECO_EXTRA) \
   CORE_TRIM_SIZES='BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
     BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
