@@ -439,3 +439,13 @@ or the sign-off deck's markers outside the rules that stock blocks break where t
      - 0
      - 0
      - as r36
+   * - ``r38_release.rst``
+     - 7165036 (clean checkout), against 396ddba
+     - the 1,100 MHz grade; the eight other designs rebuilt and compared
+     - sign-off of the grade (PASS at both levels), the grade's own checks (all pass)
+     - grade lane +25.2, grade top +8.6
+     - 0
+     - grade lane +10.4, grade top +7.3
+     - 0
+     - 0
+     - grade lane 3,565, grade top 3,720; final DEFs of the eight other designs equal release 1.9's

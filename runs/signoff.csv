@@ -19,18 +19,18 @@ qse_lane_1100,bench_east_first_quote_cycles,82
 qse_lane_1100,bench_fill_to_quote_cycles,26
 qse_lane_1100,bench_lanes,8
 qse_lane_1100,bench_requote_span_cycles,32
-qse_lane_1100,cell_area_um2,3663.98
+qse_lane_1100,cell_area_um2,3565.01
 qse_lane_1100,core_area_um2,10623.6
 qse_lane_1100,die_area_um2,10752.3
 qse_lane_1100,excepted_endpoints,0
 qse_lane_1100,exceptions,4
-qse_lane_1100,hold_slack_ns,0.009521
+qse_lane_1100,hold_slack_ns,0.010405
 qse_lane_1100,period_ns,0.909
-qse_lane_1100,power_mw,37.5766
-qse_lane_1100,setup_slack_ns,0.027786
-qse_lane_1100,synth_cells,19570
+qse_lane_1100,power_mw,37.6691
+qse_lane_1100,setup_slack_ns,0.025181
+qse_lane_1100,synth_cells,17959
 qse_lane_1100,timed_endpoints,26082
-qse_lane_1100,wire_length_um,134606
+qse_lane_1100,wire_length_um,126531
 qse_top,bench_east_first_quote_cycles,82
 qse_top,bench_fill_to_quote_cycles,26
 qse_top,bench_lanes,8
@@ -71,20 +71,20 @@ qse_top_1100,bench_east_first_quote_cycles,82
 qse_top_1100,bench_fill_to_quote_cycles,26
 qse_top_1100,bench_lanes,8
 qse_top_1100,bench_requote_span_cycles,32
-qse_top_1100,cell_area_um2,3717.33
+qse_top_1100,cell_area_um2,3719.53
 qse_top_1100,core_area_um2,128534
 qse_top_1100,die_area_um2,128534
 qse_top_1100,excepted_endpoints,232
 qse_top_1100,exceptions,16
-qse_top_1100,hold_slack_ns,0.007491
+qse_top_1100,hold_slack_ns,0.007271
 qse_top_1100,max_delays_ns,0.909
 qse_top_1100,period_ns,0.909
-qse_top_1100,power_mw,304.587
+qse_top_1100,power_mw,305.41
 qse_top_1100,requote_span_at_8_lanes,32
-qse_top_1100,setup_slack_ns,0.013727
-qse_top_1100,synth_cells,12205
+qse_top_1100,setup_slack_ns,0.008566
+qse_top_1100,synth_cells,12337
 qse_top_1100,timed_endpoints,23504
-qse_top_1100,wire_length_um,377575
+qse_top_1100,wire_length_um,378989
 qse_top_eco1,bench_east_first_quote_cycles,82
 qse_top_eco1,bench_fill_to_quote_cycles,26
 qse_top_eco1,bench_lanes,8
