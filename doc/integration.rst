@@ -339,23 +339,24 @@ lane's equal to the 1,000 MHz layouts'. Only the figures below differ.
      - 2.0 ns at 250 MHz
    * - clock reference at ``clk``, SS and FF
      - 416 ps and 270 ps
-     - 415 ps and 270 ps
+     - 417 ps and 267 ps
    * - lane insertion from its pin, SS
      - about 212 ps
      - 199 to 215 ps by the pin's slew (0 to 80 ps)
    * - SLVT cells, top and lane
      - none
-     - 17.9% and 6.5% of the logic cells, 7.8% over the chip
+     - 18.4% and 7.9% of the logic cells, 9.2% over the chip
    * - workload power, top with its lanes
      - 276.75 mW
-     - 304.45 mW
+     - 305.41 mW
    * - static IR drop, lane and top added
      - VDD 1.17%, VSS 1.36%
      - VDD 1.29%, VSS 1.50%
 
 The clock reference is the mean insertion over every register of the domain, as for revision A, and every group of
-the grade sits within 4.7 ps of it at SS and 4.5 ps at FF (flat timing of the release run, runs/r23). The ports'
-budgets count from it. Inside the block, the lane's own port budgets are derived again for the grade (BENUE-QSE
+the grade sits within 6.1 ps of it at SS and 3.7 ps at FF (flat timing of release 1.10, runs/r38). The 1,000 MHz
+column is release 1.4's (runs/r23). The 1,100 MHz column is release 1.10's (runs/r38), but for the lane insertion,
+which is release 1.4's lane views' (runs/r23). The ports' budgets count from the reference. Inside the block, the lane's own port budgets are derived again for the grade (BENUE-QSE
 Specification, section Lane budgets); they concern only the lane's hand-off views. Each SRAM is taken at 2.2 mW at
 1,100 MHz. The power is the workload's at 909 ps, with the
 memories at that figure, and rests on their typical-only Liberty, so it is an estimate. The grade's views are in

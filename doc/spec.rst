@@ -1244,8 +1244,11 @@ with the RTL's RVT gates, and the hold cells are RVT. ``scripts/vt_mix.py`` coun
      - Threshold voltages
    * - synthesis
      - LVT, RVT and SLVT. Mapped at 909 ps with LVT and RVT alone, the lane's cells came to 3,028 um\ :sup:`2`,
-       7% over the 1,000 MHz synthesis, and 55.9% of the frozen core against the 53 to 55% that sized it. With SLVT
-       it maps to 2,840 um\ :sup:`2` (54.1%), 5.6% of its cells SLVT, since a faster cell costs no area
+       7% over the 1,000 MHz synthesis, and 55.9% of the frozen core against the 53 to 55% that sized it. With SLVT,
+       and built like the 1,000 MHz lane's synthesis (its record of how each operator was built), it maps to
+       2,830.5 um\ :sup:`2` (54.0%), 9.0% of its cells SLVT, since a faster cell costs no area. Without that
+       record the synthesis keeps its balanced build over the area goal's at 909 ps, 117 um\ :sup:`2` larger
+       (55.2%, runs/r38)
    * - placement and repair
      - LVT, RVT and SLVT. Setup repair changes a cell's threshold only on a path that misses
    * - clock tree
@@ -1263,13 +1266,14 @@ No cell with slack to spare is moved to RVT. The design is 79 to 85% RVT, leakag
 repair. The SLVT share is held at 35% at each level and over the chip (eight lanes and the top) by the floorplan
 check on the final layouts, which refuses a layout over it. The check counts the logic cells and, separately, every
 cell with fill, decap and tap cells included, and both shares must stay within the bar. Nothing caps the share
-during repair, but only the final share counts, and the release 1.4 layouts come to 6.5% in the lane, 17.9% in the
-top and 7.8% over the chip.
+during repair, but only the final share counts, and the release 1.10 layouts come to 7.9% in the lane, 18.4% in the
+top and 9.2% over the chip (runs/r38).
 
 The faster cells cost hold only where they sit, and SLVT sits on long paths that have hold to spare. The short
 paths that take hold cells (port inputs, the memories' inputs, scan steps) keep their cells, so the hold cell count
-was expected near release 1.3's, 452 in the lane and 912 in the top with ECO 1. The release 1.4 layouts have 516 in
-the lane and 1,234 in the top: the repair at 909 ps has less setup room on the paths that take both.
+was expected near release 1.3's, 452 in the lane and 912 in the top with ECO 1. The release 1.10 layouts have 415
+in the lane and 1,196 in the top (runs/r38): at the top the repair at 909 ps has less setup room on the paths that
+take both.
 
 The static IR drop grows with the clock: at 1,000 MHz the two levels sum to 1.2% (VDD) and 1.4% (VSS) of the
 3% allowed, so 10% more switching current and the SLVT cells' leakage leave room.
@@ -1279,7 +1283,9 @@ Clock tree, scan and clock gating
 
 Each level builds its tree as at 1,000 MHz: the lane's LVT tree with its memories clocked 30 ps ahead of the
 registers at the fast corner, and the top's feeder, core root delay and lane drivers, balanced against the grade
-lane's own insertion, measured on its extracted wires. The block's clock reference is the mean arrival over every
+lane's own insertion, measured on its extracted wires. The west trim puts no pad in front of the leaf that clocks
+the ``prc_ready`` register, which the grade's placement puts among the steering registers, some 180 um from the
+west pins: a later clock there comes off the port's setup. The block's clock reference is the mean arrival over every
 register of the domain at SS and FF, and every group mean must stay within 10 ps of it. The reference of each
 release figure is in BENUE-QSE Integration Notes, section Clocks and resets.
 

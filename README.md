@@ -14,30 +14,36 @@ engine with six lanes and 30 SRAMs, on a die of its own, 397.44 x 260.82 um.
 
 ## Status
 
-Release 1.9 (commits up to 80f4acc, runs/r37) is the current release. It mends one RTL fault of the lane's requote
-scheduler: a lane idled an issue cycle for each pending class that had no strike to issue (a one-strike class of
-the head lane that its preempting strike had requoted, or a class whose range a ring write had made unusable).
-Every design was laid out again from the mended RTL by the Makefile's own targets, and ECO 2 was closed again on
-the new spare base in the masks that its plan changes. The release was built and signed off on a clean checkout,
-whose final DEFs equal the work build's byte for byte. Every ECO script still runs on the new layouts, so none
-stands outside the build.
+Sign-off is as the requirements define it: one run of `make signoff` gives SIGNOFF PASS at every level and the
+project's own checks pass. Until then each miss stands in signoff/pending with its figure, under the check's name
+where it is one of the project's own checks. By that definition the block is not signed off: `qse_top6` is
+SIGNOFF OPEN on its pending row. Every own check passes (runs/r37, and runs/r38 for the grade); apart from them,
+two of the bad inputs of `make checks-bad`, which show each check failing, are not refused as written (below).
 
-- Signed off (SIGNOFF PASS) on the clean checkout: the lane `qse_lane` (+68.4 / +11.4 ps), revisions A and B
+Release 1.10 (layouts of 7165036, runs/r38) is the current release. It lays out the 1,100 MHz grade again, so
+that the grade meets its own checks: its lane is synthesized like the 1,000 MHz lane, which keeps its cells at
+54.0% of the frozen core, and the grade top's west clock trim leaves the leaf of the `prc_ready` register without
+a pad. No other design changed: on clean checkouts their final DEFs equal release 1.9's byte for byte (runs/r38),
+and their figures are release 1.9's (runs/r37, built and signed off on a clean checkout of 80f4acc).
+
+- SIGNOFF PASS with every own check passing: the lane `qse_lane` (+68.4 / +11.4 ps), revisions A and B
   (`qse_top` +41.9 / +8.5 ps, `qse_top_revb` +48.5 / +5.2 ps), both with ECO 1 (`qse_top_eco1` +29.6 / +3.2 ps,
-  `qse_top_revb_eco1` +41.3 / +1.4 ps), the 1,100 MHz grade (`qse_lane_1100` +27.8 / +9.5 ps, `qse_top_1100`
-  +13.7 / +7.5 ps), the spare base (`qse_top_spares` +40.6 / +12.1 ps) and ECO 2 in V1 to V4 and M2 to M5
-  (`qse_top_eco2` +8.7 / +12.1 ps).
+  `qse_top_revb_eco1` +41.3 / +1.4 ps), the spare base (`qse_top_spares` +40.6 / +12.1 ps), ECO 2 in V1 to V4 and
+  M2 to M5 (`qse_top_eco2` +8.7 / +12.1 ps), all from runs/r37, and the 1,100 MHz grade (`qse_lane_1100` +25.2 / +10.4 ps,
+  `qse_top_1100` +8.6 / +7.3 ps, runs/r38), whose `check-final-1100` (54.0%) and `check-flat-1100` (ports +12.6 ps,
+  registers +35.0 ps at SS) pass with its other own checks.
 - Open: `qse_top6` (+26.6 / +12.3 ps) is SIGNOFF OPEN on its one pending row: with every quote moved, its requote
   span is 59 cycles at six lanes (44.25 against 32.4), since a lane's 32 FIFO credits run out. Its bench, coverage,
   mutant and gate-level runs pass with the locked testbench, which places `priority_overflow` by lane count.
-- Own checks that fail: the grade lane's synthesized cells are 55.2% of its core, over the check's 55%
-  (`check-final-1100`), and flat timing of the grade reads -7.3 ps at the `prc_ready` output on the top's router
-  extraction (`check-flat-1100`), where the grade top's sign-off passes every port.
+- Open: `make checks-bad` refused 13 of its 15 bad inputs in its last run, on the clean checkout of 7165036
+  (runs/r38). `bad-final-top` is refused, but on other lines than the aspect ratio that it targets, and
+  `bad-scan-balance-top` moved a `ring_clk` flop, so the balance check rightly passed that layout.
 - The other open items are in BENUE-QSE Releases, section Open items ([doc/releases.rst](doc/releases.rst)).
 
-The figures below come from runs/r37 (the clean checkout of release 1.9) where the table names it, and otherwise from
-the earlier runs that it names, whose quantities the release did not measure again. Slacks and power rest on the
-typical-only SRAM models and are estimates.
+The figures below come from runs/r37 (the clean checkout of release 1.9) and, for the grade, runs/r38 (the clean
+checkout of 7165036) where the table names them, and otherwise from the earlier runs that it names, whose
+quantities the releases did not measure again. Slacks and power rest on the typical-only SRAM models and are
+estimates.
 
 ## Targets and results
 
@@ -45,7 +51,7 @@ typical-only SRAM models and are estimates.
 |---|---|---|---|
 | core clock, setup at SS (5% OCV, 30 ps uncertainty) / hold at FF (8 ps) | 1.0 GHz, met | lane +68.4 / +11.4 ps, top +41.9 / +8.5 ps, revision B +48.5 / +5.2 ps | sign-off, runs/r37 |
 | the same with ECO 1 | 1.0 GHz, met | A +29.6 / +3.2 ps, B +41.3 / +1.4 ps | sign-off, runs/r37 |
-| the same, 1,100 MHz grade | 0.909 ns, met | lane +27.8 / +9.5 ps, top +13.7 / +7.5 ps | sign-off, runs/r37 |
+| the same, 1,100 MHz grade | 0.909 ns, met | lane +25.2 / +10.4 ps, top +8.6 / +7.3 ps | sign-off, runs/r38 |
 | the same, spare base and ECO 2 | 1.0 GHz, met | spare base +40.6 / +12.1 ps, ECO 2 +8.7 / +12.1 ps | sign-off, runs/r37 |
 | ECO 2 in metal alone | no cell added or moved, masks V1 to M5, 99% of nets kept | 0 cells; V1 to V4 and M2 to M5 changed; 99.70% of the base's nets kept as routed | `check-masks-eco2`, `check-routes-eco2`, sign-off, runs/r37 |
 | flat timing across the hierarchy, every mode and corner | met | revision A registers +38.9 ps setup SS, +11.4 ps hold FF, ports +37.9 / +18.1 ps; revision B registers +52.4 / +11.4 ps, ports +43.6 / +8.5 ps | `make check-flat`, `check-flat-revb`, runs/r37 |
@@ -99,7 +105,8 @@ and runs the sign-off command on all ten. It then runs the project's own checks 
 every chain, a four-state reset simulation, flat timing, the targets that the command does not measure, and the
 grade's lane budgets and Vt shares. `make signoff-1000`, `make signoff-1100`, `make signoff-eco2` and
 `make signoff-top6` run the same steps in four parts, and
-`make checks-bad` shows each own check failing on its bad input. `make port-margins`, `make rc-fit`, `rc-clock`,
+`make checks-bad` runs each own check on a bad input that it must refuse; its last run, on the clean checkout of
+7165036, refused 13 of the 15 as written (runs/r38). `make port-margins`, `make rc-fit`, `rc-clock`,
 `rc-fit-bad`, `make hold-census` and `make rc-path` redo the studies of runs/r12, runs/r15 and runs/r16.
 
 `make views` writes GDS, LEF, Liberty (one corner a session), netlists, SPEF and SDC of both levels and of six tops
@@ -110,9 +117,10 @@ into `doc/images/qse_top_eco2_change.png`. Outputs go under `build/`.
 
 ## Tools
 
-The project needs the sign-off command `signoff` installed on the machine, and only its SIGNOFF PASS counts as
-signed off. Synthesis, layout, simulation and the equivalence check run on the four tools that `tools/README.rst`
-describes with their versions and the steps that each runs.
+The project needs the sign-off command `signoff` installed on the machine. The block is signed off when one run
+of `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass (section Status).
+Synthesis, layout, simulation and the equivalence check run on the four tools that `tools/README.rst` describes
+with their versions and the steps that each runs.
 
 ## Layout of the repository
 
