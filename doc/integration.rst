@@ -356,8 +356,8 @@ lane's equal to the 1,000 MHz layouts'. Only the figures below differ.
 The clock reference is the mean insertion over every register of the domain, as for revision A, and every group of
 the grade sits within 6.1 ps of it at SS and 3.7 ps at FF (flat timing of release 1.10, runs/r38). The 1,000 MHz
 column is release 1.4's (runs/r23). The 1,100 MHz column is release 1.10's (runs/r38), but for the lane insertion,
-which is release 1.4's lane views' (runs/r23). The ports' budgets count from the reference. Inside the block, the lane's own port budgets are derived again for the grade (BENUE-QSE
-Specification, section Lane budgets); they concern only the lane's hand-off views. Each SRAM is taken at 2.2 mW at
+which is release 1.4's lane views' (runs/r23). The ports' budgets count from the reference. Inside the block, the
+lane's own port budgets are derived again for the grade (BENUE-QSE Specification, section Lane budgets); they concern only the lane's hand-off views. Each SRAM is taken at 2.2 mW at
 1,100 MHz. The power is the workload's at 909 ps, with the
 memories at that figure, and rests on their typical-only Liberty, so it is an estimate. The grade's views are in
 ``build/views_1100`` (``make views-1100``), with the pin and timing summary in ``doc/pins_timing_1100.rst``.

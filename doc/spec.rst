@@ -1283,10 +1283,9 @@ Clock tree, scan and clock gating
 
 Each level builds its tree as at 1,000 MHz: the lane's LVT tree with its memories clocked 30 ps ahead of the
 registers at the fast corner, and the top's feeder, core root delay and lane drivers, balanced against the grade
-lane's own insertion, measured on its extracted wires. The west trim puts no pad in front of the leaf that clocks
-the ``prc_ready`` register, which the grade's placement puts among the steering registers, some 180 um from the
-west pins: a later clock there comes off the port's setup. The block's clock reference is the mean arrival over every
-register of the domain at SS and FF, and every group mean must stay within 10 ps of it. The reference of each
+lane's own insertion, measured on its extracted wires. The west trim puts no pad in front of a leaf that clocks
+the register of an output port (``prc_ready``): a later clock there comes off the port's setup. The block's clock
+reference is the mean arrival over every register of the domain at SS and FF, and every group mean must stay within 10 ps of it. The reference of each
 release figure is in BENUE-QSE Integration Notes, section Clocks and resets.
 
 Scan chains are stitched after the tree in the tree's order, as in revision A. ECO 1's 101 flops are ordinary flops

@@ -163,6 +163,11 @@ top, it changed no cell of revision A, but the trim no longer inserts and remove
 clock net (``clknet_4_1__f_clk``) lists its pins in another order, and revision A's final DEF, signed off in
 release 1.9, differed in those bytes. The setting is therefore given to the grade alone (commit 7165036).
 
+In this run's grade top (7165036) the ``prc_ready`` register sits at x = 99.3 um (``SDFHx1_ASAP7_75t_SL``); its
+final DEF places it there, read by ``grep`` on ``build/qse_top_1100/9_final.def``. The top's synthesis reads
+the grade lane's views, which changed with the lane, and its netlist (12,337 cells at sign-off, 12,205 in release
+1.9) and placement differ from release 1.9's; which change moved the register was not traced.
+
 Flat timing on sign-off's extraction
 ------------------------------------
 
