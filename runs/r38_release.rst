@@ -2,7 +2,7 @@
 r38: release 1.10, the 1,100 MHz grade laid out again to meet its own checks
 ============================================================================
 
-Release 1.9 (runs/r37) left two of the grade's own checks failing. This run finds the cause of each, lays out the
+Release 1.9 (runs/r37) left two of the grade's own checks failing. This run records the cause of each, lays out the
 grade again with the mends of 983d342 and 7165036, signs both designs off and runs the grade's own checks on the
 new layouts. No other design changes.
 
@@ -269,7 +269,8 @@ The final DEFs of both checkouts, by their sha256 (first 16 digits):
      - new layout
 
 The eight designs at 1,000 MHz are unchanged byte for byte, so their sign-off figures stand from runs/r37. The
-grade's final DEFs are those that the previous work build of 7165036 gave, whose flow figures above they repeat.
+grade's flow figures above equal those of an earlier work build of 7165036, given in its commit message; that
+build's DEFs were not kept, so they were not compared byte for byte.
 
 Sign-off
 ========
